@@ -1,0 +1,22 @@
+module mxu_sync #(
+  parameter int W = 1
+) (
+  input  logic         clk,
+  input  logic         rst_ni,
+  input  logic [W-1:0] d,
+  output logic [W-1:0] q
+);
+
+  logic [W-1:0] meta;
+
+  always_ff @(posedge clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      meta <= '0;
+      q <= '0;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
+  end
+
+endmodule
