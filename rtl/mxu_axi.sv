@@ -1,0 +1,701 @@
+module mxu_axi (
+  input  logic         clk,
+  input  logic         rst_ni,
+  input  logic         rst_gate_n,
+  input  logic         test_en,
+
+  output logic         m_axi_arvalid,
+  input  logic         m_axi_arready,
+  output logic [1:0]   m_axi_arid,
+  output logic [39:0]  m_axi_araddr,
+  output logic [7:0]   m_axi_arlen,
+  output logic [2:0]   m_axi_arsize,
+  output logic [1:0]   m_axi_arburst,
+  input  logic         m_axi_rvalid,
+  output logic         m_axi_rready,
+  input  logic [1:0]   m_axi_rid,
+  input  logic [255:0] m_axi_rdata,
+  input  logic [1:0]   m_axi_rresp,
+  input  logic         m_axi_rlast,
+  output logic         m_axi_awvalid,
+  input  logic         m_axi_awready,
+  output logic [1:0]   m_axi_awid,
+  output logic [39:0]  m_axi_awaddr,
+  output logic [7:0]   m_axi_awlen,
+  output logic [2:0]   m_axi_awsize,
+  output logic [1:0]   m_axi_awburst,
+  output logic         m_axi_wvalid,
+  input  logic         m_axi_wready,
+  output logic [255:0] m_axi_wdata,
+  output logic [31:0]  m_axi_wstrb,
+  output logic         m_axi_wlast,
+  input  logic         m_axi_bvalid,
+  output logic         m_axi_bready,
+  input  logic [1:0]   m_axi_bid,
+  input  logic [1:0]   m_axi_bresp,
+
+  input  logic         ld_ar_valid,
+  output logic         ld_ar_ready,
+  input  logic         ld_ar_id,
+  input  logic [39:0]  ld_ar_addr,
+  input  logic         ld_job_valid,
+  output logic         ld_job_ready,
+  input  logic         ld_job_id,
+  input  logic         ld_job_dest,
+  input  logic [7:0]   ld_job_beats,
+  input  logic [5:0]   ld_job_bytes,
+  input  logic         ld_cut_valid,
+  input  logic         ld_cut_id,
+  input  logic [7:0]   ld_cut_beats,
+
+  output logic         abuf_wr_valid,
+  input  logic         abuf_wr_ready,
+  output logic [0:0]   abuf_wr_group,
+  output logic [6:0]   abuf_wr_row,
+  output logic [255:0] abuf_wr_data,
+  output logic         wbuf_wr_valid,
+  input  logic         wbuf_wr_ready,
+  output logic [0:0]   wbuf_wr_slot,
+  output logic [5:0]   wbuf_wr_beat,
+  output logic [255:0] wbuf_wr_data,
+
+  input  logic         st_wr_valid,
+  input  logic [39:0]  st_wr_addr,
+  input  logic [255:0] st_wr_data,
+  input  logic         st_wr_bank,
+  output logic         st_wr_credit,
+  output logic         st_b_valid,
+  output logic         st_b_bank,
+
+  input  logic         axi_drain_req,
+  output logic         act_idle,
+  output logic         wgt_idle,
+  output logic         axi_drain_done,
+  output logic         bus_err
+);
+
+  localparam int READS_MAX = 160;
+  localparam int WRITES_MAX = 32;
+  localparam int RDATA_DEPTH = 4;
+  localparam int JOBS = 4;
+
+  assign m_axi_arlen = 8'd0;
+  assign m_axi_arsize = 3'd5;
+  assign m_axi_arburst = 2'd1;
+  assign m_axi_awid = 2'd0;
+  assign m_axi_awlen = 8'd0;
+  assign m_axi_awsize = 3'd5;
+  assign m_axi_awburst = 2'd1;
+  assign m_axi_wstrb = '1;
+  assign m_axi_wlast = 1'b1;
+
+  // read request queue and port registers
+  logic [39:0] ar_addr [2];
+  logic        ar_id [2];
+  logic [1:0]  ar_full;
+  logic        ar_wr;
+  logic        ar_rd;
+  logic        ar_fire;
+  logic        ar_push;
+  logic        ar_load;
+  logic [7:0]  reads_open;
+  logic [7:0]  act_open;
+  logic [7:0]  wgt_open;
+  logic        arvalid_q;
+  logic [39:0] araddr_q;
+  logic        arid_q;
+  logic        r_take;
+  logic        r_valid_q;
+  logic        r_id_q;
+
+  // the port register loads through its clock gate, so arready drives no data enables
+  assign ar_fire = arvalid_q && rst_gate_n && m_axi_arready;
+  assign ar_load = (!arvalid_q || ar_fire) && ar_full[ar_rd];
+  assign ld_ar_ready = !ar_full[ar_wr] && reads_open < 8'(READS_MAX);
+  assign ar_push = ld_ar_valid && ld_ar_ready;
+  assign m_axi_arvalid = arvalid_q && rst_gate_n;
+  assign m_axi_araddr = araddr_q;
+  assign m_axi_arid = {1'b0, arid_q};
+
+  logic ar_control_clk;
+  logic ar_port_clk;
+
+  mxu_icg u_icg_ar_control (
+    .clk     (clk),
+    .en      (!rst_ni || ar_push || ar_fire || ar_load || r_valid_q),
+    .test_en (test_en),
+    .gclk    (ar_control_clk)
+  );
+
+  always_ff @(posedge ar_control_clk) begin
+    if (!rst_ni) begin
+      ar_full <= '0;
+      ar_wr <= 1'b0;
+      ar_rd <= 1'b0;
+      arvalid_q <= 1'b0;
+      reads_open <= '0;
+      act_open <= '0;
+      wgt_open <= '0;
+    end else begin
+      logic [1:0] full_next;
+
+      full_next = ar_full;
+      if (ar_load) begin
+        full_next[ar_rd] = 1'b0;
+        ar_rd <= !ar_rd;
+        arvalid_q <= 1'b1;
+      end else if (ar_fire) begin
+        arvalid_q <= 1'b0;
+      end
+      if (ar_push) begin
+        full_next[ar_wr] = 1'b1;
+        ar_wr <= !ar_wr;
+      end
+      ar_full <= full_next;
+      reads_open <= reads_open + 8'(ar_push) - 8'(r_valid_q);
+      act_open <= act_open + 8'(ar_push && !ld_ar_id) - 8'(r_valid_q && !r_id_q);
+      wgt_open <= wgt_open + 8'(ar_push && ld_ar_id) - 8'(r_valid_q && r_id_q);
+    end
+  end
+
+  mxu_icg u_icg_ar_port (
+    .clk     (clk),
+    .en      (ar_load),
+    .test_en (test_en),
+    .gclk    (ar_port_clk)
+  );
+
+  always_ff @(posedge ar_port_clk) begin
+    araddr_q <= ar_addr[ar_rd];
+    arid_q <= ar_id[ar_rd];
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_ar
+    logic [39:0] ar_addr_q;
+    logic        ar_id_q;
+    logic        ar_clk;
+
+    assign ar_addr[e] = ar_addr_q;
+    assign ar_id[e] = ar_id_q;
+
+    mxu_icg u_icg_ar (
+      .clk     (clk),
+      .en      (ar_push && ar_wr == 1'(e)),
+      .test_en (test_en),
+      .gclk    (ar_clk)
+    );
+
+    always_ff @(posedge ar_clk) begin
+      ar_addr_q <= ld_ar_addr;
+      ar_id_q <= ld_ar_id;
+    end
+  end
+
+  // read data port registers
+  logic [255:0] r_data_q;
+  logic [1:0]   r_resp_q;
+  logic         rready_q;
+  logic         r_in_clk;
+  logic         r_data_clk;
+
+  assign r_take = m_axi_rvalid && m_axi_rready;
+  assign m_axi_rready = rready_q && rst_gate_n;
+
+  mxu_icg u_icg_r_in (
+    .clk     (clk),
+    .en      (!rst_ni || r_take || r_valid_q),
+    .test_en (test_en),
+    .gclk    (r_in_clk)
+  );
+
+  always_ff @(posedge r_in_clk) begin
+    if (!rst_ni) begin
+      r_valid_q <= 1'b0;
+      r_id_q <= 1'b0;
+      r_resp_q <= '0;
+    end else begin
+      r_valid_q <= r_take;
+      r_id_q <= m_axi_rid[0];
+      r_resp_q <= m_axi_rresp;
+    end
+  end
+
+  mxu_icg u_icg_r_data (
+    .clk     (clk),
+    .en      (r_take),
+    .test_en (test_en),
+    .gclk    (r_data_clk)
+  );
+
+  always_ff @(posedge r_data_clk) begin
+    r_data_q <= m_axi_rdata;
+  end
+
+  // read data queue
+  logic [255:0] rdata_queue [RDATA_DEPTH];
+  logic         rdata_id [RDATA_DEPTH];
+  logic [2:0]   rdata_wr;
+  logic [2:0]   rdata_rd;
+  logic [2:0]   rdata_count;
+  logic [2:0]   rdata_count_next;
+  logic         rdata_pop;
+  logic         rdata_empty;
+
+  assign rdata_empty = rdata_wr == rdata_rd;
+  assign rdata_count = rdata_wr - rdata_rd;
+  assign rdata_count_next = rdata_count + 3'(r_valid_q) - 3'(rdata_pop);
+
+  // load job records per read id
+  logic         job_dest [2][JOBS];
+  logic [7:0]   job_beats [2][JOBS];
+  logic [5:0]   job_bytes [2][JOBS];
+  logic         job_discard [2][JOBS];
+  logic [2:0]   job_wr [2];
+  logic [2:0]   job_rd [2];
+  logic [7:0]   job_count [2];
+  logic [1:0]   job_empty;
+  logic [1:0]   job_done;
+
+  for (genvar i = 0; i < 2; i++) begin : g_job_state
+    assign job_empty[i] = job_wr[i] == job_rd[i];
+    assign job_done[i] = !job_empty[i] && job_count[i] >= job_beats[i][job_rd[i][1:0]];
+  end
+
+  assign ld_job_ready = job_wr[ld_job_id] != {~job_rd[ld_job_id][2], job_rd[ld_job_id][1:0]};
+
+  // return routing
+  logic         head_id;
+  logic [1:0]   head_slot;
+  logic         head_dest;
+  logic [5:0]   head_bytes;
+  logic         head_discard;
+  logic         head_known;
+  logic         abuf_free;
+  logic         wbuf_free;
+  logic         route_act;
+  logic         route_wgt;
+  logic [31:0]  byte_keep;
+  logic [255:0] masked_data;
+
+  assign head_id = rdata_id[rdata_rd[1:0]];
+  assign head_slot = job_rd[head_id][1:0];
+  assign head_dest = job_dest[head_id][head_slot];
+  assign head_bytes = job_bytes[head_id][head_slot];
+  assign head_discard = job_discard[head_id][head_slot];
+  assign head_known = !job_empty[head_id] && !job_done[head_id];
+  assign abuf_free = !abuf_wr_valid || abuf_wr_ready;
+  assign wbuf_free = !wbuf_wr_valid || wbuf_wr_ready;
+  assign route_act = !rdata_empty && head_known && !head_id && !head_discard && abuf_free;
+  assign route_wgt = !rdata_empty && head_known && head_id && !head_discard && wbuf_free;
+  assign rdata_pop = route_act || route_wgt || (!rdata_empty && head_known && head_discard);
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      byte_keep[b] = 6'(b) < head_bytes;
+      masked_data[8*b +: 8] = byte_keep[b] ? rdata_queue[rdata_rd[1:0]][8*b +: 8] : 8'd0;
+    end
+  end
+
+  // read queue control
+  logic rdata_control_clk;
+
+  mxu_icg u_icg_rdata_control (
+    .clk     (clk),
+    .en      (!rst_ni || r_valid_q || !rdata_empty || !rready_q || ld_job_valid || ld_cut_valid
+              || job_empty != 2'b11),
+    .test_en (test_en),
+    .gclk    (rdata_control_clk)
+  );
+
+  always_ff @(posedge rdata_control_clk) begin
+    if (!rst_ni) begin
+      rdata_wr <= '0;
+      rdata_rd <= '0;
+      rready_q <= 1'b0;
+      job_wr[0] <= '0;
+      job_wr[1] <= '0;
+      job_rd[0] <= '0;
+      job_rd[1] <= '0;
+      job_count[0] <= '0;
+      job_count[1] <= '0;
+    end else begin
+      // one beat may still sit in the input register, so ready leaves room for it
+      rready_q <= rdata_count_next < 3'(RDATA_DEPTH - 1);
+      if (r_valid_q) begin
+        rdata_wr <= rdata_wr + 3'd1;
+      end
+      if (rdata_pop) begin
+        rdata_rd <= rdata_rd + 3'd1;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (job_done[i]) begin
+          job_rd[i] <= job_rd[i] + 3'd1;
+          job_count[i] <= '0;
+        end else if (rdata_pop && head_id == 1'(i)) begin
+          job_count[i] <= job_count[i] + 8'd1;
+        end
+        if (ld_job_valid && ld_job_id == 1'(i)) begin
+          job_wr[i] <= job_wr[i] + 3'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_job_id
+    for (genvar e = 0; e < JOBS; e++) begin : g_job
+      logic job_dest_q;
+      logic [7:0] job_beats_q;
+      logic [5:0] job_bytes_q;
+      logic job_discard_q;
+      assign job_dest[i][e] = job_dest_q;
+      assign job_beats[i][e] = job_beats_q;
+      assign job_bytes[i][e] = job_bytes_q;
+      assign job_discard[i][e] = job_discard_q;
+
+      logic job_clk;
+      logic job_push;
+      logic job_cut;
+
+      assign job_push = ld_job_valid && ld_job_id == 1'(i) && job_wr[i][1:0] == 2'(e);
+      assign job_cut = ld_cut_valid && ld_cut_id == 1'(i) && job_wr[i][1:0] == 2'(e + 1);
+
+      mxu_icg u_icg_job (
+        .clk     (clk),
+        .en      (job_push || job_cut),
+        .test_en (test_en),
+        .gclk    (job_clk)
+      );
+
+      always_ff @(posedge job_clk) begin
+        if (job_push) begin
+          job_dest_q <= ld_job_dest;
+          job_beats_q <= ld_job_beats;
+          job_bytes_q <= ld_job_bytes;
+          job_discard_q <= 1'b0;
+        end else begin
+          job_beats_q <= ld_cut_beats;
+          job_discard_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < RDATA_DEPTH; e++) begin : g_rdata
+    logic [255:0] rdata_queue_q;
+    logic rdata_id_q;
+    assign rdata_queue[e] = rdata_queue_q;
+    assign rdata_id[e] = rdata_id_q;
+
+    logic rdata_clk;
+
+    mxu_icg u_icg_rdata (
+      .clk     (clk),
+      .en      (r_valid_q && rdata_wr[1:0] == 2'(e)),
+      .test_en (test_en),
+      .gclk    (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk) begin
+      rdata_queue_q <= r_data_q;
+      rdata_id_q <= r_id_q;
+    end
+  end
+
+  assign act_idle = job_empty[0] && !abuf_wr_valid;
+  assign wgt_idle = job_empty[1] && !wbuf_wr_valid;
+
+  // buffer write registers
+  logic buffer_control_clk;
+  logic abuf_data_clk;
+  logic wbuf_data_clk;
+
+  mxu_icg u_icg_buffer_control (
+    .clk     (clk),
+    .en      (!rst_ni || !rdata_empty || abuf_wr_valid || wbuf_wr_valid),
+    .test_en (test_en),
+    .gclk    (buffer_control_clk)
+  );
+
+  always_ff @(posedge buffer_control_clk) begin
+    if (!rst_ni) begin
+      abuf_wr_valid <= 1'b0;
+      wbuf_wr_valid <= 1'b0;
+    end else begin
+      if (abuf_free) begin
+        abuf_wr_valid <= route_act;
+      end
+      if (wbuf_free) begin
+        wbuf_wr_valid <= route_wgt;
+      end
+    end
+  end
+
+  mxu_icg u_icg_abuf_data (
+    .clk     (clk),
+    .en      (route_act),
+    .test_en (test_en),
+    .gclk    (abuf_data_clk)
+  );
+
+  always_ff @(posedge abuf_data_clk) begin
+    abuf_wr_group <= head_dest;
+    abuf_wr_row <= job_count[0][6:0];
+    abuf_wr_data <= masked_data;
+  end
+
+  mxu_icg u_icg_wbuf_data (
+    .clk     (clk),
+    .en      (route_wgt),
+    .test_en (test_en),
+    .gclk    (wbuf_data_clk)
+  );
+
+  always_ff @(posedge wbuf_data_clk) begin
+    wbuf_wr_slot <= head_dest;
+    wbuf_wr_beat <= job_count[1][5:0];
+    wbuf_wr_data <= rdata_queue[rdata_rd[1:0]];
+  end
+
+  // write queue and port registers
+  logic [39:0]  w_addr [4];
+  logic [255:0] w_data [4];
+  logic         w_bank [4];
+  logic [2:0]   store_wr;
+  logic [2:0]   aw_rd;
+  logic [2:0]   w_rd;
+  logic [2:0]   store_free;
+  logic         awvalid_q;
+  logic [39:0]  awaddr_q;
+  logic         awbank_q;
+  logic         wvalid_q;
+  logic [255:0] wdata_q;
+  logic         aw_fire;
+  logic         w_fire;
+  logic         aw_load;
+  logic         w_load;
+  logic         b_take;
+  logic [5:0]   writes_open;
+  logic         b_bank [WRITES_MAX];
+  logic [4:0]   b_wr;
+  logic [4:0]   b_rd;
+  logic         release_entry;
+
+  // a write counts as open from its load into the port register, which keeps at most 32 on the bus
+  assign aw_fire = awvalid_q && rst_gate_n && m_axi_awready;
+  assign w_fire = wvalid_q && rst_gate_n && m_axi_wready;
+  assign aw_load = (!awvalid_q || aw_fire) && store_wr != aw_rd && writes_open < 6'(WRITES_MAX);
+  assign w_load = (!wvalid_q || w_fire) && store_wr != w_rd;
+  assign b_take = m_axi_bvalid && m_axi_bready;
+  assign m_axi_awvalid = awvalid_q && rst_gate_n;
+  assign m_axi_wvalid = wvalid_q && rst_gate_n;
+  assign m_axi_bready = rst_gate_n && rst_ni;
+  assign m_axi_awaddr = awaddr_q;
+  assign m_axi_wdata = wdata_q;
+  assign release_entry = store_free != aw_rd && store_free != w_rd;
+
+  logic w_control_clk;
+
+  mxu_icg u_icg_w_control (
+    .clk     (clk),
+    .en      (!rst_ni || st_wr_valid || aw_fire || w_fire || aw_load || w_load || b_take || release_entry
+              || st_wr_credit || st_b_valid),
+    .test_en (test_en),
+    .gclk    (w_control_clk)
+  );
+
+  always_ff @(posedge w_control_clk) begin
+    if (!rst_ni) begin
+      store_wr <= '0;
+      aw_rd <= '0;
+      w_rd <= '0;
+      store_free <= '0;
+      awvalid_q <= 1'b0;
+      wvalid_q <= 1'b0;
+      writes_open <= '0;
+      b_wr <= '0;
+      b_rd <= '0;
+      st_wr_credit <= 1'b0;
+      st_b_valid <= 1'b0;
+      st_b_bank <= 1'b0;
+    end else begin
+      if (st_wr_valid) begin
+        store_wr <= store_wr + 3'd1;
+      end
+      if (aw_load) begin
+        aw_rd <= aw_rd + 3'd1;
+        awvalid_q <= 1'b1;
+      end else if (aw_fire) begin
+        awvalid_q <= 1'b0;
+      end
+      if (w_load) begin
+        w_rd <= w_rd + 3'd1;
+        wvalid_q <= 1'b1;
+      end else if (w_fire) begin
+        wvalid_q <= 1'b0;
+      end
+      writes_open <= writes_open + 6'(aw_load) - 6'(b_take);
+      st_wr_credit <= release_entry;
+      if (release_entry) begin
+        store_free <= store_free + 3'd1;
+      end
+      if (aw_fire) begin
+        b_wr <= b_wr + 5'd1;
+      end
+      st_b_valid <= b_take;
+      if (b_take) begin
+        b_rd <= b_rd + 5'd1;
+        st_b_bank <= b_bank[b_rd];
+      end
+    end
+  end
+
+  logic aw_port_clk;
+  logic w_port_clk;
+
+  mxu_icg u_icg_aw_port (
+    .clk     (clk),
+    .en      (aw_load),
+    .test_en (test_en),
+    .gclk    (aw_port_clk)
+  );
+
+  always_ff @(posedge aw_port_clk) begin
+    awaddr_q <= w_addr[aw_rd[1:0]];
+    awbank_q <= w_bank[aw_rd[1:0]];
+  end
+
+  mxu_icg u_icg_w_port (
+    .clk     (clk),
+    .en      (w_load),
+    .test_en (test_en),
+    .gclk    (w_port_clk)
+  );
+
+  always_ff @(posedge w_port_clk) begin
+    wdata_q <= w_data[w_rd[1:0]];
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_w
+    logic [39:0]  w_addr_q;
+    logic [255:0] w_data_q;
+    logic         w_bank_q;
+    logic         w_clk;
+
+    assign w_addr[e] = w_addr_q;
+    assign w_data[e] = w_data_q;
+    assign w_bank[e] = w_bank_q;
+
+    mxu_icg u_icg_w (
+      .clk     (clk),
+      .en      (st_wr_valid && store_wr[1:0] == 2'(e)),
+      .test_en (test_en),
+      .gclk    (w_clk)
+    );
+
+    always_ff @(posedge w_clk) begin
+      w_addr_q <= st_wr_addr;
+      w_data_q <= st_wr_data;
+      w_bank_q <= st_wr_bank;
+    end
+  end
+
+  for (genvar e = 0; e < WRITES_MAX; e++) begin : g_b
+    logic b_bank_q;
+    logic b_clk;
+
+    assign b_bank[e] = b_bank_q;
+
+    mxu_icg u_icg_b (
+      .clk     (clk),
+      .en      (aw_fire && b_wr == 5'(e)),
+      .test_en (test_en),
+      .gclk    (b_clk)
+    );
+
+    always_ff @(posedge b_clk) begin
+      b_bank_q <= awbank_q;
+    end
+  end
+
+  // drain for translation invalidation
+  logic [7:0] drain_act;
+  logic [7:0] drain_wgt;
+  logic [5:0] drain_writes;
+  logic       drain_busy;
+  logic       drain_clk;
+
+  mxu_icg u_icg_drain (
+    .clk     (clk),
+    .en      (!rst_ni || axi_drain_req || drain_busy),
+    .test_en (test_en),
+    .gclk    (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    if (!rst_ni) begin
+      drain_act <= '0;
+      drain_wgt <= '0;
+      drain_writes <= '0;
+      drain_busy <= 1'b0;
+      axi_drain_done <= 1'b0;
+    end else if (axi_drain_req) begin
+      drain_act <= act_open + 8'(ar_push && !ld_ar_id) - 8'(r_valid_q && !r_id_q);
+      drain_wgt <= wgt_open + 8'(ar_push && ld_ar_id) - 8'(r_valid_q && r_id_q);
+      drain_writes <= writes_open + 6'(store_wr - aw_rd) + 6'(st_wr_valid) - 6'(b_take);
+      drain_busy <= 1'b1;
+      axi_drain_done <= 1'b0;
+    end else begin
+      if (r_valid_q && !r_id_q && drain_act != 8'd0) begin
+        drain_act <= drain_act - 8'd1;
+      end
+      if (r_valid_q && r_id_q && drain_wgt != 8'd0) begin
+        drain_wgt <= drain_wgt - 8'd1;
+      end
+      if (b_take && drain_writes != 6'd0) begin
+        drain_writes <= drain_writes - 6'd1;
+      end
+      if (drain_act == 8'd0 && drain_wgt == 8'd0 && drain_writes == 6'd0) begin
+        drain_busy <= 1'b0;
+        axi_drain_done <= 1'b1;
+      end
+    end
+  end
+
+  // bus error
+  logic error_clk;
+  logic b_error_q;
+
+  mxu_icg u_icg_error (
+    .clk     (clk),
+    .en      (!rst_ni || r_valid_q || b_take || b_error_q || bus_err),
+    .test_en (test_en),
+    .gclk    (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    if (!rst_ni) begin
+      bus_err <= 1'b0;
+      b_error_q <= 1'b0;
+    end else begin
+      b_error_q <= b_take && m_axi_bresp != 2'b00;
+      bus_err <= (r_valid_q && r_resp_q != 2'b00) || b_error_q;
+    end
+  end
+
+  // protocol checks
+  always_ff @(posedge clk) begin
+    if (rst_ni) begin
+      assert (reads_open <= 8'(READS_MAX))
+        else $error("more reads outstanding than allowed");
+      assert (writes_open <= 6'(WRITES_MAX))
+        else $error("more writes outstanding than allowed");
+      assert (!(r_valid_q && rdata_count == 3'(RDATA_DEPTH)))
+        else $error("read data queue overflow");
+      assert (!(st_wr_valid && store_wr - store_free == 3'd4))
+        else $error("store entry overflow");
+      assert (!(r_valid_q && job_empty[r_id_q] && rdata_empty))
+        else $error("read data without a load job");
+    end
+  end
+
+endmodule
