@@ -87,7 +87,7 @@ module mxu_acc
 
   mxu_icg u_ctrl_gate (
     .clk     (clk),
-    .en      (~rst_ni | in_valid | read_valid | add_valid | write_valid | acc_xrd_valid | xrd_pending),
+    .en      (~rst_ni | in_valid | read_valid | add_valid | write_valid | acc_xrd_valid | xrd_pending | acc_xrd_rvalid),
     .test_en (test_en),
     .gclk    (ctrl_clk)
   );

@@ -36,6 +36,11 @@ module mxu_fault #(
   input  logic         restore_bank,
   output logic         restore_done,
   input  logic         inflight_zero,
+  input  logic         kb_valid,
+  input  logic         kb_ready,
+  input  logic         kb_bank,
+  input  logic         kb_retire,
+  input  logic         kb_retire_bank,
   output logic         fault_busy,
   output logic         bank_release_valid,
   output logic         bank_release_bank,
@@ -331,7 +336,40 @@ module mxu_fault #(
     end
   end
 
-  assign st_xrd_ready = state == IDLE && !trigger_q;
+  // k-blocks in flight per bank
+  // a store read must wait until the bank's last k-block has retired, because the
+  // accumulators' read-modify-write holds the bank's only read port until then
+  logic [3:0] bank_kb_count [2];
+  logic       count_en;
+  logic       count_clk;
+
+  assign count_en = !rst_ni || (kb_valid && kb_ready) || kb_retire;
+
+  mxu_icg u_icg_count (
+    .clk     (clk),
+    .en      (count_en),
+    .test_en (test_en),
+    .gclk    (count_clk)
+  );
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank_count
+    logic count_up;
+    logic count_down;
+
+    assign count_up = kb_valid && kb_ready && kb_bank == 1'(b);
+    assign count_down = kb_retire && kb_retire_bank == 1'(b);
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_ni)
+        bank_kb_count[b] <= '0;
+      else if (count_up && !count_down)
+        bank_kb_count[b] <= bank_kb_count[b] + 4'd1;
+      else if (count_down && !count_up)
+        bank_kb_count[b] <= bank_kb_count[b] - 4'd1;
+    end
+  end
+
+  assign st_xrd_ready = state == IDLE && !trigger_q && bank_kb_count[st_xrd_bank] == 4'd0;
   assign acc_xwr_valid = xwr_valid_q;
   assign acc_xwr_bank = current_bank;
 
