@@ -1,0 +1,768 @@
+  task automatic load_verdicts(input string name);
+    for (int i = 0; i < 16; i++)
+      verdict_buffer[i] = 4'hX;
+    $readmemh({"tests/cases/", name, ".cmd.hex"}, verdict_buffer);
+    verdict_index = 0;
+  endtask
+
+  task automatic set_page_fault(input logic [47:0] va, input bit value);
+    u_walker.set_fault(va[47:12], value);
+  endtask
+
+  task automatic wait_first_read(input int tag, input int limit);
+    int waited;
+    waited = 0;
+    while (tile_ar[tag] == 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_inv_done();
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      waited++;
+    end while (status[STATUS_INV_BUSY] && waited < 500);
+    if (status[STATUS_INV_BUSY])
+      fail("TLB invalidation never completed");
+  endtask
+
+  task automatic resubmit_dropped();
+    for (int tag = 0; tag < 256; tag++)
+      if (tile_state[tag] == TILE_DROPPED)
+        submit(tag);
+  endtask
+
+  task automatic check_quiet_end();
+    for (int tag = 0; tag < 256; tag++) begin
+      if (tile_state[tag] == TILE_RUNNING)
+        fail($sformatf("tile %0d still open at the end of the run", tag));
+      if (tile_state[tag] == TILE_ABORTED && tile_aw[tag] != 0)
+        fail($sformatf("aborted tile %0d issued %0d writes", tag, tile_aw[tag]));
+    end
+  endtask
+
+  task automatic abort_tile(input int tag, input int slot, input logic [7:0] seq, input logic [7:0] epoch,
+                            input string what);
+    bit accepted;
+    if (tile_aw[tag] != 0)
+      fail($sformatf("tile %0d issued %0d writes before its abort", tag, tile_aw[tag]));
+    slot_command(slot, ACTION_ABORT, seq, epoch, accepted);
+    if (accepted)
+      tile_state[tag] = TILE_ABORTED;
+    expect_verdict(accepted, what);
+  endtask
+
+  task automatic reissue_tile(input int slot, input logic [7:0] seq, input logic [7:0] epoch, input string what);
+    bit accepted;
+    slot_command(slot, ACTION_REISSUE, seq, epoch, accepted);
+    expect_verdict(accepted, what);
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    longint macs;
+    longint span;
+    real utilization;
+    watchdog_cycles = 60000;
+    u_memory.latency = 150;
+    u_walker.latency_min = 150;
+    u_walker.latency_max = 150;
+    for (int tag = 0; tag < 4; tag++)
+      place_tile(tag, "workload", $sformatf("workload_t%0d", tag), region(0), 24'd256,
+                 region(tag) + 48'h80_0000, region(tag) + 48'hC0_0000, 24'd32, 1'b0);
+    for (int tag = 0; tag < 4; tag++)
+      submit(tag);
+    for (int tag = 0; tag < 4; tag++)
+      wait_done(tag, 50000);
+
+    macs = 0;
+    for (int tag = 0; tag < 4; tag++)
+      macs += longint'(tile_m[tag]) * longint'(tile_k[tag]) * N;
+    span = last_b_cycle - first_accept_cycle;
+    utilization = 100.0 * real'(macs) / (real'(N * N) * real'(span));
+    $display("FIGURE mac_utilization_pct %.2f", utilization);
+    $display("FIGURE first_ar_cycle %0d", first_ar_cycle - first_accept_cycle);
+    $display("FIGURE last_b_cycle %0d", span);
+    $display("FIGURE workload_start_ns %.1f", first_accept_ns);
+    $display("FIGURE workload_end_ns %.1f", last_b_ns);
+    $display("workload: %0d reads, peak %0d outstanding, %0d walks", u_memory.reads_accepted,
+             u_memory.peak_reads, u_walker.walks);
+  endtask
+
+  // short and odd tiles, strided rows, disordered walker
+  task automatic test_shapes();
+    watchdog_cycles = 60000;
+    u_memory.latency = 20;
+    u_memory.jitter = 40;
+    u_memory.ready_pct = 70;
+    u_walker.latency_min = 10;
+    u_walker.latency_max = 80;
+    u_walker.ready_pct = 70;
+    u_walker.duplicate_pct = 25;
+    u_walker.junk_pct = 3;
+    place_plain(1, "m1k8");
+    place_plain(2, "m4k12");
+    place_plain(3, "m5k20");
+    place_plain(4, "m3k40");
+    place_plain(5, "m14k72");
+    place_plain(6, "m8k24");
+    place_plain(7, "m7k8");
+    place_strided(8, "m16k36", 24'd4096);
+    place_strided(9, "m12k20", 24'd16384);
+    place_plain(10, "m9k100");
+    place_strided(11, "m128k8", 24'd4096);
+    place_plain(12, "m4k256max");
+    place_strided(13, "m24k48", 24'd16384);
+    for (int tag = 1; tag <= 13; tag++)
+      submit(tag);
+    for (int tag = 1; tag <= 13; tag++)
+      wait_done(tag, 40000);
+    $display("shapes: %0d walks, %0d junk responses, peak %0d walks outstanding", u_walker.walks,
+             u_walker.junk_sent, u_walker.peak_outstanding);
+  endtask
+
+  // load, store and weight faults with reissue and abort
+  task automatic test_faults();
+    int slot;
+    logic [31:0] status;
+    logic [7:0] epoch;
+    logic [47:0] fault_va;
+    logic [47:0] wgt_va;
+    watchdog_cycles = 80000;
+    u_memory.latency = 40;
+    u_walker.latency_min = 10;
+    u_walker.latency_max = 40;
+    load_verdicts("faults");
+    clear_sticky();
+    read_epoch(epoch);
+
+    // load page then reissue, while the next tile runs
+    place_strided(8'h21, "m16k64", 24'd4096);
+    place_plain(8'h25, "m8k24");
+    fault_va = act_beat_va(8'h21, 5, 0);
+    set_page_fault(fault_va, 1'b1);
+    submit(8'h21);
+    submit(8'h25);
+    wait_slot(8'h21, 400, slot, status);
+    check_slot(8'h21, slot, status, 1'b0, 0, fault_va, epoch);
+    wait_done(8'h25, 20000);
+    if (tile_aw[8'h21] != 0)
+      fail("load-faulted tile stored before its reissue");
+    set_page_fault(fault_va, 1'b0);
+    reissue_tile(slot, status[15:8], epoch, "reissue after a load fault");
+    wait_done(8'h21, 20000);
+
+    // stale seq, stale epoch, abort, abort of an empty slot
+    place_strided(8'h22, "m16k64", 24'd4096);
+    fault_va = act_beat_va(8'h22, 9, 0);
+    set_page_fault(fault_va, 1'b1);
+    submit(8'h22);
+    wait_slot(8'h22, 400, slot, status);
+    check_slot(8'h22, slot, status, 1'b0, 0, fault_va, epoch);
+    reissue_tile(slot, status[15:8] - 8'd1, epoch, "reissue with a stale seq");
+    abort_tile(8'h22, slot, status[15:8], epoch + 8'd1, "abort with a stale epoch");
+    abort_tile(8'h22, slot, status[15:8], epoch, "abort");
+    abort_tile(8'h22, slot, status[15:8], epoch, "abort of an empty slot");
+    set_page_fault(fault_va, 1'b0);
+    wait_cycles(2000);
+
+    // store page
+    place_plain(8'h23, "m16k64");
+    fault_va = tile_out_va[8'h23];
+    set_page_fault(fault_va, 1'b1);
+    submit(8'h23);
+    wait_slot(8'h23, 400, slot, status);
+    check_slot(8'h23, slot, status, 1'b1, 32, fault_va, epoch);
+    if (tile_aw[8'h23] != 0)
+      fail("store-faulted tile issued writes");
+    set_page_fault(fault_va, 1'b0);
+    reissue_tile(slot, status[15:8], epoch, "reissue after a store fault");
+    wait_done(8'h23, 20000);
+
+    // weight page at k = 100
+    wgt_va = region(8'h24) + 48'h80_1000 - 48'd800;
+    place_tile(8'h24, "m16k256", "m16k256", region(8'h24), 24'd256, wgt_va, region(8'h24) + 48'hC0_0000,
+               24'd32, 1'b0);
+    fault_va = wgt_va + 48'd800;
+    set_page_fault(fault_va, 1'b1);
+    submit(8'h24);
+    wait_slot(8'h24, 400, slot, status);
+    check_slot(8'h24, slot, status, 1'b0, 100 / N, fault_va, epoch);
+    set_page_fault(fault_va, 1'b0);
+    reissue_tile(slot, status[15:8], epoch, "reissue after a weight fault");
+    wait_done(8'h24, 20000);
+  endtask
+
+  // both slots full with a tile loading ahead, then a barrier tile
+  task automatic test_slots();
+    int slot_a;
+    int slot_b;
+    int slot_d;
+    logic [31:0] status_a;
+    logic [31:0] status_b;
+    logic [31:0] status_d;
+    logic [7:0] epoch;
+    logic [47:0] fault_a;
+    logic [47:0] fault_b;
+    logic [47:0] fault_d;
+    watchdog_cycles = 80000;
+    u_memory.latency = 60;
+    u_walker.latency_min = 10;
+    u_walker.latency_max = 40;
+    load_verdicts("slots");
+    clear_sticky();
+    read_epoch(epoch);
+
+    place_strided(8'h31, "m16k64", 24'd4096);
+    place_plain(8'h32, "m16k64");
+    place_plain(8'h33, "m16k256");
+    fault_a = act_beat_va(8'h31, 3, 0);
+    fault_b = tile_out_va[8'h32];
+    set_page_fault(fault_a, 1'b1);
+    set_page_fault(fault_b, 1'b1);
+    submit(8'h31);
+    submit(8'h32);
+    submit(8'h33);
+    wait_slot(8'h31, 400, slot_a, status_a);
+    wait_slot(8'h32, 400, slot_b, status_b);
+    check_slot(8'h31, slot_a, status_a, 1'b0, 0, fault_a, epoch);
+    check_slot(8'h32, slot_b, status_b, 1'b1, 32, fault_b, epoch);
+    wait_cycles(3000);
+    if (tile_state[8'h33] == TILE_DONE)
+      fail("tile 33 completed with both save slots full");
+
+    set_page_fault(fault_a, 1'b0);
+    reissue_tile(slot_a, status_a[15:8], epoch, "reissue with both slots full");
+    wait_done(8'h31, 30000);
+    wait_done(8'h33, 30000);
+    set_page_fault(fault_b, 1'b0);
+    reissue_tile(slot_b, status_b[15:8], epoch, "reissue of the store fault");
+    wait_done(8'h32, 30000);
+
+    // the barrier tile writes over the inputs of the faulted tile before it
+    place_strided(8'h34, "m16k64", 24'd4096);
+    place_tile(8'h35, "m1k8", "m1k8", region(8'h35), 24'd256, region(8'h35) + 48'h80_0000,
+               tile_act_va[8'h34], 24'd32, 1'b1);
+    fault_d = act_beat_va(8'h34, 2, 0);
+    set_page_fault(fault_d, 1'b1);
+    submit(8'h34);
+    submit(8'h35);
+    wait_slot(8'h34, 400, slot_d, status_d);
+    check_slot(8'h34, slot_d, status_d, 1'b0, 0, fault_d, epoch);
+    wait_cycles(3000);
+    if (tile_ar[8'h35] != 0 || tile_aw[8'h35] != 0)
+      fail("barrier tile moved while the tile before it was saved");
+    set_page_fault(fault_d, 1'b0);
+    reissue_tile(slot_d, status_d[15:8], epoch, "reissue ahead of a barrier tile");
+    wait_done(8'h34, 30000);
+    wait_done(8'h35, 30000);
+  endtask
+
+  // one k-block tile whose load fault comes late must abort with nothing stored
+  task automatic test_late_fault();
+    int slot;
+    logic [31:0] status;
+    logic [7:0] epoch;
+    logic [47:0] fault_va;
+    logic [47:0] out_va;
+    watchdog_cycles = 60000;
+    u_memory.latency = 40;
+    u_walker.latency_min = 10;
+    u_walker.latency_max = 30;
+    load_verdicts("late");
+    clear_sticky();
+    read_epoch(epoch);
+
+    out_va = region(8'h51) + 48'h40_0000;
+    place_tile(8'h50, "m1k8", "m1k8", region(8'h50), 24'd256, region(8'h50) + 48'h80_0000, out_va,
+               24'd32, 1'b0);
+    submit(8'h50);
+    wait_done(8'h50, 10000);
+
+    place_tile(8'h51, "m128k8", "m128k8", region(8'h51), 24'd4096, region(8'h51) + 48'hE0_0000, out_va,
+               24'd32, 1'b0);
+    fault_va = act_beat_va(8'h51, 100, 0);
+    set_page_fault(fault_va, 1'b1);
+    u_walker.extra_delay[fault_va[47:12]] = 3000;
+    submit(8'h51);
+    wait_slot(8'h51, 1000, slot, status);
+    check_slot(8'h51, slot, status, 1'b0, 0, fault_va, epoch);
+    abort_tile(8'h51, slot, status[15:8], epoch, "abort of the late-faulted tile");
+    wait_cycles(2000);
+    u_walker.extra_delay.delete();
+    set_page_fault(fault_va, 1'b0);
+
+    place_plain(8'h52, "m7k8");
+    submit(8'h52);
+    wait_done(8'h52, 10000);
+  endtask
+
+  // registers and TLB invalidation
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] unused;
+    logic [35:0] vpn;
+    logic [39:0] old_pa;
+    int accepted_before;
+    bit error;
+    logic [11:0] unmapped [6] = '{12'h018, 12'h01C, 12'h05C, 12'h070, 12'h100, 12'hFFC};
+    watchdog_cycles = 60000;
+    u_memory.latency = 30;
+
+    expect_reg(REG_ID, '1, ID_VALUE, "ID");
+    expect_reg(REG_IRQ_EN, '1, 32'h3F, "IRQ_EN reset value");
+    reg_write(REG_IRQ_EN, 32'h15);
+    expect_reg(REG_IRQ_EN, 32'h3F, 32'h15, "IRQ_EN written");
+    reg_write(REG_IRQ_EN, 32'h3F);
+    reg_write(REG_TLB_INV_VPN_LO, 32'h89AB_CDEF);
+    reg_write(REG_TLB_INV_VPN_HI, 32'h5);
+    expect_reg(REG_TLB_INV_VPN_LO, '1, 32'h89AB_CDEF, "TLB_INV_VPN_LO");
+    expect_reg(REG_TLB_INV_VPN_HI, 32'hF, 32'h5, "TLB_INV_VPN_HI");
+
+    // unmapped offsets
+    foreach (unmapped[i]) begin
+      logic [11:0] addr;
+      addr = unmapped[i];
+      u_ahb.access(1'b0, addr, '0, unused, error);
+      if (!error)
+        fail($sformatf("read of unmapped offset %h not answered with ERROR", addr));
+      u_ahb.access(1'b1, addr, 32'hFFFF_FFFF, unused, error);
+      if (!error)
+        fail($sformatf("write of unmapped offset %h not answered with ERROR", addr));
+    end
+    expect_reg(REG_ID, '1, ID_VALUE, "ID after ERROR responses");
+
+    // sticky bits and irq
+    clear_sticky();
+    expect_reg(REG_STATUS, 32'hF0F, 32'h0, "STATUS idle");
+    wait_cycles(50);
+    if (irq)
+      fail("irq high with no cause");
+
+    // stop holds admission
+    reg_write(REG_CTRL, 32'h1);
+    expect_reg(REG_CTRL, 32'h1, 32'h1, "CTRL stop");
+    place_plain(8'h61, "m4k12");
+    accepted_before = u_desc.accepted;
+    submit(8'h61);
+    wait_cycles(400);
+    if (u_desc.accepted != accepted_before + 1 && u_desc.accepted != accepted_before)
+      fail("descriptor count moved oddly while stopped");
+    if (tile_ar[8'h61] != 0 || tile_aw[8'h61] != 0)
+      fail("tile ran while stop was set");
+    expect_reg(REG_STATUS, 32'h3, 32'h2, "STATUS stopped");
+    reg_write(REG_CTRL, 32'h0);
+    wait_done(8'h61, 10000);
+    expect_reg(REG_CTRL, 32'h1, 32'h0, "CTRL run");
+
+    // a read answered with SLVERR still delivers its data
+    place_plain(8'h65, "m5k20");
+    u_memory.error_reads = 1;
+    submit(8'h65);
+    wait_done(8'h65, 10000);
+    expect_reg(REG_STATUS, 32'h1 << STATUS_BUS_ERR, 32'h1 << STATUS_BUS_ERR, "STATUS bus_err");
+    if (!irq)
+      fail("irq low with bus_err set");
+    reg_write(REG_STATUS, 32'h1 << STATUS_BUS_ERR);
+    expect_reg(REG_STATUS, 32'h1 << STATUS_BUS_ERR, 32'h0, "STATUS bus_err cleared");
+
+    // tiles done count crosses to the register
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        reg_read(REG_TILES_DONE, data);
+        polls++;
+      end while (data[15:0] != 16'(tiles_completed) && polls < 50);
+      if (data[15:0] != 16'(tiles_completed))
+        fail($sformatf("TILES_DONE %0d, %0d tiles completed", data[15:0], tiles_completed));
+    end
+
+    // remapped page after one-page invalidation
+    place_plain(8'h62, "m8k24");
+    submit(8'h62);
+    wait_done(8'h62, 10000);
+    vpn = tile_out_va[8'h62][47:12];
+    old_pa = translate(tile_out_va[8'h62]);
+    for (int row = 0; row < tile_m[8'h62]; row++) begin
+      logic [39:0] pa;
+      pa = translate(out_row_va(8'h62, row));
+      out_owner.delete(pa[39:5]);
+      u_memory.mem[pa[39:5]] = {8{32'h5A5A_0000 | 32'(row)}};
+    end
+    u_walker.map(vpn, fresh_ppn());
+    reg_write(REG_TLB_INV_VPN_LO, vpn[31:0]);
+    reg_write(REG_TLB_INV_VPN_HI, 32'(vpn[35:32]));
+    u_walker.invalidate(1'b0, vpn);
+    reg_write(REG_TLB_INV, 32'h0);
+    wait_inv_done();
+    place_tile(8'h63, "m4k12", "m4k12", region(8'h63), 24'd256, region(8'h63) + 48'h80_0000,
+               tile_out_va[8'h62], 24'd32, 1'b0);
+    submit(8'h63);
+    wait_done(8'h63, 10000);
+    for (int row = 0; row < tile_m[8'h62]; row++)
+      if (u_memory.mem[old_pa[39:5] + 35'(row)] != {8{32'h5A5A_0000 | 32'(row)}})
+        fail($sformatf("freed page %h written after its invalidation", old_pa));
+
+    // remapped again after invalidating every entry
+    for (int row = 0; row < tile_m[8'h63]; row++) begin
+      logic [39:0] pa;
+      pa = translate(out_row_va(8'h63, row));
+      out_owner.delete(pa[39:5]);
+    end
+    u_walker.map(vpn, fresh_ppn());
+    u_walker.invalidate(1'b1, '0);
+    reg_write(REG_TLB_INV, 32'h1);
+    wait_inv_done();
+    place_tile(8'h64, "m3k40", "m3k40", region(8'h64), 24'd256, region(8'h64) + 48'h80_0000,
+               tile_out_va[8'h62], 24'd32, 1'b0);
+    submit(8'h64);
+    wait_done(8'h64, 10000);
+    expect_reg(REG_STATUS, 32'hF0F, 32'h0, "STATUS at the end");
+  endtask
+
+  // engine reset alone, in mid-traffic, and stale commands after it
+  task automatic test_reset_engine();
+    logic [7:0] epoch;
+    logic [7:0] epoch_after;
+    logic [7:0] old_seq;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [47:0] fault_a;
+    logic [47:0] fault_b;
+    int slot_a;
+    int slot_b;
+    bit accepted;
+    watchdog_cycles = 80000;
+    u_memory.latency = 40;
+    u_walker.latency_min = 100;
+    u_walker.latency_max = 300;
+    u_walker.duplicate_pct = 30;
+    u_walker.junk_pct = 2;
+    load_verdicts("epoch");
+    clear_sticky();
+    read_epoch(epoch);
+
+    place_plain(8'h71, "m32k64");
+    place_strided(8'h72, "m16k64", 24'd4096);
+    place_plain(8'h73, "m8k24");
+    place_plain(8'h74, "m4k12");
+    place_plain(8'h77, "m7k8");
+    place_plain(8'h78, "m1k8");
+    place_plain(8'h79, "m3k40");
+    for (int tag = 8'h71; tag <= 8'h74; tag++)
+      submit(tag);
+    for (int tag = 8'h77; tag <= 8'h79; tag++)
+      submit(tag);
+    wait_first_read(8'h71, 5000);
+    wait_cycles(60);
+    if (u_desc.waiting() == 0)
+      $display("reset_engine: no descriptor waiting when the reset asserts");
+
+    // registers while the engine is in reset
+    fork
+      engine_reset(400);
+      begin
+        wait_cycles(80);
+        expect_reg(REG_STATUS, 32'h1 << STATUS_IN_RESET, 32'h1 << STATUS_IN_RESET, "STATUS in reset");
+        expect_reg(slot_status_addr(0), '1, '0, "SLOT_STATUS(0) in reset");
+        expect_reg(slot_status_addr(1), '1, '0, "SLOT_STATUS(1) in reset");
+        reg_write(REG_SLOT_CMD, {8'h0, epoch + 8'd1, 8'd1, 5'h0, 2'(ACTION_ABORT), 1'b0});
+        wait_cycles(40);
+        expect_reg(REG_STATUS, 32'h1 << STATUS_CMD_ERR, 32'h1 << STATUS_CMD_ERR, "SLOT_CMD in reset");
+      end
+    join
+    resubmit_dropped();
+    read_epoch(epoch_after);
+    if (epoch_after != epoch + 8'd1)
+      fail($sformatf("EPOCH %0d after one engine reset from %0d", epoch_after, epoch));
+    expect_reg(REG_STATUS, (32'h1 << STATUS_RST_SEEN) | (32'h1 << STATUS_IN_RESET),
+               32'h1 << STATUS_RST_SEEN, "STATUS after engine reset");
+    if (!irq)
+      fail("irq low with rst_seen set");
+    for (int tag = 8'h71; tag <= 8'h79; tag++)
+      if (tag <= 8'h74 || tag >= 8'h77)
+        wait_done(tag, 30000);
+    clear_sticky();
+    epoch = epoch_after;
+
+    // stale epoch after rst_n
+    u_walker.latency_min = 10;
+    u_walker.latency_max = 40;
+    place_strided(8'h75, "m16k64", 24'd4096);
+    fault_a = act_beat_va(8'h75, 1, 0);
+    set_page_fault(fault_a, 1'b1);
+    submit(8'h75);
+    wait_slot(8'h75, 400, slot_a, status);
+    check_slot(8'h75, slot_a, status, 1'b0, 0, fault_a, epoch);
+    old_seq = status[15:8];
+    engine_reset(50);
+    read_epoch(epoch_after);
+    set_page_fault(fault_a, 1'b0);
+    place_strided(8'h76, "m16k64", 24'd4096);
+    fault_b = act_beat_va(8'h76, 2, 0);
+    set_page_fault(fault_b, 1'b1);
+    submit(8'h76);
+    wait_slot(8'h76, 400, slot_b, status);
+    check_slot(8'h76, slot_b, status, 1'b0, 0, fault_b, epoch_after);
+    slot_command(slot_a, ACTION_ABORT, old_seq, epoch, accepted);
+    expect_verdict(accepted, "abort from before the engine reset");
+    reg_read(slot_status_addr(slot_b), data);
+    expect_verdict(data[0] && data[31:24] == 8'h76, "slot still full after the stale command");
+    set_page_fault(fault_b, 1'b0);
+    reissue_tile(slot_b, status[15:8], epoch_after, "reissue in the new epoch");
+    wait_done(8'h76, 20000);
+    if (tile_state[8'h75] != TILE_DROPPED)
+      fail("tile 75 left its dropped state");
+    tile_state[8'h75] = TILE_FREE;
+  endtask
+
+  // hresetn and trst_n alone, each in mid-traffic
+  task automatic test_reset_host();
+    int slot;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] idcode;
+    logic [7:0] epoch;
+    logic [47:0] fault_va;
+    bit error;
+    bit accepted;
+    watchdog_cycles = 60000;
+    u_memory.latency = 40;
+    clear_sticky();
+    read_epoch(epoch);
+
+    place_strided(8'h82, "m16k64", 24'd4096);
+    place_plain(8'h81, "m16k256");
+    fault_va = act_beat_va(8'h82, 4, 0);
+    set_page_fault(fault_va, 1'b1);
+    submit(8'h82);
+    wait_slot(8'h82, 400, slot, status);
+    submit(8'h81);
+    wait_first_read(8'h81, 5000);
+
+    // a write offered in the cycle hresetn asserts is not taken
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b0;
+    u_ahb.hsel = 1'b1;
+    u_ahb.htrans = 2'b10;
+    u_ahb.haddr = REG_IRQ_EN;
+    u_ahb.hwrite = 1'b1;
+    @(posedge hclk);
+    #0.1;
+    u_ahb.hsel = 1'b0;
+    u_ahb.htrans = 2'b00;
+    u_ahb.hwrite = 1'b0;
+    u_ahb.hwdata = 32'h1;
+    repeat (20)
+      @(posedge hclk);
+    if (tile_state[8'h81] == TILE_DONE)
+      $display("reset_host: tile 81 finished before hresetn ended");
+
+    // a write in the first cycle after hresetn
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    u_ahb.write_now(REG_IRQ_EN, 32'h2F, error);
+    if (error)
+      fail("write in the first cycle after hresetn answered with ERROR");
+    expect_reg(REG_IRQ_EN, '1, 32'h2F, "IRQ_EN written in the first cycle after hresetn");
+    expect_reg(REG_EPOCH, 32'hFF, 32'h0, "EPOCH after hresetn");
+    reg_read(slot_status_addr(slot), data);
+    if (!data[0] || data[31:24] != 8'h82)
+      fail($sformatf("slot %0d reads %h after hresetn, tile 82 was saved there", slot, data));
+    wait_cycles(40);
+    if (!irq)
+      fail("irq low after hresetn with a slot full");
+    reg_write(REG_IRQ_EN, 32'h3F);
+    wait_done(8'h81, 20000);
+    set_page_fault(fault_va, 1'b0);
+    slot_command(slot, ACTION_REISSUE, data[15:8], 8'h0, accepted);
+    if (!accepted)
+      fail("reissue after hresetn rejected");
+    wait_done(8'h82, 20000);
+
+    // trst_n alone with the engine busy, then IDCODE in the first TCK cycle
+    place_plain(8'h83, "m16k256");
+    submit(8'h83);
+    wait_first_read(8'h83, 5000);
+    @(negedge tck);
+    trst_n = 1'b0;
+    u_tap.tms = 1'b0;
+    #55;
+    @(negedge tck);
+    #1;
+    trst_n = 1'b1;
+    @(posedge tck);
+    read_idcode(idcode);
+    if (idcode != IDCODE_VALUE)
+      fail($sformatf("IDCODE %h right after trst_n", idcode));
+    wait_done(8'h83, 20000);
+  endtask
+
+  // TAP and MBIST
+  task automatic test_tap();
+    logic [31:0] idcode;
+    logic [23:0] mbist;
+    bit [3:0] captured;
+    bit [63:0] received;
+    bit [63:0] pattern;
+    int polls;
+    int accepted_before;
+    bit [3:0] bypass_codes [3] = '{4'b1111, 4'b0000, 4'b0010};
+    watchdog_cycles = 400000;
+    u_memory.latency = 30;
+
+    u_tap.reset_by_tms();
+    read_idcode(idcode);
+    if (idcode != IDCODE_VALUE)
+      fail($sformatf("IDCODE %h", idcode));
+
+    pattern = 64'h0000_0000_0000_B3C5;
+    foreach (bypass_codes[i]) begin
+      bit [3:0] instruction;
+      instruction = bypass_codes[i];
+      u_tap.shift_ir(instruction, captured);
+      if (captured[1:0] != 2'b01)
+        fail($sformatf("IR capture %b", captured));
+      u_tap.shift_dr(16, pattern, received);
+      if (received[15:0] != {pattern[14:0], 1'b0})
+        fail($sformatf("instruction %b: bypass gave %h for %h", instruction, received[15:0], pattern[15:0]));
+    end
+    u_tap.shift_ir(4'b0001, captured);
+    read_idcode(idcode);
+    if (idcode != IDCODE_VALUE)
+      fail($sformatf("IDCODE %h after selecting it", idcode));
+    for (int i = 0; i < 4; i++) begin
+      @(posedge tck);
+      if (tdo !== 1'b0)
+        fail("tdo not low outside the shift states");
+    end
+
+    // trst_n with TCK stopped
+    u_tap.shift_ir(4'b1111, captured);
+    u_tap.running = 1'b0;
+    #100;
+    trst_n = 1'b0;
+    #40;
+    trst_n = 1'b1;
+    #40;
+    u_tap.tms = 1'b0;
+    u_tap.running = 1'b1;
+    u_tap.idle(1);
+    read_idcode(idcode);
+    if (idcode != IDCODE_VALUE)
+      fail($sformatf("IDCODE %h after trst_n with TCK stopped", idcode));
+
+    // MBIST through the TAP, with a tile waiting
+    mbist_start();
+    place_plain(8'h91, "m4k12");
+    accepted_before = u_desc.accepted;
+    submit(8'h91);
+    polls = 0;
+    do begin
+      mbist_status(mbist);
+      polls++;
+      if (!mbist[0] && u_desc.accepted != accepted_before)
+        fail("descriptor accepted while MBIST runs");
+    end while (!mbist[0] && polls < 400);
+    if (!mbist[0])
+      fail("MBIST never finished");
+    else if (!mbist[1] || mbist[23:2] != 0)
+      fail($sformatf("MBIST failed: status %h", mbist));
+    $display("tap: MBIST done after %0d status reads", polls);
+    wait_done(8'h91, 20000);
+
+    // trst_n stops a run
+    mbist_start();
+    u_tap.idle(20);
+    trst_n = 1'b0;
+    #50;
+    trst_n = 1'b1;
+    u_tap.idle(2);
+    place_plain(8'h92, "m5k20");
+    submit(8'h92);
+    wait_done(8'h92, 20000);
+  endtask
+
+  // nothing offered
+  task automatic test_idle();
+    realtime start;
+    int active;
+    watchdog_cycles = 10000;
+    start = $realtime;
+    active = 0;
+    repeat (3000) begin
+      @(posedge clk);
+      if (ptw_req_valid || m_axi_arvalid || m_axi_awvalid || m_axi_wvalid)
+        active++;
+    end
+    if (active != 0)
+      fail($sformatf("ports active on %0d idle cycles", active));
+    $display("FIGURE idle_start_ns %.1f", start);
+    $display("FIGURE idle_end_ns %.1f", $realtime);
+  endtask
+
+  // frozen on a weight fault while the save and the next tile's loads run
+  task automatic test_frozen();
+    int slot;
+    logic [31:0] status;
+    logic [7:0] epoch;
+    logic [47:0] fault_va;
+    logic [47:0] wgt_va;
+    realtime start;
+    watchdog_cycles = 60000;
+    u_memory.latency = 150;
+    u_walker.latency_min = 100;
+    u_walker.latency_max = 150;
+    clear_sticky();
+    read_epoch(epoch);
+
+    wgt_va = region(8'hA1) + 48'h80_1000 - 48'd1024;
+    place_tile(8'hA1, "workload", "workload_t0", region(0), 24'd256, wgt_va, region(8'hA1) + 48'hC0_0000,
+               24'd32, 1'b0);
+    place_tile(8'hA2, "workload", "workload_t1", region(0), 24'd256, region(8'hA2) + 48'h80_0000,
+               region(8'hA2) + 48'hC0_0000, 24'd32, 1'b0);
+    fault_va = wgt_va + 48'd1024;
+    set_page_fault(fault_va, 1'b1);
+    submit(8'hA1);
+    submit(8'hA2);
+    wait (u_walker.faults_sent > 0);
+    start = $realtime;
+    wait_slot(8'hA1, 2000, slot, status);
+    check_slot(8'hA1, slot, status, 1'b0, 128 / N, fault_va, epoch);
+    wait_cycles(1500);
+    $display("FIGURE frozen_start_ns %.1f", start);
+    $display("FIGURE frozen_end_ns %.1f", $realtime);
+    wait_done(8'hA2, 30000);
+    set_page_fault(fault_va, 1'b0);
+    begin
+      bit accepted;
+      slot_command(slot, ACTION_REISSUE, status[15:8], epoch, accepted);
+      if (!accepted)
+        fail("reissue of the frozen tile rejected");
+    end
+    wait_done(8'hA1, 30000);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "shapes": test_shapes();
+      "faults": test_faults();
+      "slots": test_slots();
+      "late_fault": test_late_fault();
+      "registers": test_registers();
+      "reset_engine": test_reset_engine();
+      "reset_host": test_reset_host();
+      "tap": test_tap();
+      "idle": test_idle();
+      "frozen": test_frozen();
+      default: fail($sformatf("no test named %s", name));
+    endcase
+  endtask
