@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 3_power
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+# global placement, then chains by location
+global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# electrical repair, legal places
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# timing repair before the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# placed timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -format summary > $report_dir/place_worst.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout cap slew} > $report_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $report_dir/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+set summary [open $report_dir/place_summary.rpt w]
+puts $summary "wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $summary "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
+close $summary
+report_design_area
+
+save_stage 4_place

@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 2_scan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bumps: VDD on the pitch, VSS half a pitch off in x and y, centred on the die
+set bump_half [expr {$bump_pitch / 2}]
+set bump_x [expr {fmod($die_width - $bump_half, $bump_pitch) / 2}]
+set bump_y [expr {fmod($die_height - $bump_half, $bump_pitch) / 2}]
+
+# the array is the hot spot, so it gets straps at half the pitch on every layer above the rails
+lassign [array_region] array_llx array_lly array_urx array_ury
+proc band {low high pitch origin} {
+    set first [expr {ceil(($low - $origin) / $pitch) * $pitch + $origin}]
+    set count [expr {max(0, int(floor(($high - $first) / $pitch)) + 1)}]
+    list $first $count
+}
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+
+# rails
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+
+# lower straps, M5 and M7 upright, M6 across
+set strap_pitch 5.4
+set dense_pitch [expr {$strap_pitch / $array_strap_factor}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+lassign [band $array_llx $array_urx $strap_pitch [expr {$core_llx + 0.3 + $dense_pitch}]] first count
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+    -offset [expr {$first - $core_llx}] -number_of_straps $count
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+lassign [band $array_lly $array_ury $strap_pitch [expr {$core_lly + 0.513 + $dense_pitch}]] first count
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
+    -offset [expr {$first - $core_lly}] -number_of_straps $count
+set m7_pitch [expr {2 * $strap_pitch}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset 1.0
+lassign [band $array_llx $array_urx $m7_pitch [expr {$core_llx + 1.0 + $m7_pitch / 2}]] first count
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch \
+    -offset [expr {$first - $core_llx}] -number_of_straps $count
+
+# bump mesh, each VDD strap centred under a VDD bump and each VSS strap under a VSS bump
+set mesh_width 2.0
+set mesh_spacing [expr {$bump_half - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+    -offset [expr {$bump_y - $mesh_width / 2 - $core_lly}] -extend_to_boundary
+lassign [band $array_lly $array_ury $bump_pitch [expr {$bump_y + $bump_half / 2}]] first count
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+    -offset [expr {$first - $mesh_width / 2 - $core_lly}] -number_of_straps $count
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+    -offset [expr {$bump_x - $mesh_width / 2 - $core_llx}] -extend_to_boundary
+lassign [band $array_llx $array_urx $bump_pitch [expr {$bump_x + $bump_half / 2}]] first count
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+    -offset [expr {$first - $mesh_width / 2 - $core_llx}] -number_of_straps $count
+
+# vias above M6 are spread to the cut spacing rules of the deck
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macros, whose supply pins run across on M4
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# bump sites for the drop analysis
+set report [open $report_dir/bumps.rpt w]
+for {set x $bump_x} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $bump_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+        puts $report [format "VDD M9 %.3f %.3f" $x $y]
+        set vss_x [expr {$x + $bump_half}]
+        set vss_y [expr {$y + $bump_half}]
+        if {$vss_x < $die_width && $vss_y < $die_height} {
+            puts $report [format "VSS M9 %.3f %.3f" $vss_x $vss_y]
+        }
+    }
+}
+close $report
+
+save_stage 3_power
