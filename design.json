@@ -67,16 +67,33 @@
   "bench": {
     "top": "mxu_tb",
     "files": [
+      "tb/mxu_tb_axi_memory.sv",
+      "tb/mxu_tb_walker.sv",
+      "tb/mxu_tb_ahb_master.sv",
+      "tb/mxu_tb_tap_driver.sv",
+      "tb/mxu_tb_desc_driver.sv",
       "tb/mxu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=shapes",
+      "+test=faults",
+      "+test=slots",
+      "+test=late_fault",
+      "+test=registers",
+      "+test=reset_engine",
+      "+test=reset_host",
+      "+test=tap",
+      "+test=idle",
+      "+test=frozen"
     ]
   },
   "spec": "doc/plan.rst",
