@@ -1,5 +1,3 @@
--- fault controller and walk trackers, one rule firing per clk cycle
-
 const
   TILES: 2;
   SLOTS: 2;

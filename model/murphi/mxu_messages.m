@@ -1,5 +1,3 @@
--- messages between host, sequencer, agus, tlb, walker and fault controller
-
 const
   TILES: 2;
   SLOTS: 2;

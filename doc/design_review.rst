@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and again later from the plan and the requirements alone. Every row below is a failing case worked through the plan as it stood, with the fix now in the Sastamala-MXU specification and the testbench run (``test=NAME``) or flow step that covers it. Rows DR-01 to DR-15 come from the first review and rows SR-1 to SR-6 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - Walk id 0 is outstanding when ``rst_n`` is pulsed alone. A walk after the reset reuses id 0 for another page, and the old response fills it, so loads and stores go to the wrong physical page.
+     - high
+     - The response echoes its VPN (``ptw_rsp_vpn``) and is accepted only when id and VPN match an outstanding walk that is not stale.
+     - ``test=shapes`` (reordered, duplicated and junk responses), ``test=reset_engine`` (stale responses after ``rst_n``), message model
+   * - DR-02
+     - Both save slots hold faulted tiles, a completed tile then faults on its store page and the next tile on a load page. No slot is free and a reissue needs a free bank, so only an abort ends the hang.
+     - high
+     - A tile enters a bank only with a reserved save slot, which is released at its first store or on abort.
+     - ``test=slots``, both protocol models
+   * - DR-03
+     - A fault during ``hresetn`` alone is lost because the registers and ``irq`` come back at reset values. After ``rst_n`` alone the host reissues a slot that no longer exists.
+     - high
+     - Slot state is kept in the engine and ``irq`` is a level derived from it. ``rst_n`` sets the sticky ``rst_seen`` bit, and commands carry the slot, its sequence number and the epoch.
+     - ``test=reset_engine``, ``test=reset_host``, ``test=faults``
+   * - DR-04
+     - With one weight row per page and a fault at k = 100, k-blocks 12 to 15 have all their activations and would run with stale weights, so the saved resume point is wrong.
+     - high
+     - The resume point is the first k-block whose activations or weights are incomplete, and only the faulting tile stops loading.
+     - ``test=faults``
+   * - DR-05
+     - With TCK stopped a synchronously reset TAP ignores ``trst_n``, and an AHB write in the first ``hclk`` cycle after ``hresetn`` is lost behind a synchronizer.
+     - medium
+     - TAP state, instruction register and TDO enable reset asynchronously on ``trst_n``. The AHB-Lite slave resets directly from ``hresetn``.
+     - ``test=tap``, ``test=reset_host``
+   * - DR-06
+     - At the LEF sizes the planned macro rows need 244 um on a 207 um die, and the west column has no room for the TLB.
+     - high
+     - Macros stand in back-to-back pairs with pins outward, in a west column, a north-center row and an east column, checked against the LEF sizes.
+     - floorplan step and floorplan check
+   * - DR-07
+     - Every beat writes all four single-port activation macros while the array reads one of them each cycle, so a tile takes 5,120 cycles (80%).
+     - high
+     - K-block j of row m is stored in macro (m + j) mod 4. Beats are staged and written into the three macros not being read, the fourth one cycle later.
+     - ``test=workload``, single-port assertion in the activation buffer, active in every run
+   * - DR-08
+     - ``rst_n`` falls just after an edge while ``desc_ready`` is high. The synchronous reset keeps it high at the next edge, so the source sees a descriptor accepted that the cleared queue drops.
+     - high
+     - Every valid and ready output of an engine port is gated by the asynchronously asserted synchronized reset.
+     - ``test=reset_engine``
+   * - DR-09
+     - An early macro clock sized at SS is only about 37 ps early at FF, which leaves about -8 ps of hold on some 2,180 macro input pins.
+     - medium
+     - The early branch is sized at FF, and setup into macro inputs is budgeted at 490 ps.
+     - clock tree step, hold sign-off at FF
+   * - DR-10
+     - Four walk ids and 64 outstanding reads give about 950 cycles of start-up against a budget of 862, so utilization is 94.5%.
+     - high
+     - 16 walks and 160 reads outstanding, the weight page first, and k-block 0 and the last stores row by row.
+     - ``test=workload``
+   * - DR-11
+     - With 4 KiB output strides a tile needs 136 walks, which four ids take 5,100 cycles to finish. With 16 KiB strides the output pages fall into 32 sets and are evicted before the store.
+     - high
+     - 16 walk ids and a set index of VPN[6:0] XOR VPN[13:7].
+     - ``test=shapes`` (rows 4 KiB and 16 KiB apart)
+   * - DR-12
+     - A walk fill lands one cycle after a lookup of the same page read its set. The lookup misses, finds no tracker and walks again, leaving two ways with one tag.
+     - low
+     - A walk stays matchable until every lookup that read its set before the fill has retired.
+     - ``test=shapes``, pipeline model
+   * - DR-13
+     - A complete 8x8 multiply with its carry-propagate add takes about 960 ps at SS with RVT against 646 ps.
+     - high
+     - The product is registered in carry-save form and the carry-propagate add moves to the second stage.
+     - synthesis and placed timing at SS in ``func``
+   * - DR-14
+     - The array draws at least 36 mW in about 6,400 um2, and a grid sized for the average density drops about 4.7% over it.
+     - high
+     - The array region is spread to about 96 x 87 um, with M8 and M9 straps at 2.0 um and half pitch over it and M5 to M7 to match.
+     - power grid step, IR-drop sign-off
+   * - DR-15
+     - 38,000 cells in 80 x 80 um are placed at 71% before scan and up to 88% after, where legalization loses about 130 ps.
+     - medium
+     - The array region is planned at about 55% local density.
+     - placement step, floorplan check (array density at most 60%)
+   * - SR-1
+     - Tiles A and B fill both slots while tile C, loading ahead, holds both activation groups. A is reissued and gets a bank but no group, and C cannot compute without a slot, so the engine hangs with every page mapped.
+     - high
+     - A tile's data loads start only after its save slot is reserved, and loads are issued in compute order. Translation may still run ahead.
+     - ``test=slots``, message model
+   * - SR-2
+     - The host unmaps a finished tile's output page and maps the same VPN elsewhere. The next tile's store hits the old TLB entry and overwrites a freed physical page with no fault.
+     - high
+     - ``TLB_INV`` invalidates one page or all entries, marks walks in flight stale and completes only after AXI transactions that were outstanding at the command have finished.
+     - ``test=registers``, message model
+   * - SR-3
+     - A tile with one k-block stores row 0 while the walk for activation row 100 is outstanding. The walk faults after the slot was released, and an abort leaves part of the result in memory.
+     - high
+     - The first store waits until every activation, weight and output page of the tile has translated without fault.
+     - ``test=late_fault``, message model
+   * - SR-4
+     - Tile B stores over the activations of tile A, which faulted and was saved. The reissued A loads B's results and stores a wrong answer with no error.
+     - high
+     - The descriptor barrier bit holds a tile's loads and stores until every earlier tile has stored or been aborted. Without it, tiles may complete in any order.
+     - ``test=slots``, message model
+   * - SR-5
+     - With M = 8 and K = 24, the weight shift of k-block 2 overlaps the switch marker of k-block 1 in the east columns, so short tiles compute with wrong weights.
+     - high
+     - Consecutive k-block starts are at least 2N-1 = 15 cycles apart, with the weight shift skewed by row.
+     - ``test=shapes`` (M = 8, K = 24 and other short tiles)
+   * - SR-6
+     - ``rst_n`` resets the slot fill counts, so a delayed abort for slot 0 with sequence number 1 matches a new tile that faulted into slot 0 after the reset and aborts it silently.
+     - high
+     - Commands carry the ``EPOCH`` count of engine resets, kept in the ``hclk`` domain, and a command in the crossing when ``rst_n`` asserts is dropped and flagged.
+     - ``test=reset_engine``, ``test=faults``, both protocol models
