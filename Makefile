@@ -1,0 +1,35 @@
+# build and check targets of the mxu block
+SHELL := /bin/bash
+
+include flow/flow.mk
+include model/model.mk
+-include checks/checks.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: all bench function early equiv ci signoff
+
+all: place
+
+bench:
+	bash tb/run_bench.sh
+
+# bench on the RTL, mutants, design description and the lock
+function:
+	$(SIGNOFF) run signoff/mxu.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function
+
+# constraints and taps on the placed layout
+early: place
+	$(SIGNOFF) run signoff/mxu.toml --early $(FLOW_DIR)/4_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# the last netlist of the flow against the RTL
+EQUIV_NETLIST ?= $(NETLIST)
+equiv: $(EQUIV_NETLIST)
+	bash tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages build/equiv
+
+ci: function place early flow-check flow-check-bad equiv
+
+signoff: place
+	$(SIGNOFF) run signoff/mxu.toml -j $(SIGNOFF_CORES)
