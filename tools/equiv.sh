@@ -63,7 +63,9 @@ cp -r "$stages" "$work/in/stages"
 
 libs_yaml=$(printf "'%s', " "${liberty[@]}")
 cat > "$work/job.yaml" <<EOF
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'mxu'
 verilog_design2_top: 'mxu'
 liberty_files: [${libs_yaml%, }]
