@@ -683,19 +683,24 @@ module mxu_axi (
   end
 
   // protocol checks
-  always_ff @(posedge clk) begin
-    if (rst_ni) begin
-      assert (reads_open <= 8'(READS_MAX))
-        else $error("more reads outstanding than allowed");
-      assert (writes_open <= 6'(WRITES_MAX))
-        else $error("more writes outstanding than allowed");
-      assert (!(r_valid_q && rdata_count == 3'(RDATA_DEPTH)))
-        else $error("read data queue overflow");
-      assert (!(st_wr_valid && store_wr - store_free == 3'd4))
-        else $error("store entry overflow");
-      assert (!(r_valid_q && job_empty[r_id_q] && rdata_empty))
-        else $error("read data without a load job");
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    reads_open <= 8'(READS_MAX))
+    else $error("more reads outstanding than allowed");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    writes_open <= 6'(WRITES_MAX))
+    else $error("more writes outstanding than allowed");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(r_valid_q && rdata_count == 3'(RDATA_DEPTH)))
+    else $error("read data queue overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(st_wr_valid && store_wr - store_free == 3'd4))
+    else $error("store entry overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(r_valid_q && job_empty[r_id_q] && rdata_empty))
+    else $error("read data without a load job");
 
 endmodule

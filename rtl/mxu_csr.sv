@@ -41,7 +41,7 @@ module mxu_csr (
   input  logic            late_fault
 );
 
-  localparam int SnapshotWidth = 147;
+  localparam int SnapshotWidth = 146;
 
   localparam logic [9:0] AddrId = 10'h000;
   localparam logic [9:0] AddrCtrl = 10'h001;
@@ -131,7 +131,6 @@ module mxu_csr (
   logic [SnapshotWidth-1:0] snapshot;
   logic [SnapshotWidth-1:0] snapshot_next;
   logic                     snapshot_update;
-  logic                     snap_busy;
   logic                     snap_stopped;
   logic                     snap_inv_busy;
   logic [1:0]               snap_full;
@@ -141,7 +140,7 @@ module mxu_csr (
   logic [1:0][47:0]         snap_va;
   logic [1:0][7:0]          snap_tag;
 
-  assign engine_levels = {slot_tag, slot_va, slot_seq, slot_resume, slot_kind, slot_full, tlb_inv_busy, eng_stopped, eng_busy};
+  assign engine_levels = {slot_tag, slot_va, slot_seq, slot_resume, slot_kind, slot_full, tlb_inv_busy, eng_stopped};
 
   mxu_csr_snapshot #(.W(SnapshotWidth)) u_snapshot (
     .clk          (clk),
@@ -156,7 +155,19 @@ module mxu_csr (
     .update       (snapshot_update)
   );
 
-  assign {snap_tag, snap_va, snap_seq, snap_resume, snap_kind, snap_full, snap_inv_busy, snap_stopped, snap_busy} = snapshot;
+  assign {snap_tag, snap_va, snap_seq, snap_resume, snap_kind, snap_full, snap_inv_busy, snap_stopped} = snapshot;
+
+  // busy level
+  // busy takes its own synchronizer rather than the snapshot, whose handshake
+  // refreshes only every 20 ns, so a read soon after the last write response sees it
+  logic busy_sync;
+
+  mxu_sync u_busy_sync (
+    .clk    (hclk),
+    .rst_ni (hresetn),
+    .d      (eng_busy),
+    .q      (busy_sync)
+  );
 
   // engine events
   logic bus_err_event;
@@ -506,8 +517,8 @@ module mxu_csr (
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     assign slot_filled[s] = snapshot_update
-                          & snapshot_next[3 + s]
-                          & (!snap_full[s] | (snapshot_next[19 + 8 * s +: 8] != snap_seq[s]));
+                          & snapshot_next[2 + s]
+                          & (!snap_full[s] | (snapshot_next[18 + 8 * s +: 8] != snap_seq[s]));
 
     mxu_icg u_epoch_gate (
       .clk     (hclk),
@@ -530,7 +541,7 @@ module mxu_csr (
   logic [1:0][31:0] slot_status_word;
 
   assign status_word = {20'd0, late_fault_seen, bus_err_seen, cmd_err, rst_seen,
-                        4'd0, snap_inv_busy | (inv_wait != 2'd0), engine_reset, snap_stopped, snap_busy};
+                        4'd0, snap_inv_busy | (inv_wait != 2'd0), engine_reset, snap_stopped, busy_sync};
 
   for (genvar s = 0; s < 2; s++) begin : g_slot_word
     assign slot_status_word[s] = {snap_tag[s], slot_epoch[s], snap_seq[s], snap_resume[s], snap_kind[s], snap_full[s]};

@@ -77,6 +77,7 @@ module mxu_fault #(
   output logic [47:0]  slot_va [2],
   output logic [7:0]   slot_tag [2],
 
+  input  logic         mbist_active,
   input  logic         bist_en,
   input  logic         bist_ce,
   input  logic         bist_we,
@@ -488,6 +489,7 @@ module mxu_fault #(
     logic release_slot;
     logic fill;
     logic command;
+    logic mbist_drop;
     logic record_en;
     logic record_clk;
     logic desc_en;
@@ -502,7 +504,9 @@ module mxu_fault #(
                           && slot_state[s] == SLOT_RESERVED;
     assign fill = fill_now && fill_slot == 1'(s);
     assign command = cmd_take && csr_cmd_slot == 1'(s);
+    assign mbist_drop = mbist_active && slot_state[s] == SLOT_FULL;
     assign record_en = !rst_ni || admit || load_fault || store_fault || release_slot || fill || command
+                       || mbist_drop
                        || (done_valid && done_slot == 1'(s))
                        || (park_valid && park_slot == 1'(s));
     assign desc_en = admit;
@@ -580,6 +584,10 @@ module mxu_fault #(
         if (command) begin
           slot_state_q <= csr_cmd_action == ACTION_REISSUE ? SLOT_RESERVED : SLOT_FREE;
         end
+        // the march overwrites the save macros, so a saved tile is lost
+        if (mbist_drop) begin
+          slot_state_q <= SLOT_FREE;
+        end
       end
     end
 
@@ -624,20 +632,25 @@ module mxu_fault #(
   end
 
   // protocol checks
-  always_ff @(posedge clk) begin
-    if (rst_ni) begin
-      assert (!(first_store_valid && slot_state[first_store_slot] == SLOT_RESERVED
-                && (pending_load[first_store_slot] || pending_store[first_store_slot])))
-        else $error("first store of a tile with a pending fault");
-      assert (!(first_store_valid && slot_state[first_store_slot] == SLOT_FULL))
-        else $error("store of a tile held in a full save slot");
-      assert (!(admit_valid && slot_state[admit_slot] != SLOT_FREE))
-        else $error("admission into a slot that is not free");
-      assert (!((park_valid || restore_valid) && state != IDLE))
-        else $error("fault controller event while busy");
-      assert (!(state == SAVE && !(inflight_zero && st_xrd_idle)))
-        else $error("save started with compute or store reads in flight");
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(first_store_valid && slot_state[first_store_slot] == SLOT_RESERVED
+      && (pending_load[first_store_slot] || pending_store[first_store_slot])))
+    else $error("first store of a tile with a pending fault");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(first_store_valid && slot_state[first_store_slot] == SLOT_FULL))
+    else $error("store of a tile held in a full save slot");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(admit_valid && slot_state[admit_slot] != SLOT_FREE))
+    else $error("admission into a slot that is not free");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !((park_valid || restore_valid) && state != IDLE))
+    else $error("fault controller event while busy");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(state == SAVE && !(inflight_zero && st_xrd_idle)))
+    else $error("save started with compute or store reads in flight");
 
 endmodule

@@ -509,15 +509,23 @@ module mxu_ld_agu (
       lookups_open <= '0;
     end else begin
       lookups_open <= lookups_open + 4'(ld_lk_valid && ld_lk_ready) - 4'(ld_rs_valid);
-      assert (!(ld_ar_valid && head_lookup && rsp_empty))
-        else $error("read request before its translation returned");
-      assert (!(ld_ar_valid && job_faulted))
-        else $error("read request of a faulted load job");
-      assert (!(ld_rs_valid && lookups_open == 4'd0))
-        else $error("translation response without a lookup");
-      assert (!(ld_req_valid && req_valid == 2'b11))
-        else $error("load request queue overflow");
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(ld_ar_valid && head_lookup && rsp_empty))
+    else $error("read request before its translation returned");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(ld_ar_valid && job_faulted))
+    else $error("read request of a faulted load job");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(ld_rs_valid && lookups_open == 4'd0))
+    else $error("translation response without a lookup");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(ld_req_valid && req_valid == 2'b11))
+    else $error("load request queue overflow");
 
 endmodule

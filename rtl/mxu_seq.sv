@@ -157,8 +157,8 @@ module mxu_seq (
   assign barrier_clear = order_valid == 2'b00 && slot_busy == 2'b00 && st_idle && !fault_busy
                          && bank_busy == 2'b00;
   assign free_slot = slot_busy[0];
-  assign admit = queue_valid[queue_head] && !csr_stop && !reissue_valid && slot_busy != 2'b11
-                 && !admit_valid && (!head_barrier || barrier_clear);
+  assign admit = queue_valid[queue_head] && !csr_stop && !mbist_active && !reissue_valid
+                 && slot_busy != 2'b11 && !admit_valid && (!head_barrier || barrier_clear);
 
   // prefetch selection
   logic       pf_reissue_pend;
@@ -610,9 +610,13 @@ module mxu_seq (
   logic status_clk;
   logic busy_next;
   logic stopped_next;
+  logic [1:0] bank_held;
 
+  // a bank released in this cycle no longer counts, so busy falls a cycle sooner
+  assign bank_held = bank_busy & ~(2'(st_bank_release_valid) << st_bank_release_bank)
+                     & ~(2'(bank_release_valid) << bank_release_bank);
   assign busy_next = admit || order_valid != 2'b00 || slot_reserved != 2'b00 || !st_idle || fault_busy
-                     || bank_busy != 2'b00;
+                     || bank_held != 2'b00;
   assign stopped_next = csr_stop && !busy_next;
 
   mxu_icg u_icg_status (
@@ -633,17 +637,20 @@ module mxu_seq (
   end
 
   // protocol checks
-  always_ff @(posedge clk) begin
-    if (rst_ni) begin
-      assert (!(kb_retire && inflight[kb_retire_bank] == 6'd0))
-        else $error("k-block retired without one in flight");
-      assert (!(order_push && order_valid == 2'b11 && !order_pop))
-        else $error("order list overflow");
-      assert (!(head_send && !head_group_hit))
-        else $error("k-block sent before its group load issued");
-      assert (!(head_send && slot_pending_load[head] && ctx_next[head] >= slot_resume[head]))
-        else $error("k-block sent at or past the resume point of a faulted tile");
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(kb_retire && inflight[kb_retire_bank] == 6'd0))
+    else $error("k-block retired without one in flight");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(order_push && order_valid == 2'b11 && !order_pop))
+    else $error("order list overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(head_send && !head_group_hit))
+    else $error("k-block sent before its group load issued");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(head_send && slot_pending_load[head] && ctx_next[head] >= slot_resume[head]))
+    else $error("k-block sent at or past the resume point of a faulted tile");
 
 endmodule

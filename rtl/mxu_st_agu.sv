@@ -622,21 +622,26 @@ module mxu_st_agu (
   end
 
   // protocol checks
-  always_ff @(posedge clk) begin
-    if (rst_ni) begin
-      assert (!(issue && !(ctx_check_scanned[head_ctx] && ctx_check_open[head_ctx] == 4'd0
-                           && !ctx_check_fail[head_ctx] && ctx_loaded[head_ctx])))
-        else $error("store issued before the tile's pages all translated");
-      assert (!(st_cancel_valid && ctx_active[st_cancel_bank] && (ctx_stored[st_cancel_bank]
-                                                                  || ctx_queued[st_cancel_bank] != 4'd0)))
-        else $error("cancel of a tile that has stored");
-      assert (!(st_start_valid && ctx_active[st_start_bank]))
-        else $error("store context started twice");
-      assert (!(st_wr_valid && addr_wr == addr_rd))
-        else $error("store data without an address");
-      assert (!(head_need && row_pop && rsp_empty))
-        else $error("store row left before its translation returned");
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(issue && !(ctx_check_scanned[head_ctx] && ctx_check_open[head_ctx] == 4'd0
+                 && !ctx_check_fail[head_ctx] && ctx_loaded[head_ctx])))
+    else $error("store issued before the tile's pages all translated");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(st_cancel_valid && ctx_active[st_cancel_bank] && (ctx_stored[st_cancel_bank]
+                                                        || ctx_queued[st_cancel_bank] != 4'd0)))
+    else $error("cancel of a tile that has stored");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(st_start_valid && ctx_active[st_start_bank]))
+    else $error("store context started twice");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(st_wr_valid && addr_wr == addr_rd))
+    else $error("store data without an address");
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(head_need && row_pop && rsp_empty))
+    else $error("store row left before its translation returned");
 
 endmodule

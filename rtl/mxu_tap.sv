@@ -159,7 +159,9 @@ module mxu_tap (
   );
 
   // reset with the controller to withdraw the request with tck stopped
-  always_ff @(posedge tck or negedge trst_n) begin
+  // the request rises on the falling edge in Update-DR, where 1149.1 updates a data register, so the
+  // engine blocks its descriptor port before the controller reaches Run-Test/Idle
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       mbist_start_req <= 1'b0;
     else if (state == TestLogicReset)

@@ -34,6 +34,7 @@ module mxu_tlb (
   output logic        inv_busy,
   output logic        axi_drain_req,
   input  logic        axi_drain_done,
+  input  logic        mbist_active,
 
   output logic        ptw_req_valid,
   input  logic        ptw_req_ready,
@@ -936,15 +937,23 @@ module mxu_tlb (
   end
 
   // invalidation sequence
-  assign inv_go = rst_ni && inv_state == INV_IDLE && (inv_valid || inv_pending);
-  assign inv_go_all = inv_pending || inv_all;
+  // the march overwrites every way, so the end of an MBIST run invalidates all
+  // entries and marks the walks then outstanding stale
+  logic mbist_seen;
+  logic mbist_inv;
+  logic inv_request;
+
+  assign mbist_inv = mbist_seen && !mbist_active;
+  assign inv_request = inv_valid || mbist_inv;
+  assign inv_go = rst_ni && inv_state == INV_IDLE && (inv_request || inv_pending);
+  assign inv_go_all = inv_pending || inv_all || mbist_inv;
   assign inv_busy = inv_state != INV_IDLE || inv_pending;
 
   logic inv_clk;
 
   mxu_icg u_inv_gate (
     .clk     (clk),
-    .en      (!rst_ni || inv_valid || inv_busy || axi_drain_req),
+    .en      (!rst_ni || inv_request || inv_busy || axi_drain_req || (mbist_active && !mbist_seen)),
     .test_en (test_en),
     .gclk    (inv_clk)
   );
@@ -958,8 +967,10 @@ module mxu_tlb (
       inv_issued <= 1'b0;
       drain_guard <= '0;
       axi_drain_req <= 1'b0;
+      mbist_seen <= 1'b0;
     end else begin
       axi_drain_req <= inv_go;
+      mbist_seen <= mbist_active;
       if (drain_guard != 2'd0)
         drain_guard <= drain_guard - 2'd1;
 
@@ -970,7 +981,7 @@ module mxu_tlb (
         drain_guard <= 2'd3;
         inv_state <= inv_go_all ? INV_DRAIN : INV_LOOKUP;
       end else begin
-        if (inv_valid)
+        if (inv_request)
           inv_pending <= 1'b1;
         if (inv_op_go)
           inv_issued <= 1'b1;
