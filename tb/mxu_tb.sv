@@ -662,6 +662,20 @@ module mxu_tb;
       fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
   endtask
 
+  // busy crosses into hclk through a synchronizer, so it falls a few hclk cycles after the
+  // last write response
+  task automatic wait_not_busy(input int max_reads);
+    logic [31:0] data;
+    int reads;
+    reads = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      reads++;
+    end while (data[0] && reads < max_reads);
+    if (data[0])
+      fail($sformatf("STATUS.busy still set after %0d reads", reads));
+  endtask
+
   function automatic logic [11:0] slot_status_addr(input int slot);
     return 12'h020 + 12'(32 * slot);
   endfunction

@@ -422,6 +422,7 @@
                tile_out_va[8'h62], 24'd32, 1'b0);
     submit(8'h64);
     wait_done(8'h64, 10000);
+    wait_not_busy(8);
     expect_reg(REG_STATUS, 32'hF0F, 32'h0, "STATUS at the end");
   endtask
 
@@ -614,6 +615,7 @@
     bit [63:0] pattern;
     int polls;
     int accepted_before;
+    int accepted_at_read;
     bit [3:0] bypass_codes [3] = '{4'b1111, 4'b0000, 4'b0010};
     watchdog_cycles = 400000;
     u_memory.latency = 30;
@@ -665,10 +667,13 @@
     accepted_before = u_desc.accepted;
     submit(8'h91);
     polls = 0;
+    // the count is taken before the status read, whose capture comes later, so a run still
+    // reported as not done was running when the count was taken
     do begin
+      accepted_at_read = u_desc.accepted;
       mbist_status(mbist);
       polls++;
-      if (!mbist[0] && u_desc.accepted != accepted_before)
+      if (!mbist[0] && accepted_at_read != accepted_before)
         fail("descriptor accepted while MBIST runs");
     end while (!mbist[0] && polls < 400);
     if (!mbist[0])
