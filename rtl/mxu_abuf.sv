@@ -32,7 +32,7 @@ module mxu_abuf (
   output logic [3:0]   bist_fail
 );
 
-  localparam int STAGES = 2;
+  localparam int STAGES = 4;
 
   logic ctrl_clk;
   logic select_clk;
@@ -41,27 +41,35 @@ module mxu_abuf (
   logic [255:0] stage_data [STAGES];
   logic         stage_group [STAGES];
   logic [6:0]   stage_row [STAGES];
-  logic [1:0]   count;
-  logic         head;
-  logic         tail;
+  logic [3:0]   written [STAGES];
+  logic [2:0]   count;
+  logic [1:0]   head;
+  logic [1:0]   next;
+  logic [1:0]   tail;
   logic         push;
-  logic         pop;
-  logic [3:0]   written;
-  logic [3:0]   write_now;
-  logic [3:0]   lane_done;
+  logic         pop_head;
+  logic         pop_next;
 
   logic         head_valid;
   logic [6:0]   head_row;
   logic         head_group;
+  logic         next_valid;
+  logic [6:0]   next_row;
+  logic         next_group;
+  logic [3:0]   head_write;
+  logic [3:0]   next_write;
+  logic [3:0]   head_done;
+  logic [3:0]   next_done;
   logic [7:0]   landed [2];
 
-  logic [3:0]   ce;
   logic [3:0]   we;
+  logic [3:0]   head_we;
+  logic [3:0]   next_we;
   logic [3:0]   rd_hit;
   logic [63:0]  rdata [4];
   logic [1:0]   rd_select;
 
-  assign abuf_wr_ready = count != 2'(STAGES);
+  assign abuf_wr_ready = count != 3'(STAGES);
   assign push = abuf_wr_valid & abuf_wr_ready;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
@@ -69,7 +77,7 @@ module mxu_abuf (
 
     mxu_icg u_stage_gate (
       .clk     (clk),
-      .en      (push && (tail == 1'(s))),
+      .en      (push && (tail == 2'(s))),
       .test_en (test_en),
       .gclk    (stage_clk)
     );
@@ -81,24 +89,44 @@ module mxu_abuf (
     end
   end
 
-  assign head_valid = count != 2'd0;
+  assign next = head + 2'd1;
+  assign head_valid = count != 3'd0;
   assign head_row = stage_row[head];
   assign head_group = stage_group[head];
+  assign next_valid = count > 3'd1 && {next_group, next_row} != {head_group, head_row};
+  assign next_row = stage_row[next];
+  assign next_group = stage_group[next];
 
   // lane writes
   // lane j of a row goes to macro (row + j) mod 4. A lane waits while the
-  // feeder reads its macro, so the beat lands over one or two cycles.
+  // feeder reads its macro. The second staged beat takes the macros that
+  // the head leaves free, so rows land at up to four in five cycles while
+  // the feeder reads right behind them.
   for (genvar i = 0; i < 4; i++) begin : g_hit
     assign rd_hit[i] = rd_valid && (rd_macro == 2'(i));
   end
 
   always_comb begin
-    for (int j = 0; j < 4; j++)
-      write_now[j] = head_valid & ~written[j] & ~rd_hit[2'(head_row[1:0] + 2'(j))];
+    head_we = '0;
+    next_we = '0;
+    for (int j = 0; j < 4; j++) begin
+      head_write[j] = head_valid & ~written[head][j] & ~rd_hit[2'(head_row[1:0] + 2'(j))];
+      if (head_write[j])
+        head_we[2'(head_row[1:0] + 2'(j))] = 1'b1;
+    end
+    for (int j = 0; j < 4; j++) begin
+      next_write[j] = next_valid & ~written[next][j] & ~rd_hit[2'(next_row[1:0] + 2'(j))]
+                    & ~head_we[2'(next_row[1:0] + 2'(j))];
+      if (next_write[j])
+        next_we[2'(next_row[1:0] + 2'(j))] = 1'b1;
+    end
   end
 
-  assign lane_done = written | write_now;
-  assign pop = head_valid && (lane_done == 4'hf);
+  assign we = head_we | next_we;
+  assign head_done = written[head] | head_write;
+  assign next_done = written[next] | next_write;
+  assign pop_head = head_valid && (head_done == 4'hf);
+  assign pop_next = pop_head && next_valid && (next_done == 4'hf);
 
   mxu_icg u_ctrl_gate (
     .clk     (clk),
@@ -110,28 +138,27 @@ module mxu_abuf (
   always_ff @(posedge ctrl_clk) begin
     if (!rst_ni) begin
       count <= '0;
-      head <= 1'b0;
-      tail <= 1'b0;
-      written <= '0;
+      head <= '0;
+      tail <= '0;
+      for (int s = 0; s < STAGES; s++)
+        written[s] <= '0;
       landed[0] <= '0;
       landed[1] <= '0;
     end else begin
-      count <= count + 2'(push) - 2'(pop);
+      count <= count + 3'(push) - 3'(pop_head) - 3'(pop_next);
       if (push)
-        tail <= ~tail;
-      if (pop) begin
-        head <= ~head;
-        written <= '0;
-      end else begin
-        written <= lane_done;
-      end
+        tail <= tail + 2'd1;
+      head <= head + 2'(pop_head) + 2'(pop_next);
+      written[head] <= pop_head ? 4'h0 : head_done;
+      if (count > 3'd1)
+        written[next] <= pop_next ? 4'h0 : next_done;
 
       // a new load job of the group restarts its count
       for (int g = 0; g < 2; g++) begin
         if (abuf_alloc_valid && abuf_alloc_group == 1'(g))
           landed[g] <= '0;
-        else if (pop && head_group == 1'(g))
-          landed[g] <= landed[g] + 8'd1;
+        else
+          landed[g] <= landed[g] + 8'(pop_head && head_group == 1'(g)) + 8'(pop_next && next_group == 1'(g));
       end
     end
   end
@@ -140,23 +167,24 @@ module mxu_abuf (
 
   // macros
   for (genvar i = 0; i < 4; i++) begin : g_mem
-    logic [1:0]  lane;
-    logic [3:0]  lane_select;
+    logic [1:0]  head_lane;
+    logic [1:0]  next_lane;
     logic [63:0] wdata;
+    logic [7:0]  waddr;
+    logic        ce;
 
-    // and-or select keeps the enable low while the staging buffer is empty
-    assign lane = 2'(i) - head_row[1:0];
-    assign lane_select = 4'b0001 << lane;
-    assign we[i] = |(write_now & lane_select);
-    assign ce[i] = we[i] | rd_hit[i];
-    assign wdata = stage_data[head][64*lane +: 64];
+    assign head_lane = 2'(i) - head_row[1:0];
+    assign next_lane = 2'(i) - next_row[1:0];
+    assign wdata = head_we[i] ? stage_data[head][64*head_lane +: 64] : stage_data[next][64*next_lane +: 64];
+    assign waddr = head_we[i] ? {head_group, head_row} : {next_group, next_row};
+    assign ce = we[i] | rd_hit[i];
 
     mxu_sram_sp256x64 u_ram (
       .clk       (clk),
       .test_en   (test_en),
-      .ce        (ce[i]),
+      .ce        (ce),
       .we        (we[i]),
-      .addr      (we[i] ? {head_group, head_row} : rd_addr),
+      .addr      (we[i] ? waddr : rd_addr),
       .wdata     (wdata),
       .rdata     (rdata[i]),
       .bist_en   (bist_en),
@@ -177,11 +205,11 @@ module mxu_abuf (
     endproperty
     assert property (no_collision);
 
-    // enabled only to write or for a read that the feeder takes
-    property enable_used;
-      @(posedge clk) disable iff (!rst_ni) ce[i] |-> (we[i] || rd_hit[i]);
+    // one staged beat writes a macro at a time
+    property one_writer;
+      @(posedge clk) disable iff (!rst_ni) !(head_we[i] && next_we[i]);
     endproperty
-    assert property (enable_used);
+    assert property (one_writer);
   end
 
   // read data select

@@ -79,9 +79,11 @@ module mxu_array
   // skew lines
   // the switch marker runs one cycle ahead of its activation, so a PE takes
   // the new weight at the edge after the last product of the old k-block.
+  // The feeder holds its switch flag between rows, so the marker is taken
+  // only with a valid row and stays one cycle wide.
   for (genvar r = 0; r < N; r++) begin : g_skew
     assign act_skew[r][0] = in_act[8*r +: 8];
-    assign switch_skew[r][0] = in_switch;
+    assign switch_skew[r][0] = in_switch & in_valid;
     assign valid_skew[r][0] = in_valid;
 
     for (genvar k = 1; k <= r + 1; k++) begin : g_act
@@ -124,9 +126,11 @@ module mxu_array
     end
 
     // row clock gates
+    // the data clock also runs while a marker is in the row, so every
+    // switch_q is cleared before the gate closes
     mxu_icg u_data_gate (
       .clk     (clk),
-      .en      ((row_start | (busy_count != 4'd0) | ~rst_ni) & ~freeze[r]),
+      .en      ((row_start | switch_seen | (busy_count != 4'd0) | ~rst_ni) & ~freeze[r]),
       .test_en (test_en),
       .gclk    (data_clk)
     );

@@ -32,68 +32,103 @@ module mxu_wbuf (
   output logic [1:0]   bist_fail
 );
 
+  localparam int STAGES = 4;
+
   logic ctrl_clk;
-  logic beat_clk;
   logic select_clk;
 
-  logic [255:0] beat_data;
-  logic         beat_slot;
-  logic [5:0]   beat_index;
-  logic         busy;
-  logic [1:0]   part;
+  // staging buffer
+  logic [255:0] stage_data [STAGES];
+  logic         stage_slot [STAGES];
+  logic [5:0]   stage_beat [STAGES];
+  logic [2:0]   count;
+  logic [1:0]   head;
+  logic [1:0]   tail;
   logic         push;
-  logic         write_now;
+  logic         pop;
+
+  logic         head_valid;
+  logic         head_slot;
+  logic [5:0]   head_beat;
+  logic [1:0]   part;
+  logic [1:0]   done;
+  logic [1:0]   write_now;
+  logic [1:0]   macro_done;
+  logic [1:0]   rd_hit;
   logic [6:0]   landed [2];
   logic [63:0]  rdata [2];
   logic         rd_select;
 
-  assign wbuf_wr_ready = ~busy;
-  assign push = wbuf_wr_valid & ~busy;
+  // beats are taken one a cycle into the staging buffer, so a burst of
+  // weight beats does not hold the shared read data queue for long
+  assign wbuf_wr_ready = count != 3'(STAGES);
+  assign push = wbuf_wr_valid & wbuf_wr_ready;
 
-  // beat register
-  mxu_icg u_beat_gate (
-    .clk     (clk),
-    .en      (push),
-    .test_en (test_en),
-    .gclk    (beat_clk)
-  );
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic stage_clk;
 
-  always_ff @(posedge beat_clk) begin
-    beat_data <= wbuf_wr_data;
-    beat_slot <= wbuf_wr_slot;
-    beat_index <= wbuf_wr_beat;
+    mxu_icg u_stage_gate (
+      .clk     (clk),
+      .en      (push && (tail == 2'(s))),
+      .test_en (test_en),
+      .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_data[s] <= wbuf_wr_data;
+      stage_slot[s] <= wbuf_wr_slot;
+      stage_beat[s] <= wbuf_wr_beat;
+    end
   end
 
-  // one weight row a cycle, held off while the feeder reads the slot
-  assign write_now = busy & ~(rd_valid & (rd_slot == beat_slot));
+  assign head_valid = count != 3'd0;
+  assign head_slot = stage_slot[head];
+  assign head_beat = stage_beat[head];
+
+  // row writes
+  // rows 0 and 1 of a beat go to macro 0 and rows 2 and 3 to macro 1, at
+  // address {slot, beat, row[0]}, so a beat lands in two cycles. A macro
+  // waits while the feeder reads it.
+  for (genvar i = 0; i < 2; i++) begin : g_hit
+    assign rd_hit[i] = rd_valid && (rd_addr[1] == 1'(i));
+    assign write_now[i] = head_valid & ~done[i] & ~rd_hit[i];
+    assign macro_done[i] = done[i] | (write_now[i] & part[i]);
+  end
+
+  assign pop = head_valid && (macro_done == 2'b11);
 
   mxu_icg u_ctrl_gate (
     .clk     (clk),
-    .en      (~rst_ni | push | busy | wbuf_alloc_valid),
+    .en      (~rst_ni | push | head_valid | wbuf_alloc_valid),
     .test_en (test_en),
     .gclk    (ctrl_clk)
   );
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_ni) begin
-      busy <= 1'b0;
+      count <= '0;
+      head <= '0;
+      tail <= '0;
       part <= '0;
+      done <= '0;
       landed[0] <= '0;
       landed[1] <= '0;
     end else begin
-      if (push) begin
-        busy <= 1'b1;
-        part <= '0;
-      end else if (write_now) begin
-        part <= part + 2'd1;
-        if (part == 2'd3)
-          busy <= 1'b0;
+      count <= count + 3'(push) - 3'(pop);
+      if (push)
+        tail <= tail + 2'd1;
+      if (pop) begin
+        head <= head + 2'd1;
+        done <= '0;
+      end else begin
+        done <= macro_done;
       end
+      part <= part ^ write_now;
 
       for (int s = 0; s < 2; s++) begin
         if (wbuf_alloc_valid && wbuf_alloc_slot == 1'(s))
           landed[s] <= '0;
-        else if (write_now && part == 2'd3 && beat_slot == 1'(s))
+        else if (pop && head_slot == 1'(s))
           landed[s] <= landed[s] + 7'd1;
       end
     end
@@ -101,23 +136,23 @@ module mxu_wbuf (
 
   assign wbuf_landed = {landed[1], landed[0]};
 
-  // macros, one per slot
+  // macros
   for (genvar i = 0; i < 2; i++) begin : g_mem
-    logic ce;
-    logic we;
-    logic rd_hit;
+    logic        ce;
+    logic        we;
+    logic [63:0] wdata;
 
-    assign rd_hit = rd_valid && (rd_slot == 1'(i));
-    assign we = write_now && (beat_slot == 1'(i));
-    assign ce = we | rd_hit;
+    assign we = write_now[i];
+    assign ce = we | rd_hit[i];
+    assign wdata = stage_data[head][128*i + 64*part[i] +: 64];
 
     mxu_sram_sp256x64 u_ram (
       .clk       (clk),
       .test_en   (test_en),
       .ce        (ce),
       .we        (we),
-      .addr      (we ? {beat_index, part} : rd_addr),
-      .wdata     (beat_data[64*part +: 64]),
+      .addr      (we ? {head_slot, head_beat, part[i]} : {rd_slot, rd_addr[7:2], rd_addr[0]}),
+      .wdata     (wdata),
       .rdata     (rdata[i]),
       .bist_en   (bist_en),
       .bist_ce   (bist_ce),
@@ -132,7 +167,7 @@ module mxu_wbuf (
     );
 
     property no_collision;
-      @(posedge clk) disable iff (!rst_ni) !(we && rd_hit);
+      @(posedge clk) disable iff (!rst_ni) !(we && rd_hit[i]);
     endproperty
     assert property (no_collision);
   end
@@ -146,7 +181,7 @@ module mxu_wbuf (
   );
 
   always_ff @(posedge select_clk) begin
-    rd_select <= rd_slot;
+    rd_select <= rd_addr[1];
   end
 
   assign rd_data = rdata[rd_select];
