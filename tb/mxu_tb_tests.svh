@@ -183,6 +183,19 @@
     reissue_tile(slot, status[15:8], epoch, "reissue after a store fault");
     wait_done(8'h23, 20000);
 
+    // store page of a 128-row tile, whose save and restore use every row address
+    place_plain(8'h26, "m128k8");
+    fault_va = tile_out_va[8'h26];
+    set_page_fault(fault_va, 1'b1);
+    submit(8'h26);
+    wait_slot(8'h26, 2000, slot, status);
+    check_slot(8'h26, slot, status, 1'b1, 32, fault_va, epoch);
+    if (tile_aw[8'h26] != 0)
+      fail("store-faulted tile issued writes");
+    set_page_fault(fault_va, 1'b0);
+    reissue_tile(slot, status[15:8], epoch, "reissue of a 128-row tile after a store fault");
+    wait_done(8'h26, 20000);
+
     // weight page at k = 100
     wgt_va = region(8'h24) + 48'h80_1000 - 48'd800;
     place_tile(8'h24, "m16k256", "m16k256", region(8'h24), 24'd256, wgt_va, region(8'h24) + 48'hC0_0000,
@@ -636,6 +649,11 @@
       if (received[15:0] != {pattern[14:0], 1'b0})
         fail($sformatf("instruction %b: bypass gave %h for %h", instruction, received[15:0], pattern[15:0]));
     end
+    // five tms ones return the last bypass instruction to IDCODE
+    u_tap.reset_by_tms();
+    read_idcode(idcode);
+    if (idcode != IDCODE_VALUE)
+      fail($sformatf("IDCODE %h after a reset by tms", idcode));
     u_tap.shift_ir(4'b0001, captured);
     read_idcode(idcode);
     if (idcode != IDCODE_VALUE)
