@@ -7,5 +7,17 @@ SYNTH_EFFORT ?= high
 export SYNTH_EFFORT
 SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
 LAYOUT_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# extraction keeps its result when the router left shorts
+EXTRACT_OPTIONS = -allow_connection_faults
+export EXTRACT_OPTIONS
 SIM_RUN = poppy sim
 EQUIV_RUN = eqcheck --config
+
+# simulator options of the target checks, and the netlist ones (no timing)
+CHECK_THREADS ?= 4
+CHECK_SIM = $(SIM_RUN) --seed 1 --threads $(CHECK_THREADS) --no-assert
+CHECK_SIM_NETLIST = -nospecify
+
+# activity of one window of a dump of the netlist's nets, for the router's power analysis
+ACTIVITY_OPTIONS = -nets -begin_time $(1) -end_time $(2)
