@@ -1,0 +1,175 @@
+include tools/tools.mk
+
+FLOW_DIR ?= build/flow/mxu
+CHECK_DIR ?= build/targets
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# the layout whose netlist is checked: the placed one until the design is routed
+CHECK_DB ?= $(FLOW_DIR)/4_place.odb
+CHECK_SPEF ?=
+CHECK_SDC ?= constraints/mxu_func.sdc
+SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
+FLOORPLAN_DEF ?= $(FLOW_DIR)/2_floorplan.def
+SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
+
+CHECK_RTL := rtl/mxu_pkg.sv $(sort $(filter-out rtl/mxu_pkg.sv,$(wildcard rtl/*.sv)))
+MACRO_MODELS := $(wildcard tb/macros/*.sv)
+BENCH_SOURCES := tb/mxu_tb_axi_memory.sv tb/mxu_tb_walker.sv tb/mxu_tb_ahb_master.sv tb/mxu_tb_tap_driver.sv \
+  tb/mxu_tb_desc_driver.sv tb/mxu_tb.sv
+CELL_MODELS := $(CHECK_DIR)/cells/asap7.v
+LAYOUT_NETLIST := $(CHECK_DIR)/layout.v
+SIM = $(CHECK_SIM)
+GATE_SIM = $(SIM) $(CHECK_SIM_NETLIST) rtl/mxu_pkg.sv $(LAYOUT_NETLIST) $(MACRO_MODELS) -v $(CELL_MODELS) -Itb
+RTL_SIM = $(SIM) $(CHECK_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) -Itb -Irtl
+
+# a result line ends in PASS; none, or a FAIL, fails the target
+define verdict
+	@grep -hE '^[a-z_]+ .*(PASS|FAIL)$$' $(1) || { echo "$(2) no result in $(1)"; exit 1; }
+	@! grep -hE '^[a-z_]+ .*FAIL$$' $(1) > /dev/null
+endef
+
+.PHONY: checks checks-bad check-cells check-cells-bad check-scan check-scan-bad check-xcheck check-xcheck-bad \
+  check-enables check-enables-bad check-power check-power-bad check-tap-netlist check-tap-netlist-bad
+
+checks: check-cells check-scan check-xcheck check-enables check-power check-tap-netlist
+
+checks-bad: check-cells-bad check-scan-bad check-xcheck-bad check-enables-bad check-power-bad check-tap-netlist-bad
+
+$(CELL_MODELS): checks/cell_models.py checks/netlist.py
+	@mkdir -p $(dir $@)
+	python3 checks/cell_models.py $@
+
+$(LAYOUT_NETLIST): $(CHECK_DB) checks/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	LAYOUT_DB=$(CHECK_DB) NETLIST_OUT=$@ $(LAYOUT_RUN) checks/write_netlist.tcl > $(CHECK_DIR)/layout_netlist.log
+
+# clock gating, threshold mix, starting utilization
+check-cells: $(SYNTH_NETLIST) $(LAYOUT_NETLIST) $(FLOORPLAN_DEF)
+	python3 checks/cell_targets.py --gating $(SYNTH_NETLIST) --floorplan $(FLOORPLAN_DEF)
+	python3 checks/cell_targets.py --gating $(LAYOUT_NETLIST) --vt $(LAYOUT_NETLIST)
+
+check-cells-bad: $(SYNTH_NETLIST) $(FLOORPLAN_DEF)
+	@mkdir -p $(CHECK_DIR)/cells_bad
+	python3 tests/cases/cell_targets_bad.py $(SYNTH_NETLIST) $(FLOORPLAN_DEF) $(CHECK_DIR)/cells_bad/netlist.v $(CHECK_DIR)/cells_bad/floorplan.def
+	python3 checks/cell_targets.py --gating $(CHECK_DIR)/cells_bad/netlist.v --vt $(CHECK_DIR)/cells_bad/netlist.v \
+	  --floorplan $(CHECK_DIR)/cells_bad/floorplan.def > $(CHECK_DIR)/cells_bad/result.log || true
+	@cat $(CHECK_DIR)/cells_bad/result.log
+	grep -q '^clock_gating .*FAIL$$' $(CHECK_DIR)/cells_bad/result.log
+	grep -q '^slvt_share .*FAIL$$' $(CHECK_DIR)/cells_bad/result.log
+	grep -q '^utilization .*FAIL$$' $(CHECK_DIR)/cells_bad/result.log
+
+# scan shift through every chain of a netlist
+define scan_shift
+	@mkdir -p $(2)
+	python3 checks/scan_trace.py $(1) $(2)/scan_chains.svh --report $(SCAN_REPORT) > $(2)/trace.log
+	@grep broken $(2)/trace.log || true
+	$(SIM) $(CHECK_SIM_NETLIST) -I$(2) --top scan_shift_tb $(1) $(MACRO_MODELS) -v $(CELL_MODELS) tests/scan_shift_tb.sv > $(2)/shift.log 2>&1
+	@grep -v ' 0 wrong, 0 unknown$$' $(2)/shift.log | grep '^chain' || true
+endef
+
+check-scan: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	$(call scan_shift,$(LAYOUT_NETLIST),$(CHECK_DIR)/scan)
+	$(call verdict,$(CHECK_DIR)/scan/shift.log,scan_shift)
+
+check-scan-bad: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	python3 tests/cases/scan_cut_chain.py $(LAYOUT_NETLIST) $(CHECK_DIR)/scan_bad/cut.v
+	$(call scan_shift,$(CHECK_DIR)/scan_bad/cut.v,$(CHECK_DIR)/scan_bad)
+	grep '^scan_shift .*FAIL$$' $(CHECK_DIR)/scan_bad/shift.log
+
+# control outputs known after reset, on the RTL and the synthesized netlist
+check-xcheck: $(SYNTH_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/xcheck
+	$(SIM) --top xcheck_tb $(CHECK_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) tests/xcheck_tb.sv > $(CHECK_DIR)/xcheck/rtl.log 2>&1
+	$(call verdict,$(CHECK_DIR)/xcheck/rtl.log,xcheck)
+	$(SIM) $(CHECK_SIM_NETLIST) --top xcheck_tb $(SYNTH_NETLIST) $(MACRO_MODELS) -v $(CELL_MODELS) tests/xcheck_tb.sv \
+	  +kind=netlist > $(CHECK_DIR)/xcheck/netlist.log 2>&1
+	$(call verdict,$(CHECK_DIR)/xcheck/netlist.log,xcheck)
+
+check-xcheck-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/xcheck
+	python3 tests/cases/rtl_faults.py no_arvalid_reset rtl $(CHECK_DIR)/xcheck/rtl_no_reset
+	$(SIM) --top xcheck_tb $(CHECK_DIR)/xcheck/rtl_no_reset/mxu_pkg.sv \
+	  $$(ls $(CHECK_DIR)/xcheck/rtl_no_reset/*.sv | grep -v /mxu_pkg.sv) $(MACRO_MODELS) -v $(CELL_MODELS) tests/xcheck_tb.sv > $(CHECK_DIR)/xcheck/bad.log 2>&1
+	@grep -E '^ |^xcheck' $(CHECK_DIR)/xcheck/bad.log
+	grep -q '^xcheck_rtl .*FAIL$$' $(CHECK_DIR)/xcheck/bad.log
+
+# macro enables in the idle and workload runs, counted by a monitor bound into the bench
+check-enables: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/enables
+	checks/run_window.sh idle $(CHECK_DIR)/enables/idle.log $(RTL_SIM) $(BENCH_SOURCES) tests/enable_monitor.sv \
+	  --top mxu_tb +enable_mode=idle
+	checks/run_window.sh workload $(CHECK_DIR)/enables/workload.log $(RTL_SIM) $(BENCH_SOURCES) \
+	  tests/enable_monitor.sv --top mxu_tb +enable_mode=load
+	@sed -n '/^memory enables/,/^memory_enables/p' $(CHECK_DIR)/enables/workload.log | grep -v '^memory_enables'
+	$(call verdict,$(CHECK_DIR)/enables/idle.log $(CHECK_DIR)/enables/workload.log,memory_enables)
+
+check-enables-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/enables
+	python3 tests/cases/rtl_faults.py abuf_always_enabled rtl $(CHECK_DIR)/enables/rtl_always_enabled
+	checks/run_window.sh idle $(CHECK_DIR)/enables/bad.log $(SIM) $(CHECK_DIR)/enables/rtl_always_enabled/mxu_pkg.sv \
+	  $$(ls $(CHECK_DIR)/enables/rtl_always_enabled/*.sv | grep -v /mxu_pkg.sv) $(MACRO_MODELS) \
+	  -v $(CELL_MODELS) -Itb $(BENCH_SOURCES) tests/enable_monitor.sv --top mxu_tb +enable_mode=idle
+	@grep '^memory_enables' $(CHECK_DIR)/enables/bad.log
+	grep -q '^memory_enables_idle .*FAIL$$' $(CHECK_DIR)/enables/bad.log
+
+# standard-cell power of the idle and frozen windows against the workload's, from the netlist
+# simulation and the layout's parasitics
+POWER_RUNS := workload idle frozen
+.PRECIOUS: $(CHECK_DIR)/power/%.vcd $(CHECK_DIR)/power/%.report
+
+$(CHECK_DIR)/power/%.vcd: $(LAYOUT_NETLIST) $(CELL_MODELS) tests/power_dump.sv
+	@mkdir -p $(dir $@)
+	checks/run_window.sh $* $(CHECK_DIR)/power/$*.log $(GATE_SIM) $(BENCH_SOURCES) tests/power_dump.sv --top mxu_tb \
+	  +dump_file=$@
+
+$(CHECK_DIR)/power/%.report: $(CHECK_DIR)/power/%.vcd $(CHECK_DB) $(CHECK_SPEF) checks/power.tcl
+	start=$$(awk '$$2 == "$*_start_ns" { print int($$3 * 1000) }' $(CHECK_DIR)/power/$*.log); \
+	end=$$(awk '$$2 == "$*_end_ns" { print int($$3 * 1000) }' $(CHECK_DIR)/power/$*.log); \
+	LAYOUT_DB=$(CHECK_DB) SPEF_FILE=$(CHECK_SPEF) SDC_FILE=$(CHECK_SDC) VCD_FILE=$< \
+	  ACTIVITY_OPTIONS="$(call ACTIVITY_OPTIONS,$$start,$$end)" RESULT_FILE=$(CHECK_DIR)/power/$* \
+	  $(LAYOUT_RUN) checks/power.tcl > $(CHECK_DIR)/power/$*.power.log
+
+POWER_SOURCE = $(if $(CHECK_SPEF),extracted parasitics $(CHECK_SPEF),parasitics estimated from placement) \
+  of $(CHECK_DB), activity from the simulation of that netlist
+
+check-power: $(foreach run,$(POWER_RUNS),$(CHECK_DIR)/power/$(run).report)
+	python3 checks/power_ratio.py --netlist $(LAYOUT_NETLIST) --source "$(POWER_SOURCE)" \
+	  $(foreach run,$(POWER_RUNS),$(run):$(CHECK_DIR)/power/$(run).log:$(CHECK_DIR)/power/$(run).vcd:$(CHECK_DIR)/power/$(run).report)
+
+# the workload's activity given as the idle run's
+check-power-bad: $(foreach run,workload frozen,$(CHECK_DIR)/power/$(run).report)
+	python3 checks/power_ratio.py --netlist $(LAYOUT_NETLIST) --source "workload activity in place of idle" \
+	  workload:$(CHECK_DIR)/power/workload.log:$(CHECK_DIR)/power/workload.vcd:$(CHECK_DIR)/power/workload.report \
+	  idle:$(CHECK_DIR)/power/workload.log:$(CHECK_DIR)/power/workload.vcd:$(CHECK_DIR)/power/workload.report:workload \
+	  frozen:$(CHECK_DIR)/power/frozen.log:$(CHECK_DIR)/power/frozen.vcd:$(CHECK_DIR)/power/frozen.report \
+	  > $(CHECK_DIR)/power/bad.log || true
+	@cat $(CHECK_DIR)/power/bad.log
+	grep -q '^power_idle_ratio .*FAIL$$' $(CHECK_DIR)/power/bad.log
+
+# MBIST and the TAP through the bench on the netlist
+define tap_run
+	@mkdir -p $(CHECK_DIR)/tap
+	$(SIM) $(CHECK_SIM_NETLIST) rtl/mxu_pkg.sv $(1) $(MACRO_MODELS) -v $(CELL_MODELS) -Itb $(BENCH_SOURCES) \
+	  --top mxu_tb +test=tap > $(2) 2>&1 || true
+	@grep -E '^tap|^FIGURE' $(2) || true
+	@if grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2); then \
+	  echo "mbist_tap_netlist bench run tap on $(1), limit BENCH PASS PASS"; \
+	else \
+	  grep '^BENCH FAIL' $(2) | head -5; \
+	  echo "mbist_tap_netlist bench run tap on $(1), limit BENCH PASS FAIL"; \
+	fi | tee -a $(2)
+endef
+
+check-tap-netlist: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	$(call tap_run,$(LAYOUT_NETLIST),$(CHECK_DIR)/tap/netlist.log)
+	$(call verdict,$(CHECK_DIR)/tap/netlist.log,mbist_tap_netlist)
+
+# the same run with tdo left undriven
+check-tap-netlist-bad: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/tap
+	python3 tests/cases/cut_port.py $(LAYOUT_NETLIST) $(CHECK_DIR)/tap/no_tdo.v tdo
+	$(call tap_run,$(CHECK_DIR)/tap/no_tdo.v,$(CHECK_DIR)/tap/no_tdo.log)
+	grep -q '^mbist_tap_netlist .*FAIL$$' $(CHECK_DIR)/tap/no_tdo.log
