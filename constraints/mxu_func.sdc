@@ -20,6 +20,13 @@ port_budget clk 0.50 [get_ports ptw_*]
 # fabric ports
 port_budget hclk 0.40 [get_ports {ahb_* irq hresetn}]
 
+# scan_en is low in functional operation and changes only between shift and capture, when the
+# clocks are slow. Its budget counts from the engine clock's mean arrival, which the crossing bounds
+# do not take off, so its paths into the hclk chain and the TAP's clock gates are bounded to one
+# hclk period.
+set_max_delay -ignore_clock_latency $hclk_period -from [get_ports scan_en] -to [get_clocks {hclk tck}]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks {hclk tck}]
+
 # scan ports, timed at speed while scan_en is free
 port_budget clk 0.40 [get_ports $engine_scan]
 port_budget hclk 0.40 [get_ports $fabric_scan]
