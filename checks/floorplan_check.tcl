@@ -274,12 +274,40 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $broken]}] scan_chains "$chain_count chains, broken: [llength $broken] $broken"
 verdict [expr {$chained == $scan_flops}] scan_coverage "$chained of $scan_flops scan flops in chains"
-set longest [tcl::mathfunc::max {*}$lengths]
-set shortest [tcl::mathfunc::min {*}$lengths]
+set engine_lengths [lrange $lengths 0 [expr {$scan_chains_engine - 1}]]
+set longest [tcl::mathfunc::max {*}$engine_lengths]
+set shortest [tcl::mathfunc::min {*}$engine_lengths]
 set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
-verdict [expr {$spread <= $scan_balance}] scan_balance [format "lengths %d to %d (%.1f%%), limit %.0f%%" $shortest $longest [expr {100 * $spread}] [expr {100 * $scan_balance}]]
+verdict [expr {$spread <= $scan_balance}] scan_balance [format "clk chains %d to %d flops (%.1f%%), limit %.0f%%" $shortest $longest [expr {100 * $spread}] [expr {100 * $scan_balance}]]
+foreach length [lrange $lengths $scan_chains_engine end] {
+    puts [format "info  scan_fabric        hclk chain %d flops, %.0f%% of the longest clk chain: it holds every hclk scan flop, and a chain never changes clock" $length [expr {100.0 * $length / max(1, $longest)}]]
+}
 verdict [expr {![llength $excluded]}] scan_exclusions "scan flops in the TAP or a synchronizer: [llength $excluded] [lrange $excluded 0 1]"
 verdict [expr {![llength $bad_ends]}] scan_ends "chains ending on a synchronizer's first stage: $bad_ends"
+
+# scan enable: a buffer tree from the port to every scan flop
+set enable_net [[$block findBTerm scan_en] getNet]
+set direct [llength [loads_of $enable_net]]
+set reached 0
+set level [list $enable_net]
+while {[llength $level]} {
+    set next_level {}
+    foreach net $level {
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+                incr reached
+            } elseif {[regexp {^(BUF|INV)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend next_level $output }
+            }
+        }
+    }
+    set level $next_level
+}
+verdict [expr {$direct <= $scan_enable_fanout && $reached == $scan_flops}] scan_enable \
+    "scan_en drives $direct pins itself, limit $scan_enable_fanout, and reaches $reached of $scan_flops scan enables through buffers"
 
 puts "[expr {$failures ? "FAILED" : "passed"}]: $failures failures"
 if {$failures} { exit 1 }

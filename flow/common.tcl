@@ -19,6 +19,23 @@ proc read_libraries {} {
     }
 }
 
+# slow and fast corners for repair after the clock tree, the macros' typical view in both
+proc read_corner_libraries {} {
+    define_corners slow fast
+    set lib_dir $::platform/lib/NLDM
+    foreach {corner tag} {slow SS fast FF} {
+        foreach vt {LVT RVT SLVT} {
+            read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]] end]
+            foreach group {INVBUF SIMPLE AO OA} {
+                read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] end]
+            }
+        }
+        foreach macro $::macro_masters {
+            read_liberty -corner $corner $lib_dir/$macro.lib
+        }
+    }
+}
+
 proc read_layouts {} {
     read_lef $::platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
@@ -35,8 +52,12 @@ proc read_constraints {} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc open_stage {name} {
-    read_libraries
+proc open_stage {name {corners slow}} {
+    if {$corners eq "slow"} {
+        read_libraries
+    } else {
+        read_corner_libraries
+    }
     read_db $::flow_dir/$name.odb
     read_constraints
 }

@@ -105,10 +105,17 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $platform/openRoad/make_tracks.tcl
 
+# Macro pins lie on M4 at its track pitch, so each macro's y is a common multiple of the row
+# height and that pitch. Off that grid the router finds no access point on the pins.
+proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set pin_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+set row_pitch [expr {round($row_height * $dbu)}]
+set macro_y_grid [microns [expr {$row_pitch * $pin_pitch / [gcd $row_pitch $pin_pitch]}]]
+
 # macro pairs, pins outward
 proc place_pair {west east x y} {
     set x [snap $x $::site_width]
-    set y [snap $y $::row_height]
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation R0 -exact
     if {$east ne ""} {
         place_macro -macro_name [$east getName] -location [list [expr {$x + [width_of $west]}] $y] -orientation MY -exact
@@ -120,6 +127,7 @@ proc place_pair {west east x y} {
 proc place_column {macros x} {
     set y [expr {$::core_lly + $::macro_halo}]
     foreach {west east} $macros {
+        set y [snap $y $::macro_y_grid]
         place_pair $west $east $x $y
         set y [expr {$y + [height_of $west] + $::macro_stack_gap}]
     }
@@ -139,7 +147,7 @@ set row_right [expr {$east_x - $macro_channel}]
 set acc_gap [expr {($row_right - $row_left - $acc_width) / max(1, $acc_pairs - 1)}]
 set x $row_left
 foreach {west east} $acc {
-    set acc_y [expr {$core_ury - $north_band - [height_of $west]}]
+    set acc_y [expr {floor(($core_ury - $north_band - [height_of $west]) / $macro_y_grid) * $macro_y_grid}]
     place_pair $west $east $x $acc_y
     set x [expr {$x + [width_of $west] + [width_of $east] + $acc_gap}]
 }

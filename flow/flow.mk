@@ -13,6 +13,12 @@ MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_*
 RTL_FILES ?= rtl/mxu_pkg.sv $(sort $(filter-out rtl/mxu_pkg.sv,$(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/mxu_func.sdc
+GDS_ALLOW_EMPTY := fake.*
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+OPENROAD_RUN = openroad -no_init -no_splash -exit
+PYTHON_EXE ?= python3
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 export MACROS DONT_USE_CELLS RTL_FILES SDC_FILE
 
@@ -22,6 +28,7 @@ export SYNTH_DIR NETLIST
 export SYNTH_SDC := $(SDC_FILE)
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/regions.tcl $(CONSTRAINTS)
+CLOCK_COMMON := flow/clocks.tcl
 
 # A stage reruns when the content of its inputs changes: each one's input stamp is rewritten
 # only when the hashes of its files and settings differ from the last run.
@@ -41,7 +48,7 @@ endef
 
 FORCE:
 
-.PHONY: synth floorplan scan power place flow-check flow-check-bad FORCE
+.PHONY: synth floorplan scan power place cts route final clock-report clock-report-route power-sources ci-flow flow-check flow-check-bad FORCE
 
 $(FLOW_DIR)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) tools/tools.mk FORCE
 	$(call stamp,$(MACROS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
@@ -86,11 +93,61 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.inputs
 
 place: $(FLOW_DIR)/4_place.odb
 
+$(FLOW_DIR)/4_cts.inputs: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(CLOCK_COMMON) $(FLOW_COMMON) FORCE
+	$(call stamp,$(DONT_USE_CELLS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.inputs
+	$(call layout_stage,flow/cts.tcl,4_cts)
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/5_route.inputs: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(DONT_USE_CELLS))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.inputs
+	$(call layout_stage,flow/route.tcl,5_route)
+
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_route.odb flow/final.tcl flow/merge_gds.py flow/picture.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(GDS_ALLOW_EMPTY))
+
+# the merge and the picture take the DEF, which the open tools read
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs
+	$(call layout_stage,flow/final.tcl,6_final)
+	$(PYTHON_EXE) flow/merge_gds.py --def $(FLOW_DIR)/6_final.def --top $(DESIGN_TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    $(addprefix --lef ,$(LEF_FILES)) $(addprefix --gds ,$(GDS_FILES)) $(FLOW_DIR)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_FILE=$(FLOW_DIR)/layout.png \
+	    PICTURE_WIDTH=640 $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_DIR)/reports/picture.log 2>&1
+
+final: $(FLOW_DIR)/6_final.odb
+
+doc/layout.png: $(FLOW_DIR)/6_final.odb
+	cp $(FLOW_DIR)/layout.png $@
+
+# feed points for the drop analysis, on the M9 straps under each bump
+power-sources: $(FLOW_DIR)/3_power.odb
+	SOURCES_DEF=$(FLOW_DIR)/3_power.def SOURCES_BUMPS=$(FLOW_DIR)/reports/bumps.rpt \
+	    SOURCES_FILE=$(FLOW_DIR)/reports/power_sources.toml $(LAYOUT_RUN) flow/power_sources.tcl > /dev/null
+	cat $(FLOW_DIR)/reports/power_sources.toml
+
+clock-report: $(FLOW_DIR)/4_cts.odb
+	CHECK_STAGE=4_cts $(LAYOUT_RUN) checks/clock_report.tcl
+
+clock-report-route: $(FLOW_DIR)/5_route.odb
+	CHECK_STAGE=5_route $(LAYOUT_RUN) checks/clock_report.tcl
+
+# the whole flow at full size through detailed routing, held to the open sign-off items
+ci-flow: $(FLOW_DIR)/5_route.odb
+	tclsh checks/route_check.tcl $(FLOW_DIR)/reports/route_summary.rpt signoff/pending
+
 flow-check: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/4_place.odb checks/floorplan_check.tcl
 	CHECK_DEF=$(FLOW_DIR)/2_floorplan.def $(LAYOUT_RUN) checks/floorplan_check.tcl
 	CHECK_DEF=$(FLOW_DIR)/4_place.def $(LAYOUT_RUN) checks/floorplan_check.tcl
 
-# the check must reject a layout with a turned macro, a pin on the wrong edge and a cut chain
+# the check must reject a layout with a turned macro, a pin on the wrong edge, a cut chain
+# and scan enables taken off their buffer tree
 flow-check-bad: $(FLOW_DIR)/4_place.odb
 	GOOD_DEF=$(FLOW_DIR)/4_place.def BAD_DEF=$(FLOW_DIR)/bad_layout.def $(LAYOUT_RUN) tests/cases/floorplan_bad_layout.tcl > /dev/null
 	! CHECK_DEF=$(FLOW_DIR)/bad_layout.def $(LAYOUT_RUN) checks/floorplan_check.tcl

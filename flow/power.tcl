@@ -57,15 +57,15 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch
 set mesh_width 2.0
 set mesh_spacing [expr {$bump_half - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-    -offset [expr {$bump_y - $mesh_width / 2 - $core_lly}] -extend_to_boundary
+    -offset [expr {$bump_y - $core_lly}] -extend_to_boundary
 lassign [band $array_lly $array_ury $bump_pitch [expr {$bump_y + $bump_half / 2}]] first count
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-    -offset [expr {$first - $mesh_width / 2 - $core_lly}] -number_of_straps $count
+    -offset [expr {$first - $core_lly}] -number_of_straps $count
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-    -offset [expr {$bump_x - $mesh_width / 2 - $core_llx}] -extend_to_boundary
+    -offset [expr {$bump_x - $core_llx}] -extend_to_boundary
 lassign [band $array_llx $array_urx $bump_pitch [expr {$bump_x + $bump_half / 2}]] first count
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-    -offset [expr {$first - $mesh_width / 2 - $core_llx}] -number_of_straps $count
+    -offset [expr {$first - $core_llx}] -number_of_straps $count
 
 # vias above M6 are spread to the cut spacing rules of the deck
 add_pdn_connect -grid core -layers {M1 M2}

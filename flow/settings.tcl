@@ -24,14 +24,33 @@ set pin_sides {
 set bump_pitch 50.0
 set rail_width 0.018
 set array_strap_factor 2
+set bump_pad 16.0
+set bump_point_step 4.0
 
 # scan
 set scan_chains_engine 16
 set scan_chains_fabric 1
 set scan_balance 0.10
+set scan_enable_fanout 16
 set scan_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude {u_tap[./]* *_sync[./]meta* *_sync[./]q*}
 
 # placement
 set place_density 0.60
 set array_density_limit 0.60
+
+# clock tree
+set clock_layers {M4 M7}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_lead 60
+set macro_clock_tolerance 10
+set macro_buffer_guess 12.0
+set hold_margin 5
+
+# routing
+set route_layer_adjustment 0.25
+set route_time_limit 2400
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -23,4 +23,16 @@ place_pin -pin_name {m_axi_wdata[0]} -layer M5 -location {100 0} -pin_size {0.02
 # one chain cut from its output
 [$block findBTerm {scan_out[3]}] disconnect
 
+# twenty scan enables taken off the buffer tree onto the port's own net
+set enable [[$block findBTerm scan_en] getNet]
+set moved 0
+foreach inst [$block getInsts] {
+    if {$moved == 20} break
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    $pin disconnect
+    $pin connect $enable
+    incr moved
+}
+
 write_def $::env(BAD_DEF)

@@ -1,0 +1,59 @@
+lassign $argv summary_file pending_file
+set design mxu
+
+set handle [open $summary_file]
+set figures {}
+foreach line [split [read $handle] \n] {
+    if {[llength $line] == 2} { dict set figures {*}$line }
+}
+close $handle
+
+# open items of the sign-off: key, then the reason
+set pending {}
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend pending [lindex [split $line] 0]
+    }
+    close $handle
+}
+
+# A pending key names a sign-off check or one of its items, and may hold globs.
+proc listed {key} {
+    foreach entry $::pending {
+        if {[string match $entry $key] || [string match $key $entry]} { return 1 }
+        lassign [split $entry :] name check item
+        if {$item eq "" && [string match $name $::design] && [string match "$::design:$check:*" $key]} { return 1 }
+    }
+    return 0
+}
+
+set failures 0
+proc judge {figure bad key text} {
+    if {![dict exists $::figures $figure]} {
+        puts "FAIL  $figure missing from the route summary"
+        incr ::failures
+        return
+    }
+    set value [dict get $::figures $figure]
+    if {![expr $bad]} {
+        puts [format "pass  %-20s %s" $figure $value]
+    } elseif {[listed $key]} {
+        puts [format "open  %-20s %s, listed as %s" $figure $value $key]
+    } else {
+        puts [format "FAIL  %-20s %s: %s" $figure $value $text]
+        incr ::failures
+    }
+}
+
+judge unrouted_nets {$value > 0} $design:routing:opens "signal nets without wires"
+judge drc_count {$value > 0} $design:routing:rules "violations left by the router"
+foreach {scene corner} {slow SS fast FF} {
+    judge ${scene}_wns_ps {$value < 0} $design:slack:setup/func/$corner "negative setup slack at $corner"
+    judge ${scene}_hold_wns_ps {$value < 0} $design:slack:hold/func/$corner "negative hold slack at $corner"
+}
+
+puts "[expr {$failures ? "FAILED" : "passed"}]: $failures failures"
+exit [expr {$failures ? 1 : 0}]
