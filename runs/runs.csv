@@ -1,0 +1,10 @@
+run,date,commit or RTL snapshot,stage reached,WNS_ps,TNS_ps,hold_WNS_ps,overflow,drc_count,cell_area_um2,utilization_pct,note
+flow-01,2026-12-22,706a0a0 with RTL in progress,4_cts,-214.7,-2661018,-291.0,,,,,ideal port budgets kept beside the tree's; hold chains on inputs (flow-01-cts-ideal-budgets.rst)
+flow-02,2026-12-22,706a0a0 with RTL in progress,4_cts,-177.9,-91371,1.5,,,,,scan_en into hclk and TAP gates over the crossing bound (flow-02-cts-scan-enable.rst)
+flow-03,2026-12-22,706a0a0 with RTL in progress,4_cts,-68.7,-17479,3.2,,,15861,71,scan_en bounded to one hclk period; macros 58.6 ps early at FF
+flow-03a,2026-12-22,706a0a0 with RTL in progress,4_place,-8.9,-40,-8.9,,,14764,68.0,placement density 0.55 raised to 0.61; array region 62.8% (flow-03-array-density.rst)
+flow-03b,2026-12-22,706a0a0 with RTL in progress,4_place,-9.8,-104,-7.7,,,14894,68.6,one free site beside array-region cells; array region 60.6%
+flow-04,2026-12-22,706a0a0 with RTL in progress,5_route (global),-93.8,-34544,-16.8,124,,,,no access point on 3543 macro pins (flow-04-route-macro-access.rst)
+flow-05,2026-12-22,706a0a0 with RTL in progress,5_route (detailed),-88.6,-11315,0.8,73,1228,,,M4 violations at register-file sides; filler error (flow-05-route-regfile-strips.rst)
+flow-06,2026-12-22,706a0a0 with RTL in progress,5_route (detailed),-64.7,-14384,-2.6,,704,,,slack at global route; extraction refused the router's shorts (flow-06-first-routed-pass.rst)
+flow-07,2026-12-22,706a0a0 with RTL in progress,6_final (GDS),-119.2,-51102,1.8,145,1217,17924,73,first GDS; 0 unrouted; SS setup misses on AXI ready paths (flow-06-first-routed-pass.rst)
