@@ -164,6 +164,11 @@ module mxu
   logic [6:0]        acc_row_idx;
   logic              acc_row_last;
   logic              acc_xrd_valid;
+  logic              acc_xrd_window;
+  logic              st_probe_bank;
+  logic [6:0]        st_probe_row;
+  logic              st_probe_hit;
+  logic              st_xrd_hit;
   logic              acc_xrd_bank;
   logic [6:0]        acc_xrd_row;
   logic              acc_xrd_rvalid;
@@ -216,6 +221,7 @@ module mxu
   logic              ld_wgt_done_valid;
   logic              ld_wgt_done_slot;
   logic              ld_wgt_done_wslot;
+  logic [5:0]        ld_wgt_done_kb;
   logic              ld_grp_done_valid;
   logic              ld_grp_done_slot;
   logic [2:0]        ld_grp_done_index;
@@ -277,6 +283,7 @@ module mxu
   logic              ld_cut_valid;
   logic              ld_cut_id;
   logic [7:0]        ld_cut_beats;
+  logic              ld_cut_keep;
   logic              st_wr_valid;
   logic [39:0]       st_wr_addr;
   logic [255:0]      st_wr_data;
@@ -552,11 +559,13 @@ module mxu
     .ld_wgt_done_valid     (ld_wgt_done_valid),
     .ld_wgt_done_slot      (ld_wgt_done_slot),
     .ld_wgt_done_wslot     (ld_wgt_done_wslot),
+    .ld_wgt_done_kb        (ld_wgt_done_kb),
     .ld_grp_done_valid     (ld_grp_done_valid),
     .ld_grp_done_slot      (ld_grp_done_slot),
     .ld_grp_done_index     (ld_grp_done_index),
     .ld_grp_done_buffer    (ld_grp_done_buffer),
     .wgt_idle              (wgt_idle),
+    .act_idle              (act_idle),
     .st_start_valid        (st_start_valid),
     .st_start_bank         (st_start_bank),
     .st_start_slot         (st_start_slot),
@@ -618,9 +627,11 @@ module mxu
     .st_xrd_valid      (st_xrd_valid),
     .st_xrd_bank       (st_xrd_bank),
     .st_xrd_row        (st_xrd_row),
+    .st_xrd_hit        (st_xrd_hit),
     .st_xrd_ready      (st_xrd_ready),
     .st_xrd_idle       (st_xrd_idle),
     .acc_xrd_valid     (acc_xrd_valid),
+    .acc_xrd_window    (acc_xrd_window),
     .acc_xrd_bank      (acc_xrd_bank),
     .acc_xrd_row       (acc_xrd_row),
     .acc_xrd_rvalid    (acc_xrd_rvalid),
@@ -677,6 +688,7 @@ module mxu
     .ld_wgt_done_valid     (ld_wgt_done_valid),
     .ld_wgt_done_slot      (ld_wgt_done_slot),
     .ld_wgt_done_wslot     (ld_wgt_done_wslot),
+    .ld_wgt_done_kb        (ld_wgt_done_kb),
     .ld_grp_done_valid     (ld_grp_done_valid),
     .ld_grp_done_slot      (ld_grp_done_slot),
     .ld_grp_done_index     (ld_grp_done_index),
@@ -707,6 +719,7 @@ module mxu
     .ld_cut_valid          (ld_cut_valid),
     .ld_cut_id             (ld_cut_id),
     .ld_cut_beats          (ld_cut_beats),
+    .ld_cut_keep           (ld_cut_keep),
     .ld_fault_valid        (ld_fault_valid),
     .ld_fault_slot         (ld_fault_slot),
     .ld_fault_va           (ld_fault_va),
@@ -744,7 +757,11 @@ module mxu
     .st_xrd_valid         (st_xrd_valid),
     .st_xrd_bank          (st_xrd_bank),
     .st_xrd_row           (st_xrd_row),
+    .st_xrd_hit           (st_xrd_hit),
     .st_xrd_ready         (st_xrd_ready),
+    .st_probe_bank        (st_probe_bank),
+    .st_probe_row         (st_probe_row),
+    .st_probe_hit         (st_probe_hit),
     .st_xrd_idle          (st_xrd_idle),
     .acc_xrd_rvalid       (acc_xrd_rvalid),
     .acc_xrd_rdata        (acc_xrd_rdata),
@@ -812,6 +829,7 @@ module mxu
     .ld_cut_valid  (ld_cut_valid),
     .ld_cut_id     (ld_cut_id),
     .ld_cut_beats  (ld_cut_beats),
+    .ld_cut_keep   (ld_cut_keep),
     .abuf_wr_valid (abuf_wr_valid),
     .abuf_wr_ready (abuf_wr_ready),
     .abuf_wr_group (abuf_wr_group),
@@ -1038,7 +1056,11 @@ module mxu
     .kb_retire     (kb_retire),
     .kb_retire_bank(kb_retire_bank),
     .kb_retire_last(kb_retire_last),
+    .acc_probe_bank(st_probe_bank),
+    .acc_probe_row (st_probe_row),
+    .acc_probe_hit (st_probe_hit),
     .acc_xrd_valid (acc_xrd_valid),
+    .acc_xrd_window(acc_xrd_window),
     .acc_xrd_bank  (acc_xrd_bank),
     .acc_xrd_row   (acc_xrd_row),
     .acc_xrd_rvalid(acc_xrd_rvalid),

@@ -25,7 +25,11 @@ module mxu_acc
   output logic             kb_retire_last,
 
   // external port
+  input  logic             acc_probe_bank,
+  input  logic [6:0]       acc_probe_row,
+  output logic             acc_probe_hit,
   input  logic             acc_xrd_valid,
+  input  logic             acc_xrd_window,
   input  logic             acc_xrd_bank,
   input  logic [6:0]       acc_xrd_row,
   output logic             acc_xrd_rvalid,
@@ -83,11 +87,30 @@ module mxu_acc
   logic         xrd_bank_q;
   logic [255:0] rdata;
 
+  localparam int WINDOW = 4;
+
+  // window of final sums
+  logic [WINDOW-1:0] window_valid;
+  logic              window_bank [WINDOW];
+  logic [6:0]        window_row [WINDOW];
+  logic [255:0]      window_sum [WINDOW];
+  logic [1:0]        window_wr;
+  logic              window_push;
+  logic [WINDOW-1:0] probe_match;
+  logic [WINDOW-1:0] read_match;
+  logic              window_read;
+  logic              window_pending;
+  logic [255:0]      window_data;
+  logic [255:0]      window_data_q;
+
   assign compute_we = write_valid & ~freeze[N-1];
+  assign window_push = compute_we & write_last;
+  assign window_read = acc_xrd_valid & acc_xrd_window;
 
   mxu_icg u_ctrl_gate (
     .clk     (clk),
-    .en      (~rst_ni | in_valid | read_valid | add_valid | write_valid | acc_xrd_valid | xrd_pending | acc_xrd_rvalid),
+    .en      (~rst_ni | in_valid | read_valid | add_valid | write_valid | acc_xrd_valid | xrd_pending | acc_xrd_rvalid
+              | window_pending),
     .test_en (test_en),
     .gclk    (ctrl_clk)
   );
@@ -99,12 +122,14 @@ module mxu_acc
       write_valid <= 1'b0;
       xrd_pending <= 1'b0;
       acc_xrd_rvalid <= 1'b0;
+      window_pending <= 1'b0;
     end else begin
       read_valid <= in_valid;
       add_valid <= read_valid;
       write_valid <= add_valid;
       xrd_pending <= acc_xrd_valid;
       acc_xrd_rvalid <= xrd_pending;
+      window_pending <= window_read;
     end
   end
 
@@ -184,7 +209,7 @@ module mxu_acc
     logic [63:0] macro_rdata;
 
     assign compute_re = in_valid & ~in_first & (in_bank == BANK);
-    assign extern_re = acc_xrd_valid & (acc_xrd_bank == BANK);
+    assign extern_re = acc_xrd_valid & ~acc_xrd_window & (acc_xrd_bank == BANK);
     assign compute_wr = compute_we & (write_bank == BANK);
     assign extern_wr = acc_xwr_valid & (acc_xwr_bank == BANK);
     assign re = compute_re | extern_re;
@@ -227,6 +252,90 @@ module mxu_acc
     assert property (write_exclusive);
   end
 
+  // window of final sums
+  // a probe answers two cycles ahead of the read that selects the data, so the two entries
+  // the next pushes overwrite never count as hits
+  logic window_control_clk;
+  logic window_data_clk;
+
+  mxu_icg u_window_control_gate (
+    .clk     (clk),
+    .en      (~rst_ni | compute_we | acc_xwr_valid | bist_en),
+    .test_en (test_en),
+    .gclk    (window_control_clk)
+  );
+
+  always_ff @(posedge window_control_clk) begin
+    if (!rst_ni) begin
+      window_valid <= '0;
+      window_wr <= '0;
+    end else begin
+      for (int e = 0; e < WINDOW; e++) begin
+        if (window_push && window_wr == 2'(e)) begin
+          window_valid[e] <= 1'b1;
+        end else if (bist_en
+                     || (compute_we && window_bank[e] == write_bank && window_row[e] == write_row)
+                     || (acc_xwr_valid && window_bank[e] == acc_xwr_bank && window_row[e] == acc_xwr_row)) begin
+          window_valid[e] <= 1'b0;
+        end
+      end
+      if (window_push) begin
+        window_wr <= window_wr + 2'd1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < WINDOW; e++) begin : g_window
+    logic         entry_bank_q;
+    logic [6:0]   entry_row_q;
+    logic [255:0] entry_sum_q;
+    logic         entry_clk;
+
+    assign window_bank[e] = entry_bank_q;
+    assign window_row[e] = entry_row_q;
+    assign window_sum[e] = entry_sum_q;
+    assign probe_match[e] = window_valid[e] && window_wr != 2'(e) && window_wr + 2'd1 != 2'(e)
+                            && entry_bank_q == acc_probe_bank && entry_row_q == acc_probe_row;
+    assign read_match[e] = window_valid[e] && entry_bank_q == acc_xrd_bank && entry_row_q == acc_xrd_row;
+
+    mxu_icg u_entry_gate (
+      .clk     (clk),
+      .en      (window_push && window_wr == 2'(e)),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_bank_q <= write_bank;
+      entry_row_q <= write_row;
+      entry_sum_q <= write_sum;
+    end
+  end
+
+  assign acc_probe_hit = probe_match != '0;
+
+  always_comb begin
+    window_data = '0;
+    for (int e = 0; e < WINDOW; e++)
+      window_data = window_data | ({256{read_match[e]}} & window_sum[e]);
+  end
+
+  mxu_icg u_window_data_gate (
+    .clk     (clk),
+    .en      (window_read),
+    .test_en (test_en),
+    .gclk    (window_data_clk)
+  );
+
+  always_ff @(posedge window_data_clk) begin
+    window_data_q <= window_data;
+  end
+
+  property window_single;
+    @(posedge clk) disable iff (!rst_ni) window_read |-> $onehot(read_match);
+  endproperty
+  assert property (window_single);
+
   // external read data
   mxu_icg u_xrd_gate (
     .clk     (clk),
@@ -236,8 +345,11 @@ module mxu_acc
   );
 
   always_ff @(posedge xrd_clk) begin
-    acc_xrd_rdata <= xrd_bank_q ? {g_mem[7].macro_rdata, g_mem[6].macro_rdata, g_mem[5].macro_rdata, g_mem[4].macro_rdata}
-                                : {g_mem[3].macro_rdata, g_mem[2].macro_rdata, g_mem[1].macro_rdata, g_mem[0].macro_rdata};
+    if (window_pending)
+      acc_xrd_rdata <= window_data_q;
+    else
+      acc_xrd_rdata <= xrd_bank_q ? {g_mem[7].macro_rdata, g_mem[6].macro_rdata, g_mem[5].macro_rdata, g_mem[4].macro_rdata}
+                                  : {g_mem[3].macro_rdata, g_mem[2].macro_rdata, g_mem[1].macro_rdata, g_mem[0].macro_rdata};
   end
 
   always_ff @(posedge ctrl_clk) begin

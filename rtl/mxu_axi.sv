@@ -47,6 +47,7 @@ module mxu_axi (
   input  logic         ld_cut_valid,
   input  logic         ld_cut_id,
   input  logic [7:0]   ld_cut_beats,
+  input  logic         ld_cut_keep,
 
   output logic         abuf_wr_valid,
   input  logic         abuf_wr_ready,
@@ -75,9 +76,10 @@ module mxu_axi (
 );
 
   localparam int READS_MAX = 160;
-  localparam int WRITES_MAX = 32;
+  localparam int WRITES_MAX = 128;
   localparam int RDATA_DEPTH = 4;
   localparam int JOBS = 4;
+  localparam int STORES = 8;
 
   assign m_axi_arlen = 8'd0;
   assign m_axi_arsize = 3'd5;
@@ -374,7 +376,7 @@ module mxu_axi (
           job_discard_q <= 1'b0;
         end else begin
           job_beats_q <= ld_cut_beats;
-          job_discard_q <= 1'b1;
+          job_discard_q <= !ld_cut_keep;
         end
       end
     end
@@ -457,13 +459,13 @@ module mxu_axi (
   end
 
   // write queue and port registers
-  logic [39:0]  w_addr [4];
-  logic [255:0] w_data [4];
-  logic         w_bank [4];
-  logic [2:0]   store_wr;
-  logic [2:0]   aw_rd;
-  logic [2:0]   w_rd;
-  logic [2:0]   store_free;
+  logic [39:0]  w_addr [STORES];
+  logic [255:0] w_data [STORES];
+  logic         w_bank [STORES];
+  logic [3:0]   store_wr;
+  logic [3:0]   aw_rd;
+  logic [3:0]   w_rd;
+  logic [3:0]   store_free;
   logic         awvalid_q;
   logic [39:0]  awaddr_q;
   logic         awbank_q;
@@ -474,16 +476,16 @@ module mxu_axi (
   logic         aw_load;
   logic         w_load;
   logic         b_take;
-  logic [5:0]   writes_open;
+  logic [7:0]   writes_open;
   logic         b_bank [WRITES_MAX];
-  logic [4:0]   b_wr;
-  logic [4:0]   b_rd;
+  logic [6:0]   b_wr;
+  logic [6:0]   b_rd;
   logic         release_entry;
 
-  // a write counts as open from its load into the port register, which keeps at most 32 on the bus
+  // a write counts as open from its load into the port register, which keeps at most 128 on the bus
   assign aw_fire = awvalid_q && rst_gate_n && m_axi_awready;
   assign w_fire = wvalid_q && rst_gate_n && m_axi_wready;
-  assign aw_load = (!awvalid_q || aw_fire) && store_wr != aw_rd && writes_open < 6'(WRITES_MAX);
+  assign aw_load = (!awvalid_q || aw_fire) && store_wr != aw_rd && writes_open < 8'(WRITES_MAX);
   assign w_load = (!wvalid_q || w_fire) && store_wr != w_rd;
   assign b_take = m_axi_bvalid && m_axi_bready;
   assign m_axi_awvalid = awvalid_q && rst_gate_n;
@@ -519,31 +521,31 @@ module mxu_axi (
       st_b_bank <= 1'b0;
     end else begin
       if (st_wr_valid) begin
-        store_wr <= store_wr + 3'd1;
+        store_wr <= store_wr + 4'd1;
       end
       if (aw_load) begin
-        aw_rd <= aw_rd + 3'd1;
+        aw_rd <= aw_rd + 4'd1;
         awvalid_q <= 1'b1;
       end else if (aw_fire) begin
         awvalid_q <= 1'b0;
       end
       if (w_load) begin
-        w_rd <= w_rd + 3'd1;
+        w_rd <= w_rd + 4'd1;
         wvalid_q <= 1'b1;
       end else if (w_fire) begin
         wvalid_q <= 1'b0;
       end
-      writes_open <= writes_open + 6'(aw_load) - 6'(b_take);
+      writes_open <= writes_open + 8'(aw_load) - 8'(b_take);
       st_wr_credit <= release_entry;
       if (release_entry) begin
-        store_free <= store_free + 3'd1;
+        store_free <= store_free + 4'd1;
       end
       if (aw_fire) begin
-        b_wr <= b_wr + 5'd1;
+        b_wr <= b_wr + 7'd1;
       end
       st_b_valid <= b_take;
       if (b_take) begin
-        b_rd <= b_rd + 5'd1;
+        b_rd <= b_rd + 7'd1;
         st_b_bank <= b_bank[b_rd];
       end
     end
@@ -560,8 +562,8 @@ module mxu_axi (
   );
 
   always_ff @(posedge aw_port_clk) begin
-    awaddr_q <= w_addr[aw_rd[1:0]];
-    awbank_q <= w_bank[aw_rd[1:0]];
+    awaddr_q <= w_addr[aw_rd[2:0]];
+    awbank_q <= w_bank[aw_rd[2:0]];
   end
 
   mxu_icg u_icg_w_port (
@@ -572,10 +574,10 @@ module mxu_axi (
   );
 
   always_ff @(posedge w_port_clk) begin
-    wdata_q <= w_data[w_rd[1:0]];
+    wdata_q <= w_data[w_rd[2:0]];
   end
 
-  for (genvar e = 0; e < 4; e++) begin : g_w
+  for (genvar e = 0; e < STORES; e++) begin : g_w
     logic [39:0]  w_addr_q;
     logic [255:0] w_data_q;
     logic         w_bank_q;
@@ -587,7 +589,7 @@ module mxu_axi (
 
     mxu_icg u_icg_w (
       .clk     (clk),
-      .en      (st_wr_valid && store_wr[1:0] == 2'(e)),
+      .en      (st_wr_valid && store_wr[2:0] == 3'(e)),
       .test_en (test_en),
       .gclk    (w_clk)
     );
@@ -599,28 +601,31 @@ module mxu_axi (
     end
   end
 
-  for (genvar e = 0; e < WRITES_MAX; e++) begin : g_b
-    logic b_bank_q;
-    logic b_clk;
+  // bank of each open write, eight entries behind each clock gate
+  for (genvar g = 0; g < WRITES_MAX / 8; g++) begin : g_b
+    logic [7:0] b_bank_q;
+    logic       b_clk;
 
-    assign b_bank[e] = b_bank_q;
+    for (genvar e = 0; e < 8; e++) begin : g_entry
+      assign b_bank[8*g + e] = b_bank_q[e];
+    end
 
     mxu_icg u_icg_b (
       .clk     (clk),
-      .en      (aw_fire && b_wr == 5'(e)),
+      .en      (aw_fire && b_wr[6:3] == 4'(g)),
       .test_en (test_en),
       .gclk    (b_clk)
     );
 
     always_ff @(posedge b_clk) begin
-      b_bank_q <= awbank_q;
+      b_bank_q[b_wr[2:0]] <= awbank_q;
     end
   end
 
   // drain for translation invalidation
   logic [7:0] drain_act;
   logic [7:0] drain_wgt;
-  logic [5:0] drain_writes;
+  logic [7:0] drain_writes;
   logic       drain_busy;
   logic       drain_clk;
 
@@ -641,7 +646,7 @@ module mxu_axi (
     end else if (axi_drain_req) begin
       drain_act <= act_open + 8'(ar_push && !ld_ar_id) - 8'(r_valid_q && !r_id_q);
       drain_wgt <= wgt_open + 8'(ar_push && ld_ar_id) - 8'(r_valid_q && r_id_q);
-      drain_writes <= writes_open + 6'(store_wr - aw_rd) + 6'(st_wr_valid) - 6'(b_take);
+      drain_writes <= writes_open + 8'(store_wr - aw_rd) + 8'(st_wr_valid) - 8'(b_take);
       drain_busy <= 1'b1;
       axi_drain_done <= 1'b0;
     end else begin
@@ -651,10 +656,10 @@ module mxu_axi (
       if (r_valid_q && r_id_q && drain_wgt != 8'd0) begin
         drain_wgt <= drain_wgt - 8'd1;
       end
-      if (b_take && drain_writes != 6'd0) begin
-        drain_writes <= drain_writes - 6'd1;
+      if (b_take && drain_writes != 8'd0) begin
+        drain_writes <= drain_writes - 8'd1;
       end
-      if (drain_act == 8'd0 && drain_wgt == 8'd0 && drain_writes == 6'd0) begin
+      if (drain_act == 8'd0 && drain_wgt == 8'd0 && drain_writes == 8'd0) begin
         drain_busy <= 1'b0;
         axi_drain_done <= 1'b1;
       end
@@ -688,7 +693,7 @@ module mxu_axi (
     else $error("more reads outstanding than allowed");
 
   assert property (@(posedge clk) disable iff (!rst_ni)
-    writes_open <= 6'(WRITES_MAX))
+    writes_open <= 8'(WRITES_MAX))
     else $error("more writes outstanding than allowed");
 
   assert property (@(posedge clk) disable iff (!rst_ni)
@@ -696,7 +701,7 @@ module mxu_axi (
     else $error("read data queue overflow");
 
   assert property (@(posedge clk) disable iff (!rst_ni)
-    !(st_wr_valid && store_wr - store_free == 3'd4))
+    !(st_wr_valid && store_wr - store_free == 4'(STORES)))
     else $error("store entry overflow");
 
   assert property (@(posedge clk) disable iff (!rst_ni)

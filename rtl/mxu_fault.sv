@@ -50,9 +50,11 @@ module mxu_fault #(
   input  logic         st_xrd_valid,
   input  logic         st_xrd_bank,
   input  logic [6:0]   st_xrd_row,
+  input  logic         st_xrd_hit,
   output logic         st_xrd_ready,
   input  logic         st_xrd_idle,
   output logic         acc_xrd_valid,
+  output logic         acc_xrd_window,
   output logic         acc_xrd_bank,
   output logic [6:0]   acc_xrd_row,
   input  logic         acc_xrd_rvalid,
@@ -260,6 +262,7 @@ module mxu_fault #(
       bank_release_bank <= 1'b0;
       restore_done <= 1'b0;
       acc_xrd_valid <= 1'b0;
+      acc_xrd_window <= 1'b0;
       acc_xrd_bank <= 1'b0;
       acc_xrd_row <= '0;
       mem_read_q <= 1'b0;
@@ -297,6 +300,7 @@ module mxu_fault #(
 
       // bank reads into the save macros
       acc_xrd_valid <= 1'b0;
+      acc_xrd_window <= 1'b0;
       if (state == SAVE) begin
         acc_xrd_valid <= 1'b1;
         acc_xrd_bank <= current_bank;
@@ -304,6 +308,7 @@ module mxu_fault #(
         issue_row <= issue_row + 8'd1;
       end else if (state == IDLE && st_xrd_valid && st_xrd_ready) begin
         acc_xrd_valid <= 1'b1;
+        acc_xrd_window <= st_xrd_hit;
         acc_xrd_bank <= st_xrd_bank;
         acc_xrd_row <= st_xrd_row;
       end
@@ -339,7 +344,8 @@ module mxu_fault #(
 
   // k-blocks in flight per bank
   // a store read must wait until the bank's last k-block has retired, because the
-  // accumulators' read-modify-write holds the bank's only read port until then
+  // accumulators' read-modify-write holds the bank's only read port until then.
+  // rows still held in the accumulators' window of final sums are the exception
   logic [3:0] bank_kb_count [2];
   logic       count_en;
   logic       count_clk;
@@ -370,7 +376,7 @@ module mxu_fault #(
     end
   end
 
-  assign st_xrd_ready = state == IDLE && !trigger_q && bank_kb_count[st_xrd_bank] == 4'd0;
+  assign st_xrd_ready = state == IDLE && !trigger_q && (bank_kb_count[st_xrd_bank] == 4'd0 || st_xrd_hit);
   assign acc_xwr_valid = xwr_valid_q;
   assign acc_xwr_bank = current_bank;
 

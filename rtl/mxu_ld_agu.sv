@@ -20,6 +20,7 @@ module mxu_ld_agu (
   output logic         ld_wgt_done_valid,
   output logic         ld_wgt_done_slot,
   output logic         ld_wgt_done_wslot,
+  output logic [5:0]   ld_wgt_done_kb,
   output logic         ld_grp_done_valid,
   output logic         ld_grp_done_slot,
   output logic [2:0]   ld_grp_done_index,
@@ -53,6 +54,7 @@ module mxu_ld_agu (
   output logic         ld_cut_valid,
   output logic         ld_cut_id,
   output logic [7:0]   ld_cut_beats,
+  output logic         ld_cut_keep,
 
   output logic         ld_fault_valid,
   output logic         ld_fault_slot,
@@ -60,10 +62,11 @@ module mxu_ld_agu (
   output logic [5:0]   ld_fault_resume
 );
 
-  localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] WGT_WAIT = 2'd1;
-  localparam logic [1:0] GRP_WAIT = 2'd2;
-  localparam logic [1:0] RUN = 2'd3;
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] WGT_WAIT = 3'd1;
+  localparam logic [2:0] GRP_WAIT = 3'd2;
+  localparam logic [2:0] RUN = 3'd3;
+  localparam logic [2:0] WGT_REST = 3'd4;
 
   localparam int BEATS = 8;
 
@@ -75,7 +78,7 @@ module mxu_ld_agu (
   logic       req_pop;
 
   // tile being loaded
-  logic [1:0]  state;
+  logic [2:0]  state;
   logic        tile_slot;
   logic [5:0]  tile_start;
   logic [47:0] tile_act_va;
@@ -88,6 +91,10 @@ module mxu_ld_agu (
   logic        job_dest;
   logic        job_faulted;
   logic [7:0]  job_issued;
+  logic        tile_groups_done;
+  logic        wgt_rest_pending;
+  logic        wgt_rest_active;
+  logic [6:0]  wgt_first_beats;
 
   logic [223:0] req_desc;
   logic [2:0]   group_last;
@@ -96,9 +103,15 @@ module mxu_ld_agu (
   logic         wgt_start;
   logic         grp_start;
   logic         job_end;
-  logic         tile_end;
   logic [8:0]   group_bytes_left;
   logic [5:0]   group_bytes;
+  logic [6:0]   wgt_beats;
+  logic [6:0]   wgt_start_pair;
+  logic [6:0]   wgt_first;
+  logic         wgt_rest_start;
+  logic [5:0]   wgt_issued_kb;
+  logic [5:0]   act_issued_kb;
+  logic [5:0]   group_resume;
 
   assign req_desc = slot_desc[req_slot[req_head]];
   assign group_last = tile_k_minus1[7:5];
@@ -108,6 +121,15 @@ module mxu_ld_agu (
   assign grp_start = state == GRP_WAIT && group_free != 2'b00 && ld_job_ready;
   assign group_bytes_left = {1'b0, tile_k_minus1} + 9'd1 - {1'b0, tile_group, 5'd0};
   assign group_bytes = group_bytes_left > 9'd32 ? 6'd32 : group_bytes_left[5:0];
+
+  // weights of the first k-block go ahead of the first group, the rest follow it
+  assign wgt_beats = 7'(tile_k_minus1[7:2]) + 7'd1;
+  assign wgt_start_pair = {tile_start, 1'b0} + 7'd2;
+  assign wgt_first = wgt_start_pair < wgt_beats ? wgt_start_pair : wgt_beats;
+  assign wgt_rest_start = state == WGT_REST;
+  assign wgt_issued_kb = job_issued[6:1];
+  assign act_issued_kb = tile_groups_done ? 6'd32 : {1'b0, tile_group, 2'b00};
+  assign group_resume = tile_group == tile_start[4:2] ? tile_start : {1'b0, tile_group, 2'b00};
 
   // beat generator
   logic        addr_active;
@@ -175,7 +197,6 @@ module mxu_ld_agu (
   assign job_end = state == RUN
                    && ((issue && beat_last[beat_rd[2:0]])
                        || (job_faulted && !addr_active && beat_empty && (job_weights ? wgt_idle : act_idle)));
-  assign tile_end = job_end && (job_faulted || (!job_weights && tile_group == group_last));
   assign req_pop = state == IDLE && req_valid[req_head];
 
   // job sequence
@@ -206,6 +227,10 @@ module mxu_ld_agu (
       tile_slot <= 1'b0;
       tile_start <= '0;
       tile_group <= '0;
+      tile_groups_done <= 1'b0;
+      wgt_rest_pending <= 1'b0;
+      wgt_rest_active <= 1'b0;
+      wgt_first_beats <= '0;
       job_weights <= 1'b0;
       job_dest <= 1'b0;
       job_faulted <= 1'b0;
@@ -222,6 +247,7 @@ module mxu_ld_agu (
       ld_wgt_done_valid <= 1'b0;
       ld_wgt_done_slot <= 1'b0;
       ld_wgt_done_wslot <= 1'b0;
+      ld_wgt_done_kb <= '0;
       ld_grp_done_valid <= 1'b0;
       ld_grp_done_slot <= 1'b0;
       ld_grp_done_index <= '0;
@@ -238,6 +264,7 @@ module mxu_ld_agu (
       ld_cut_valid <= 1'b0;
       ld_cut_id <= 1'b0;
       ld_cut_beats <= '0;
+      ld_cut_keep <= 1'b0;
       ld_fault_valid <= 1'b0;
       ld_fault_slot <= 1'b0;
       ld_fault_va <= '0;
@@ -273,6 +300,7 @@ module mxu_ld_agu (
             tile_slot <= req_slot[req_head];
             tile_start <= req_start[req_head];
             tile_group <= req_start[req_head][4:2];
+            tile_groups_done <= 1'b0;
             ld_slot_loaded[req_slot[req_head]] <= 1'b0;
           end
         end
@@ -283,6 +311,9 @@ module mxu_ld_agu (
             job_dest <= wslot_pick;
             job_faulted <= 1'b0;
             job_issued <= '0;
+            wgt_first_beats <= wgt_first;
+            wgt_rest_pending <= wgt_first != wgt_beats;
+            wgt_rest_active <= 1'b0;
             ld_take_wslot_valid <= 1'b1;
             ld_take_wslot <= wslot_pick;
             wbuf_alloc_valid <= 1'b1;
@@ -312,6 +343,15 @@ module mxu_ld_agu (
             ld_job_bytes <= group_bytes;
           end
         end
+        WGT_REST: begin
+          state <= RUN;
+          job_weights <= 1'b1;
+          job_dest <= ld_take_wslot;
+          job_faulted <= 1'b0;
+          job_issued <= 8'(wgt_first_beats);
+          wgt_rest_pending <= 1'b0;
+          wgt_rest_active <= 1'b1;
+        end
         RUN: begin
           if (issue) begin
             job_issued <= job_issued + 8'd1;
@@ -324,30 +364,61 @@ module mxu_ld_agu (
             ld_fault_valid <= 1'b1;
             ld_fault_slot <= tile_slot;
             ld_fault_va <= {beat_va[beat_rd[2:0]], 5'd0};
-            ld_fault_resume <= job_weights ? tile_start : {1'b0, tile_group, 2'b00};
+            ld_cut_keep <= 1'b0;
+            if (!job_weights) begin
+              ld_fault_resume <= group_resume;
+            end else if (!wgt_rest_active) begin
+              ld_fault_resume <= tile_start;
+            end else begin
+              // k-blocks whose weights issued before the fault still run, so their beats must land
+              ld_cut_keep <= 1'b1;
+              ld_fault_resume <= wgt_issued_kb < act_issued_kb ? wgt_issued_kb : act_issued_kb;
+              ld_wgt_done_valid <= 1'b1;
+              ld_wgt_done_slot <= tile_slot;
+              ld_wgt_done_wslot <= job_dest;
+              ld_wgt_done_kb <= wgt_issued_kb;
+            end
           end
           if (job_end) begin
             if (job_faulted) begin
               state <= IDLE;
-              if (job_weights) begin
+              if (job_weights && !wgt_rest_active) begin
                 ld_release_wslot_valid <= 1'b1;
                 ld_release_wslot <= job_dest;
-              end else begin
+              end else if (!job_weights) begin
                 ld_release_group_valid <= 1'b1;
                 ld_release_group <= job_dest;
               end
+              // the open weight job expects beats that will never be issued
+              if (!job_weights && wgt_rest_pending) begin
+                ld_cut_valid <= 1'b1;
+                ld_cut_id <= 1'b1;
+                ld_cut_beats <= 8'(wgt_first_beats);
+                ld_cut_keep <= 1'b0;
+              end
             end else if (job_weights) begin
-              state <= GRP_WAIT;
               ld_wgt_done_valid <= 1'b1;
               ld_wgt_done_slot <= tile_slot;
               ld_wgt_done_wslot <= job_dest;
+              ld_wgt_done_kb <= wgt_rest_pending ? wgt_first_beats[6:1] : 6'd32;
+              if (tile_groups_done) begin
+                state <= IDLE;
+                ld_slot_loaded[tile_slot] <= 1'b1;
+              end else begin
+                state <= GRP_WAIT;
+              end
             end else begin
               ld_grp_done_valid <= 1'b1;
               ld_grp_done_slot <= tile_slot;
               ld_grp_done_index <= tile_group;
               ld_grp_done_buffer <= job_dest;
               tile_group <= tile_group + 3'd1;
-              if (tile_end) begin
+              if (tile_group == group_last) begin
+                tile_groups_done <= 1'b1;
+              end
+              if (wgt_rest_pending) begin
+                state <= WGT_REST;
+              end else if (tile_group == group_last) begin
                 state <= IDLE;
                 ld_slot_loaded[tile_slot] <= 1'b1;
               end else begin
@@ -383,7 +454,7 @@ module mxu_ld_agu (
   logic addr_en;
   logic addr_clk;
 
-  assign addr_en = !rst_ni || wgt_start || grp_start || addr_push || (addr_active && (job_faulted || fault_now));
+  assign addr_en = !rst_ni || wgt_start || grp_start || wgt_rest_start || addr_push || (addr_active && (job_faulted || fault_now));
 
   mxu_icg u_icg_addr (
     .clk     (clk),
@@ -404,7 +475,13 @@ module mxu_ld_agu (
       addr_need_lookup <= 1'b1;
       addr_va <= tile_wgt_va;
       addr_stride <= 24'd32;
-      addr_left <= 8'(tile_k_minus1[7:2]);
+      addr_left <= 8'(wgt_first) - 8'd1;
+    end else if (wgt_rest_start) begin
+      addr_active <= 1'b1;
+      addr_need_lookup <= 1'b1;
+      addr_va <= tile_wgt_va + {36'd0, wgt_first_beats, 5'd0};
+      addr_stride <= 24'd32;
+      addr_left <= 8'(wgt_beats) - 8'(wgt_first_beats) - 8'd1;
     end else if (grp_start) begin
       addr_active <= 1'b1;
       addr_need_lookup <= 1'b1;

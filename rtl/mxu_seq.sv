@@ -83,11 +83,13 @@ module mxu_seq (
   input  logic         ld_wgt_done_valid,
   input  logic         ld_wgt_done_slot,
   input  logic         ld_wgt_done_wslot,
+  input  logic [5:0]   ld_wgt_done_kb,
   input  logic         ld_grp_done_valid,
   input  logic         ld_grp_done_slot,
   input  logic [2:0]   ld_grp_done_index,
   input  logic         ld_grp_done_buffer,
   input  logic         wgt_idle,
+  input  logic         act_idle,
 
   output logic         st_start_valid,
   output logic         st_start_bank,
@@ -259,11 +261,13 @@ module mxu_seq (
   logic [1:0] ctx_restoring;
   logic [1:0] ctx_wready;
   logic       ctx_wslot [2];
+  logic [5:0] ctx_wkb [2];
 
   // buffer ownership
   logic [1:0] wslot_busy;
   logic [1:0] wslot_release_pend;
   logic [1:0] group_busy;
+  logic [1:0] group_release_pend;
   logic [1:0] group_ready;
   logic       group_slot [2];
   logic [2:0] group_index [2];
@@ -324,7 +328,7 @@ module mxu_seq (
   assign head_complete = step && !head_park && ctx_has_bank[head] && !ctx_restoring[head]
                          && ctx_start[head] == 6'd32;
   assign head_send = step && !head_park && ctx_has_bank[head] && !ctx_restoring[head]
-                     && ctx_start[head] != 6'd32 && ctx_wready[head]
+                     && ctx_start[head] != 6'd32 && ctx_wready[head] && ctx_next[head] < ctx_wkb[head]
                      && head_group_hit && kb_load;
   assign head_send_last = head_send && ctx_next[head] == head_kb_count - 6'd1;
 
@@ -346,6 +350,7 @@ module mxu_seq (
                     || kb_retire || ld_take_wslot_valid || ld_take_group_valid
                     || ld_release_wslot_valid || ld_release_group_valid || bank_release_valid
                     || st_bank_release_valid || (wslot_release_pend != 2'b00 && inflight_zero && wgt_idle)
+                    || (group_release_pend != 2'b00 && inflight_zero && act_idle)
                     || admit_valid || ld_req_valid || park_valid || done_valid || restore_valid
                     || st_start_valid || (kb_valid && kb_ready);
 
@@ -369,6 +374,7 @@ module mxu_seq (
         ctx_next[s] <= '0;
         ctx_bank[s] <= 1'b0;
         ctx_wslot[s] <= 1'b0;
+        ctx_wkb[s] <= '0;
         group_slot[s] <= 1'b0;
         group_index[s] <= '0;
         group_arm_sub[s] <= '0;
@@ -377,6 +383,7 @@ module mxu_seq (
       wslot_busy <= '0;
       wslot_release_pend <= '0;
       group_busy <= '0;
+      group_release_pend <= '0;
       group_ready <= '0;
       group_arm <= '0;
       bank_busy <= '0;
@@ -436,6 +443,7 @@ module mxu_seq (
         ctx_has_bank[push_slot] <= 1'b0;
         ctx_restoring[push_slot] <= 1'b0;
         ctx_wready[push_slot] <= 1'b0;
+        ctx_wkb[push_slot] <= '0;
         if (push_start != 6'd32) begin
           ld_req_valid <= 1'b1;
           ld_req_slot <= push_slot;
@@ -454,6 +462,13 @@ module mxu_seq (
           wslot_release_pend[ctx_wslot[head]] <= 1'b1;
         end
         ctx_wready[head] <= 1'b0;
+        // a tile can park inside a loaded group, which must not serve its reissue
+        for (int x = 0; x < 2; x++) begin
+          if (group_ready[x] && group_slot[x] == head) begin
+            group_ready[x] <= 1'b0;
+            group_release_pend[x] <= 1'b1;
+          end
+        end
       end
       if (head_take_bank) begin
         ctx_has_bank[head] <= 1'b1;
@@ -501,6 +516,7 @@ module mxu_seq (
       if (ld_wgt_done_valid) begin
         ctx_wready[ld_wgt_done_slot] <= 1'b1;
         ctx_wslot[ld_wgt_done_slot] <= ld_wgt_done_wslot;
+        ctx_wkb[ld_wgt_done_slot] <= ld_wgt_done_kb;
       end
       if (ld_grp_done_valid) begin
         group_ready[ld_grp_done_buffer] <= 1'b1;
@@ -523,6 +539,12 @@ module mxu_seq (
         if (wslot_release_pend[y] && inflight_zero && wgt_idle) begin
           wslot_release_pend[y] <= 1'b0;
           wslot_busy[y] <= 1'b0;
+        end
+      end
+      for (int x = 0; x < 2; x++) begin
+        if (group_release_pend[x] && inflight_zero && act_idle) begin
+          group_release_pend[x] <= 1'b0;
+          group_busy[x] <= 1'b0;
         end
       end
       if (ld_take_group_valid) begin

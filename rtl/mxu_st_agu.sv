@@ -32,7 +32,11 @@ module mxu_st_agu (
   output logic         st_xrd_valid,
   output logic         st_xrd_bank,
   output logic [6:0]   st_xrd_row,
+  output logic         st_xrd_hit,
   input  logic         st_xrd_ready,
+  output logic         st_probe_bank,
+  output logic [6:0]   st_probe_row,
+  input  logic         st_probe_hit,
   output logic         st_xrd_idle,
   input  logic         acc_xrd_rvalid,
   input  logic [255:0] acc_xrd_rdata,
@@ -56,7 +60,7 @@ module mxu_st_agu (
 
   localparam int TAGS = 8;
   localparam int ROWS = 8;
-  localparam int CREDITS = 4;
+  localparam int CREDITS = 8;
 
   // contexts, one per accumulator bank
   logic [1:0]  ctx_active;
@@ -70,7 +74,9 @@ module mxu_st_agu (
   logic [1:0]  ctx_check_scanned;
   logic [1:0]  ctx_check_fail;
   logic [3:0]  ctx_check_open [2];
-  logic [7:0]  ctx_avail [2];
+  logic [7:0]  ctx_landed [2];
+  logic [7:0]  ctx_issued [2];
+  logic [1:0]  ctx_landed_ok;
   logic [1:0]  ctx_has_row;
   logic [1:0]  ctx_go;
   logic [7:0]  ctx_row [2];
@@ -149,7 +155,8 @@ module mxu_st_agu (
   logic        store_lookup;
   logic        row_push;
 
-  // the store permission is registered and trails its conditions by a cycle to keep the lookup path short
+  // the store permission is registered and trails its conditions by a cycle to keep the lookup path short.
+  // rows are queued and translated ahead of their final sums, and leave the queue once those have landed
   for (genvar c = 0; c < 2; c++) begin : g_ready
     assign ctx_ready[c] = ctx_active[c] && ctx_go[c] && ctx_has_row[c];
   end
@@ -186,7 +193,14 @@ module mxu_st_agu (
   logic        drop;
   logic        issue;
   logic        row_pop;
-  logic [2:0]  credits;
+  logic [3:0]  credits;
+  logic        credit_ok;
+  logic        xrd_valid_q;
+  logic        xrd_bank_q;
+  logic [6:0]  xrd_row_q;
+  logic        xrd_hit_q;
+  logic        xrd_fire;
+  logic        xrd_free;
 
   assign head_ctx = row_ctx[row_rd[2:0]];
   assign head_need = row_need[row_rd[2:0]];
@@ -194,12 +208,19 @@ module mxu_st_agu (
   assign head_fault = head_need ? rsp_fault[rsp_rd[2:0]] : !ppn_valid;
   assign head_ppn = head_need ? rsp_ppn[rsp_rd[2:0]] : ppn_current;
   assign drop = head_ready && head_fault;
-  assign issue = head_ready && !head_fault && credits != 3'd0 && st_xrd_ready;
+  assign credit_ok = credits != 4'd0 || st_wr_credit;
+  assign xrd_fire = xrd_valid_q && st_xrd_ready;
+  assign xrd_free = !xrd_valid_q || xrd_fire;
+  assign issue = head_ready && !head_fault && ctx_landed_ok[head_ctx] && credit_ok && xrd_free;
   assign row_pop = drop || issue;
 
-  assign st_xrd_valid = head_ready && !head_fault && credits != 3'd0;
-  assign st_xrd_bank = head_ctx;
-  assign st_xrd_row = row_index[row_rd[2:0]];
+  // the window check runs on the queue head and is registered with the read request
+  assign st_probe_bank = head_ctx;
+  assign st_probe_row = row_index[row_rd[2:0]];
+  assign st_xrd_valid = xrd_valid_q;
+  assign st_xrd_bank = xrd_bank_q;
+  assign st_xrd_row = xrd_row_q;
+  assign st_xrd_hit = xrd_hit_q;
 
   // translation responses
   logic        rs_store;
@@ -213,15 +234,15 @@ module mxu_st_agu (
   // store data return
   logic [39:0] addr_queue [CREDITS];
   logic        bank_queue [CREDITS];
-  logic [2:0]  addr_wr;
-  logic [2:0]  addr_rd;
-  logic [2:0]  reads_open;
+  logic [3:0]  addr_wr;
+  logic [3:0]  addr_rd;
+  logic [3:0]  reads_open;
 
-  assign st_wr_valid = acc_xrd_rvalid && reads_open != 3'd0;
-  assign st_wr_addr = addr_queue[addr_rd[1:0]];
-  assign st_wr_bank = bank_queue[addr_rd[1:0]];
+  assign st_wr_valid = acc_xrd_rvalid && reads_open != 4'd0;
+  assign st_wr_addr = addr_queue[addr_rd[2:0]];
+  assign st_wr_bank = bank_queue[addr_rd[2:0]];
   assign st_wr_data = acc_xrd_rdata;
-  assign st_xrd_idle = reads_open == 3'd0;
+  assign st_xrd_idle = reads_open == 4'd0;
 
   // completion
   logic [1:0] ctx_finish;
@@ -239,7 +260,7 @@ module mxu_st_agu (
   logic seq_clk;
 
   assign seq_en = !rst_ni || st_start_valid || st_cancel_valid || ctx_active != 2'b00 || check_busy
-                  || ctx_check_pending != 2'b00 || !row_empty || reads_open != 3'd0 || st_rs_valid
+                  || ctx_check_pending != 2'b00 || !row_empty || reads_open != 4'd0 || xrd_valid_q || st_rs_valid
                   || st_wr_valid || st_wr_credit || st_b_valid || tile_done || late_fault
                   || st_fault_valid || first_store_valid || st_bank_release_valid || !tag_empty || lk_valid_q;
 
@@ -260,11 +281,15 @@ module mxu_st_agu (
       ctx_check_fail <= '0;
       ctx_go <= '0;
       ctx_has_row <= '0;
+      ctx_landed_ok <= '0;
+      xrd_valid_q <= 1'b0;
+      xrd_hit_q <= 1'b0;
       ctx_stored <= '0;
       older <= 1'b0;
       for (int c = 0; c < 2; c++) begin
         ctx_check_open[c] <= '0;
-        ctx_avail[c] <= '0;
+        ctx_landed[c] <= '0;
+        ctx_issued[c] <= '0;
         ctx_row[c] <= '0;
         ctx_queued[c] <= '0;
         ctx_open[c] <= '0;
@@ -285,7 +310,7 @@ module mxu_st_agu (
       ctx_need <= '0;
       ppn_valid <= 1'b0;
       ppn_current <= '0;
-      credits <= 3'(CREDITS);
+      credits <= 4'(CREDITS);
       addr_wr <= '0;
       addr_rd <= '0;
       reads_open <= '0;
@@ -307,15 +332,25 @@ module mxu_st_agu (
 
       // final rows, load completion and store permission
       for (int c = 0; c < 2; c++) begin
-        logic [7:0] avail_next;
+        logic [7:0] landed_next;
+        logic [7:0] row_next;
+        logic       pop;
 
         if (ctx_active[c] && ld_slot_loaded[ctx_slot[c]]) begin
           ctx_loaded[c] <= 1'b1;
         end
-        avail_next = ctx_avail[c] + 8'(acc_row_valid && acc_row_last && acc_row_bank == 1'(c) && ctx_active[c])
-                     - 8'(row_push && queue_pick == 1'(c));
-        ctx_avail[c] <= avail_next;
-        ctx_has_row[c] <= avail_next != 8'd0;
+        landed_next = ctx_landed[c] + 8'(acc_row_valid && acc_row_last && acc_row_bank == 1'(c) && ctx_active[c]);
+        row_next = ctx_row[c] + 8'(row_push && queue_pick == 1'(c));
+        pop = row_pop && head_ctx == 1'(c);
+        ctx_landed[c] <= landed_next;
+        // the pop arrives late, so it only selects between the two compares
+        if (pop) begin
+          ctx_issued[c] <= ctx_issued[c] + 8'd1;
+          ctx_landed_ok[c] <= landed_next > ctx_issued[c] + 8'd1;
+        end else begin
+          ctx_landed_ok[c] <= landed_next > ctx_issued[c];
+        end
+        ctx_has_row[c] <= row_next != ctx_rows[c];
         ctx_go[c] <= ctx_active[c] && ctx_check_scanned[c] && ctx_check_open[c] == 4'd0
                      && !ctx_check_fail[c] && ctx_loaded[c];
       end
@@ -387,21 +422,28 @@ module mxu_st_agu (
         late_fault <= 1'b1;
       end
       if (issue) begin
-        addr_wr <= addr_wr + 3'd1;
-        if (!ctx_stored[head_ctx]) begin
-          ctx_stored[head_ctx] <= 1'b1;
-          first_store_valid <= 1'b1;
-          first_store_slot <= ctx_slot[head_ctx];
-        end
+        addr_wr <= addr_wr + 4'd1;
       end
+      if (xrd_fire && !ctx_stored[xrd_bank_q]) begin
+        ctx_stored[xrd_bank_q] <= 1'b1;
+        first_store_valid <= 1'b1;
+        first_store_slot <= ctx_slot[xrd_bank_q];
+      end
+      if (issue) begin
+        xrd_valid_q <= 1'b1;
+      end else if (xrd_fire) begin
+        xrd_valid_q <= 1'b0;
+      end
+      // a read held for more than a cycle drops its hit and waits for the bank's last k-block
+      xrd_hit_q <= issue && st_probe_hit;
       for (int c = 0; c < 2; c++) begin
         ctx_queued[c] <= ctx_queued[c] + 4'(row_push && queue_pick == 1'(c)) - 4'(row_pop && head_ctx == 1'(c));
         ctx_open[c] <= ctx_open[c] + 8'(issue && head_ctx == 1'(c)) - 8'(st_b_valid && st_b_bank == 1'(c));
       end
-      credits <= credits - 3'(issue) + 3'(st_wr_credit);
-      reads_open <= reads_open + 3'(issue) - 3'(st_wr_valid);
+      credits <= credits - 4'(issue) + 4'(st_wr_credit);
+      reads_open <= reads_open + 4'(xrd_fire) - 4'(st_wr_valid);
       if (st_wr_valid) begin
-        addr_rd <= addr_rd + 3'd1;
+        addr_rd <= addr_rd + 4'd1;
       end
 
       // context start, cancel and finish
@@ -430,8 +472,10 @@ module mxu_st_agu (
           ctx_check_scanned[c] <= 1'b0;
           ctx_check_fail[c] <= 1'b0;
           ctx_check_open[c] <= '0;
-          ctx_avail[c] <= st_start_complete ? 8'(st_start_m_minus1) + 8'd1 : 8'd0;
-          ctx_has_row[c] <= st_start_complete;
+          ctx_landed[c] <= st_start_complete ? 8'(st_start_m_minus1) + 8'd1 : 8'd0;
+          ctx_issued[c] <= '0;
+          ctx_landed_ok[c] <= st_start_complete;
+          ctx_has_row[c] <= 1'b1;
           ctx_go[c] <= 1'b0;
           ctx_row[c] <= '0;
           ctx_need[c] <= 1'b1;
@@ -494,6 +538,21 @@ module mxu_st_agu (
         ctx_va_q <= ctx_va_q + {24'd0, ctx_stride_q};
       end
     end
+  end
+
+  // read request
+  logic xrd_clk;
+
+  mxu_icg u_icg_xrd (
+    .clk     (clk),
+    .en      (issue),
+    .test_en (test_en),
+    .gclk    (xrd_clk)
+  );
+
+  always_ff @(posedge xrd_clk) begin
+    xrd_bank_q <= head_ctx;
+    xrd_row_q <= row_index[row_rd[2:0]];
   end
 
   // lookup request
@@ -610,7 +669,7 @@ module mxu_st_agu (
 
     mxu_icg u_icg_addr (
       .clk     (clk),
-      .en      (issue && addr_wr[1:0] == 2'(e)),
+      .en      (issue && addr_wr[2:0] == 3'(e)),
       .test_en (test_en),
       .gclk    (addr_clk)
     );

@@ -54,7 +54,7 @@ module mxu_tb_axi_memory (
   int jitter = 0;
   int ready_pct = 100;
   int max_reads = 160;
-  int max_writes = 32;
+  int max_writes = 128;
   int error_reads = 0;
   int errors = 0;
   int reads_accepted = 0;
