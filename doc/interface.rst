@@ -350,7 +350,7 @@ Activation beat j of row m (j from 0 to ceil(K/32) - 1) is read from ``act_va`` 
 AXI usage
 ---------
 
-Every transaction is a single beat of 32 bytes. Reads of activations use ``arid`` 0 and reads of weights ``arid`` 1, so data returns in order within each class. At most 160 reads (both ids together) and 32 writes are outstanding. ``m_axi_rready`` is low while the activation staging buffer is full. A response other than OKAY on R or B sets ``STATUS.bus_err``, and the data is used as returned. No access is issued to a page before its translation has returned without fault. The engine never issues a write of a tile that may still be aborted, and never a read or write to a page whose invalidation has completed.
+Every transaction is a single beat of 32 bytes. Reads of activations use ``arid`` 0 and reads of weights ``arid`` 1, so data returns in order within each class. At most 160 reads (both ids together) and 128 writes are outstanding. ``m_axi_rready`` is low while the activation staging buffer is full. A response other than OKAY on R or B sets ``STATUS.bus_err``, and the data is used as returned. No access is issued to a page before its translation has returned without fault. The engine never issues a write of a tile that may still be aborted, and never a read or write to a page whose invalidation has completed.
 
 Walker protocol
 ---------------
@@ -385,7 +385,7 @@ Registers are 32-bit words on the AHB-Lite slave in the ``hclk`` domain. Unliste
    * - 0x008
      - ``STATUS``
      - RO, W1C
-     - [0] ``busy``, a tile is admitted, computing or storing. [1] ``stopped``, ``stop`` is set and nothing is admitted or in flight. [2] ``engine_in_reset``. [3] ``inv_busy``. [8] ``rst_seen``, sticky, set when ``rst_n`` asserts. [9] ``cmd_err``, sticky. [10] ``bus_err``, sticky. [11] ``late_fault``, sticky. Bits 8 to 11 clear when written with 1
+     - [0] ``busy``, a tile is admitted, computing or storing. It crosses into ``hclk`` through a two-stage synchronizer, so it falls at most 3 ``clk`` and 3 ``hclk`` cycles after the last write response. [1] ``stopped``, ``stop`` is set and nothing is admitted or in flight. [2] ``engine_in_reset``. [3] ``inv_busy``. [8] ``rst_seen``, sticky, set when ``rst_n`` asserts. [9] ``cmd_err``, sticky. [10] ``bus_err``, sticky. [11] ``late_fault``, sticky. Bits 8 to 11 clear when written with 1
    * - 0x00C
      - ``IRQ_EN``
      - RW
@@ -514,4 +514,4 @@ Where requests meet
    * - two tiles using one page
      - Both use the same TLB entry or walk. A fault on the page stops each tile's loads at its own resume point and fills one slot per tile
    * - MBIST start while the engine is busy or a slot is reserved or full
-     - The run is held, with ``done`` low, until nothing is admitted or in flight and both slots are free. ``desc_ready`` is low from the start command until the run ends. The run overwrites every macro, so the host must resolve both slots first
+     - The run starts at once. ``desc_ready`` is low and no tile is admitted from a few ``clk`` cycles after the Update-DR of ``MBIST_CTRL`` until the run ends. A tile that was already admitted is not held, and the run overwrites its buffers and accumulators. A full save slot is emptied, so a later command for it is rejected. When the run ends, every TLB entry is invalidated and every walk in flight is marked stale. The host starts MBIST only with ``STATUS.busy`` clear and both slots empty, and the result of a tile that ran across it is undefined
