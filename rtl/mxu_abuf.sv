@@ -82,11 +82,20 @@ module mxu_abuf (
       .gclk    (stage_clk)
     );
 
+    // one register set a stage, so the staging needs no memory of several clocks
+    logic [255:0] data_q;
+    logic         group_q;
+    logic [6:0]   row_q;
+
     always_ff @(posedge stage_clk) begin
-      stage_data[s] <= abuf_wr_data;
-      stage_group[s] <= abuf_wr_group;
-      stage_row[s] <= abuf_wr_row;
+      data_q <= abuf_wr_data;
+      group_q <= abuf_wr_group;
+      row_q <= abuf_wr_row;
     end
+
+    assign stage_data[s] = data_q;
+    assign stage_group[s] = group_q;
+    assign stage_row[s] = row_q;
   end
 
   assign next = head + 2'd1;

@@ -139,10 +139,15 @@ module mxu_feed
       .gclk    (entry_clk)
     );
 
+    // one register a command, so the queue needs no memory of several clocks
+    command_t entry_q;
+
     always_ff @(posedge entry_clk) begin
-      entry[i] <= '{wslot: kb_wslot, index: kb_index, group: kb_group, sub: kb_sub, rows: kb_rows,
-                    bank: kb_bank, first: kb_first, last: kb_last, wbeats: kb_wbeats};
+      entry_q <= '{wslot: kb_wslot, index: kb_index, group: kb_group, sub: kb_sub, rows: kb_rows,
+                   bank: kb_bank, first: kb_first, last: kb_last, wbeats: kb_wbeats};
     end
+
+    assign entry[i] = entry_q;
   end
 
   // row issue decision

@@ -65,7 +65,10 @@ module mxu_wbuf (
   assign push = wbuf_wr_valid & wbuf_wr_ready;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic stage_clk;
+    logic         stage_clk;
+    logic [255:0] data_q;
+    logic         slot_q;
+    logic [5:0]   beat_q;
 
     mxu_icg u_stage_gate (
       .clk     (clk),
@@ -75,10 +78,14 @@ module mxu_wbuf (
     );
 
     always_ff @(posedge stage_clk) begin
-      stage_data[s] <= wbuf_wr_data;
-      stage_slot[s] <= wbuf_wr_slot;
-      stage_beat[s] <= wbuf_wr_beat;
+      data_q <= wbuf_wr_data;
+      slot_q <= wbuf_wr_slot;
+      beat_q <= wbuf_wr_beat;
     end
+
+    assign stage_data[s] = data_q;
+    assign stage_slot[s] = slot_q;
+    assign stage_beat[s] = beat_q;
   end
 
   assign head_valid = count != 3'd0;
