@@ -16,6 +16,7 @@
     "rtl/mxu_ld_agu.sv",
     "rtl/mxu_mbist.sv",
     "rtl/mxu_pe.sv",
+    "rtl/mxu_port_slots.sv",
     "rtl/mxu_seq.sv",
     "rtl/mxu_sram_rf128x64.sv",
     "rtl/mxu_sram_sp128x64.sv",

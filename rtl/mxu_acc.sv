@@ -102,10 +102,25 @@ module mxu_acc
   logic              window_pending;
   logic [255:0]      window_data;
   logic [255:0]      window_data_q;
+  logic [WINDOW-1:0] window_pending_write;
+  logic              window_forward;
+  logic              evict_we;
+  logic              evict_bank;
+  logic [6:0]        evict_row;
+  logic [255:0]      evict_sum;
 
   assign compute_we = write_valid & ~freeze[N-1];
   assign window_push = compute_we & write_last;
-  assign window_read = acc_xrd_valid & acc_xrd_window;
+  // A final row goes into the window alone and is written into the bank only when a later final
+  // row takes its entry before the row was read. An external bank read of a row still held this
+  // way is answered from the window, with the macro left disabled.
+  assign window_forward = acc_xrd_valid & ~acc_xrd_window & ((read_match & window_pending_write) != '0);
+  assign window_read = acc_xrd_valid & (acc_xrd_window | window_forward);
+  assign evict_bank = window_bank[window_wr];
+  assign evict_row = window_row[window_wr];
+  assign evict_sum = window_sum[window_wr];
+  assign evict_we = window_push & window_pending_write[window_wr]
+                    & ~(acc_xwr_valid & acc_xwr_bank == evict_bank);
 
   mxu_icg u_ctrl_gate (
     .clk     (clk),
@@ -201,7 +216,9 @@ module mxu_acc
     localparam int PART = i % 4;
 
     logic       compute_re;
+    logic       extern_sel;
     logic       extern_re;
+    logic       evict_wr;
     logic       compute_wr;
     logic       extern_wr;
     logic       re;
@@ -209,21 +226,25 @@ module mxu_acc
     logic [63:0] macro_rdata;
 
     assign compute_re = in_valid & ~in_first & (in_bank == BANK);
-    assign extern_re = acc_xrd_valid & ~acc_xrd_window & (acc_xrd_bank == BANK);
-    assign compute_wr = compute_we & (write_bank == BANK);
+    // the read address follows the request alone, since a forwarded read leaves the macro disabled
+    assign extern_sel = acc_xrd_valid & ~acc_xrd_window & (acc_xrd_bank == BANK);
+    assign extern_re = extern_sel & ~window_forward;
+    assign compute_wr = compute_we & ~write_last & (write_bank == BANK);
     assign extern_wr = acc_xwr_valid & (acc_xwr_bank == BANK);
+    assign evict_wr = evict_we & (evict_bank == BANK);
     assign re = compute_re | extern_re;
-    assign we = compute_wr | extern_wr;
+    assign we = compute_wr | extern_wr | evict_wr;
 
     mxu_sram_rf128x64 u_ram (
       .clk       (clk),
       .test_en   (test_en),
       .re        (re),
-      .raddr     (extern_re ? acc_xrd_row : in_row),
+      .raddr     (extern_sel ? acc_xrd_row : in_row),
       .rdata     (macro_rdata),
       .we        (we),
-      .waddr     (extern_wr ? acc_xwr_row : write_row),
-      .wdata     (extern_wr ? acc_xwr_data[64*PART +: 64] : write_sum[64*PART +: 64]),
+      .waddr     (extern_wr ? acc_xwr_row : write_last ? evict_row : write_row),
+      .wdata     (extern_wr ? acc_xwr_data[64*PART +: 64]
+                  : write_last ? evict_sum[64*PART +: 64] : write_sum[64*PART +: 64]),
       .bist_en   (bist_en),
       .bist_ce   (bist_ce),
       .bist_we   (bist_we),
@@ -247,7 +268,7 @@ module mxu_acc
     assert property (read_exclusive);
 
     property write_exclusive;
-      @(posedge clk) disable iff (!rst_ni) !(compute_wr && extern_wr);
+      @(posedge clk) disable iff (!rst_ni) !(compute_wr && extern_wr) && !(evict_wr && (compute_wr || extern_wr));
     endproperty
     assert property (write_exclusive);
   end
@@ -260,7 +281,7 @@ module mxu_acc
 
   mxu_icg u_window_control_gate (
     .clk     (clk),
-    .en      (~rst_ni | compute_we | acc_xwr_valid | bist_en),
+    .en      (~rst_ni | compute_we | acc_xwr_valid | bist_en | window_read),
     .test_en (test_en),
     .gclk    (window_control_clk)
   );
@@ -268,15 +289,22 @@ module mxu_acc
   always_ff @(posedge window_control_clk) begin
     if (!rst_ni) begin
       window_valid <= '0;
+      window_pending_write <= '0;
       window_wr <= '0;
     end else begin
       for (int e = 0; e < WINDOW; e++) begin
         if (window_push && window_wr == 2'(e)) begin
           window_valid[e] <= 1'b1;
+          window_pending_write[e] <= 1'b1;
         end else if (bist_en
                      || (compute_we && window_bank[e] == write_bank && window_row[e] == write_row)
                      || (acc_xwr_valid && window_bank[e] == acc_xwr_bank && window_row[e] == acc_xwr_row)) begin
           window_valid[e] <= 1'b0;
+          window_pending_write[e] <= 1'b0;
+        end else if ((window_read && read_match[e])
+                     || (acc_xwr_valid && window_bank[e] == acc_xwr_bank)) begin
+          // a row is read once per tile, and an external write means its bank holds a new tile
+          window_pending_write[e] <= 1'b0;
         end
       end
       if (window_push) begin

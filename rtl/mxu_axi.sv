@@ -91,121 +91,74 @@ module mxu_axi (
   assign m_axi_wstrb = '1;
   assign m_axi_wlast = 1'b1;
 
-  // read request queue and port registers
-  logic [39:0] ar_addr [2];
-  logic        ar_id [2];
-  logic [1:0]  ar_full;
-  logic        ar_wr;
-  logic        ar_rd;
-  logic        ar_fire;
+  // read request slots and counters
   logic        ar_push;
-  logic        ar_load;
+  logic        ar_slots_ready;
+  logic        arid_q;
   logic [7:0]  reads_open;
   logic [7:0]  act_open;
   logic [7:0]  wgt_open;
-  logic        arvalid_q;
-  logic [39:0] araddr_q;
-  logic        arid_q;
-  logic        r_take;
   logic        r_valid_q;
   logic        r_id_q;
 
-  // the port register loads through its clock gate, so arready drives no data enables
-  assign ar_fire = arvalid_q && rst_gate_n && m_axi_arready;
-  assign ar_load = (!arvalid_q || ar_fire) && ar_full[ar_rd];
-  assign ld_ar_ready = !ar_full[ar_wr] && reads_open < 8'(READS_MAX);
+  // a read counts as open from its load into a slot, which keeps at most 160 on the bus
+  assign ld_ar_ready = ar_slots_ready && reads_open < 8'(READS_MAX);
   assign ar_push = ld_ar_valid && ld_ar_ready;
-  assign m_axi_arvalid = arvalid_q && rst_gate_n;
-  assign m_axi_araddr = araddr_q;
   assign m_axi_arid = {1'b0, arid_q};
 
+  mxu_port_slots #(
+    .WIDTH (41)
+  ) u_ar_slots (
+    .clk        (clk),
+    .rst_ni     (rst_ni),
+    .rst_gate_n (rst_gate_n),
+    .test_en    (test_en),
+    .load       (ar_push),
+    .load_ready (ar_slots_ready),
+    .load_data  ({ld_ar_id, ld_ar_addr}),
+    .port_valid (m_axi_arvalid),
+    .port_ready (m_axi_arready),
+    .port_data  ({arid_q, m_axi_araddr}),
+    .port_fire  ()
+  );
+
   logic ar_control_clk;
-  logic ar_port_clk;
 
   mxu_icg u_icg_ar_control (
     .clk     (clk),
-    .en      (!rst_ni || ar_push || ar_fire || ar_load || r_valid_q),
+    .en      (!rst_ni || ar_push || r_valid_q),
     .test_en (test_en),
     .gclk    (ar_control_clk)
   );
 
   always_ff @(posedge ar_control_clk) begin
     if (!rst_ni) begin
-      ar_full <= '0;
-      ar_wr <= 1'b0;
-      ar_rd <= 1'b0;
-      arvalid_q <= 1'b0;
       reads_open <= '0;
       act_open <= '0;
       wgt_open <= '0;
     end else begin
-      logic [1:0] full_next;
-
-      full_next = ar_full;
-      if (ar_load) begin
-        full_next[ar_rd] = 1'b0;
-        ar_rd <= !ar_rd;
-        arvalid_q <= 1'b1;
-      end else if (ar_fire) begin
-        arvalid_q <= 1'b0;
-      end
-      if (ar_push) begin
-        full_next[ar_wr] = 1'b1;
-        ar_wr <= !ar_wr;
-      end
-      ar_full <= full_next;
       reads_open <= reads_open + 8'(ar_push) - 8'(r_valid_q);
       act_open <= act_open + 8'(ar_push && !ld_ar_id) - 8'(r_valid_q && !r_id_q);
       wgt_open <= wgt_open + 8'(ar_push && ld_ar_id) - 8'(r_valid_q && r_id_q);
     end
   end
 
-  mxu_icg u_icg_ar_port (
-    .clk     (clk),
-    .en      (ar_load),
-    .test_en (test_en),
-    .gclk    (ar_port_clk)
-  );
-
-  always_ff @(posedge ar_port_clk) begin
-    araddr_q <= ar_addr[ar_rd];
-    arid_q <= ar_id[ar_rd];
-  end
-
-  for (genvar e = 0; e < 2; e++) begin : g_ar
-    logic [39:0] ar_addr_q;
-    logic        ar_id_q;
-    logic        ar_clk;
-
-    assign ar_addr[e] = ar_addr_q;
-    assign ar_id[e] = ar_id_q;
-
-    mxu_icg u_icg_ar (
-      .clk     (clk),
-      .en      (ar_push && ar_wr == 1'(e)),
-      .test_en (test_en),
-      .gclk    (ar_clk)
-    );
-
-    always_ff @(posedge ar_clk) begin
-      ar_addr_q <= ld_ar_addr;
-      ar_id_q <= ld_ar_id;
-    end
-  end
-
   // read data port registers
+  // The beat registers load on every cycle with rready high and a read open, and rvalid only goes
+  // into the valid flop, so the port inputs reach no clock-gate enable.
   logic [255:0] r_data_q;
   logic [1:0]   r_resp_q;
   logic         rready_q;
+  logic         r_expected;
   logic         r_in_clk;
   logic         r_data_clk;
 
-  assign r_take = m_axi_rvalid && m_axi_rready;
   assign m_axi_rready = rready_q && rst_gate_n;
+  assign r_expected = rready_q && reads_open != 8'd0;
 
   mxu_icg u_icg_r_in (
     .clk     (clk),
-    .en      (!rst_ni || r_take || r_valid_q),
+    .en      (!rst_ni || r_expected || r_valid_q),
     .test_en (test_en),
     .gclk    (r_in_clk)
   );
@@ -216,7 +169,7 @@ module mxu_axi (
       r_id_q <= 1'b0;
       r_resp_q <= '0;
     end else begin
-      r_valid_q <= r_take;
+      r_valid_q <= m_axi_rvalid && m_axi_rready;
       r_id_q <= m_axi_rid[0];
       r_resp_q <= m_axi_rresp;
     end
@@ -224,7 +177,7 @@ module mxu_axi (
 
   mxu_icg u_icg_r_data (
     .clk     (clk),
-    .en      (r_take),
+    .en      (r_expected),
     .test_en (test_en),
     .gclk    (r_data_clk)
   );
@@ -458,7 +411,7 @@ module mxu_axi (
     wbuf_wr_data <= rdata_queue[rdata_rd[1:0]];
   end
 
-  // write queue and port registers
+  // write queue, port slots and responses
   logic [39:0]  w_addr [STORES];
   logic [255:0] w_data [STORES];
   logic         w_bank [STORES];
@@ -466,40 +419,83 @@ module mxu_axi (
   logic [3:0]   aw_rd;
   logic [3:0]   w_rd;
   logic [3:0]   store_free;
-  logic         awvalid_q;
-  logic [39:0]  awaddr_q;
-  logic         awbank_q;
-  logic         wvalid_q;
-  logic [255:0] wdata_q;
-  logic         aw_fire;
-  logic         w_fire;
+  logic         aw_slots_ready;
+  logic         w_slots_ready;
   logic         aw_load;
   logic         w_load;
-  logic         b_take;
+  logic         b_valid_q;
+  logic [1:0]   b_resp_q;
   logic [7:0]   writes_open;
   logic         b_bank [WRITES_MAX];
   logic [6:0]   b_wr;
   logic [6:0]   b_rd;
   logic         release_entry;
 
-  // a write counts as open from its load into the port register, which keeps at most 128 on the bus
-  assign aw_fire = awvalid_q && rst_gate_n && m_axi_awready;
-  assign w_fire = wvalid_q && rst_gate_n && m_axi_wready;
-  assign aw_load = (!awvalid_q || aw_fire) && store_wr != aw_rd && writes_open < 8'(WRITES_MAX);
-  assign w_load = (!wvalid_q || w_fire) && store_wr != w_rd;
-  assign b_take = m_axi_bvalid && m_axi_bready;
-  assign m_axi_awvalid = awvalid_q && rst_gate_n;
-  assign m_axi_wvalid = wvalid_q && rst_gate_n;
+  // a write counts as open from its load into a slot, which keeps at most 128 on the bus
+  assign aw_load = aw_slots_ready && store_wr != aw_rd && writes_open < 8'(WRITES_MAX);
+  assign w_load = w_slots_ready && store_wr != w_rd;
   assign m_axi_bready = rst_gate_n && rst_ni;
-  assign m_axi_awaddr = awaddr_q;
-  assign m_axi_wdata = wdata_q;
   assign release_entry = store_free != aw_rd && store_free != w_rd;
 
+  mxu_port_slots #(
+    .WIDTH (40)
+  ) u_aw_slots (
+    .clk        (clk),
+    .rst_ni     (rst_ni),
+    .rst_gate_n (rst_gate_n),
+    .test_en    (test_en),
+    .load       (aw_load),
+    .load_ready (aw_slots_ready),
+    .load_data  (w_addr[aw_rd[2:0]]),
+    .port_valid (m_axi_awvalid),
+    .port_ready (m_axi_awready),
+    .port_data  (m_axi_awaddr),
+    .port_fire  ()
+  );
+
+  mxu_port_slots #(
+    .WIDTH (256)
+  ) u_w_slots (
+    .clk        (clk),
+    .rst_ni     (rst_ni),
+    .rst_gate_n (rst_gate_n),
+    .test_en    (test_en),
+    .load       (w_load),
+    .load_ready (w_slots_ready),
+    .load_data  (w_data[w_rd[2:0]]),
+    .port_valid (m_axi_wvalid),
+    .port_ready (m_axi_wready),
+    .port_data  (m_axi_wdata),
+    .port_fire  ()
+  );
+
+  // write response register
+  // bvalid only reaches this flop, and every count of responses runs from b_valid_q.
+  logic b_in_clk;
+
+  mxu_icg u_icg_b_in (
+    .clk     (clk),
+    .en      (!rst_ni || writes_open != 8'd0 || b_valid_q),
+    .test_en (test_en),
+    .gclk    (b_in_clk)
+  );
+
+  always_ff @(posedge b_in_clk) begin
+    if (!rst_ni) begin
+      b_valid_q <= 1'b0;
+      b_resp_q <= '0;
+    end else begin
+      b_valid_q <= m_axi_bvalid && m_axi_bready;
+      b_resp_q <= m_axi_bresp;
+    end
+  end
+
+  // write control
   logic w_control_clk;
 
   mxu_icg u_icg_w_control (
     .clk     (clk),
-    .en      (!rst_ni || st_wr_valid || aw_fire || w_fire || aw_load || w_load || b_take || release_entry
+    .en      (!rst_ni || st_wr_valid || aw_load || w_load || b_valid_q || release_entry
               || st_wr_credit || st_b_valid),
     .test_en (test_en),
     .gclk    (w_control_clk)
@@ -511,8 +507,6 @@ module mxu_axi (
       aw_rd <= '0;
       w_rd <= '0;
       store_free <= '0;
-      awvalid_q <= 1'b0;
-      wvalid_q <= 1'b0;
       writes_open <= '0;
       b_wr <= '0;
       b_rd <= '0;
@@ -525,56 +519,22 @@ module mxu_axi (
       end
       if (aw_load) begin
         aw_rd <= aw_rd + 4'd1;
-        awvalid_q <= 1'b1;
-      end else if (aw_fire) begin
-        awvalid_q <= 1'b0;
+        b_wr <= b_wr + 7'd1;
       end
       if (w_load) begin
         w_rd <= w_rd + 4'd1;
-        wvalid_q <= 1'b1;
-      end else if (w_fire) begin
-        wvalid_q <= 1'b0;
       end
-      writes_open <= writes_open + 8'(aw_load) - 8'(b_take);
+      writes_open <= writes_open + 8'(aw_load) - 8'(b_valid_q);
       st_wr_credit <= release_entry;
       if (release_entry) begin
         store_free <= store_free + 4'd1;
       end
-      if (aw_fire) begin
-        b_wr <= b_wr + 7'd1;
-      end
-      st_b_valid <= b_take;
-      if (b_take) begin
+      st_b_valid <= b_valid_q;
+      if (b_valid_q) begin
         b_rd <= b_rd + 7'd1;
         st_b_bank <= b_bank[b_rd];
       end
     end
-  end
-
-  logic aw_port_clk;
-  logic w_port_clk;
-
-  mxu_icg u_icg_aw_port (
-    .clk     (clk),
-    .en      (aw_load),
-    .test_en (test_en),
-    .gclk    (aw_port_clk)
-  );
-
-  always_ff @(posedge aw_port_clk) begin
-    awaddr_q <= w_addr[aw_rd[2:0]];
-    awbank_q <= w_bank[aw_rd[2:0]];
-  end
-
-  mxu_icg u_icg_w_port (
-    .clk     (clk),
-    .en      (w_load),
-    .test_en (test_en),
-    .gclk    (w_port_clk)
-  );
-
-  always_ff @(posedge w_port_clk) begin
-    wdata_q <= w_data[w_rd[2:0]];
   end
 
   for (genvar e = 0; e < STORES; e++) begin : g_w
@@ -612,13 +572,13 @@ module mxu_axi (
 
     mxu_icg u_icg_b (
       .clk     (clk),
-      .en      (aw_fire && b_wr[6:3] == 4'(g)),
+      .en      (aw_load && b_wr[6:3] == 4'(g)),
       .test_en (test_en),
       .gclk    (b_clk)
     );
 
     always_ff @(posedge b_clk) begin
-      b_bank_q[b_wr[2:0]] <= awbank_q;
+      b_bank_q[b_wr[2:0]] <= w_bank[aw_rd[2:0]];
     end
   end
 
@@ -646,7 +606,7 @@ module mxu_axi (
     end else if (axi_drain_req) begin
       drain_act <= act_open + 8'(ar_push && !ld_ar_id) - 8'(r_valid_q && !r_id_q);
       drain_wgt <= wgt_open + 8'(ar_push && ld_ar_id) - 8'(r_valid_q && r_id_q);
-      drain_writes <= writes_open + 8'(store_wr - aw_rd) + 8'(st_wr_valid) - 8'(b_take);
+      drain_writes <= writes_open + 8'(store_wr - aw_rd) + 8'(st_wr_valid) - 8'(b_valid_q);
       drain_busy <= 1'b1;
       axi_drain_done <= 1'b0;
     end else begin
@@ -656,7 +616,7 @@ module mxu_axi (
       if (r_valid_q && r_id_q && drain_wgt != 8'd0) begin
         drain_wgt <= drain_wgt - 8'd1;
       end
-      if (b_take && drain_writes != 8'd0) begin
+      if (b_valid_q && drain_writes != 8'd0) begin
         drain_writes <= drain_writes - 8'd1;
       end
       if (drain_act == 8'd0 && drain_wgt == 8'd0 && drain_writes == 8'd0) begin
@@ -668,11 +628,10 @@ module mxu_axi (
 
   // bus error
   logic error_clk;
-  logic b_error_q;
 
   mxu_icg u_icg_error (
     .clk     (clk),
-    .en      (!rst_ni || r_valid_q || b_take || b_error_q || bus_err),
+    .en      (!rst_ni || r_valid_q || b_valid_q || bus_err),
     .test_en (test_en),
     .gclk    (error_clk)
   );
@@ -680,10 +639,8 @@ module mxu_axi (
   always_ff @(posedge error_clk) begin
     if (!rst_ni) begin
       bus_err <= 1'b0;
-      b_error_q <= 1'b0;
     end else begin
-      b_error_q <= b_take && m_axi_bresp != 2'b00;
-      bus_err <= (r_valid_q && r_resp_q != 2'b00) || b_error_q;
+      bus_err <= (r_valid_q && r_resp_q != 2'b00) || (b_valid_q && b_resp_q != 2'b00);
     end
   end
 

@@ -119,6 +119,7 @@ module mxu_seq (
   logic [223:0] head_desc;
   logic [1:0]   queue_count;
   logic [1:0]   queue_count_next;
+  logic [1:0]   queue_count_held;
 
   assign desc_ready = desc_ready_q && rst_gate_n;
   assign desc_take = desc_valid && desc_ready;
@@ -134,7 +135,9 @@ module mxu_seq (
     logic entry_en;
     logic entry_clk;
 
-    assign entry_en = desc_take && queue_tail == 1'(e);
+    // the free tail entry loads on every cycle with desc_ready high, so desc_valid reaches no
+    // clock-gate enable
+    assign entry_en = desc_ready_q && queue_tail == 1'(e);
 
     mxu_icg u_icg_entry (
       .clk     (clk),
@@ -187,8 +190,9 @@ module mxu_seq (
   logic queue_en;
   logic queue_clk;
 
-  assign queue_en = !rst_ni || desc_take || admit || pf_load || pf_valid || reissue_valid
-                    || desc_ready_q != (queue_count_next != 2'd2 && !csr_stop && !mbist_active);
+  assign queue_count_held = queue_count - 2'(admit);
+  assign queue_en = !rst_ni || desc_ready_q || admit || pf_load || pf_valid || reissue_valid
+                    || (queue_count_held != 2'd2 && !csr_stop && !mbist_active);
 
   mxu_icg u_icg_queue (
     .clk     (clk),

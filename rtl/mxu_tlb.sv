@@ -149,9 +149,6 @@ module mxu_tlb (
   logic        inv_op_go;
 
   // walker port registers
-  logic        req_valid_q;
-  logic [3:0]  req_id_q;
-  logic [35:0] req_vpn_q;
   logic        rsp_valid_q;
   logic [3:0]  rsp_id_q;
   logic [35:0] rsp_vpn_q;
@@ -688,47 +685,53 @@ module mxu_tlb (
   end
 
   // walker request
+  // The request leaves through two slots, and the walks see a fire one cycle late from
+  // req_fire_q, so ptw_req_ready reaches only the slot control.
   logic req_fire;
   logic req_load;
   logic req_from_fifo;
+  logic req_slots_ready;
   logic [3:0] req_pick;
+  logic req_fire_q;
+  logic [3:0] req_fire_id_q;
 
-  assign ptw_req_valid = req_valid_q && rst_gate_n;
-  assign ptw_req_id = req_id_q;
-  assign ptw_req_vpn = req_vpn_q;
-  assign req_fire = ptw_req_valid && ptw_req_ready;
   assign req_from_fifo = !retry_any && fifo_count != 5'd0;
-  assign req_load = rst_ni && (retry_any || req_from_fifo) && (!req_valid_q || req_fire);
+  assign req_load = rst_ni && (retry_any || req_from_fifo) && req_slots_ready;
   assign req_pick = retry_any ? retry_id : fifo_id[fifo_head];
+
+  mxu_port_slots #(
+    .WIDTH (40)
+  ) u_req_slots (
+    .clk        (clk),
+    .rst_ni     (rst_ni),
+    .rst_gate_n (rst_gate_n),
+    .test_en    (test_en),
+    .load       (req_load),
+    .load_ready (req_slots_ready),
+    .load_data  ({req_pick, walk_vpn[req_pick]}),
+    .port_valid (ptw_req_valid),
+    .port_ready (ptw_req_ready),
+    .port_data  ({ptw_req_id, ptw_req_vpn}),
+    .port_fire  (req_fire)
+  );
 
   logic req_clk;
 
   mxu_icg u_req_gate (
     .clk     (clk),
-    .en      (!rst_ni || req_load || req_fire),
+    .en      (!rst_ni || ptw_req_valid || req_fire_q),
     .test_en (test_en),
     .gclk    (req_clk)
   );
 
   always_ff @(posedge req_clk) begin
-    if (!rst_ni)
-      req_valid_q <= 1'b0;
-    else
-      req_valid_q <= req_load || (req_valid_q && !req_fire);
-  end
-
-  logic req_data_clk;
-
-  mxu_icg u_req_data_gate (
-    .clk     (clk),
-    .en      (req_load),
-    .test_en (test_en),
-    .gclk    (req_data_clk)
-  );
-
-  always_ff @(posedge req_data_clk) begin
-    req_id_q <= req_pick;
-    req_vpn_q <= walk_vpn[req_pick];
+    if (!rst_ni) begin
+      req_fire_q <= 1'b0;
+      req_fire_id_q <= '0;
+    end else begin
+      req_fire_q <= req_fire;
+      req_fire_id_q <= ptw_req_id;
+    end
   end
 
   logic fifo_clk;
@@ -762,13 +765,19 @@ module mxu_tlb (
   end
 
   // walker response registers
+  // The response registers load on every cycle with a walk open, so ptw_rsp_valid reaches no
+  // clock-gate enable. A response with no walk open is dropped, as it would match none.
+  logic walk_listen;
   logic rsp_clk;
+
+  assign walk_listen = walk_idle != '1;
+
   logic rsp_data_clk;
   logic rsp2_data_clk;
 
   mxu_icg u_rsp_gate (
     .clk     (clk),
-    .en      (!rst_ni || ptw_rsp_valid || rsp_valid_q || rsp2_valid),
+    .en      (!rst_ni || walk_listen || rsp_valid_q || rsp2_valid),
     .test_en (test_en),
     .gclk    (rsp_clk)
   );
@@ -778,14 +787,14 @@ module mxu_tlb (
       rsp_valid_q <= 1'b0;
       rsp2_valid <= 1'b0;
     end else begin
-      rsp_valid_q <= ptw_rsp_valid;
+      rsp_valid_q <= ptw_rsp_valid && walk_listen;
       rsp2_valid <= rsp_match;
     end
   end
 
   mxu_icg u_rsp_data_gate (
     .clk     (clk),
-    .en      (ptw_rsp_valid),
+    .en      (walk_listen),
     .test_en (test_en),
     .gclk    (rsp_data_clk)
   );
@@ -838,7 +847,7 @@ module mxu_tlb (
 
     assign event_alloc = walk_alloc && alloc_id == 4'(i);
     assign event_load = req_load && req_pick == 4'(i);
-    assign event_fire = req_fire && req_id_q == 4'(i);
+    assign event_fire = req_fire_q && req_fire_id_q == 4'(i);
     assign event_response = rsp2_valid && rsp2_id == 4'(i);
     assign event_fill = fill_go && fill_id == 4'(i);
 
@@ -874,8 +883,12 @@ module mxu_tlb (
             end
           end
           WALK_SEND: begin
+            // stale_q follows inv_go while the request waits, which covers an invalidation in the
+            // cycle of the fire itself
             if (event_fire) begin
               state_q <= WALK_BUSY;
+              stale_q <= stale_q || inv_go;
+            end else begin
               stale_q <= inv_go;
             end
           end

@@ -1,0 +1,93 @@
+// Two output registers in turn in front of a valid/ready port. The port's ready only clears a slot
+// and turns the output select, so it reaches no clock-gate enable and no load of a data register.
+module mxu_port_slots #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_ni,
+  input  logic             rst_gate_n,
+  input  logic             test_en,
+
+  input  logic             load,
+  output logic             load_ready,
+  input  logic [WIDTH-1:0] load_data,
+
+  output logic             port_valid,
+  input  logic             port_ready,
+  output logic [WIDTH-1:0] port_data,
+  output logic             port_fire
+);
+
+  logic [1:0]       slot_valid;
+  logic             load_slot;
+  logic             port_slot;
+  logic [WIDTH-1:0] slot_data [2];
+
+  assign load_ready = !slot_valid[load_slot];
+  assign port_valid = slot_valid[port_slot] && rst_gate_n;
+  assign port_data = slot_data[port_slot];
+  assign port_fire = port_valid && port_ready;
+
+  // slot control
+  // ready selects between next states worked out from registers alone, to keep the port path
+  // at two gates, which is also why the reset is folded into those states
+  logic [1:0] slot_stay;
+  logic [1:0] slot_hold;
+  logic [1:0] slot_valid_next;
+  logic       port_slot_turn;
+  logic       port_slot_stay;
+  logic       port_slot_next;
+  logic       control_clk;
+
+  for (genvar e = 0; e < 2; e++) begin : g_control
+    assign slot_stay[e] = rst_ni && ((load && load_slot == 1'(e))
+                                     || (slot_valid[e] && (port_slot != 1'(e) || !rst_gate_n)));
+    assign slot_hold[e] = rst_ni && slot_valid[e] && port_slot == 1'(e) && rst_gate_n;
+    assign slot_valid_next[e] = slot_stay[e] || (slot_hold[e] && !port_ready);
+  end
+
+  assign port_slot_turn = rst_ni && (port_slot ^ (slot_valid[port_slot] && rst_gate_n));
+  assign port_slot_stay = rst_ni && port_slot;
+  assign port_slot_next = port_ready ? port_slot_turn : port_slot_stay;
+
+  mxu_icg u_icg_control (
+    .clk     (clk),
+    .en      (!rst_ni || load || slot_valid != 2'b00),
+    .test_en (test_en),
+    .gclk    (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    slot_valid <= slot_valid_next;
+    port_slot <= port_slot_next;
+    if (!rst_ni) begin
+      load_slot <= 1'b0;
+    end else if (load) begin
+      load_slot <= !load_slot;
+    end
+  end
+
+  // slot data
+  for (genvar e = 0; e < 2; e++) begin : g_slot
+    logic [WIDTH-1:0] data_q;
+    logic             data_clk;
+
+    assign slot_data[e] = data_q;
+
+    mxu_icg u_icg_data (
+      .clk     (clk),
+      .en      (load && load_slot == 1'(e)),
+      .test_en (test_en),
+      .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data_q <= load_data;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_ni)
+    !(load && !load_ready))
+    else $error("slot loaded while full");
+
+endmodule
