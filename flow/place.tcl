@@ -7,6 +7,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# a buffer at every port, after the chains so that scan ports get theirs too
+buffer_ports -inputs -outputs
+
 # electrical repair, legal places
 estimate_parasitics -placement
 repair_design
