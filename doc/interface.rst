@@ -1,7 +1,7 @@
 Sastamala-MXU interface
 =======================
 
-The block ``mxu`` has three clock domains and five interfaces. The engine domain (``clk``) owns the descriptor, walker and AXI4 ports, the fabric domain (``hclk``) owns the AHB-Lite slave and ``irq``, and the test domain (``tck``) owns the TAP. The three clocks are asynchronous to each other. Every output of a port comes from a register in its own domain, and every input is sampled on the rising edge of its clock. The valid and ready outputs of the engine's ports also pass an AND with the synchronized engine reset.
+The block ``mxu`` has three clock domains and five interfaces. The engine domain (``clk``) owns the descriptor, walker and AXI4 ports, the fabric domain (``hclk``) owns the AHB-Lite slave and ``irq``, and the test domain (``tck``) owns the TAP. The three clocks are asynchronous to each other. Every output of a port comes from a register in its own domain, and every input is sampled on the rising edge of its clock. The valid and ready outputs of the engine's ports also pass an AND with the synchronized engine reset. Every input of the AXI, walker and descriptor ports goes into a register before it reaches any enable, count or select, and each valid output is driven from one of two registers used in turn, so a ready input only moves a select.
 
 Ports
 -----
@@ -357,7 +357,7 @@ Walker protocol
 
 A walk request names a 4-bit id and a VPN, and up to 16 walks are outstanding. The walker must answer every request it took exactly once, in any order, with the request's id and VPN. A fault response fills no TLB entry, and the next lookup of that page walks again, so the host can map a faulted page and reissue without an invalidation.
 
-A response is accepted only when its id names an outstanding walk, its VPN equals that walk's VPN, and the walk is not stale. Every other response is discarded without effect, in particular a response to a walk that was outstanding when ``rst_n`` asserted, a response to a walk marked stale by an invalidation, and a second copy of a response that has already been taken. The walker is not reset with the engine and may still answer old walks after ``rst_n``. An old response whose id and VPN happen to match a new walk completes that walk. That is correct only because the walker requirement below keeps its PPN current.
+A response is accepted only when its id names an outstanding walk, its VPN equals that walk's VPN, and the walk is not stale. Every other response is discarded without effect, in particular a response to a walk that was outstanding when ``rst_n`` asserted, a response to a walk marked stale by an invalidation, and a second copy of a response that has already been taken. A response that arrives while no walk is open is dropped at the input register. The walker is not reset with the engine and may still answer old walks after ``rst_n``. An old response whose id and VPN happen to match a new walk completes that walk. That is correct only because the walker requirement below keeps its PPN current.
 
 The system must complete a change of a page-table entry only after the walker has answered every walk that read the old entry. Without this rule an answer read before an unmap can arrive after ``rst_n`` and the invalidation and fill a new walk with a freed page (see Protocol models in the specification).
 

@@ -142,7 +142,7 @@ The target is 95% of N squared MACs per cycle, measured by the testbench's workl
 
 That gives 16,384 / 16,984, about 96.5%. To stay within it, k-block 0 starts row by row as its beats land, and the last tile's stores start row by row as its final sums are written.
 
-A tile's weights are read in two parts. The beats of its first k-block come first (beats 0 and 1 for a tile that starts at k-block 0), then its first activation group, then the remaining weight beats, then the other groups in order. The command of a k-block is sent only after its weight beats and its activation group have been issued without fault. The store address generator queues and translates a tile's rows ahead of its final sums and reads each row as soon as its final sum is written, one row per cycle. The accumulators keep the last four rows written by a last k-block, and a store read that finds its row there is answered without the bank's read port, which the read-modify-write of the last k-block still holds. The port keeps up to 128 writes outstanding, so the last tile's 128 rows leave back to back.
+A tile's weights are read in two parts. The beats of its first k-block come first (beats 0 and 1 for a tile that starts at k-block 0), then its first activation group, then the remaining weight beats, then the other groups in order. The command of a k-block is sent only after its weight beats and its activation group have been issued without fault. The store address generator queues and translates a tile's rows ahead of its final sums and reads each row as soon as its final sum is written, one row per cycle. The accumulators keep the last four final rows of a tile in a window, and a store read that finds its row there is answered without the bank's read port, which the read-modify-write of the last k-block still holds. A final row is written into the bank only when a later final row takes its window entry before the row was read. Every external read of a row still in the window is answered from the window, so a save after a store-page fault reads the same sums. Each row of a tile is read at most once, because no tile is saved after its first store, and a row read from the window is never written into the bank. The port keeps up to 128 writes outstanding, so the last tile's 128 rows leave back to back.
 
 The workload run measured 16,937 cycles, 96.7% (bench run ``test=workload`` at commit e8ac7e7): 336 cycles from the first descriptor to the first array row, 39 cycles while the first group lands, no bubble between k-blocks, groups or tiles, and 178 cycles from the last array row to the last write response. The table above is the plan's estimate. The measured tail is shorter and the start-up longer, because the first walk, the first memory round trip and the first group's landing cannot overlap.
 
