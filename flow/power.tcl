@@ -79,7 +79,50 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# register files, an M5 pair at the pin edge
+# Their M4 obstruction leaves a 0.1 um strip open along the pins, where a via that the router drops
+# onto a pin comes within the spacing of the supply stripe ends. The pair takes the M5 tracks over
+# the pins, so the pins are reached along M4 from outside the macro.
+# pdngen centres a strap on its offset and keeps a set inside the macro. West, the VDD strap spans
+# -0.012 to 0.108 um, over the pins and the stripe ends. East, it stops 0.06 um short of the edge,
+# and its wide-metal spacing (0.072 um) bars the tracks over the pins.
+set regfile [[ord::get_db] findMaster fakeregfile_128x64]
+set regfile_width [expr {[$regfile getWidth] / double($dbu)}]
+set edge_strap 0.12
+set edge_spacing 0.072
+define_pdn_grid -name regfile_west -macro -cells fakeregfile_128x64 -orient {R0 MX} \
+    -voltage_domains CORE -halo $macro_halo -starts_with POWER
+add_pdn_stripe -grid regfile_west -layer M5 -width $edge_strap -spacing $edge_spacing \
+    -pitch $regfile_width -offset [expr {$edge_strap / 2 - 0.012}] -number_of_straps 1
+add_pdn_connect -grid regfile_west -layers {M4 M5}
+add_pdn_connect -grid regfile_west -layers {M5 M6}
+define_pdn_grid -name regfile_east -macro -cells fakeregfile_128x64 -orient {MY R180} \
+    -voltage_domains CORE -halo $macro_halo -starts_with GROUND
+add_pdn_stripe -grid regfile_east -layer M5 -width $edge_strap -spacing $edge_spacing \
+    -pitch $regfile_width -offset [expr {$regfile_width - 2 * $edge_strap - $edge_spacing}] -number_of_straps 1
+add_pdn_connect -grid regfile_east -layers {M4 M5}
+add_pdn_connect -grid regfile_east -layers {M5 M6}
+
 pdngen
+
+# pdngen ends each strap at its last via, which leaves the pins below the first VDD stripe and
+# above the last VSS stripe open to vias again, so the register files' straps run their full height
+set m5 [[ord::get_db_tech] findLayer M5]
+set reach [expr {round(0.2 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $regfile} continue
+    set box [$inst getBBox]
+    foreach name {VDD VSS} {
+        foreach wire [[$block findNet $name] getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape isVia] || [$shape getTechLayer] ne $m5} continue
+                if {[$shape xMin] < [$box xMin] - $reach || [$shape xMax] > [$box xMax] + $reach} continue
+                if {[$shape yMax] < [$box yMin] || [$shape yMin] > [$box yMax]} continue
+                odb::dbSBox_create $wire $m5 [$shape xMin] [$box yMin] [$shape xMax] [$box yMax] STRIPE
+            }
+        }
+    }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -8,3 +8,4 @@ flow-04,2026-12-22,706a0a0 with RTL in progress,5_route (global),-93.8,-34544,-1
 flow-05,2026-12-22,706a0a0 with RTL in progress,5_route (detailed),-88.6,-11315,0.8,73,1228,,,M4 violations at register-file sides; filler error (flow-05-route-regfile-strips.rst)
 flow-06,2026-12-22,706a0a0 with RTL in progress,5_route (detailed),-64.7,-14384,-2.6,,704,,,slack at global route; extraction refused the router's shorts (flow-06-first-routed-pass.rst)
 flow-07,2026-12-22,706a0a0 with RTL in progress,6_final (GDS),-119.2,-51102,1.8,145,1217,17924,73,first GDS; 0 unrouted; SS setup misses on AXI ready paths (flow-06-first-routed-pass.rst)
+flow-07a,2026-12-22,706a0a0 with RTL in progress,6_final (GDS),-104.8,-73096,0.6,142,0,17899,73,register-file pin edges under their own M5 straps; slack from the extracted routing (flow-07-regfile-access.rst)
