@@ -57,6 +57,9 @@ save_stage 5_route
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_OPTIONS)
 write_spef $flow_dir/5_route.spef
 
+# the timer takes the extracted values only once they are read back
+read_spef $flow_dir/5_route.spef
+
 report_clock_skew > $report_dir/route_skew.rpt
 report_checks -path_delay max -scene slow -sort_by_slack -group_path_count 10 -fields {fanout cap slew} > $report_dir/route_setup.rpt
 report_checks -path_delay min -scene fast -sort_by_slack -group_path_count 10 -fields {fanout cap slew} > $report_dir/route_hold.rpt
