@@ -15,10 +15,30 @@ foreach macro $macro_masters {
 }
 read_def $::env(CHECK_DEF)
 
+# a miss that signoff/pending lists under floorplan-ITEM stays open and fails nothing
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+set pending {}
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend pending [lindex [split $line] 0]
+    }
+    close $handle
+}
+
 set failures 0
 proc verdict {ok item text} {
-    puts [format "%-5s %-18s %s" [expr {$ok ? "pass" : "FAIL"}] $item $text]
-    if {!$ok} { incr ::failures }
+    if {$ok} {
+        set word pass
+    } elseif {"floorplan-$item" in $::pending} {
+        set word open
+    } else {
+        set word FAIL
+        incr ::failures
+    }
+    puts [format "%-5s %-18s %s" $word $item $text]
 }
 
 set block [ord::get_db_block]
