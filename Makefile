@@ -11,7 +11,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: all bench function early equiv ci signoff
 
-all: place
+all: final
 
 bench:
 	bash tb/run_bench.sh
@@ -25,11 +25,13 @@ early: place
 	$(SIGNOFF) run signoff/mxu.toml --early $(FLOW_DIR)/4_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # the last netlist of the flow against the RTL
-EQUIV_NETLIST ?= $(NETLIST)
-equiv: $(EQUIV_NETLIST)
+EQUIV_NETLIST ?= $(FLOW_DIR)/6_final.v
+equiv: final
 	bash tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages build/equiv
 
-ci: function place early flow-check flow-check-bad equiv
+ci: function ci-flow final early flow-check flow-check-bad equiv
 
-signoff: place
+# the whole sign-off on a layout rebuilt from this checkout, then the project's own checks
+signoff: final doc/layout.png
 	$(SIGNOFF) run signoff/mxu.toml -j $(SIGNOFF_CORES)
+	$(MAKE) checks
