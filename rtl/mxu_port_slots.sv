@@ -1,5 +1,3 @@
-// Two output registers in turn in front of a valid/ready port. The port's ready only clears a slot
-// and turns the output select, so it reaches no clock-gate enable and no load of a data register.
 module mxu_port_slots #(
   parameter int WIDTH = 1
 ) (
@@ -18,15 +16,25 @@ module mxu_port_slots #(
   output logic             port_fire
 );
 
-  logic [1:0]       slot_valid;
-  logic             load_slot;
-  logic             port_slot;
-  logic [WIDTH-1:0] slot_data [2];
+  // one copy of the output select for every 32 data bits, to keep its fanout off the port path
+  localparam int COPIES = (WIDTH + 31) / 32;
+
+  logic [1:0]        slot_valid;
+  logic              load_slot;
+  logic              port_slot;
+  logic [COPIES-1:0] select;
+  logic [WIDTH-1:0]  slot_data [2];
 
   assign load_ready = !slot_valid[load_slot];
   assign port_valid = slot_valid[port_slot] && rst_gate_n;
-  assign port_data = slot_data[port_slot];
   assign port_fire = port_valid && port_ready;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_select
+    localparam int LOW = 32 * c;
+    localparam int HIGH = (32 * c + 31 < WIDTH) ? 32 * c + 31 : WIDTH - 1;
+
+    assign port_data[HIGH:LOW] = select[c] ? slot_data[1][HIGH:LOW] : slot_data[0][HIGH:LOW];
+  end
 
   // slot control
   // ready selects between next states worked out from registers alone, to keep the port path
@@ -37,7 +45,6 @@ module mxu_port_slots #(
   logic       port_slot_turn;
   logic       port_slot_stay;
   logic       port_slot_next;
-  logic       control_clk;
 
   for (genvar e = 0; e < 2; e++) begin : g_control
     assign slot_stay[e] = rst_ni && ((load && load_slot == 1'(e))
@@ -50,16 +57,12 @@ module mxu_port_slots #(
   assign port_slot_stay = rst_ni && port_slot;
   assign port_slot_next = port_ready ? port_slot_turn : port_slot_stay;
 
-  mxu_icg u_icg_control (
-    .clk     (clk),
-    .en      (!rst_ni || load || slot_valid != 2'b00),
-    .test_en (test_en),
-    .gclk    (control_clk)
-  );
-
-  always_ff @(posedge control_clk) begin
+  // the control flops stay on the ungated clock, because a gate's later branch would leave
+  // them behind the mean arrival that the port budget counts from
+  always_ff @(posedge clk) begin
     slot_valid <= slot_valid_next;
     port_slot <= port_slot_next;
+    select <= {COPIES{port_slot_next}};
     if (!rst_ni) begin
       load_slot <= 1'b0;
     end else if (load) begin
