@@ -151,3 +151,18 @@ flow-check: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/4_place.odb checks/floorplan
 flow-check-bad: $(FLOW_DIR)/4_place.odb
 	GOOD_DEF=$(FLOW_DIR)/4_place.def BAD_DEF=$(FLOW_DIR)/bad_layout.def $(LAYOUT_RUN) tests/cases/floorplan_bad_layout.tcl > /dev/null
 	! CHECK_DEF=$(FLOW_DIR)/bad_layout.def $(LAYOUT_RUN) checks/floorplan_check.tcl
+
+# hand-off views: GDS, abstract LEF, netlist, SPEF, SDC, and Liberty for each corner
+HANDOFF_DIR ?= $(FLOW_DIR)/handoff
+export HANDOFF_DIR
+
+handoff: $(FLOW_DIR)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	for corner in SS TT FF; do \
+	  HANDOFF_CORNER=$$corner $(LAYOUT_RUN) -log $(HANDOFF_DIR)/$$corner.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
+
+.PHONY: handoff
