@@ -90,7 +90,7 @@ check-xcheck: $(SYNTH_NETLIST) $(CELL_MODELS)
 
 check-xcheck-bad: $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/xcheck
-	python3 tests/cases/rtl_faults.py no_arvalid_reset rtl $(CHECK_DIR)/xcheck/rtl_no_reset
+	python3 tests/cases/rtl_faults.py no_port_slot_reset rtl $(CHECK_DIR)/xcheck/rtl_no_reset
 	$(SIM) --top xcheck_tb $(CHECK_DIR)/xcheck/rtl_no_reset/mxu_pkg.sv \
 	  $$(ls $(CHECK_DIR)/xcheck/rtl_no_reset/*.sv | grep -v /mxu_pkg.sv) $(MACRO_MODELS) -v $(CELL_MODELS) tests/xcheck_tb.sv > $(CHECK_DIR)/xcheck/bad.log 2>&1
 	@grep -E '^ |^xcheck' $(CHECK_DIR)/xcheck/bad.log
@@ -120,14 +120,25 @@ check-enables-bad: $(CELL_MODELS)
 POWER_RUNS := workload idle frozen
 .PRECIOUS: $(CHECK_DIR)/power/%.vcd $(CHECK_DIR)/power/%.report
 
-$(CHECK_DIR)/power/%.vcd: $(LAYOUT_NETLIST) $(CELL_MODELS) tests/power_dump.sv
+POWER_DUMP := tests/port_events.sv tests/power_dump.sv
+
+$(CHECK_DIR)/power/%.vcd: $(LAYOUT_NETLIST) $(CELL_MODELS) $(POWER_DUMP)
 	@mkdir -p $(dir $@)
-	checks/run_window.sh $* $(CHECK_DIR)/power/$*.log $(GATE_SIM) $(BENCH_SOURCES) tests/power_dump.sv --top mxu_tb \
+	checks/run_window.sh $* $(CHECK_DIR)/power/$*.log $(GATE_SIM) $(BENCH_SOURCES) $(POWER_DUMP) --top mxu_tb \
 	  +dump_file=$@
 
+# the frozen window is where the registered fault flag (freeze[0] of mxu_fault) is high. Only an RTL run has
+# the hierarchy to find it, and the netlist run must then show the same port handshakes in it
+$(CHECK_DIR)/power/frozen.vcd: $(LAYOUT_NETLIST) $(CELL_MODELS) $(POWER_DUMP) tests/freeze_monitor.sv
+	@mkdir -p $(dir $@)
+	FIRST_RUN="$(RTL_SIM) $(BENCH_SOURCES) $(POWER_DUMP) tests/freeze_monitor.sv --top mxu_tb" WINDOW=freeze \
+	  checks/run_window.sh frozen $(CHECK_DIR)/power/frozen.log $(GATE_SIM) $(BENCH_SOURCES) $(POWER_DUMP) \
+	  --top mxu_tb +dump_file=$@
+
 $(CHECK_DIR)/power/%.report: $(CHECK_DIR)/power/%.vcd $(CHECK_DB) $(CHECK_SPEF) checks/power.tcl
-	start=$$(awk '$$2 == "$*_start_ns" { print int($$3 * 1000) }' $(CHECK_DIR)/power/$*.log); \
-	end=$$(awk '$$2 == "$*_end_ns" { print int($$3 * 1000) }' $(CHECK_DIR)/power/$*.log); \
+	start=$$(awk '$$2 == "dump_start_ns" { printf "%d", $$3 * 1000 + 0.5 }' $(CHECK_DIR)/power/$*.log); \
+	end=$$(awk '$$2 == "dump_end_ns" { printf "%d", $$3 * 1000 + 0.5 }' $(CHECK_DIR)/power/$*.log); \
+	[ -n "$$start" ] && [ -n "$$end" ] || { echo "$*: no dump window in $(CHECK_DIR)/power/$*.log"; exit 1; }; \
 	LAYOUT_DB=$(CHECK_DB) SPEF_FILE=$(CHECK_SPEF) SDC_FILE=$(CHECK_SDC) VCD_FILE=$< \
 	  ACTIVITY_OPTIONS="$(call ACTIVITY_OPTIONS,$$start,$$end)" RESULT_FILE=$(CHECK_DIR)/power/$* \
 	  $(LAYOUT_RUN) checks/power.tcl > $(CHECK_DIR)/power/$*.power.log
@@ -143,7 +154,7 @@ check-power: $(foreach run,$(POWER_RUNS),$(CHECK_DIR)/power/$(run).report)
 check-power-bad: $(foreach run,workload frozen,$(CHECK_DIR)/power/$(run).report)
 	python3 checks/power_ratio.py --netlist $(LAYOUT_NETLIST) --source "workload activity in place of idle" \
 	  workload:$(CHECK_DIR)/power/workload.log:$(CHECK_DIR)/power/workload.vcd:$(CHECK_DIR)/power/workload.report \
-	  idle:$(CHECK_DIR)/power/workload.log:$(CHECK_DIR)/power/workload.vcd:$(CHECK_DIR)/power/workload.report:workload \
+	  idle:$(CHECK_DIR)/power/workload.log:$(CHECK_DIR)/power/workload.vcd:$(CHECK_DIR)/power/workload.report \
 	  frozen:$(CHECK_DIR)/power/frozen.log:$(CHECK_DIR)/power/frozen.vcd:$(CHECK_DIR)/power/frozen.report \
 	  > $(CHECK_DIR)/power/bad.log || true
 	@cat $(CHECK_DIR)/power/bad.log

@@ -18,8 +18,8 @@ def window(log, run):
     for line in open(log):
         words = line.split()
         if len(words) == 3 and words[0] == "FIGURE":
-            figures[words[1]] = float(words[2])
-    return figures[f"{run}_start_ns"], figures[f"{run}_end_ns"]
+            figures[words[1]] = words[2]
+    return float(figures[f"{run}_start_ns"]), float(figures[f"{run}_end_ns"])
 
 
 def cell_power(report):
@@ -113,7 +113,7 @@ problems = 0
 for item in arguments.run:
     run, log, vcd, report, *window_name = item.split(":")
     try:
-        start_ns, end_ns = window(log, window_name[0] if window_name else run)
+        start_ns, end_ns = window(log, window_name[0] if window_name else "dump")
         cells, library_macro = cell_power(report)
         cycles, enabled = access_rates(vcd, macros, round(start_ns * 1000), round(end_ns * 1000))
     except (OSError, KeyError, SystemExit) as error:

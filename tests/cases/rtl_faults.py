@@ -4,7 +4,7 @@ import sys
 
 # copies of the RTL, each with one known fault
 FAULTS = {
-    "no_arvalid_reset": ("mxu_axi.sv", r"\n *arvalid_q <= 1'b0;\n", "\n"),
+    "no_port_slot_reset": ("mxu_port_slots.sv", r"(assign slot_stay\[e\] = )rst_ni && ", r"\g<1>"),
     "abuf_always_enabled": ("mxu_abuf.sv", r"(assign ce(\[i\])? = )[^;]*;", r"\g<1>1'b1;"),
 }
 
