@@ -99,7 +99,7 @@ def fault_scenario():
     """Command verdicts of the faults run, in the order that the run writes them."""
     engine = model.FaultProtocol()
     verdicts = []
-    for tag in (0x21, 0x22, 0x23, 0x26, 0x24):
+    for tag in (0x21, 0x22, 0x23, 0x26, 0x27, 0x24):
         engine.queue(tag)
 
     engine.fault(0, 0x21, model.KIND_LOAD, 0)
@@ -120,6 +120,10 @@ def fault_scenario():
     engine.fault(0, 0x26, model.KIND_STORE, 0)
     verdicts.append(engine.command(0, model.ACTION_REISSUE, engine.slots[0].seq, engine.epoch))
     engine.store(0x26)
+
+    engine.fault(0, 0x27, model.KIND_STORE, 0)
+    verdicts.append(engine.command(0, model.ACTION_REISSUE, engine.slots[0].seq, engine.epoch))
+    engine.store(0x27)
 
     engine.fault(0, 0x24, model.KIND_LOAD, 0)
     verdicts.append(engine.command(0, model.ACTION_REISSUE, engine.slots[0].seq, engine.epoch))

@@ -196,6 +196,23 @@
     reissue_tile(slot, status[15:8], epoch, "reissue of a 128-row tile after a store fault");
     wait_done(8'h26, 20000);
 
+    // the same again, so that the restore also lands in the other bank
+    place_plain(8'h27, "m128k8");
+    fault_va = tile_out_va[8'h27];
+    set_page_fault(fault_va, 1'b1);
+    submit(8'h27);
+    wait_slot(8'h27, 2000, slot, status);
+    check_slot(8'h27, slot, status, 1'b1, 32, fault_va, epoch);
+    if (tile_aw[8'h27] != 0)
+      fail("store-faulted tile issued writes");
+    set_page_fault(fault_va, 1'b0);
+    place_plain(8'h28, "m16k256");
+    submit(8'h28);
+    wait_first_read(8'h28, 5000);
+    reissue_tile(slot, status[15:8], epoch, "second reissue of a 128-row tile after a store fault");
+    wait_done(8'h27, 20000);
+    wait_done(8'h28, 20000);
+
     // weight page at k = 100
     wgt_va = region(8'h24) + 48'h80_1000 - 48'd800;
     place_tile(8'h24, "m16k256", "m16k256", region(8'h24), 24'd256, wgt_va, region(8'h24) + 48'hC0_0000,
@@ -533,6 +550,18 @@
     if (tile_state[8'h75] != TILE_DROPPED)
       fail("tile 75 left its dropped state");
     tile_state[8'h75] = TILE_FREE;
+
+    // reset with the load lookups of a strided tile queued behind slow walks
+    u_walker.latency_min = 200;
+    u_walker.latency_max = 300;
+    place_strided(8'h7a, "m16k64", 24'd4096);
+    submit(8'h7a);
+    wait_cycles(120);
+    engine_reset(50);
+    resubmit_dropped();
+    u_walker.latency_min = 10;
+    u_walker.latency_max = 40;
+    wait_done(8'h7a, 20000);
   endtask
 
   // hresetn and trst_n alone, each in mid-traffic
