@@ -8,6 +8,10 @@ export SYNTH_EFFORT
 SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
 LAYOUT_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# settings that the repair steps read before they run
+REPAIR_TCL = tools/repair.tcl
+export REPAIR_TCL
+
 # extraction keeps its result when the router left shorts
 EXTRACT_OPTIONS = -allow_connection_faults
 export EXTRACT_OPTIONS
