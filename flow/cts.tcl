@@ -165,7 +165,8 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # repair at both corners
-repair_timing -setup -hold_margin $hold_margin
+if {[info exists ::env(REPAIR_TCL)]} { source $::env(REPAIR_TCL) }
+repair_timing -setup -setup_margin $cts_setup_margin -hold_margin $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement

@@ -48,7 +48,7 @@ endef
 
 FORCE:
 
-.PHONY: synth floorplan scan power place cts route final clock-report clock-report-route power-sources ci-flow flow-check flow-check-bad FORCE
+.PHONY: synth floorplan scan power place cts route eco final clock-report clock-report-route power-sources ci-flow flow-check flow-check-bad FORCE
 
 $(FLOW_DIR)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) tools/tools.mk FORCE
 	$(call stamp,$(MACROS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
@@ -93,7 +93,7 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.inputs
 
 place: $(FLOW_DIR)/4_place.odb
 
-$(FLOW_DIR)/4_cts.inputs: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(CLOCK_COMMON) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/4_cts.inputs: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(REPAIR_TCL) $(CLOCK_COMMON) $(FLOW_COMMON) FORCE
 	$(call stamp,$(DONT_USE_CELLS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.inputs
@@ -101,7 +101,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.inputs
 
 cts: $(FLOW_DIR)/4_cts.odb
 
-$(FLOW_DIR)/5_route.inputs: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/5_route.inputs: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(REPAIR_TCL) $(FLOW_COMMON) FORCE
 	$(call stamp,$(DONT_USE_CELLS))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.inputs
@@ -109,7 +109,15 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.inputs
 
 route: $(FLOW_DIR)/5_route.odb
 
-$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_route.odb flow/final.tcl flow/merge_gds.py flow/picture.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/5_eco.inputs: $(FLOW_DIR)/5_route.odb flow/eco.tcl $(REPAIR_TCL) $(FLOW_COMMON) FORCE
+	$(call stamp,$(DONT_USE_CELLS))
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.inputs
+	$(call layout_stage,flow/eco.tcl,5_eco)
+
+eco: $(FLOW_DIR)/5_eco.odb
+
+$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_eco.odb flow/final.tcl flow/merge_gds.py flow/picture.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(GDS_ALLOW_EMPTY))
 
 # the merge and the picture take the DEF, which the open tools read

@@ -23,7 +23,12 @@ proc slack_summary {file} {
 # repair on the global routes, then route again around the new cells
 estimate_parasitics -global_routing
 slack_summary $report_dir/global_route_summary.rpt
-repair_timing -setup -hold_margin $hold_margin
+if {[info exists ::env(REPAIR_TCL)]} { source $::env(REPAIR_TCL) }
+
+# Hold is repaired first. Setup repair that starts from a hold miss at the fast corner can
+# be undone as a whole for its hold cost.
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin -hold_margin $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -9,3 +9,6 @@ flow-05,2026-12-22,706a0a0 with RTL in progress,5_route (detailed),-88.6,-11315,
 flow-06,2026-12-22,706a0a0 with RTL in progress,5_route (detailed),-64.7,-14384,-2.6,,704,,,slack at global route; extraction refused the router's shorts (flow-06-first-routed-pass.rst)
 flow-07,2026-12-22,706a0a0 with RTL in progress,6_final (GDS),-119.2,-51102,1.8,145,1217,17924,73,first GDS; 0 unrouted; SS setup misses on AXI ready paths (flow-06-first-routed-pass.rst)
 flow-07a,2026-12-22,706a0a0 with RTL in progress,6_final (GDS),-104.8,-73096,0.6,142,0,17899,73,register-file pin edges under their own M5 straps; slack from the extracted routing (flow-07-regfile-access.rst)
+eco-01a,2026-12-22,965d08f with flow edits in progress,5_eco (detailed),-10.1,-443,8.2,,0,,74,area priced lower in repair; ECO with one register clocked earlier; earlier power grid (eco-01.rst)
+eco-01b,2026-12-22,965d08f with flow edits in progress,6_final (GDS),-49.8,-13332,0.9,,0,,74,setup repair at global route taken back for its hold cost; 46 registers clocked earlier (eco-01.rst)
+eco-01,2026-12-22,965d08f with flow edits in progress,6_final (GDS),-22.9,-1353,9.3,,0,,74,hold repaired before setup at global route; ECO stage; scan_en gating paths left (eco-01.rst)

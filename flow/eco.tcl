@@ -1,0 +1,162 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+open_stage 5_route both
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+proc read_parasitics {file} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $file
+    }
+}
+
+proc slack_summary {file} {
+    set summary [open $file w]
+    foreach scene {slow fast} {
+        puts $summary "${scene}_wns_ps [format %.1f [sta::worst_slack -max -scene $scene]]"
+        puts $summary "${scene}_tns_ps [format %.1f [sta::total_negative_slack -max -scene $scene]]"
+        puts $summary "${scene}_hold_wns_ps [format %.1f [sta::worst_slack -min -scene $scene]]"
+    }
+    close $summary
+}
+
+# master, place and connections of every cell and net, to find what the repair touched
+proc layout_state {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+    }
+    list $cells $nets
+}
+
+read_parasitics $flow_dir/5_route.spef
+slack_summary $report_dir/eco_start.rpt
+
+# repair on the extracted wires
+remove_fillers
+global_route -start_incremental
+lassign [layout_state] cells_before nets_before
+
+# Registers that launch failing paths take their clock from the net one buffer up the tree,
+# where their inputs have the setup slack and their outputs the hold slack for it. Repair
+# leaves the tree alone once the macro branches have changed it, so this skew is set here.
+set early_clocks {}
+foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+    if {$cell eq "" || [get_full_name $cell] in $early_clocks} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_name $pin] eq "CLK"} continue
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [expr {min($slack, [get_property $pin slack_min])}]
+    }
+    if {$slack < $early_launch_slack} continue
+    set leaf_driver [[$clock_pin getNet] getFirstOutput]
+    if {$leaf_driver eq "NULL"} continue
+    set leaf_buffer [$leaf_driver getInst]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
+    set upper_net [[$leaf_buffer findITerm A] getNet]
+    if {$upper_net eq "NULL" || [$upper_net getSigType] ne "CLOCK"} continue
+    $clock_pin disconnect
+    $clock_pin connect $upper_net
+    lappend early_clocks [get_full_name $cell]
+}
+puts "eco: [llength $early_clocks] registers clocked one stage earlier: [lrange $early_clocks 0 9]"
+
+if {[info exists ::env(REPAIR_TCL)]} { source $::env(REPAIR_TCL) }
+repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement
+lassign [layout_state] cells_after nets_after
+
+# Every net on a new, resized or moved cell loses its wires, as does a net whose pins
+# changed, so that the router wires them anew instead of keeping wires that miss their pins.
+set changed_cells {}
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        lappend changed_cells $name
+    }
+}
+set changed_nets {}
+foreach name $changed_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] 1 }
+    }
+}
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set changed_nets $name 1
+    }
+}
+foreach name [dict keys $changed_nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $changed_cells] cells and [dict size $changed_nets] nets changed"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# antennas, then the detailed route of the open nets
+repair_antennas
+file delete -force $report_dir/eco_drc.rpt
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] -droute_time_limit $route_time_limit
+
+# fill
+filler_placement $filler_cells
+global_connect
+check_placement
+
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+
+save_stage 5_eco
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_OPTIONS)
+write_spef $flow_dir/5_eco.spef
+read_parasitics $flow_dir/5_eco.spef
+
+# reports
+report_clock_skew > $report_dir/eco_skew.rpt
+report_checks -path_delay max -scene slow -sort_by_slack -group_path_count 10 -fields {fanout cap slew} > $report_dir/eco_setup.rpt
+report_checks -path_delay min -scene fast -sort_by_slack -group_path_count 10 -fields {fanout cap slew} > $report_dir/eco_hold.rpt
+report_checks -path_delay min -scene slow -sort_by_slack -group_path_count 10 > $report_dir/eco_hold_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
+slack_summary $report_dir/eco_summary.rpt
+
+set drc_count 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+    set handle [open $report_dir/eco_drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
+set summary [open $report_dir/eco_summary.rpt a]
+puts $summary "early_clocks [llength $early_clocks]"
+puts $summary "changed_cells [llength $changed_cells]"
+puts $summary "changed_nets [dict size $changed_nets]"
+puts $summary "unrouted_nets [llength $unrouted]"
+puts $summary "drc_count $drc_count"
+puts $summary "instances [llength [$block getInsts]]"
+close $summary
+if {[llength $unrouted]} {
+    puts "unrouted nets: [llength $unrouted] [lrange $unrouted 0 9]"
+}
+report_design_area
