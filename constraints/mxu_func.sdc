@@ -10,6 +10,10 @@ create_clock -name tck -period $tck_period [get_ports tck]
 # otherwise be timed as a synchronous reset of every engine register.
 set_case_analysis 0 [get_ports test_mode]
 
+# scan_en is tied low in functional operation and only rises in the shift mode, whose own
+# constraints time it. Left free here it would be timed at speed into every clock-gate enable.
+set_case_analysis 0 [get_ports scan_en]
+
 source [file join [file dirname [info script]] mxu_common.sdc]
 
 # engine ports
@@ -20,14 +24,7 @@ port_budget clk 0.50 [get_ports ptw_*]
 # fabric ports
 port_budget hclk 0.40 [get_ports {ahb_* irq hresetn}]
 
-# scan_en is low in functional operation and changes only between shift and capture, when the
-# clocks are slow. Its budget counts from the engine clock's mean arrival, which the crossing bounds
-# do not take off, so its paths into the hclk chain and the TAP's clock gates are bounded to one
-# hclk period.
-set_max_delay -ignore_clock_latency $hclk_period -from [get_ports scan_en] -to [get_clocks {hclk tck}]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks {hclk tck}]
-
-# scan ports, timed at speed while scan_en is free
+# scan ports
 port_budget clk 0.40 [get_ports $engine_scan]
 port_budget hclk 0.40 [get_ports $fabric_scan]
 

@@ -12,7 +12,7 @@ export THREADS
 MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_*
 RTL_FILES ?= rtl/mxu_pkg.sv $(sort $(filter-out rtl/mxu_pkg.sv,$(wildcard rtl/*.sv)))
-SDC_FILE ?= constraints/mxu_func.sdc
+SDC_FILE ?= constraints/mxu_layout.sdc
 GDS_ALLOW_EMPTY := fake.*
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
