@@ -22,7 +22,7 @@ set bump_half [expr {$bump_pitch / 2}]
 set bump_x [expr {fmod($die_width - $bump_half, $bump_pitch) / 2}]
 set bump_y [expr {fmod($die_height - $bump_half, $bump_pitch) / 2}]
 
-# the array is the hot spot, so it gets straps at half the pitch on every layer above the rails
+# the array is the hot spot, so it gets straps at half the pitch on M5 to M7
 lassign [array_region] array_llx array_lly array_urx array_ury
 proc band {low high pitch origin} {
     set first [expr {ceil(($low - $origin) / $pitch) * $pitch + $origin}]
@@ -53,19 +53,17 @@ lassign [band $array_llx $array_urx $m7_pitch [expr {$core_llx + 1.0 + $m7_pitch
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch \
     -offset [expr {$first - $core_llx}] -number_of_straps $count
 
-# bump mesh, each VDD strap centred under a VDD bump and each VSS strap under a VSS bump
+# bump mesh
+# The mesh pitch is a seventh of the bump pitch, an odd fraction, so a strap of each net is
+# centred under every bump of that net and each pad covers three. It spans the whole die, because
+# the bump rows at the die edges would otherwise meet no M8 strap of their own net in the core.
 set mesh_width 2.0
-set mesh_spacing [expr {$bump_half - $mesh_width}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+set mesh_pitch [expr {$bump_pitch / 7}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset [expr {$bump_y - $core_lly}] -extend_to_boundary
-lassign [band $array_lly $array_ury $bump_pitch [expr {$bump_y + $bump_half / 2}]] first count
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-    -offset [expr {$first - $core_lly}] -number_of_straps $count
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset [expr {$bump_x - $core_llx}] -extend_to_boundary
-lassign [band $array_llx $array_urx $bump_pitch [expr {$bump_x + $bump_half / 2}]] first count
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-    -offset [expr {$first - $core_llx}] -number_of_straps $count
 
 # vias above M6 are spread to the cut spacing rules of the deck
 add_pdn_connect -grid core -layers {M1 M2}
@@ -90,16 +88,27 @@ set regfile [[ord::get_db] findMaster fakeregfile_128x64]
 set regfile_width [expr {[$regfile getWidth] / double($dbu)}]
 set edge_strap 0.12
 set edge_spacing 0.072
+
+# The core straps stop at the register file's halo, which would leave the pin edge pair to carry
+# the macro's whole supply current through six M5 to M6 vias. Three more pairs over its inner part
+# share that current, and they stay 1.3 um clear of the pins.
+set inner_pitch 1.6
+set inner_count 3
 define_pdn_grid -name regfile_west -macro -cells fakeregfile_128x64 -orient {R0 MX} \
     -voltage_domains CORE -halo $macro_halo -starts_with POWER
 add_pdn_stripe -grid regfile_west -layer M5 -width $edge_strap -spacing $edge_spacing \
     -pitch $regfile_width -offset [expr {$edge_strap / 2 - 0.012}] -number_of_straps 1
+add_pdn_stripe -grid regfile_west -layer M5 -width $edge_strap -spacing $edge_spacing \
+    -pitch $inner_pitch -offset [expr {$edge_strap / 2 - 0.012 + $inner_pitch}] -number_of_straps $inner_count
 add_pdn_connect -grid regfile_west -layers {M4 M5}
 add_pdn_connect -grid regfile_west -layers {M5 M6}
 define_pdn_grid -name regfile_east -macro -cells fakeregfile_128x64 -orient {MY R180} \
     -voltage_domains CORE -halo $macro_halo -starts_with GROUND
 add_pdn_stripe -grid regfile_east -layer M5 -width $edge_strap -spacing $edge_spacing \
     -pitch $regfile_width -offset [expr {$regfile_width - 2 * $edge_strap - $edge_spacing}] -number_of_straps 1
+add_pdn_stripe -grid regfile_east -layer M5 -width $edge_strap -spacing $edge_spacing \
+    -pitch $inner_pitch -offset [expr {$regfile_width - 2 * $edge_strap - $edge_spacing - $inner_count * $inner_pitch}] \
+    -number_of_straps $inner_count
 add_pdn_connect -grid regfile_east -layers {M4 M5}
 add_pdn_connect -grid regfile_east -layers {M5 M6}
 

@@ -46,6 +46,7 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 set output [open $::env(SOURCES_FILE) w]
+puts $output {[power]}
 foreach net {VDD VSS} {
     puts $output "sources.$net = \[[join [dict get $points $net] {, }]\]"
     puts "$net: [llength [dict get $points $net]] points"
