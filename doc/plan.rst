@@ -358,7 +358,11 @@ Power grid
 
 There is one supply, VDD and VSS. Standard-cell rails are on M1 and M2, straps run on M5 to M7, and the bump mesh is on M8 and M9. VDD and VSS bumps stand on a 50 um pitch, VSS offset by half a pitch in x and y, and each bump feeds the M9 straps under its pad, which are the sources that sign-off is given. M6 and M7 straps are denser over the array and sparser under the north band, where some 600 AXI signals need those tracks.
 
-The limit is a static drop of 3% per rail at 1.25 times the sustained tile's power. Static drop scales with current, so each rail is held to 3% / 1.25 = 2.4% at the workload's power. The block is one level fed straight from its bumps, so the whole limit is its own. An SRAM counts 3.0 mW when accessed every cycle, 0.2 mW when disabled, and in between by its access rate in the workload. The block draws about 100 mW at full load, about 3 W/mm2 on average, while the array draws at least 36 mW in its 8,400 um2, about 4.3 W/mm2. A mesh sized for the average would drop about 4.7% over the array, so the grid is sized for the array: M8 and M9 straps at their 2.0 um maximum width and half the base pitch over the array, with M5 to M7 straps to match. The IR window is chosen by profiling the workload's power by time window and by layout region in 50 um tiles (Chin and Nourani, "FITS", Section 2.1). Power and IR figures are estimates while the macros have typical-only views.
+The limit is a static drop of 3% per rail at 1.25 times the sustained tile's power. Static drop scales with current, so each rail is held to 3% / 1.25 = 2.4% at the workload's power. The block is one level fed straight from its bumps, so the whole limit is its own. An SRAM counts 3.0 mW when accessed every cycle, 0.2 mW when disabled, and in between by its access rate in the workload. The block draws about 100 mW at full load, about 3 W/mm2 on average, while the array draws at least 36 mW in its 8,400 um2, about 4.3 W/mm2. A mesh sized for the average would drop about 4.7% over the array, so the plan sized the grid for the array, with M5 to M7 straps at half the pitch there.
+
+The built grid goes further on the top layers. M8 and M9 straps of 2.0 um stand at a seventh of the bump pitch (7.143 um) over the whole die, VSS half a pitch from VDD. Because seven is odd, a strap of each net is centred under every bump of that net and each pad covers three, and the bump rows at the die's edges meet straps of their own net. A grid with one strap a net every 50 um left those edge rows feeding nothing and dropped 5.40% on VDD (run ``ir-01`` in runs/). Each register-file macro has its own M5 strap pairs over its pin edge and three more beside it, because the core's M5 straps stop at its halo and the macro draws about 12 mA through them.
+
+The sign-off's power check counts the macros by their Liberty power, 8.3 mW for a register file, which is more than the 3.0 mW of the count above, so its drop is on the safe side. The workload's whole window is used. The profile of power by time window and by 50 um tile that should pick the IR window (Chin and Nourani, "FITS", Section 2.1) has not been made yet. Power and IR figures are estimates while the macros have typical-only views.
 
 Timing budgets
 --------------
