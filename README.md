@@ -1,0 +1,101 @@
+# Sastamala-MXU
+
+Sastamala-MXU is a restartable INT8 matrix engine for ASAP7 at 1.5 GHz. It takes tile descriptors, loads
+activations and weights over a 256-bit AXI4 port through a prefetching 4-way, 512-entry TLB, multiplies them
+in a weight-stationary 8x8 array with INT32 accumulation, and stores the result. A translation fault stops
+the tile at a k-block boundary and saves its accumulators, so the host can reissue or abort it. The block
+is one flat level, `mxu`, with 22 SRAM macros.
+
+![routed layout](doc/layout.png)
+
+The design is **not signed off**. The figures below come from the runs named in each row; the items still
+open are listed at the end and in `signoff/pending`. The design is flat, so its timing is the flat timing.
+
+RTL freeze is declared at commit 10777b0. At 62% starting utilization and 1.3:1 the frozen netlist
+(84,595 synthesized cells, 26,621 registers) gives a core of 227.232 x 174.960 um (39,756.5 um2) and a die of
+229.392 x 177.120 um (40,629.9 um2). Later RTL changes need a reason from a report, a review or a failing
+test.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | bench `test=workload`, sign-off run `function-03`, commit 10777b0 |
+| bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 11 of 11 runs, coverage passed, mutants passed | sign-off run `function-03`, commit 1341316 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | SETUP_FIG | FINAL_RUN |
+| hold at FF and SS, 8 ps uncertainty | no negative slack | HOLD_FIG | FINAL_RUN |
+| router violations, opens, shorts | none | ROUTE_FIG | FINAL_RUN |
+| static IR drop at workload power (3% at 1.25 times) | at most 2.4% a rail | IR_FIG | FINAL_RUN |
+| clock gating | at least 95% of flops | 99.42% of 26,621 | own check, `runs/targets-final.rst` |
+| SLVT cells | at most 35% | 12.72% (before the ECO stage) | own check, `runs/targets-final.rst` |
+| idle standard-cell power | at most 15% of full load | 10.01% | own check on the routed netlist, `runs/targets-final.rst` |
+| frozen with save and next loads | at most 45% of full load | 37.77% (132-cycle save window) | own check, `runs/targets-final.rst` |
+| memory enables | none idle, none unused at full load | 0 idle, 0 unused of 101,592 | own check on the RTL, `runs/targets-final.rst` |
+| scan | every chain shifts on the netlist | 17 of 17 | own check, `runs/targets-final.rst` |
+| MBIST and TAP on the final netlist | pass | bench `tap` passes on the routed netlist | own check, `runs/targets-final.rst` |
+| starting utilization, outline | 62%, about 1.3:1 | 61.9%, core 227.232 x 174.960 um (1.30:1) | flow run `flow-10`, commit 96fa078 |
+
+The figures of the own checks were taken on the routed layout of 05:03 (commit 10777b0 RTL, before the ECO
+stage and the denser mesh). Power figures rest on typical-only SRAM views and are estimates.
+
+## Use
+
+    make ci          # the checks that CI runs: bench, mutants, flow through routing, constraints, equivalence
+    make final       # the flow from RTL to GDS in build/flow/mxu
+    make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/mxu/handoff
+    make signoff     # the whole sign-off on a fresh layout, then the project's own target checks
+    make model       # the two Murphi protocol models (outside CI; Debian package rumur)
+
+`make ci` is the test command; `.ci/run` installs what it uses and calls it.
+
+The project needs the `signoff` command, which is the sign-off: only SIGNOFF PASS signs the design off.
+Synthesis, placement and routing, simulation and equivalence checking run on the tools named in
+`tools/README.rst`, with their versions and the step that each one runs. Pictures, the GDS merge and the
+sign-off's own checks use open tools.
+
+## Repository
+
+| folder | content |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/`, `tests/` | the self-checking testbench and the project's own check harnesses; `tests/cases/` holds generated test inputs |
+| `model/` | the reference model, its case generator and the Murphi models |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/`, `tools/` | the flow, one script a stage, and the tool-specific include and synthesis script |
+| `checks/` | the project's own checks: floorplan and scan, clock report, route summary, cells, scan shift, four-state reset, memory enables, power ratios, TAP on the netlist |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Closed and open
+
+Closed:
+
+- the RTL of every unit at N = 8, and the self-checking bench of eleven runs, passing on the RTL and, in
+  the sign-off's gate simulation, on the synthesized and routed netlists;
+- mutants and coverage, now part of `make ci`;
+- the specification, interface, integration notes and review table in `doc/`, and the two protocol models,
+  which found no error and whose findings are rules of the specification;
+- the flow from RTL to GDS with scan chains, clock tree with the macros' early branch, routing with no
+  router violation, an ECO stage, GDS and the hand-off views;
+- structure, crossings, equivalence with the synthesized netlist and the RTL, LVS, electrical rules and
+  the static IR drop in sign-off;
+- the project's own target checks: clock gating, SLVT share, utilization, scan shift, four-state reset,
+  memory enables, idle and frozen power, MBIST and TAP on the netlist.
+
+Open (each row of `signoff/pending` gives its figure):
+
+- setup at SS misses by about 20 ps on the reset synchronizer's output into the gated AXI valid and ready
+  outputs, the activation buffer's staging into its macros and the TLB's walk state into the walker
+  request slots;
+- port registers arrive up to 39.8 ps from the mean clock arrival at SS, against 33.3 ps;
+- the array region's density is 63.5% against the plan's 60%, because the cells are larger than the plan
+  assumed;
+- the hclk scan chain cannot be balanced with the 16 clk chains without a chain changing clock;
+- the IR window has not been chosen by a power profile by time window and 50 um tile;
+- the protocol models' counterexamples are not yet bench runs of their own;
+- the whole sign-off has not yet run in one pass on the final layout; SIGNOFF PASS has not been reached.
+
+Also noted and left as they are: the timing views leave out exceptions with `-through` or `-to`; MBIST
+overwrites a tile that is already running, so the host starts it only with the engine idle; a host must
+discard slot commands prepared before `hresetn`, since `EPOCH` restarts at 0.
