@@ -22,10 +22,10 @@ test.
 |---|---|---|---|
 | sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | bench `test=workload`, sign-off run `function-03`, commit 10777b0 |
 | bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 11 of 11 runs, coverage passed, mutants passed | sign-off run `function-03`, commit 1341316 |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | SETUP_FIG | FINAL_RUN |
-| hold at FF and SS, 8 ps uncertainty | no negative slack | HOLD_FIG | FINAL_RUN |
-| router violations, opens, shorts | none | ROUTE_FIG | FINAL_RUN |
-| static IR drop at workload power (3% at 1.25 times) | at most 2.4% a rail | IR_FIG | FINAL_RUN |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | -19.7 ps, TNS -0.78 ns (the layout's own timing with extracted parasitics) | flow run `flow-10`, commit 96fa078 |
+| hold at FF and SS, 8 ps uncertainty | no negative slack | +22.1 ps at SS, +8.2 ps at FF | flow run `flow-10` |
+| router violations, opens, shorts | none | 0 router violations, 0 unrouted nets | flow run `flow-10` |
+| static IR drop at workload power (3% at 1.25 times) | at most 2.4% a rail | VDD 1.28%, VSS 1.70% | sign-off power and ir checks on run `ir-01` |
 | clock gating | at least 95% of flops | 99.42% of 26,621 | own check, `runs/targets-final.rst` |
 | SLVT cells | at most 35% | 12.72% (before the ECO stage) | own check, `runs/targets-final.rst` |
 | idle standard-cell power | at most 15% of full load | 10.01% | own check on the routed netlist, `runs/targets-final.rst` |
