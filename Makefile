@@ -7,7 +7,7 @@ include model/model.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all bench function early equiv ci signoff
 

@@ -318,7 +318,7 @@ while {[llength $level]} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SE"} {
                 incr reached
-            } elseif {[regexp {^(BUF|INV)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} { lappend next_level $output }
             }
