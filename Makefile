@@ -35,3 +35,10 @@ ci: function ci-flow final early flow-check flow-check-bad equiv
 signoff: final doc/layout.png
 	$(SIGNOFF) run signoff/mxu.toml -j $(SIGNOFF_CORES)
 	$(MAKE) checks
+
+# the static drop of each rail as a picture, from the sign-off's voltage tables; the box is the array region
+IR_DIR ?= build/signoff/mxu/ir
+ARRAY_BOX ?= 54 13 176 117
+ir-map:
+	python3 checks/ir_map.py $(IR_DIR)/VDD.voltage.csv 0.7 doc/ir_map_vdd.png $(ARRAY_BOX)
+	python3 checks/ir_map.py $(IR_DIR)/VSS.voltage.csv 0.7 doc/ir_map_vss.png $(ARRAY_BOX) ground

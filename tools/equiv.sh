@@ -75,6 +75,8 @@ coarse_cells: true
 clock: [clk, hclk, tck]
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
+reset: {rst_n: 0, hresetn: 0, trst_n: 0}
+reset_cycles: ${EQUIV_RESET_CYCLES:-4}
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: ${EQUIV_WALL_S:-2400}
