@@ -22,10 +22,10 @@ test.
 |---|---|---|---|
 | sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | bench `test=workload`, sign-off run `function-03`, commit 10777b0 |
 | bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 11 of 11 runs, coverage passed, mutants passed | sign-off run `function-03`, commit 1341316 |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | -19.7 ps, TNS -0.78 ns (the layout's own timing with extracted parasitics) | flow run `flow-10`, commit 96fa078 |
-| hold at FF and SS, 8 ps uncertainty | no negative slack | +22.1 ps at SS, +8.2 ps at FF | flow run `flow-10` |
-| router violations, opens, shorts | none | 0 router violations, 0 unrouted nets | flow run `flow-10` |
-| static IR drop at workload power (3% at 1.25 times) | at most 2.4% a rail | VDD 1.28%, VSS 1.70% | sign-off power and ir checks on run `ir-01` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | -10.2 ps on 6 of 54,526 endpoints at SS; TT +62.6 ps, FF +92.6 ps; shift mode met | sign-off run `final-03` on flow run `flow-10`, commit 309884c |
+| hold at FF and SS, 8 ps uncertainty | no negative slack | +14.2 ps at SS, +7.7 ps at FF, both modes | sign-off run `final-03` |
+| router violations, opens, shorts | none | 0 router violations, no open or short, DRC and LVS passed | sign-off run `final-03` |
+| static IR drop at workload power (3% at 1.25 times) | at most 2.4% a rail | VDD 1.31%, VSS 1.62% (0.45% and 0.54% over the array); `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | sign-off run `final-03` |
 | clock gating | at least 95% of flops | 99.42% of 26,621 | own check, `runs/targets-final.rst` |
 | SLVT cells | at most 35% | 12.72% (before the ECO stage) | own check, `runs/targets-final.rst` |
 | idle standard-cell power | at most 15% of full load | 10.01% | own check on the routed netlist, `runs/targets-final.rst` |
@@ -78,23 +78,25 @@ Closed:
   which found no error and whose findings are rules of the specification;
 - the flow from RTL to GDS with scan chains, clock tree with the macros' early branch, routing with no
   router violation, an ECO stage, GDS and the hand-off views;
-- structure, crossings, equivalence with the synthesized netlist and the RTL, LVS, electrical rules and
-  the static IR drop in sign-off;
+- in sign-off on the final layout: structure, crossings, equivalence, the RTL check, placement, macros,
+  grid, routing, DRC, LVS, parasitics, electrical rules, clocks, constraints, power and the static IR drop;
 - the project's own target checks: clock gating, SLVT share, utilization, scan shift, four-state reset,
   memory enables, idle and frozen power, MBIST and TAP on the netlist.
 
 Open (each row of `signoff/pending` gives its figure):
 
-- setup at SS misses by about 20 ps on the reset synchronizer's output into the gated AXI valid and ready
-  outputs, the activation buffer's staging into its macros and the TLB's walk state into the walker
-  request slots;
-- port registers arrive up to 39.8 ps from the mean clock arrival at SS, against 33.3 ps;
-- the array region's density is 63.5% against the plan's 60%, because the cells are larger than the plan
+- setup at SS misses by 10.2 ps on 6 endpoints, from the activation buffer's staging head into the write
+  data of one of its macros;
+- the routed netlist's equivalence proof against the RTL is undecided; the synthesized netlist is proved
+  equal to the RTL and sign-off proves the routed netlist equal to the synthesized one;
+- the array region's density is 64.4% against the plan's 60%, because the cells are larger than the plan
   assumed;
 - the hclk scan chain cannot be balanced with the 16 clk chains without a chain changing clock;
 - the IR window has not been chosen by a power profile by time window and 50 um tile;
 - the protocol models' counterexamples are not yet bench runs of their own;
-- the whole sign-off has not yet run in one pass on the final layout; SIGNOFF PASS has not been reached.
+- the last sign-off passes were split in two on the same RTL: `final-03` (layout, logic and timing: 23
+  checks passed, slack failed) and `function-03` (bench, coverage, mutants: passed); SIGNOFF PASS has not
+  been reached.
 
 Also noted and left as they are: the timing views leave out exceptions with `-through` or `-to`; MBIST
 overwrites a tile that is already running, so the host starts it only with the engine idle; a host must
