@@ -61,3 +61,41 @@ and goals (``bench_mac_utilization_pct`` 96.74).
 The second run (``layout-02``) judged only the layout, logic and timing checks on flow run ``flow-09``
 (commit 10777b0). Structure, crossings, lvs, equiv, rtl, electrical and parasitics then passed, and setup at
 SS read -34.4 ps (451 endpoints) with 24 AXI outputs at -5.4 ps.
+
+The last pass on the final layout (flow run ``flow-10``, commit 309884c) was split in two on one RTL. Run
+``final-03`` judged the layout, logic and timing checks with ``--record`` (71 minutes on six cores): 23
+checks passed, among them routing with no marker, DRC, LVS, clocks (port skew 20.4 ps), electrical rules,
+the RTL check, equivalence and the static drop (VDD 1.31%, VSS 1.62%). Setup at SS missed by 10.2 ps on 6
+of 54,526 endpoints (TNS -30 ps), all from the activation buffer's staging head into macro 0's write data;
+TT and FF met setup by 62.6 and 92.6 ps, and hold held at every corner (+7.7 ps at FF). Goals reported an
+error only because the bench was left out of that run. Run ``function-03`` judged the bench, coverage and
+mutants on the same RTL and passed them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-01
+     - final-03
+   * - setup at SS (ps)
+     - -113.1
+     - -10.2
+   * - hold at FF (ps)
+     - +0.9
+     - +7.7
+   * - router markers
+     - 1,217
+     - 0
+   * - static drop, worst rail
+     - 5.40%
+     - 1.62%
+   * - port skew at SS (ps)
+     - 39.8
+     - 20.4
+   * - placed cells
+     - 106,241
+     - 117,187
+
+The equivalence proof of the routed netlist against the RTL (``make equiv``) stayed undecided twice, after
+19 and 24 minutes, without and with the resets named. The synthesized netlist is proved equal to the RTL in
+about a minute.
