@@ -184,3 +184,32 @@ check-tap-netlist-bad: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	python3 tests/cases/cut_port.py $(LAYOUT_NETLIST) $(CHECK_DIR)/tap/no_tdo.v tdo
 	$(call tap_run,$(CHECK_DIR)/tap/no_tdo.v,$(CHECK_DIR)/tap/no_tdo.log)
 	grep -q '^mbist_tap_netlist .*FAIL$$' $(CHECK_DIR)/tap/no_tdo.log
+
+# power of each step of 1,024 clk cycles by 50 um tile of the die, from the workload's dump, and the window of
+# the hottest tile for the drop analysis
+IR_PROFILE_DIR = $(CHECK_DIR)/ir_profile
+IR_PROFILE_SOURCE = extracted parasitics $(CHECK_SPEF) of $(CHECK_DB), activity of test=workload on that netlist
+
+.PHONY: ir-profile ir-profile-bad
+
+ir-profile: $(CHECK_DIR)/power/workload.vcd $(CHECK_DB) $(CHECK_SPEF) checks/power_tiles.tcl checks/ir_profile.py
+	@rm -rf $(IR_PROFILE_DIR)
+	python3 checks/ir_profile.py steps --log $(CHECK_DIR)/power/workload.log --vcd $< --netlist $(LAYOUT_NETLIST) \
+	  --out $(IR_PROFILE_DIR)
+	LAYOUT_DB=$(CHECK_DB) SPEF_FILE=$(CHECK_SPEF) SDC_FILE=$(CHECK_SDC) VCD_FILE=$< \
+	  STEPS_FILE=$(IR_PROFILE_DIR)/steps.txt ACTIVITY_OPTIONS="$(call ACTIVITY_OPTIONS,BEGIN,END)" \
+	  RESULT_DIR=$(IR_PROFILE_DIR) $(LAYOUT_RUN) checks/power_tiles.tcl > $(IR_PROFILE_DIR)/power_tiles.log \
+	  || { tail -5 $(IR_PROFILE_DIR)/power_tiles.log; exit 1; }
+	python3 checks/ir_profile.py profile --dir $(IR_PROFILE_DIR) --array-box $(ARRAY_BOX) --source "$(IR_PROFILE_SOURCE)" \
+	  --csv doc/ir_profile.csv --png doc/ir_profile.png --toml signoff/power_window.toml
+
+# the workload's dump cut short at 5,000 ns, inside step 7
+ir-profile-bad: $(CHECK_DIR)/power/workload.vcd
+	@mkdir -p $(CHECK_DIR)/ir_profile_bad
+	python3 tests/cases/vcd_cut.py $< 5000 $(CHECK_DIR)/ir_profile_bad/cut.vcd
+	python3 checks/ir_profile.py steps --log $(CHECK_DIR)/power/workload.log --vcd $(CHECK_DIR)/ir_profile_bad/cut.vcd \
+	  --netlist $(LAYOUT_NETLIST) --out $(CHECK_DIR)/ir_profile_bad > $(CHECK_DIR)/ir_profile_bad/result.log; \
+	  echo "exit $$?" >> $(CHECK_DIR)/ir_profile_bad/result.log
+	@cat $(CHECK_DIR)/ir_profile_bad/result.log
+	grep -q '^exit 1$$' $(CHECK_DIR)/ir_profile_bad/result.log
+	grep -q 'has no activity in the dump' $(CHECK_DIR)/ir_profile_bad/result.log

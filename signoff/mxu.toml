@@ -1,11 +1,14 @@
-include = ["signoff/mxu.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/mxu.limits.toml", "signoff/power_sources.toml", "signoff/power_window.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow/mxu"
+
 [files]
-synth = "build/flow/mxu/1_synth.v"
-def = "build/flow/mxu/6_final.def"
-gds = "build/flow/mxu/6_final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,11 +39,10 @@ reason = "scan flops are swapped in and stitched by the layout flow, after synth
 [routing]
 top_supply_layer = "M9"
 
-# the feed points on the M9 straps under each bump pad are in power_sources.toml
+# the feed points on the M9 straps under each bump pad are in power_sources.toml, and the window
+# with the hottest 50 um tile of the workload's power profile in power_window.toml
 [power]
 workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
 
 [[allow]]
 what = "constant_output"
