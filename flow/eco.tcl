@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 
 set ::clock_tree_built 1
 open_stage 5_route both
@@ -76,6 +77,35 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
 }
 puts "eco: [llength $early_clocks] registers clocked one stage earlier: [lrange $early_clocks 0 9]"
 
+# A macro that captures failing paths takes its clock one buffer later, where its inputs have
+# the hold slack and its outputs the setup slack for it. The macro branch is tuned at the fast
+# corner, so at the slow corner one macro can arrive well ahead of its neighbours.
+set late_macros {}
+foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    if {$cell eq "" || [get_full_name $cell] in $late_macros} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set clock_pins {}
+    set slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_name $pin] in $macro_clock_names} {
+            lappend clock_pins $pin
+            continue
+        }
+        set slack [expr {min($slack, [get_property $pin slack_min])}]
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    if {$slack < $late_capture_slack || ![llength $clock_pins]} continue
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $clock_pins \
+        -buffer_name late_clock_buffer -net_name late_clock]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    lappend late_macros [get_full_name $cell]
+}
+puts "eco: [llength $late_macros] macros clocked one buffer later: $late_macros"
+
 if {[info exists ::env(REPAIR_TCL)]} { source $::env(REPAIR_TCL) }
 repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -150,6 +180,7 @@ if {[file exists $report_dir/eco_drc.rpt]} {
 }
 set summary [open $report_dir/eco_summary.rpt a]
 puts $summary "early_clocks [llength $early_clocks]"
+puts $summary "late_macros [llength $late_macros]"
 puts $summary "changed_cells [llength $changed_cells]"
 puts $summary "changed_nets [dict size $changed_nets]"
 puts $summary "unrouted_nets [llength $unrouted]"
