@@ -362,7 +362,7 @@ The limit is a static drop of 3% per rail at 1.25 times the sustained tile's pow
 
 The built grid goes further on the top layers. M8 and M9 straps of 2.0 um stand at a seventh of the bump pitch (7.143 um) over the whole die, VSS half a pitch from VDD. Because seven is odd, a strap of each net is centred under every bump of that net and each pad covers three, and the bump rows at the die's edges meet straps of their own net. A grid with one strap a net every 50 um left those edge rows feeding nothing and dropped 5.40% on VDD (run ``ir-01`` in runs/). Each register-file macro has its own M5 strap pairs over its pin edge and three more beside it, because the core's M5 straps stop at its halo and the macro draws about 12 mA through them.
 
-The sign-off's power check counts the macros by their Liberty power, 8.3 mW for a register file, which is more than the 3.0 mW of the count above, so its drop is on the safe side. The workload's whole window is used. The profile of power by time window and by 50 um tile that should pick the IR window (Chin and Nourani, "FITS", Section 2.1) has not been made yet. Power and IR figures are estimates while the macros have typical-only views.
+The sign-off's power check counts the macros by their Liberty power, 8.3 mW for a register file, which is more than the 3.0 mW of the count above, so its drop is on the safe side. The IR window is picked from a profile of the workload's power by step of 1,024 cycles and by 50 um tile (Chin and Nourani, "FITS", Section 2.1), in which each SRAM counts by its access rate in the step. The step with the hottest tile is the window (``make ir-profile``, ``doc/ir_profile.png``). Power and IR figures are estimates while the macros have typical-only views.
 
 Timing budgets
 --------------

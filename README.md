@@ -22,10 +22,11 @@ test.
 |---|---|---|---|
 | sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | bench `test=workload`, sign-off run `function-03`, commit 10777b0 |
 | bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 11 of 11 runs, coverage passed, mutants passed | sign-off run `function-03`, commit 1341316 |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | -10.2 ps on 6 of 54,526 endpoints at SS; TT +62.6 ps, FF +92.6 ps; shift mode met | sign-off run `final-03` on flow run `flow-10`, commit 309884c |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | -7.9 ps on 5 of 54,526 endpoints at SS (TNS -19 ps); shift mode met | sign-off slack check `slack-c` on flow run `eco-02`, commit of `runs/eco-02.rst` |
 | hold at FF and SS, 8 ps uncertainty | no negative slack | +14.2 ps at SS, +7.7 ps at FF, both modes | sign-off run `final-03` |
 | router violations, opens, shorts | none | 0 router violations, no open or short, DRC and LVS passed | sign-off run `final-03` |
-| static IR drop at workload power (3% at 1.25 times) | at most 2.4% a rail | VDD 1.31%, VSS 1.62% (0.45% and 0.54% over the array); `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | sign-off run `final-03` |
+| static IR drop at workload power (3% at 1.25 times) | at most 2.4% a rail | worst rail 1.66% in the profiled window (step 14, 9,581 to 10,263 ns); 1.62% over the whole workload in `final-03`; `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | sign-off checks `power,ir` run `ir-c` on flow run `eco-02` |
+| IR window | chosen from a power profile by time window and 50 um tile | the 1,024-cycle step with the hottest tile (9.70 mW, 17.7% over its mean); `doc/ir_profile.png`, `doc/ir_profile.csv` | `make ir-profile` on the routed netlist of flow run `flow-10` |
 | clock gating | at least 95% of flops | 99.42% of 26,621 | own check, `runs/targets-final.rst` |
 | SLVT cells | at most 35% | 12.72% (before the ECO stage) | own check, `runs/targets-final.rst` |
 | idle standard-cell power | at most 15% of full load | 10.01% | own check on the routed netlist, `runs/targets-final.rst` |
@@ -85,14 +86,14 @@ Closed:
 
 Open (each row of `signoff/pending` gives its figure):
 
-- setup at SS misses by 10.2 ps on 6 endpoints, from the activation buffer's staging head into the write
-  data of one of its macros;
+- setup at SS misses by 7.9 ps on 5 endpoints (TLB walk state into the request slots, two PE partial
+  sums) after the ECO stage clocked three macros one buffer later (`runs/eco-02.rst`); the whole
+  sign-off has not run on that layout, only its slack, power and IR checks;
 - the routed netlist's equivalence proof against the RTL is undecided; the synthesized netlist is proved
   equal to the RTL and sign-off proves the routed netlist equal to the synthesized one;
 - the array region's density is 64.4% against the plan's 60%, because the cells are larger than the plan
   assumed;
 - the hclk scan chain cannot be balanced with the 16 clk chains without a chain changing clock;
-- the IR window has not been chosen by a power profile by time window and 50 um tile;
 - the protocol models' counterexamples are not yet bench runs of their own;
 - the last sign-off passes were split in two on the same RTL: `final-03` (layout, logic and timing: 23
   checks passed, slack failed) and `function-03` (bench, coverage, mutants: passed); SIGNOFF PASS has not
