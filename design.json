@@ -94,7 +94,8 @@
       "+test=reset_host",
       "+test=tap",
       "+test=idle",
-      "+test=frozen"
+      "+test=frozen",
+      "+test=review_cases"
     ]
   },
   "spec": "doc/plan.rst",

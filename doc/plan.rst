@@ -459,8 +459,10 @@ The self-checking testbench at the top level is selected by ``test=NAME`` and ch
      - no traffic, for the idle power ratio and macro enables
    * - ``frozen``
      - array frozen with the save and the next tile's loads running
+   * - ``review_cases``
+     - the counterexamples of the protocol models: aborts written from the fault on until one meets the slot's fill, a tile that reserves a slot before the first store of an older tile with the same tag, both slots full of load faults with a third tile waiting, the last activation row and the output rows on one slowly walked unmapped page, a second command with the same ``seq`` 0 to 11 ``hclk`` cycles behind a reissue, the walk of a shared page answered at each cycle around a second tile's lookups, a reissue in the crossing when ``rst_n`` asserts, and walks outstanding at ``rst_n`` answered after it
 
-The protocol models' counterexamples are not yet directed runs of their own: the ones listed under Protocol models are covered only where a run above reaches the same case.
+Each counterexample listed under Protocol models is a directed case of ``review_cases``. The walker counterexample stands in both tables and the epoch counterexample comes from both models, so the run has eight cases. Three of them reach the models' order only in part, because the ports cannot force it. The crossing keeps two slot commands more than 20 ``clk`` cycles apart at the fault controller, so the same-slot case ends with the second command checked after the first has written the slot. The block has two slots and two activation groups, so the reservation case fills both slots instead of using one of each. The walker requirement binds the system, so the walker case answers the old walk before the page is remapped, and the order in which the old answer carries a freed page is never driven.
 
 Protocol models
 ---------------

@@ -303,6 +303,7 @@ module mxu_tb;
   logic [47:0] tile_out_va [256];
   logic [23:0] tile_out_stride [256];
   bit          tile_barrier [256];
+  logic [7:0]  tile_tag [256];
   bit          tile_accepted [256];
   int          tile_state [256];
   int          tile_order [256];
@@ -311,6 +312,9 @@ module mxu_tb;
   int          tile_writes [256];
   int          tile_responses [256];
   longint      tile_done_cycle [256];
+  longint      tile_first_ar_cycle [256];
+  longint      tile_first_aw_cycle [256];
+  int          submitted [$];
   int          submit_count = 0;
   int          tiles_completed = 0;
   longint      first_ar_cycle = -1;
@@ -389,6 +393,7 @@ module mxu_tb;
     tile_out_va[tag] = out_va;
     tile_out_stride[tag] = out_stride;
     tile_barrier[tag] = barrier;
+    tile_tag[tag] = 8'(tag);
     tile_state[tag] = TILE_PLACED;
     tile_aw[tag] = 0;
     tile_ar[tag] = 0;
@@ -443,7 +448,7 @@ module mxu_tb;
     data[198:192] = 7'(tile_m[tag] - 1);
     data[207:200] = 8'(tile_k[tag] - 1);
     data[208] = tile_barrier[tag];
-    data[223:216] = 8'(tag);
+    data[223:216] = tile_tag[tag];
     return data;
   endfunction
 
@@ -455,6 +460,9 @@ module mxu_tb;
     tile_ar[tag] = 0;
     tile_writes[tag] = 0;
     tile_responses[tag] = 0;
+    tile_first_ar_cycle[tag] = -1;
+    tile_first_aw_cycle[tag] = -1;
+    submitted.push_back(tag);
     u_desc.push(descriptor(tag));
   endtask
 
@@ -521,8 +529,9 @@ module mxu_tb;
     end
 
     if (judge && rst_n) begin
-      if (desc_valid && desc_ready) begin
-        tile_accepted[desc_data[223:216]] = 1'b1;
+      // the driver offers descriptors in submit order, and two tiles may carry one tag
+      if (desc_valid && desc_ready && submitted.size() > 0) begin
+        tile_accepted[submitted.pop_front()] = 1'b1;
         if (first_accept_cycle < 0) begin
           first_accept_cycle = cycle;
           first_accept_ns = $realtime;
@@ -549,6 +558,8 @@ module mxu_tb;
             if (tile_barrier[tag] && earlier_open_tile(tag) >= 0)
               fail($sformatf("tile %0d read %h before earlier tile %0d finished", tag, m_axi_araddr,
                              earlier_open_tile(tag)));
+            if (tile_ar[tag] == 0)
+              tile_first_ar_cycle[tag] = cycle;
             tile_ar[tag]++;
           end
         end
@@ -571,6 +582,8 @@ module mxu_tb;
             fail($sformatf("first write of tile %0d before va %h translated", tag, missing));
           if (tile_barrier[tag] && earlier_open_tile(tag) >= 0)
             fail($sformatf("tile %0d wrote before earlier tile %0d finished", tag, earlier_open_tile(tag)));
+          if (tile_aw[tag] == 0)
+            tile_first_aw_cycle[tag] = cycle;
           tile_aw[tag]++;
         end
       end

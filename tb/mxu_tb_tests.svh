@@ -802,6 +802,476 @@
     wait_done(8'hA1, 30000);
   endtask
 
+  // review cases
+  function automatic int walks_of(input logic [47:0] va);
+    return u_walker.walks_of.exists(va[47:12]) ? u_walker.walks_of[va[47:12]] : 0;
+  endfunction
+
+  task automatic wait_walk(input logic [47:0] va, input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (walks_of(va) < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("walk %0d of vpn %h never requested", count, va[47:12]));
+  endtask
+
+  function automatic int answers_of(input logic [47:0] va);
+    return u_walker.answers_of.exists(va[47:12]) ? u_walker.answers_of[va[47:12]] : 0;
+  endfunction
+
+  function automatic logic [31:0] command_word(input int slot, input int action, input logic [7:0] seq,
+                                               input logic [7:0] epoch);
+    return {8'h0, epoch, seq, 5'h0, 2'(action), 1'(slot)};
+  endfunction
+
+  task automatic expect_cmd_err(input string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_CMD_ERR])
+      fail($sformatf("%s: cmd_err not set", what));
+    reg_write(REG_STATUS, 32'h1 << STATUS_CMD_ERR);
+  endtask
+
+  task automatic expect_slot_free(input int slot, input string what);
+    logic [31:0] data;
+    reg_read(slot_status_addr(slot), data);
+    if (data[0])
+      fail($sformatf("%s: slot %0d still full with tag %0d", what, slot, data[31:24]));
+  endtask
+
+  // abort written from the fault on, so that the first one the registers pass meets the fill
+  task automatic review_abort_at_fill();
+    logic [7:0] epoch;
+    logic [7:0] seq;
+    logic [47:0] wgt_va;
+    logic [47:0] fault_va;
+    int faults_before;
+    int writes;
+    int first_full;
+    bit seen_full;
+    read_epoch(epoch);
+    seq = 8'(slot_fills[0] + 1);
+    wgt_va = region(8'hC1) + 48'h80_1000 - 48'd800;
+    place_tile(8'hC1, "m16k256", "m16k256", region(8'hC1), 24'd256, wgt_va, region(8'hC1) + 48'hC0_0000,
+               24'd32, 1'b0);
+    fault_va = wgt_va + 48'd800;
+    set_page_fault(fault_va, 1'b1);
+    reg_write(REG_IRQ_EN, 32'h3);
+    faults_before = u_walker.faults_sent;
+    submit(8'hC1);
+    wait (u_walker.faults_sent > faults_before);
+
+    // irq follows slot 0 alone here, so it rises with the fill and falls with the abort
+    writes = 0;
+    first_full = -1;
+    seen_full = 1'b0;
+    while (writes < 400 && !(seen_full && !irq)) begin
+      reg_write(REG_SLOT_CMD, command_word(0, ACTION_ABORT, seq, epoch));
+      writes++;
+      if (irq && !seen_full) begin
+        seen_full = 1'b1;
+        first_full = writes;
+      end
+    end
+    slot_fills[0]++;
+    if (!seen_full)
+      fail("abort at fill: slot 0 never turned full");
+    if (first_full < 2)
+      fail("abort at fill: no abort was written before the slot turned full");
+    expect_slot_free(0, "abort at fill");
+    expect_cmd_err("abort at fill, aborts written before the slot was full");
+    if (tile_aw[8'hC1] != 0)
+      fail($sformatf("aborted tile c1 issued %0d writes", tile_aw[8'hC1]));
+    tile_state[8'hC1] = TILE_ABORTED;
+    set_page_fault(fault_va, 1'b0);
+    reg_write(REG_IRQ_EN, 32'h3F);
+    $display("review_cases: abort at fill, %0d aborts written, slot full seen after write %0d", writes,
+             first_full);
+
+    // the saved bank is free again, so nothing is left busy and both banks serve the next tiles
+    wait_not_busy(20);
+    place_plain(8'hC2, "m16k64");
+    place_plain(8'hC3, "m16k64");
+    submit(8'hC2);
+    submit(8'hC3);
+    wait_done(8'hC2, 10000);
+    wait_done(8'hC3, 10000);
+    wait_not_busy(20);
+  endtask
+
+  // a new tile with the same tag reserves a slot before the first store of the older one
+  task automatic review_release_by_slot();
+    int slot;
+    logic [31:0] status;
+    logic [7:0] epoch;
+    logic [47:0] fault_va;
+    bit accepted;
+    read_epoch(epoch);
+    place_plain(8'hC4, "m1k8");
+    place_plain(8'hC5, "m16k36");
+    place_strided(8'hC6, "m16k64", 24'd4096);
+    tile_tag[8'hC6] = 8'hC5;
+    fault_va = act_beat_va(8'hC6, 6, 0);
+    set_page_fault(fault_va, 1'b1);
+    u_walker.extra_delay[fault_va[47:12]] = 800;
+    submit(8'hC4);
+    submit(8'hC5);
+    submit(8'hC6);
+    wait_done(8'hC4, 5000);
+    wait_done(8'hC5, 5000);
+    if (tile_first_ar_cycle[8'hC6] < 0 || tile_first_ar_cycle[8'hC6] > tile_first_aw_cycle[8'hC5])
+      fail($sformatf("release by slot: second tile with tag c5 first read at %0d, after the first store at %0d",
+                     tile_first_ar_cycle[8'hC6], tile_first_aw_cycle[8'hC5]));
+    $display("review_cases: release by slot, first writes %0d and %0d, second tag c5 tile first read %0d",
+             tile_first_aw_cycle[8'hC4], tile_first_aw_cycle[8'hC5], tile_first_ar_cycle[8'hC6]);
+
+    wait_slot(8'hC5, 2000, slot, status);
+    if (slot >= 0) begin
+      check_slot(8'hC5, slot, status, 1'b0, 0, fault_va, epoch);
+      if (tile_aw[8'hC6] != 0)
+        fail("release by slot: faulted tile stored before its reissue");
+      set_page_fault(fault_va, 1'b0);
+      u_walker.extra_delay.delete();
+      slot_command(slot, ACTION_REISSUE, status[15:8], epoch, accepted);
+      if (!accepted)
+        fail("release by slot: reissue rejected");
+      wait_done(8'hC6, 10000);
+    end
+    wait_not_busy(20);
+  endtask
+
+  // both slots full of load faults while a third tile waits for a reservation
+  task automatic review_loads_after_reservation();
+    int slot_a;
+    int slot_b;
+    logic [31:0] status_a;
+    logic [31:0] status_b;
+    logic [7:0] epoch;
+    logic [47:0] fault_a;
+    logic [47:0] fault_b;
+    longint reissue_cycle;
+    bit accepted;
+    read_epoch(epoch);
+    place_strided(8'hC8, "m16k64", 24'd4096);
+    place_strided(8'hC9, "m16k64", 24'd4096);
+    place_plain(8'hCA, "m16k256");
+    fault_a = act_beat_va(8'hC8, 3, 0);
+    fault_b = act_beat_va(8'hC9, 4, 0);
+    set_page_fault(fault_a, 1'b1);
+    set_page_fault(fault_b, 1'b1);
+    submit(8'hC8);
+    submit(8'hC9);
+    submit(8'hCA);
+    wait_slot(8'hC8, 1000, slot_a, status_a);
+    wait_slot(8'hC9, 1000, slot_b, status_b);
+    check_slot(8'hC8, slot_a, status_a, 1'b0, 0, fault_a, epoch);
+    check_slot(8'hC9, slot_b, status_b, 1'b0, 0, fault_b, epoch);
+    wait_cycles(1500);
+    if (!tile_accepted[8'hCA])
+      fail("loads after reservation: third descriptor not taken");
+    if (tile_ar[8'hCA] != 0)
+      fail($sformatf("tile ca read %0d beats with both save slots full", tile_ar[8'hCA]));
+
+    // both reissued at once, each needs a bank and an activation group ahead of the waiting tile
+    set_page_fault(fault_a, 1'b0);
+    set_page_fault(fault_b, 1'b0);
+    reissue_cycle = cycle;
+    slot_command(slot_a, ACTION_REISSUE, status_a[15:8], epoch, accepted);
+    if (!accepted)
+      fail("loads after reservation: reissue of slot a rejected");
+    slot_command(slot_b, ACTION_REISSUE, status_b[15:8], epoch, accepted);
+    if (!accepted)
+      fail("loads after reservation: reissue of slot b rejected");
+    wait_done(8'hC8, 20000);
+    wait_done(8'hC9, 20000);
+    wait_done(8'hCA, 20000);
+    if (tile_first_ar_cycle[8'hCA] < tile_first_aw_cycle[8'hC8]
+        && tile_first_ar_cycle[8'hCA] < tile_first_aw_cycle[8'hC9])
+      fail($sformatf("tile ca read at %0d before either reissued tile stored (%0d, %0d)",
+                     tile_first_ar_cycle[8'hCA], tile_first_aw_cycle[8'hC8], tile_first_aw_cycle[8'hC9]));
+    $display("review_cases: loads after reservation, reissue %0d, first writes %0d and %0d, third tile read %0d",
+             reissue_cycle, tile_first_aw_cycle[8'hC8], tile_first_aw_cycle[8'hC9], tile_first_ar_cycle[8'hCA]);
+  endtask
+
+  // the last activation row and every output row on one unmapped page, walked slowly
+  task automatic review_shared_fault_page();
+    int slot;
+    logic [31:0] status;
+    logic [7:0] epoch;
+    logic [47:0] page;
+    bit accepted;
+    read_epoch(epoch);
+    page = region(8'hCC) + 48'h10_0000;
+    place_tile(8'hCC, "m7k8", "m7k8", page - 48'(6 * 256), 24'd256, region(8'hCC) + 48'h80_0000,
+               page + 48'h800, 24'd32, 1'b0);
+    set_page_fault(page, 1'b1);
+    u_walker.extra_delay[page[47:12]] = 300;
+    submit(8'hCC);
+    wait_slot(8'hCC, 2000, slot, status);
+    if (slot >= 0) begin
+      check_slot(8'hCC, slot, status, status[1], 0, page, epoch);
+      $display("review_cases: shared fault page, slot %0d kind %0d resume %0d", slot, status[1], status[7:2]);
+    end
+    if (tile_aw[8'hCC] != 0)
+      fail($sformatf("shared fault page: tile cc issued %0d writes before its page translated", tile_aw[8'hCC]));
+    set_page_fault(page, 1'b0);
+    u_walker.extra_delay.delete();
+    if (slot >= 0) begin
+      slot_command(slot, ACTION_REISSUE, status[15:8], epoch, accepted);
+      if (!accepted)
+        fail("shared fault page: reissue rejected");
+    end
+    wait_done(8'hCC, 10000);
+  endtask
+
+  // a second command with the same seq, written at growing distances behind a reissue
+  task automatic review_same_seq_commands();
+    int slot;
+    logic [31:0] status;
+    logic [7:0] epoch;
+    logic [47:0] fault_va;
+    int second;
+    int round;
+    read_epoch(epoch);
+    round = 0;
+    for (int distance = 0; distance < 12; distance++)
+    for (int kind = 0; kind < 2; kind++) begin
+      second = kind == 0 ? ACTION_ABORT : ACTION_REISSUE;
+      place_tile(8'hD0, "m4k12", "m4k12", region(8'hD0) + 48'(round) * 48'h1_0000, 24'd4096,
+                 region(8'hD0) + 48'hE0_0000, region(8'hD0) + 48'h40_0000 + 48'(round) * 48'h1_0000, 24'd4096,
+                 1'b0);
+      round++;
+      fault_va = act_beat_va(8'hD0, 2, 0);
+      set_page_fault(fault_va, 1'b1);
+      submit(8'hD0);
+      wait_slot(8'hD0, 1000, slot, status);
+      if (slot < 0)
+        break;
+      check_slot(8'hD0, slot, status, 1'b0, 0, fault_va, epoch);
+      set_page_fault(fault_va, 1'b0);
+      clear_sticky();
+      repeat (round % 5)
+        @(posedge hclk);
+      reg_write(REG_SLOT_CMD, command_word(slot, ACTION_REISSUE, status[15:8], epoch));
+      repeat (distance)
+        @(posedge hclk);
+      reg_write(REG_SLOT_CMD, command_word(slot, second, status[15:8], epoch));
+      wait_done(8'hD0, 5000);
+      expect_slot_free(slot, $sformatf("same seq at distance %0d", distance));
+      expect_cmd_err($sformatf("second command %0d at distance %0d", second, distance));
+    end
+    $display("review_cases: same seq, abort or reissue 0 to 11 hclk cycles behind the reissue");
+  endtask
+
+  // the walk of a shared page answered at each cycle around the second tile's lookups
+  task automatic review_fill_racing_lookup();
+    logic [47:0] base;
+    logic [47:0] act_page;
+    logic [47:0] wgt_page;
+    longint accepted_cycle;
+    for (int offset = 0; offset < 24; offset++) begin
+      base = 48'h30_0000_0000 + 48'(offset) * 48'h10_0000;
+      act_page = base;
+      wgt_page = base + 48'h4000;
+      place_tile(8'hE0, "m4k12", "m4k12", act_page, 24'd256, wgt_page, base + 48'h2000, 24'd32, 1'b0);
+      place_tile(8'hE1, "m4k12", "m4k12", act_page, 24'd256, wgt_page, base + 48'h3000, 24'd32, 1'b0);
+      u_walker.held[act_page[47:12]] = 1'b1;
+      submit(8'hE0);
+      wait_walk(act_page, 1, 500);
+      wait_cycles(u_walker.latency_max + 2);
+      submit(8'hE1);
+      while (!tile_accepted[8'hE1])
+        @(posedge clk);
+      accepted_cycle = cycle;
+      while (cycle < accepted_cycle + offset)
+        @(posedge clk);
+      u_walker.held[act_page[47:12]] = 1'b0;
+      wait_done(8'hE0, 5000);
+      wait_done(8'hE1, 5000);
+      if (walks_of(act_page) != 1 || walks_of(wgt_page) != 1)
+        fail($sformatf("fill racing a lookup at offset %0d: %0d walks of the shared activation page, %0d of weights",
+                       offset, walks_of(act_page), walks_of(wgt_page)));
+    end
+    $display("review_cases: fill racing a lookup, answers 0 to 23 cycles after the second descriptor");
+  endtask
+
+  // a reissue still in the crossing when rst_n asserts, then the same slot and seq in the next epoch
+  task automatic review_command_across_reset();
+    int slot_a;
+    int slot_b;
+    logic [31:0] status;
+    logic [7:0] epoch;
+    logic [7:0] epoch_after;
+    logic [47:0] fault_a;
+    logic [47:0] fault_b;
+    int reads_at_fill;
+    bit accepted;
+    engine_reset(20);
+    clear_sticky();
+    read_epoch(epoch);
+    place_strided(8'hD4, "m4k12", 24'd4096);
+    fault_a = act_beat_va(8'hD4, 1, 0);
+    set_page_fault(fault_a, 1'b1);
+    submit(8'hD4);
+    wait_slot(8'hD4, 1000, slot_a, status);
+    check_slot(8'hD4, slot_a, status, 1'b0, 0, fault_a, epoch);
+    set_page_fault(fault_a, 1'b0);
+
+    reg_write(REG_SLOT_CMD, command_word(slot_a, ACTION_REISSUE, status[15:8], epoch));
+    engine_reset(40);
+    if (tile_state[8'hD4] == TILE_DROPPED)
+      tile_state[8'hD4] = TILE_FREE;
+    read_epoch(epoch_after);
+    if (epoch_after != epoch + 8'd1)
+      fail($sformatf("command across reset: EPOCH %0d after one engine reset from %0d", epoch_after, epoch));
+    expect_reg(REG_STATUS, 32'h1 << STATUS_CMD_ERR, 32'h1 << STATUS_CMD_ERR, "reissue in the crossing at rst_n");
+    clear_sticky();
+
+    place_strided(8'hD5, "m4k12", 24'd4096);
+    fault_b = act_beat_va(8'hD5, 1, 0);
+    set_page_fault(fault_b, 1'b1);
+    submit(8'hD5);
+    wait_slot(8'hD5, 1000, slot_b, status);
+    check_slot(8'hD5, slot_b, status, 1'b0, 0, fault_b, epoch_after);
+    if (slot_b != slot_a || status[15:8] != 8'd1)
+      fail($sformatf("command across reset: new fill in slot %0d seq %0d, not slot %0d seq 1", slot_b,
+                     status[15:8], slot_a));
+    reads_at_fill = tile_ar[8'hD5];
+    wait_cycles(400);
+    reg_read(slot_status_addr(slot_b), status);
+    if (!status[0] || status[31:24] != 8'hD5 || tile_ar[8'hD5] != reads_at_fill)
+      fail($sformatf("command across reset: slot %0d reads %h and tile d5 read %0d beats after its fill", slot_b,
+                     status, tile_ar[8'hD5] - reads_at_fill));
+    slot_command(slot_b, ACTION_REISSUE, 8'd1, epoch, accepted);
+    if (accepted)
+      fail("command across reset: reissue with the old epoch accepted");
+    set_page_fault(fault_b, 1'b0);
+    slot_command(slot_b, ACTION_REISSUE, 8'd1, epoch_after, accepted);
+    if (!accepted)
+      fail("command across reset: reissue in the new epoch rejected");
+    wait_done(8'hD5, 10000);
+  endtask
+
+  // walks outstanding at rst_n answered after it, with the id reused by a new walk
+  task automatic review_walk_across_reset();
+    logic [47:0] page;
+    logic [47:0] other;
+    logic [3:0] old_id;
+    logic [39:0] old_pa;
+    logic [35:0] vpn;
+    u_walker.in_order = 1'b1;
+
+    // the old answer completes a new walk of the same page
+    page = region(8'hE8) + 48'h80_0000;
+    place_tile(8'hE8, "m1k8", "m1k8", region(8'hE8), 24'd256, page, region(8'hE8) + 48'hC0_0000, 24'd32, 1'b0);
+    u_walker.held[page[47:12]] = 1'b1;
+    submit(8'hE8);
+    wait_walk(page, 1, 500);
+    old_id = u_walker.last_id_of[page[47:12]];
+    wait_cycles(40);
+    engine_reset(40);
+    tile_state[8'hE8] = TILE_FREE;
+    place_tile(8'hE9, "m1k8", "m1k8", region(8'hE9), 24'd256, page, region(8'hE9) + 48'hC0_0000, 24'd32, 1'b0);
+    submit(8'hE9);
+    wait_walk(page, 2, 500);
+    if (u_walker.last_id_of[page[47:12]] != old_id)
+      fail($sformatf("walk across reset: new walk of the page took id %0d, the old one had %0d",
+                     u_walker.last_id_of[page[47:12]], old_id));
+    wait_cycles(5);
+    u_walker.held[page[47:12]] = 1'b0;
+    wait_done(8'hE9, 5000);
+    if (walks_of(page) != 2)
+      fail($sformatf("walk across reset: %0d walks of the page", walks_of(page)));
+
+    // the old answer meets a new walk of another page under the same id
+    page = region(8'hEA) + 48'h80_0000;
+    other = region(8'hEB) + 48'h80_0000;
+    place_tile(8'hEA, "m1k8", "m1k8", region(8'hEA), 24'd256, page, region(8'hEA) + 48'hC0_0000, 24'd32, 1'b0);
+    place_tile(8'hEB, "m1k8", "m1k8", region(8'hEB), 24'd256, other, region(8'hEB) + 48'hC0_0000, 24'd32, 1'b0);
+    u_walker.held[page[47:12]] = 1'b1;
+    u_walker.held[other[47:12]] = 1'b1;
+    submit(8'hEA);
+    wait_walk(page, 1, 500);
+    old_id = u_walker.last_id_of[page[47:12]];
+    wait_cycles(40);
+    engine_reset(40);
+    tile_state[8'hEA] = TILE_FREE;
+    submit(8'hEB);
+    wait_walk(other, 1, 500);
+    if (u_walker.last_id_of[other[47:12]] != old_id)
+      fail($sformatf("walk across reset: walk of the other page took id %0d, the old one had %0d",
+                     u_walker.last_id_of[other[47:12]], old_id));
+    u_walker.held[page[47:12]] = 1'b0;
+    while (answers_of(page) == 0)
+      @(posedge clk);
+    wait_cycles(5);
+    u_walker.held[other[47:12]] = 1'b0;
+    wait_done(8'hEB, 5000);
+
+    // the page is remapped only after the old walk answered, in the reset and after it
+    for (int variant = 0; variant < 2; variant++) begin
+      int first;
+      int second;
+      first = variant == 0 ? 8'hEC : 8'hEE;
+      second = first + 1;
+      page = region(first) + 48'h80_0000;
+      place_tile(first, "m1k8", "m1k8", region(first), 24'd256, page, region(first) + 48'hC0_0000, 24'd32, 1'b0);
+      u_walker.held[page[47:12]] = 1'b1;
+      submit(first);
+      wait_walk(page, 1, 500);
+      wait_cycles(40);
+      fork
+        engine_reset(60);
+        if (variant == 0) begin
+          wait_cycles(10);
+          u_walker.held[page[47:12]] = 1'b0;
+        end
+      join
+      if (variant == 1)
+        u_walker.held[page[47:12]] = 1'b0;
+      while (answers_of(page) == 0)
+        @(posedge clk);
+      wait_cycles(10);
+      tile_state[first] = TILE_FREE;
+
+      vpn = page[47:12];
+      old_pa = translate(page);
+      u_walker.map(vpn, fresh_ppn());
+      u_memory.mem[old_pa[39:5]] = {8{32'h5A5A_5A5A}};
+      u_walker.invalidate(1'b0, vpn);
+      reg_write(REG_TLB_INV_VPN_LO, vpn[31:0]);
+      reg_write(REG_TLB_INV_VPN_HI, 32'(vpn[35:32]));
+      reg_write(REG_TLB_INV, 32'h0);
+      wait_inv_done();
+      place_tile(second, "m1k8", "m1k8", region(second), 24'd256, page, region(second) + 48'hC0_0000, 24'd32,
+                 1'b0);
+      submit(second);
+      wait_done(second, 5000);
+    end
+    u_walker.in_order = 1'b0;
+    $display("review_cases: walk across reset, old answers taken for the same page, dropped for another page,",
+             " in the reset and before a new walk");
+  endtask
+
+  task automatic test_review_cases();
+    watchdog_cycles = 200000;
+    u_memory.latency = 30;
+    u_walker.latency_min = 10;
+    u_walker.latency_max = 20;
+    clear_sticky();
+    review_abort_at_fill();
+    review_release_by_slot();
+    review_loads_after_reservation();
+    review_shared_fault_page();
+    review_same_seq_commands();
+    review_fill_racing_lookup();
+    review_command_across_reset();
+    review_walk_across_reset();
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -815,6 +1285,7 @@
       "tap": test_tap();
       "idle": test_idle();
       "frozen": test_frozen();
+      "review_cases": test_review_cases();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask

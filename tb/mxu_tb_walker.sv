@@ -22,12 +22,17 @@ module mxu_tb_walker (
   bit        faulty [bit [35:0]];
   int        extra_delay [bit [35:0]];
   bit        translated [bit [35:0]];
+  bit        held [bit [35:0]];
+  int        walks_of [bit [35:0]];
+  int        answers_of [bit [35:0]];
+  bit [3:0]  last_id_of [bit [35:0]];
 
   int latency_min = 20;
   int latency_max = 60;
   int ready_pct = 100;
   int duplicate_pct = 0;
   int junk_pct = 0;
+  bit in_order = 1'b0;
   int errors = 0;
   int walks = 0;
   int faults_sent = 0;
@@ -130,22 +135,24 @@ module mxu_tb_walker (
       walk.junk = 1'b0;
       pending.push_back(walk);
       walks++;
+      walks_of[req_vpn] = walks_of.exists(req_vpn) ? walks_of[req_vpn] + 1 : 1;
+      last_id_of[req_vpn] = req_id;
       if (current_outstanding() > peak_outstanding)
         peak_outstanding = current_outstanding();
       if (current_outstanding() > 16)
         fail("more than 16 walks outstanding");
     end
 
-    // one response a cycle, any due walk in random order
+    // one response a cycle, any due walk in random order, or the oldest first
     begin
       int due_count;
       int chosen;
       due_count = 0;
       chosen = -1;
       foreach (pending[i])
-        if (pending[i].due <= cycle) begin
+        if (pending[i].due <= cycle && !(held.exists(pending[i].vpn) && held[pending[i].vpn])) begin
           due_count++;
-          if ($urandom_range(due_count - 1) == 0)
+          if (in_order ? chosen < 0 : $urandom_range(due_count - 1) == 0)
             chosen = i;
         end
       if (chosen >= 0) begin
@@ -181,6 +188,7 @@ module mxu_tb_walker (
           faults_sent++;
         if (!genuine)
           junk_sent++;
+        answers_of[walk.vpn] = answers_of.exists(walk.vpn) ? answers_of[walk.vpn] + 1 : 1;
         rsp_valid <= 1'b1;
         rsp_id <= walk.id;
         rsp_vpn <= walk.vpn;
