@@ -95,7 +95,8 @@
       "+test=tap",
       "+test=idle",
       "+test=frozen",
-      "+test=review_cases"
+      "+test=review_cases",
+      "+test=inv_wait"
     ]
   },
   "spec": "doc/plan.rst",

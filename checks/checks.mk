@@ -213,3 +213,56 @@ ir-profile-bad: $(CHECK_DIR)/power/workload.vcd
 	@cat $(CHECK_DIR)/ir_profile_bad/result.log
 	grep -q '^exit 1$$' $(CHECK_DIR)/ir_profile_bad/result.log
 	grep -q 'has no activity in the dump' $(CHECK_DIR)/ir_profile_bad/result.log
+
+# the review cases' directed tests against copies of the RTL with one fault each, assertions off, so that
+# the tests' own checks must catch them. Every pair must end in a BENCH FAIL verdict, and the same tests on
+# the RTL as it stands in BENCH PASS. Run without -j, since each run takes CHECK_THREADS.
+BENCH_FAULT_DIR = $(CHECK_DIR)/bench_faults
+BENCH_FAULT_TIMEOUT ?= 900
+BENCH_FAULT_PAIRS := admit_without_slot:slots inv_keeps_walks:registers inv_skips_drain:registers inv_skips_stale_walks:inv_wait \
+  store_before_loads:late_fault barrier_ignored:slots short_kblock_spacing:shapes \
+  command_ignores_epoch:reset_engine command_ignores_epoch:review_cases save_keeps_bank:review_cases \
+  release_by_tag:review_cases command_ignores_full:review_cases walk_match_id_only:review_cases \
+  short_walk_hold:review_cases
+BENCH_FAULT_TESTS := $(sort $(foreach pair,$(BENCH_FAULT_PAIRS),$(lastword $(subst :, ,$(pair)))))
+BENCH_FAULT_LOGS := $(foreach pair,$(BENCH_FAULT_PAIRS),$(BENCH_FAULT_DIR)/logs/$(subst :,.,$(pair)).log)
+BENCH_CLEAN_LOGS := $(foreach test,$(BENCH_FAULT_TESTS),$(BENCH_FAULT_DIR)/clean/$(test).log)
+
+# one bench run and its result line: check name, RTL folder, test, log, expected verdict. A crash, a
+# time-out or a log without a verdict gives no match with either verdict.
+define bench_run
+	@mkdir -p $(dir $(4))
+	@start=$$(date +%s); \
+	timeout $(BENCH_FAULT_TIMEOUT) $(SIM) $(2)/mxu_pkg.sv $$(ls $(2)/*.sv | grep -v /mxu_pkg.sv) $(MACRO_MODELS) \
+	  -v $(CELL_MODELS) -Itb $(BENCH_SOURCES) --top mxu_tb +test=$(3) > $(4) 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	verdict=$$(grep -E '^BENCH (PASS$$|FAIL [0-9]+ errors in test |FAIL watchdog$$)' $(4) | tail -1 | cut -c1-10); \
+	[ $$status -eq 0 ] || verdict="exit $$status"; \
+	if [ "$$verdict" = "BENCH PASS" ] && grep -q '^BENCH FAIL' $(4); then verdict="BENCH FAIL"; fi; \
+	first=$$(grep -m1 '^BENCH FAIL' $(4) | sed -E 's/^BENCH FAIL [0-9]+ (cycle [0-9]+: )?//' | cut -c1-100); \
+	result=$$([ "$$verdict" = "$(5)" ] && echo PASS || echo FAIL); \
+	echo "$(1) $(notdir $(2)) test=$(3) $$seconds s: $${verdict:-no verdict}$${first:+ ($$first)}, limit $(5) $$result" >> $(4)
+endef
+
+.PHONY: bench-faults bench-faults-clean $(BENCH_FAULT_LOGS) $(BENCH_CLEAN_LOGS)
+
+$(BENCH_FAULT_DIR)/%/patched: tests/cases/rtl_faults.py $(CHECK_RTL)
+	python3 tests/cases/rtl_faults.py $* rtl $(BENCH_FAULT_DIR)/$*
+	touch $@
+
+$(foreach pair,$(BENCH_FAULT_PAIRS),$(eval $(BENCH_FAULT_DIR)/logs/$(subst :,.,$(pair)).log: \
+  $(BENCH_FAULT_DIR)/$(firstword $(subst :, ,$(pair)))/patched))
+
+$(BENCH_FAULT_LOGS): $(BENCH_FAULT_DIR)/logs/%.log: $(CELL_MODELS)
+	$(call bench_run,bench_fault,$(BENCH_FAULT_DIR)/$(basename $*),$(subst .,,$(suffix $*)),$@,BENCH FAIL)
+
+$(BENCH_CLEAN_LOGS): $(BENCH_FAULT_DIR)/clean/%.log: $(CELL_MODELS)
+	$(call bench_run,bench_clean,rtl,$*,$@,BENCH PASS)
+
+# a fault counts as caught only by a test that passes on the RTL as it stands
+bench-faults: $(BENCH_CLEAN_LOGS) $(BENCH_FAULT_LOGS)
+	$(call verdict,$^,bench_fault)
+
+bench-faults-clean: $(BENCH_CLEAN_LOGS)
+	$(call verdict,$^,bench_clean)

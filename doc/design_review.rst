@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, and again later from the plan and the requirements alone. Every row below is a failing case worked through the plan as it stood, with the fix now in the Sastamala-MXU specification and the testbench run (``test=NAME``) or flow step that covers it. Rows DR-01 to DR-15 come from the first review and rows SR-1 to SR-6 from the second.
+The plan was reviewed against the requirements before any design work, and again later from the plan and the requirements alone. Every row below is a failing case worked through the plan as it stood, with the fix now in the Sastamala-MXU specification and the testbench run (``test=NAME``) or flow step that covers it. Rows DR-01 to DR-15 come from the first review and rows SR-1 to SR-6 from the second. Each second-review case also runs in ``make bench-faults`` against a copy of the RTL with the fault that brings it back, and its test must catch it.
 
 .. list-table::
    :header-rows: 1
@@ -91,12 +91,12 @@ The plan was reviewed against the requirements before any design work, and again
      - Tiles A and B fill both slots while tile C, loading ahead, holds both activation groups. A is reissued and gets a bank but no group, and C cannot compute without a slot, so the engine hangs with every page mapped.
      - high
      - A tile's data loads start only after its save slot is reserved, and loads are issued in compute order. Translation may still run ahead.
-     - ``test=slots``, message model
+     - ``test=slots`` (third tile queued and translated, no read while both slots are full), message model
    * - SR-2
      - The host unmaps a finished tile's output page and maps the same VPN elsewhere. The next tile's store hits the old TLB entry and overwrites a freed physical page with no fault.
      - high
-     - ``TLB_INV`` invalidates one page or all entries, marks walks in flight stale and completes only after AXI transactions that were outstanding at the command have finished.
-     - ``test=registers``, message model
+     - ``TLB_INV`` invalidates one page or all entries, marks walks in flight stale and completes only after the stale walks have answered and the AXI transactions that were outstanding at the command have finished.
+     - ``test=registers`` (walk in flight answered with the old frame after a remap, drain of outstanding reads and writes), ``test=inv_wait``, message model
    * - SR-3
      - A tile with one k-block stores row 0 while the walk for activation row 100 is outstanding. The walk faults after the slot was released, and an abort leaves part of the result in memory.
      - high
@@ -106,7 +106,7 @@ The plan was reviewed against the requirements before any design work, and again
      - Tile B stores over the activations of tile A, which faulted and was saved. The reissued A loads B's results and stores a wrong answer with no error.
      - high
      - The descriptor barrier bit holds a tile's loads and stores until every earlier tile has stored or been aborted. Without it, tiles may complete in any order.
-     - ``test=slots``, message model
+     - ``test=slots`` (barrier tile), message model
    * - SR-5
      - With M = 8 and K = 24, the weight shift of k-block 2 overlaps the switch marker of k-block 1 in the east columns, so short tiles compute with wrong weights.
      - high
@@ -116,4 +116,4 @@ The plan was reviewed against the requirements before any design work, and again
      - ``rst_n`` resets the slot fill counts, so a delayed abort for slot 0 with sequence number 1 matches a new tile that faulted into slot 0 after the reset and aborts it silently.
      - high
      - Commands carry the ``EPOCH`` count of engine resets, kept in the ``hclk`` domain, and a command in the crossing when ``rst_n`` asserts is dropped and flagged.
-     - ``test=reset_engine``, ``test=faults``, both protocol models
+     - ``test=reset_engine`` (same slot and ``seq`` across the reset), ``test=faults``, both protocol models

@@ -59,6 +59,9 @@ module mxu_tb_axi_memory (
   int errors = 0;
   int reads_accepted = 0;
   int writes_accepted = 0;
+  int reads_taken [2] = '{0, 0};
+  int reads_answered [2] = '{0, 0};
+  int writes_answered = 0;
   int peak_reads = 0;
   longint cycle = 0;
 
@@ -146,6 +149,8 @@ module mxu_tb_axi_memory (
       b_queue.delete();
       reads_outstanding = 0;
       writes_outstanding = 0;
+      reads_answered = reads_taken;
+      writes_answered = writes_accepted;
       arready <= 1'b0;
       awready <= 1'b0;
       wready <= 1'b0;
@@ -161,6 +166,7 @@ module mxu_tb_axi_memory (
           request.due = read_queue[arid[0]][$].due;
         read_queue[arid[0]].push_back(request);
         reads_accepted++;
+        reads_taken[arid[0]]++;
         reads_outstanding++;
         if (reads_outstanding > peak_reads)
           peak_reads = reads_outstanding;
@@ -190,6 +196,7 @@ module mxu_tb_axi_memory (
       if (rvalid && rready) begin
         void'(read_queue[rid].pop_front());
         reads_outstanding--;
+        reads_answered[rid[0]]++;
       end
       if (!rvalid || rready) begin
         int chosen;
@@ -214,6 +221,7 @@ module mxu_tb_axi_memory (
         resp_fire <= 1'b1;
         resp_addr <= b_queue.pop_front().addr;
         writes_outstanding--;
+        writes_answered++;
       end
       if (!bvalid || bready)
         bvalid <= b_queue.size() > 0 && b_queue[0].due <= cycle;

@@ -239,6 +239,7 @@
     logic [47:0] fault_a;
     logic [47:0] fault_b;
     logic [47:0] fault_d;
+    logic [47:0] missing;
     watchdog_cycles = 80000;
     u_memory.latency = 60;
     u_walker.latency_min = 10;
@@ -261,9 +262,15 @@
     wait_slot(8'h32, 400, slot_b, status_b);
     check_slot(8'h31, slot_a, status_a, 1'b0, 0, fault_a, epoch);
     check_slot(8'h32, slot_b, status_b, 1'b1, 32, fault_b, epoch);
+
+    // tile 33 is queued with its pages translated, so only the missing slot keeps it from loading
     wait_cycles(3000);
-    if (tile_state[8'h33] == TILE_DONE)
-      fail("tile 33 completed with both save slots full");
+    if (!tile_accepted[8'h33])
+      fail("tile 33 not queued while both save slots are full");
+    if (!all_pages_translated(8'h33, missing))
+      fail($sformatf("tile 33 not translated ahead while both save slots are full, va %h", missing));
+    if (tile_ar[8'h33] != 0 || tile_state[8'h33] == TILE_DONE)
+      fail($sformatf("tile 33 read %0d beats while tiles 31 and 32 held both save slots", tile_ar[8'h33]));
 
     set_page_fault(fault_a, 1'b0);
     reissue_tile(slot_a, status_a[15:8], epoch, "reissue with both slots full");
@@ -329,6 +336,166 @@
     place_plain(8'h52, "m7k8");
     submit(8'h52);
     wait_done(8'h52, 10000);
+  endtask
+
+  // the output page of a queued tile is moved while its walk is out, and the walker answers that walk,
+  // hold cycles after the command, with the frame it read before the move
+  task automatic remap_during_walk(input int earlier, input int hold, input bit judge_busy);
+    logic [31:0] status;
+    logic [47:0] page;
+    logic [35:0] vpn;
+    logic [27:0] new_ppn;
+    logic [39:0] old_frame;
+    int answers_before;
+    int reads;
+    int waited;
+    longint command_cycle;
+    longint fell_cycle;
+    int queued;
+
+    queued = earlier + 1;
+    place_plain(earlier, "m16k256");
+    place_tile(queued, "m8k24", "m8k24", region(queued), 24'd256, region(queued) + 48'h80_0000,
+               region(queued) + 48'hC0_0000, 24'd32, 1'b1);
+    page = tile_out_va[queued];
+    vpn = page[47:12];
+    u_walker.held[vpn] = 1'b1;
+    u_walker.read_at_request[vpn] = 1'b1;
+    submit(earlier);
+    submit(queued);
+    while (!tile_accepted[queued])
+      @(posedge clk);
+    reg_write(REG_CTRL, 32'h1);
+    wait_walk(page, 1, 2000);
+    reads = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      reads++;
+    end while (!status[STATUS_STOPPED] && reads < 2000);
+    if (!status[STATUS_STOPPED])
+      fail("stale walk: engine never stopped");
+    if (tile_state[earlier] != TILE_DONE || tile_ar[queued] != 0)
+      fail($sformatf("stale walk: tile %0d in state %0d and barrier tile %0d read %0d beats at the stop", earlier,
+                     tile_state[earlier], queued, tile_ar[queued]));
+
+    // move the page and fill its old frame with a pattern
+    new_ppn = fresh_ppn();
+    for (int row = 0; row < tile_m[queued]; row++) begin
+      logic [39:0] pa;
+      bit [34:0] beat;
+      pa = translate(out_row_va(queued, row));
+      beat = {new_ppn, pa[11:5]};
+      expected_out[beat] = expected_out[pa[39:5]];
+      out_owner[beat] = queued;
+      write_count[beat] = 0;
+      out_owner.delete(pa[39:5]);
+      u_memory.mem[pa[39:5]] = {8{32'hA5A5_0000 | 32'(row)}};
+    end
+    old_frame = translate(page);
+    u_walker.map(vpn, new_ppn);
+    u_walker.invalidate(1'b0, vpn);
+    answers_before = answers_of(page);
+    reg_write(REG_TLB_INV_VPN_LO, vpn[31:0]);
+    reg_write(REG_TLB_INV_VPN_HI, 32'(vpn[35:32]));
+    reg_write(REG_TLB_INV, 32'h0);
+
+    // the old walk answers only after the command has reached the TLB
+    command_cycle = cycle;
+    fell_cycle = -1;
+    while (cycle < command_cycle + hold) begin
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_INV_BUSY] && fell_cycle < 0)
+        fell_cycle = cycle;
+    end
+    u_walker.held[vpn] = 1'b0;
+    waited = 0;
+    while (answers_of(page) == answers_before && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (answers_of(page) == answers_before)
+      fail("stale walk: the old walk never answered");
+    if (judge_busy && fell_cycle >= 0)
+      fail($sformatf("stale walk: inv_busy fell %0d cycles after the command, the stale walk answered after %0d",
+                     fell_cycle - command_cycle, cycle - command_cycle));
+    wait_inv_done();
+    reg_write(REG_CTRL, 32'h0);
+    wait_done(queued, 10000);
+    if (walks_of(page) != 2)
+      fail($sformatf("stale walk: page walked %0d times, the stale answer must be dropped and walked again",
+                     walks_of(page)));
+    for (int row = 0; row < tile_m[queued]; row++) begin
+      logic [47:0] va;
+      logic [39:0] pa;
+      va = out_row_va(queued, row);
+      pa = {old_frame[39:12], va[11:0]};
+      if (u_memory.mem[pa[39:5]] != {8{32'hA5A5_0000 | 32'(row)}})
+        fail($sformatf("stale walk: old frame written at %h", pa));
+      pa = {new_ppn, va[11:0]};
+      if (u_memory.mem[pa[39:5]] != expected_out[pa[39:5]])
+        fail($sformatf("stale walk: new frame at %h holds %h", pa, u_memory.mem[pa[39:5]]));
+    end
+    u_walker.read_at_request.delete(vpn);
+    $display("%s: stale walk, %0d walks of the moved page, %0d rows in the new frame", test_name,
+             walks_of(page), tile_writes[queued]);
+  endtask
+
+  // an invalidation of an unused page while reads and writes are outstanding completes only after
+  // their responses, which arrive in order for each id
+  task automatic registers_inv_drain();
+    logic [35:0] vpn;
+    int reads_before [2];
+    int writes_before;
+    int reads_open [2];
+    int writes_open;
+    int waited;
+    u_memory.latency = 300;
+    place_plain(8'h68, "m16k64");
+    place_plain(8'h69, "m16k64");
+    place_plain(8'h6A, "m16k64");
+    vpn = region(8'h6B) >> 12;
+    reg_write(REG_TLB_INV_VPN_LO, vpn[31:0]);
+    reg_write(REG_TLB_INV_VPN_HI, 32'(vpn[35:32]));
+    submit(8'h68);
+    submit(8'h69);
+    submit(8'h6A);
+    waited = 0;
+    while (!(u_memory.reads_outstanding >= 8 && u_memory.writes_outstanding >= 8) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(u_memory.reads_outstanding >= 8 && u_memory.writes_outstanding >= 8))
+      fail("inv drain: never reads and writes outstanding together");
+
+    reads_before = u_memory.reads_taken;
+    writes_before = u_memory.writes_accepted;
+    for (int id = 0; id < 2; id++)
+      reads_open[id] = reads_before[id] - u_memory.reads_answered[id];
+    writes_open = writes_before - u_memory.writes_answered;
+    reg_write(REG_TLB_INV, 32'h0);
+    wait_inv_done();
+    for (int id = 0; id < 2; id++)
+      if (u_memory.reads_answered[id] < reads_before[id])
+        fail($sformatf("inv drain: inv_busy fell with %0d reads of id %0d from before the command unanswered",
+                       reads_before[id] - u_memory.reads_answered[id], id));
+    if (u_memory.writes_answered < writes_before)
+      fail($sformatf("inv drain: inv_busy fell with %0d writes from before the command unanswered",
+                     writes_before - u_memory.writes_answered));
+    $display("registers: inv drain, %0d activation reads, %0d weight reads and %0d writes open at the command",
+             reads_open[0], reads_open[1], writes_open);
+    wait_done(8'h68, 20000);
+    wait_done(8'h69, 20000);
+    wait_done(8'h6A, 20000);
+    u_memory.latency = 30;
+  endtask
+
+  // inv_busy with the stale walk held back well past the drain
+  task automatic test_inv_wait();
+    watchdog_cycles = 40000;
+    u_memory.latency = 30;
+    clear_sticky();
+    remap_during_walk(8'h6C, 400, 1'b1);
+    wait_not_busy(8);
   endtask
 
   // registers and TLB invalidation
@@ -452,6 +619,9 @@
                tile_out_va[8'h62], 24'd32, 1'b0);
     submit(8'h64);
     wait_done(8'h64, 10000);
+
+    remap_during_walk(8'h66, 60, 1'b0);
+    registers_inv_drain();
     wait_not_busy(8);
     expect_reg(REG_STATUS, 32'hF0F, 32'h0, "STATUS at the end");
   endtask
@@ -540,6 +710,9 @@
     submit(8'h76);
     wait_slot(8'h76, 400, slot_b, status);
     check_slot(8'h76, slot_b, status, 1'b0, 0, fault_b, epoch_after);
+    if (slot_b != slot_a || status[15:8] != old_seq)
+      fail($sformatf("stale epoch: tile 76 filled slot %0d seq %0d, tile 75 had slot %0d seq %0d", slot_b,
+                     status[15:8], slot_a, old_seq));
     slot_command(slot_a, ACTION_ABORT, old_seq, epoch, accepted);
     expect_verdict(accepted, "abort from before the engine reset");
     reg_read(slot_status_addr(slot_b), data);
@@ -1286,6 +1459,7 @@
       "idle": test_idle();
       "frozen": test_frozen();
       "review_cases": test_review_cases();
+      "inv_wait": test_inv_wait();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask

@@ -26,6 +26,7 @@ module mxu_tb_walker (
   int        walks_of [bit [35:0]];
   int        answers_of [bit [35:0]];
   bit [3:0]  last_id_of [bit [35:0]];
+  bit        read_at_request [bit [35:0]];
 
   int latency_min = 20;
   int latency_max = 60;
@@ -46,6 +47,7 @@ module mxu_tb_walker (
     longint    due;
     bit        current;
     bit        junk;
+    bit [27:0] ppn_seen;
   } walk_t;
 
   walk_t pending [$];
@@ -133,6 +135,7 @@ module mxu_tb_walker (
         walk.due += extra_delay[req_vpn];
       walk.current = 1'b1;
       walk.junk = 1'b0;
+      walk.ppn_seen = ppn_of.exists(req_vpn) ? ppn_of[req_vpn] : 28'h0;
       pending.push_back(walk);
       walks++;
       walks_of[req_vpn] = walks_of.exists(req_vpn) ? walks_of[req_vpn] + 1 : 1;
@@ -181,6 +184,9 @@ module mxu_tb_walker (
         end else begin
           fault = !ppn_of.exists(walk.vpn) || (faulty.exists(walk.vpn) && faulty[walk.vpn]);
           ppn = fault ? 28'h0 : ppn_of[walk.vpn];
+          // a walker that read the page table entry when the request came answers with what it read
+          if (!fault && read_at_request.exists(walk.vpn) && read_at_request[walk.vpn])
+            ppn = walk.ppn_seen;
         end
         if (genuine && !fault)
           translated[walk.vpn] = 1'b1;
