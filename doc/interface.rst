@@ -502,7 +502,7 @@ Where requests meet
    * - walk fill racing a lookup of the same page
      - A tracker stays matchable until every lookup that read its set before the fill was written has retired. Such a lookup takes the tracker's PPN or fault, so no second walk starts and no set holds two ways with one tag
    * - ``TLB_INV`` racing a walk of the page
-     - The walk is marked stale in the cycle the invalidation starts, also when its response arrives in that cycle. Its response frees the id and fills nothing, and every lookup waiting on it starts again and walks the page anew. ``inv_busy`` falls after the entries are cleared, the stale walks have answered and the AXI transactions outstanding at the command have completed
+     - The walk is marked stale in the cycle the invalidation starts, also when its response arrives in that cycle. So is every other walk then outstanding, whatever its page. A stale walk's response fills nothing, and the page is walked anew for the lookups waiting on it. ``inv_busy`` falls after the entries are cleared, the stale walks have answered and the AXI transactions outstanding at the command have completed
    * - two invalidations
      - A ``TLB_INV`` write while ``inv_busy`` is high is ignored. The host waits for ``inv_busy`` to fall
    * - AHB access to a register whose engine side is in reset

@@ -262,7 +262,7 @@ A miss allocates one of 16 walk trackers and sends a request with the tracker's 
 Invalidation
 ~~~~~~~~~~~~
 
-A write to ``TLB_INV`` invalidates one page or every entry. In the cycle it starts, the matching entries are cleared and every outstanding tracker of a matching page (every tracker for ``all``) is marked stale. A stale tracker's response frees its id and fills nothing, and the lookups waiting on it start again and walk anew. The AXI port records the transactions outstanding at that cycle. ``inv_busy`` falls when the stale trackers have answered and those transactions have completed, so no access that used an old translation is still in flight. Without invalidation a page that the host unmapped and mapped elsewhere would keep its old entry, and a later tile would store into a freed physical page with no fault.
+A write to ``TLB_INV`` invalidates one page or every entry. In the cycle it starts, the matching entries are cleared and every tracker with a walk outstanding is marked stale, whatever its page. This saves a comparison of 16 VPNs and costs those walks one more walk each. A stale tracker's response frees its id and fills nothing, and the lookups waiting on it start again and walk anew. The AXI port records the transactions outstanding at that cycle. ``inv_busy`` falls when the stale trackers have answered and those transactions have completed, so no access that used an old translation is still in flight. Without invalidation a page that the host unmapped and mapped elsewhere would keep its old entry, and a later tile would store into a freed physical page with no fault.
 
 Fault protocol
 --------------
@@ -444,13 +444,13 @@ The self-checking testbench at the top level is selected by ``test=NAME`` and ch
    * - ``faults``
      - load-page fault and reissue, abort with no store, store-page fault, weight-page fault at k = 100, stale sequence number and stale epoch
    * - ``slots``
-     - both slots full with a tile loading ahead, then reissue, and a barrier tile writing over a saved tile's inputs
+     - both slots full with a third tile queued and translated but not loading, then reissue, and a barrier tile writing over a saved tile's inputs
    * - ``late_fault``
      - a tile with one k-block whose activation page faults late, aborted with no store
    * - ``registers``
-     - every register, error responses, stop, bus errors, ``TILES_DONE``, invalidation of one page and of all after a remap
+     - every register, error responses, stop, bus errors, ``TILES_DONE``, invalidation of one page and of all after a remap, a remap while the page's walk is out and answered with the old frame, and invalidation with reads and writes outstanding
    * - ``reset_engine``
-     - ``rst_n`` in mid-traffic, a descriptor offered in the reset cycle, register access during the reset, stale and duplicated walker responses afterwards, a stale epoch
+     - ``rst_n`` in mid-traffic, a descriptor offered in the reset cycle, register access during the reset, stale and duplicated walker responses afterwards, a stale epoch whose slot and ``seq`` match the new fill
    * - ``reset_host``
      - ``hresetn`` and ``trst_n`` in mid-traffic with a slot full, a write in the reset cycle and one in the first cycle after it
    * - ``tap``
@@ -461,8 +461,12 @@ The self-checking testbench at the top level is selected by ``test=NAME`` and ch
      - array frozen with the save and the next tile's loads running
    * - ``review_cases``
      - the counterexamples of the protocol models: aborts written from the fault on until one meets the slot's fill, a tile that reserves a slot before the first store of an older tile with the same tag, both slots full of load faults with a third tile waiting, the last activation row and the output rows on one slowly walked unmapped page, a second command with the same ``seq`` 0 to 11 ``hclk`` cycles behind a reissue, the walk of a shared page answered at each cycle around a second tile's lookups, a reissue in the crossing when ``rst_n`` asserts, and walks outstanding at ``rst_n`` answered after it
+   * - ``inv_wait``
+     - a remap while the page's walk is out, with the old answer held 400 cycles, so that ``inv_busy`` must stay high until the stale walk has answered
 
 Each counterexample listed under Protocol models is a directed case of ``review_cases``. The walker counterexample stands in both tables and the epoch counterexample comes from both models, so the run has eight cases. Three of them reach the models' order only in part, because the ports cannot force it. The crossing keeps two slot commands more than 20 ``clk`` cycles apart at the fault controller, so the same-slot case ends with the second command checked after the first has written the slot. The block has two slots and two activation groups, so the reservation case fills both slots instead of using one of each. The walker requirement binds the system, so the walker case answers the old walk before the page is remapped, and the order in which the old answer carries a freed page is never driven.
+
+``make bench-faults`` runs the directed tests of the second review's cases (SR-1 to SR-6 of the design review) and the protocol models' cases against copies of the RTL, each with the fault that brings its case back, with assertions off. Every faulted run must end in BENCH FAIL and the same tests on the RTL in BENCH PASS.
 
 Protocol models
 ---------------

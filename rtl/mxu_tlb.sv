@@ -956,6 +956,16 @@ module mxu_tlb (
   logic mbist_inv;
   logic inv_request;
 
+  // stale walks still out at the walker
+  logic stale_open;
+
+  always_comb begin
+    stale_open = 1'b0;
+    for (int i = 0; i < WALKS; i++)
+      if (walk_state[i] == WALK_BUSY && walk_stale[i])
+        stale_open = 1'b1;
+  end
+
   assign mbist_inv = mbist_seen && !mbist_active;
   assign inv_request = inv_valid || mbist_inv;
   assign inv_go = rst_ni && inv_state == INV_IDLE && (inv_request || inv_pending);
@@ -1000,7 +1010,7 @@ module mxu_tlb (
           inv_issued <= 1'b1;
         if (inv_state == INV_LOOKUP && s3_valid && s3_op == OP_INVALIDATE)
           inv_state <= INV_DRAIN;
-        if (inv_state == INV_DRAIN && drain_guard == 2'd0 && axi_drain_done)
+        if (inv_state == INV_DRAIN && drain_guard == 2'd0 && axi_drain_done && !stale_open)
           inv_state <= INV_IDLE;
       end
     end
