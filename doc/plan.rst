@@ -262,7 +262,7 @@ A miss allocates one of 16 walk trackers and sends a request with the tracker's 
 Invalidation
 ~~~~~~~~~~~~
 
-A write to ``TLB_INV`` invalidates one page or every entry. In the cycle it starts, the matching entries are cleared and every tracker with a walk outstanding is marked stale, whatever its page. This saves a comparison of 16 VPNs and costs those walks one more walk each. A stale tracker's response frees its id and fills nothing, and the lookups waiting on it start again and walk anew. The AXI port records the transactions outstanding at that cycle. ``inv_busy`` falls when the stale trackers have answered and those transactions have completed, so no access that used an old translation is still in flight. Without invalidation a page that the host unmapped and mapped elsewhere would keep its old entry, and a later tile would store into a freed physical page with no fault.
+A write to ``TLB_INV`` invalidates one page or every entry. In the cycle it starts, the matching entries are cleared and every tracker with a walk outstanding is marked stale, whatever its page. This saves a comparison of 16 VPNs and costs those walks one more walk each. A stale tracker's response fills nothing, and the tracker walks its page again for the lookups waiting on it. The AXI port records the transactions outstanding at that cycle. ``inv_busy`` falls when the stale trackers have answered and those transactions have completed, so no access that used an old translation is still in flight. Without invalidation a page that the host unmapped and mapped elsewhere would keep its old entry, and a later tile would store into a freed physical page with no fault.
 
 Fault protocol
 --------------

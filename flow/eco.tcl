@@ -77,22 +77,39 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
 }
 puts "eco: [llength $early_clocks] registers clocked one stage earlier: [lrange $early_clocks 0 9]"
 
-# A macro that captures failing paths takes its clock one buffer later, where its inputs have
-# the hold slack and its outputs the setup slack for it. The macro branch is tuned at the fast
-# corner, so at the slow corner one macro can arrive well ahead of its neighbours.
-set late_macros {}
+# A macro or register that captures failing paths takes its clock one buffer later, where its
+# inputs have the hold slack and its outputs the setup slack for it. The macro branch is tuned at
+# the fast corner, so at the slow corner one macro can arrive well ahead of its neighbours. The
+# ends are picked in the at-speed mode, where scan_en is low. A scan input's hold is left to the
+# hold repair below, which pads the short path from the chain's previous register.
+set_case_analysis 0 [get_ports scan_en]
+set late_cells {}
 foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
     set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
-    if {$cell eq "" || [get_full_name $cell] in $late_macros} continue
+    if {$cell ne "" && ![dict exists $late_cells [get_full_name $cell]]} { dict set late_cells [get_full_name $cell] $cell }
+}
+unset_case_analysis [get_ports scan_en]
+
+set late_captures {}
+dict for {name cell} $late_cells {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    if {$inst eq "NULL"} continue
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set clock_names $macro_clock_names
+    } elseif {[string match DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+        set clock_names {CLK}
+    } else {
+        continue
+    }
     set clock_pins {}
     set slack 1e9
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[get_name $pin] in $macro_clock_names} {
+        if {[get_name $pin] in $clock_names} {
             lappend clock_pins $pin
             continue
         }
+        if {[get_name $pin] eq "SI"} continue
         set slack [expr {min($slack, [get_property $pin slack_min])}]
     }
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -102,12 +119,35 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
     set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $clock_pins \
         -buffer_name late_clock_buffer -net_name late_clock]
     [[$buffer findITerm Y] getNet] setSigType CLOCK
-    lappend late_macros [get_full_name $cell]
+    lappend late_captures $name
 }
-puts "eco: [llength $late_macros] macros clocked one buffer later: $late_macros"
+puts "eco: [llength $late_captures] macros and registers clocked one buffer later: $late_captures"
 
 if {[info exists ::env(REPAIR_TCL)]} { source $::env(REPAIR_TCL) }
+# Setup is repaired in the at-speed mode. Shift runs at 10 ns, so scan_en's paths at the engine
+# clock are no sign-off paths, and repair would spend its area on them.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+
+# Cells on the paths that still miss take the fastest threshold of the same footprint, which moves
+# no cell and costs only leakage.
+set swapped {}
+foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+    foreach point [get_property $path_end points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq "" || [get_full_name $cell] in $swapped} continue
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+        if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} continue
+        set faster [get_lib_cells -quiet */${stem}SL]
+        if {$faster eq ""} continue
+        replace_cell $cell [lindex $faster 0]
+        lappend swapped [get_full_name $cell]
+    }
+}
+puts "eco: [llength $swapped] cells on late paths moved to the fastest threshold"
+unset_case_analysis [get_ports scan_en]
+
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
@@ -180,7 +220,8 @@ if {[file exists $report_dir/eco_drc.rpt]} {
 }
 set summary [open $report_dir/eco_summary.rpt a]
 puts $summary "early_clocks [llength $early_clocks]"
-puts $summary "late_macros [llength $late_macros]"
+puts $summary "late_captures [llength $late_captures]"
+puts $summary "threshold_swaps [llength $swapped]"
 puts $summary "changed_cells [llength $changed_cells]"
 puts $summary "changed_nets [dict size $changed_nets]"
 puts $summary "unrouted_nets [llength $unrouted]"

@@ -125,9 +125,8 @@ The tags in the bench's messages are decimal (50 is tile 32, 81 is tile 51). The
 fail on a pair whose test does not catch the fault (``inv_keeps_walks`` with ``slots``), on a misspelled
 test name, on runs cut by a 1 s time-out, and on a clean run that fails.
 
-tb/run_bench.sh (BUILD_DIR=build/review/bench, JOBS=4) built the bench and ran all twelve listed tests and
-``inv_wait`` in 8 min 56 s. Every listed test ended in BENCH PASS, with the workload at 96.74% MAC
-utilization as before.
+tb/run_bench.sh (BUILD_DIR=build/bench, JOBS=4) built the bench and ran all thirteen runs on the RTL of
+the TLB change. Every run ended in BENCH PASS, with the workload at 96.74% MAC utilization as before.
 
 .. list-table::
    :header-rows: 1

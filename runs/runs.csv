@@ -16,3 +16,4 @@ ir-01,2026-12-22,965d08f with working tree,6_final (GDS),-51.5,-13516,1.0,104,0,
 flow-10,2026-12-22,96fa078,6_final (GDS) after 5_eco,-19.7,-777,8.2,,0,29746,75,final layout of this pass: scan_en held low only in functional sign-off; ECO stage; denser mesh (signoff-01.rst)
 flow-11,2026-12-22,RTL of 10777b0 with the activation lanes staged by macro (taken back),6_final (GDS),-19.9,-2890,0.9,,0,,,sign-off slack check; new placement lost more than the change gained (eco-02.rst)
 eco-02,2026-12-22,10777b0 RTL with this flow,6_final (GDS) after 5_eco,-7.9,-19,7.7,,0,,74,three macros clocked one buffer later in the ECO stage; sign-off slack check only; IR at the profiled window VDD/VSS worst 1.66% (eco-02.rst)
+eco-03,2026-12-22,10777b0 RTL with this flow,6_final (GDS) after 5_eco,+1.1,0,7.7,,0,,75,registers and macros clocked one buffer later and SLVT on late paths in the ECO stage; sign-off slack check only (eco-03.rst)
