@@ -37,7 +37,7 @@ equiv: final
 	bash tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages build/equiv \
 	  || { grep -q '^equiv-final ' signoff/pending && echo "open: the final netlist's equivalence is listed in signoff/pending"; }
 
-ci: function ci-flow final early flow-check flow-check-bad equiv-synth equiv
+ci: function bench-faults ci-flow final early flow-check flow-check-bad equiv-synth equiv
 
 # the whole sign-off on a layout rebuilt from this checkout, then the project's own checks
 signoff: final doc/layout.png

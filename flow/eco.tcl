@@ -1,8 +1,15 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 
+# Port budgets count from the registers' mean clock arrival, so the extracted wires are read
+# before the constraints, and the reference register is the one that sign-off takes.
 set ::clock_tree_built 1
-open_stage 5_route both
+read_corner_libraries
+read_db $flow_dir/5_route.odb
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/5_route.spef
+}
+read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -11,6 +18,17 @@ proc read_parasitics {file} {
     foreach corner {slow fast} {
         read_spef -corner $corner $file
     }
+}
+
+# hold slack of the paths from a register, leaving out the scan chain's next input, which the
+# hold repair below pads
+proc functional_hold_slack {cell} {
+    set slack 1e9
+    foreach path_end [find_timing_paths -from $cell -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+        if {[get_name [get_property $path_end endpoint]] eq "SI"} continue
+        set slack [expr {min($slack, [get_property $path_end slack])}]
+    }
+    return $slack
 }
 
 proc slack_summary {file} {
@@ -37,7 +55,6 @@ proc layout_state {} {
     list $cells $nets
 }
 
-read_parasitics $flow_dir/5_route.spef
 slack_summary $report_dir/eco_start.rpt
 
 # repair on the extracted wires
@@ -48,22 +65,27 @@ lassign [layout_state] cells_before nets_before
 # Registers that launch failing paths take their clock from the net one buffer up the tree,
 # where their inputs have the setup slack and their outputs the hold slack for it. Repair
 # leaves the tree alone once the macro branches have changed it, so this skew is set here.
-set early_clocks {}
+# The late paths are picked with scan_en at case 0, as in functional sign-off, and the scan pins
+# are left out of the slack that a register must keep.
+set_case_analysis 0 [get_ports scan_en]
+set early_cells {}
 foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
     set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
-    if {$cell eq "" || [get_full_name $cell] in $early_clocks} continue
+    if {$cell ne "" && ![dict exists $early_cells [get_full_name $cell]]} { dict set early_cells [get_full_name $cell] $cell }
+}
+
+set early_clocks {}
+dict for {name cell} $early_cells {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     set slack 1e9
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[get_name $pin] eq "CLK"} continue
+        if {[get_name $pin] in {CLK SI SE}} continue
         set slack [expr {min($slack, [get_property $pin slack_max])}]
     }
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-        set slack [expr {min($slack, [get_property $pin slack_min])}]
-    }
+    set slack [expr {min($slack, [functional_hold_slack $cell])}]
     if {$slack < $early_launch_slack} continue
     set leaf_driver [[$clock_pin getNet] getFirstOutput]
     if {$leaf_driver eq "NULL"} continue
@@ -82,13 +104,11 @@ puts "eco: [llength $early_clocks] registers clocked one stage earlier: [lrange 
 # the fast corner, so at the slow corner one macro can arrive well ahead of its neighbours. The
 # ends are picked in the at-speed mode, where scan_en is low. A scan input's hold is left to the
 # hold repair below, which pads the short path from the chain's previous register.
-set_case_analysis 0 [get_ports scan_en]
 set late_cells {}
 foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
     set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
     if {$cell ne "" && ![dict exists $late_cells [get_full_name $cell]]} { dict set late_cells [get_full_name $cell] $cell }
 }
-unset_case_analysis [get_ports scan_en]
 
 set late_captures {}
 dict for {name cell} $late_cells {
@@ -122,6 +142,7 @@ dict for {name cell} $late_cells {
     lappend late_captures $name
 }
 puts "eco: [llength $late_captures] macros and registers clocked one buffer later: $late_captures"
+unset_case_analysis [get_ports scan_en]
 
 if {[info exists ::env(REPAIR_TCL)]} { source $::env(REPAIR_TCL) }
 # Setup is repaired in the at-speed mode. Shift runs at 10 ns, so scan_en's paths at the engine
@@ -129,8 +150,10 @@ if {[info exists ::env(REPAIR_TCL)]} { source $::env(REPAIR_TCL) }
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 
-# Cells on the paths that still miss take the fastest threshold of the same footprint, which moves
-# no cell and costs only leakage.
+# Cells on the paths that still miss, their registers too, take the fastest threshold of the same
+# footprint, which moves no cell and costs only leakage. The flow reads output ports about 45 ps
+# worse than sign-off, whose reference register counts at its late arrival, so those paths are
+# taken along as well.
 set swapped {}
 foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
     foreach point [get_property $path_end points] {
@@ -138,7 +161,7 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
         if {$cell eq "" || [get_full_name $cell] in $swapped} continue
         set master [get_property $cell ref_name]
         if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
-        if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} continue
+        if {[string match ICG* $master]} continue
         set faster [get_lib_cells -quiet */${stem}SL]
         if {$faster eq ""} continue
         replace_cell $cell [lindex $faster 0]

@@ -56,7 +56,7 @@ set route_setup_margin 5
 set eco_setup_margin 3
 set eco_hold_margin 2
 set early_launch_slack 40
-set late_capture_slack 40
+set late_capture_slack 25
 set route_layer_adjustment 0.25
 set route_time_limit 2400
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
