@@ -95,8 +95,7 @@
       "+test=tap",
       "+test=idle",
       "+test=frozen",
-      "+test=review_cases",
-      "+test=inv_wait"
+      "+test=review_cases"
     ]
   },
   "spec": "doc/plan.rst",

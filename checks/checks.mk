@@ -219,7 +219,7 @@ ir-profile-bad: $(CHECK_DIR)/power/workload.vcd
 # the RTL as it stands in BENCH PASS. Run without -j, since each run takes CHECK_THREADS.
 BENCH_FAULT_DIR = $(CHECK_DIR)/bench_faults
 BENCH_FAULT_TIMEOUT ?= 900
-BENCH_FAULT_PAIRS := admit_without_slot:slots inv_keeps_walks:registers inv_skips_drain:registers inv_skips_stale_walks:inv_wait \
+BENCH_FAULT_PAIRS := admit_without_slot:slots inv_keeps_walks:registers inv_skips_drain:registers inv_skips_stale_walks:registers \
   store_before_loads:late_fault barrier_ignored:slots short_kblock_spacing:shapes \
   command_ignores_epoch:reset_engine command_ignores_epoch:review_cases save_keeps_bank:review_cases \
   release_by_tag:review_cases command_ignores_full:review_cases walk_match_id_only:review_cases \

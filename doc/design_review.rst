@@ -96,7 +96,7 @@ The plan was reviewed against the requirements before any design work, and again
      - The host unmaps a finished tile's output page and maps the same VPN elsewhere. The next tile's store hits the old TLB entry and overwrites a freed physical page with no fault.
      - high
      - ``TLB_INV`` invalidates one page or all entries, marks walks in flight stale and completes only after the stale walks have answered and the AXI transactions that were outstanding at the command have finished.
-     - ``test=registers`` (walk in flight answered with the old frame after a remap, drain of outstanding reads and writes), ``test=inv_wait``, message model
+     - ``test=registers`` (walk in flight answered with the old frame after a remap, drain of outstanding reads and writes), message model
    * - SR-3
      - A tile with one k-block stores row 0 while the walk for activation row 100 is outstanding. The walk faults after the slot was released, and an abort leaves part of the result in memory.
      - high

@@ -448,7 +448,7 @@ The self-checking testbench at the top level is selected by ``test=NAME`` and ch
    * - ``late_fault``
      - a tile with one k-block whose activation page faults late, aborted with no store
    * - ``registers``
-     - every register, error responses, stop, bus errors, ``TILES_DONE``, invalidation of one page and of all after a remap, a remap while the page's walk is out and answered with the old frame, and invalidation with reads and writes outstanding
+     - every register, error responses, stop, bus errors, ``TILES_DONE``, invalidation of one page and of all after a remap, a remap while the page's walk is out and answered with the old frame 400 cycles later, with ``inv_busy`` high until then, and invalidation with reads and writes outstanding
    * - ``reset_engine``
      - ``rst_n`` in mid-traffic, a descriptor offered in the reset cycle, register access during the reset, stale and duplicated walker responses afterwards, a stale epoch whose slot and ``seq`` match the new fill
    * - ``reset_host``
@@ -461,8 +461,6 @@ The self-checking testbench at the top level is selected by ``test=NAME`` and ch
      - array frozen with the save and the next tile's loads running
    * - ``review_cases``
      - the counterexamples of the protocol models: aborts written from the fault on until one meets the slot's fill, a tile that reserves a slot before the first store of an older tile with the same tag, both slots full of load faults with a third tile waiting, the last activation row and the output rows on one slowly walked unmapped page, a second command with the same ``seq`` 0 to 11 ``hclk`` cycles behind a reissue, the walk of a shared page answered at each cycle around a second tile's lookups, a reissue in the crossing when ``rst_n`` asserts, and walks outstanding at ``rst_n`` answered after it
-   * - ``inv_wait``
-     - a remap while the page's walk is out, with the old answer held 400 cycles, so that ``inv_busy`` must stay high until the stale walk has answered
 
 Each counterexample listed under Protocol models is a directed case of ``review_cases``. The walker counterexample stands in both tables and the epoch counterexample comes from both models, so the run has eight cases. Three of them reach the models' order only in part, because the ports cannot force it. The crossing keeps two slot commands more than 20 ``clk`` cycles apart at the fault controller, so the same-slot case ends with the second command checked after the first has written the slot. The block has two slots and two activation groups, so the reservation case fills both slots instead of using one of each. The walker requirement binds the system, so the walker case answers the old walk before the page is remapped, and the order in which the old answer carries a freed page is never driven.
 

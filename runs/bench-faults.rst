@@ -94,32 +94,31 @@ instead. With assertions on, the spacing assertion fires on it as well.
 Results
 -------
 
-``inv_wait`` (below) failed on the RTL of the freeze. After the TLB change below, ``make bench-faults``
-(CHECK_DIR=build/targets, about 1 minute for all 21 runs) printed:
+The stale-walk check of ``registers`` (below) failed on the RTL of the freeze. After the TLB change
+below, ``make bench-faults`` (CHECK_DIR=build/targets, about 1 minute for all 20 runs) printed:
 
 .. code-block:: text
 
-   bench_clean rtl test=inv_wait 1 s: BENCH PASS, limit BENCH PASS PASS
-   bench_clean rtl test=late_fault 0 s: BENCH PASS, limit BENCH PASS PASS
+   bench_clean rtl test=late_fault 1 s: BENCH PASS, limit BENCH PASS PASS
    bench_clean rtl test=registers 2 s: BENCH PASS, limit BENCH PASS PASS
-   bench_clean rtl test=reset_engine 1 s: BENCH PASS, limit BENCH PASS PASS
-   bench_clean rtl test=review_cases 3 s: BENCH PASS, limit BENCH PASS PASS
-   bench_clean rtl test=shapes 1 s: BENCH PASS, limit BENCH PASS PASS
+   bench_clean rtl test=reset_engine 3 s: BENCH PASS, limit BENCH PASS PASS
+   bench_clean rtl test=review_cases 4 s: BENCH PASS, limit BENCH PASS PASS
+   bench_clean rtl test=shapes 2 s: BENCH PASS, limit BENCH PASS PASS
    bench_clean rtl test=slots 1 s: BENCH PASS, limit BENCH PASS PASS
    bench_fault admit_without_slot test=slots 4 s: BENCH FAIL (tile 50 never filled a save slot), limit BENCH FAIL PASS
-   bench_fault inv_keeps_walks test=registers 2 s: BENCH FAIL (write of 000403c000 before its page translated), limit BENCH FAIL PASS
+   bench_fault inv_keeps_walks test=registers 2 s: BENCH FAIL (stale walk: inv_busy fell 56 cycles after the command, the stale walk answered after 406), limit BENCH FAIL PASS
    bench_fault inv_skips_drain test=registers 1 s: BENCH FAIL (inv drain: inv_busy fell with 30 reads of id 0 from before the command unanswered), limit BENCH FAIL PASS
-   bench_fault inv_skips_stale_walks test=inv_wait 0 s: BENCH FAIL (stale walk: inv_busy fell 56 cycles after the command, the stale walk answered after 406), limit BENCH FAIL PASS
-   bench_fault store_before_loads test=late_fault 1 s: BENCH FAIL (write of tile 81 in state 4), limit BENCH FAIL PASS
+   bench_fault inv_skips_stale_walks test=registers 1 s: BENCH FAIL (stale walk: inv_busy fell 56 cycles after the command, the stale walk answered after 406), limit BENCH FAIL PASS
+   bench_fault store_before_loads test=late_fault 2 s: BENCH FAIL (write of tile 81 in state 4), limit BENCH FAIL PASS
    bench_fault barrier_ignored test=slots 1 s: BENCH FAIL (tile 53 read 00040db000 before earlier tile 52 finished), limit BENCH FAIL PASS
-   bench_fault short_kblock_spacing test=shapes 2 s: BENCH FAIL (tile 1 row at 0004006000: wrote 00003989ffffc9fa...), limit BENCH FAIL PASS
-   bench_fault command_ignores_epoch test=reset_engine 2 s: BENCH FAIL (abort from before the engine reset: command verdict 1, the model gives 0), limit BENCH FAIL PASS
+   bench_fault short_kblock_spacing test=shapes 1 s: BENCH FAIL (tile 1 row at 0004006000: wrote 00003989ffffc9fa...), limit BENCH FAIL PASS
+   bench_fault command_ignores_epoch test=reset_engine 3 s: BENCH FAIL (abort from before the engine reset: command verdict 1, the model gives 0), limit BENCH FAIL PASS
    bench_fault command_ignores_epoch test=review_cases 4 s: BENCH FAIL (command across reset: reissue with the old epoch accepted), limit BENCH FAIL PASS
-   bench_fault save_keeps_bank test=review_cases 6 s: BENCH FAIL (STATUS.busy still set after 20 reads), limit BENCH FAIL PASS
+   bench_fault save_keeps_bank test=review_cases 5 s: BENCH FAIL (STATUS.busy still set after 20 reads), limit BENCH FAIL PASS
    bench_fault release_by_tag test=review_cases 8 s: BENCH FAIL (tile 197 never filled a save slot), limit BENCH FAIL PASS
-   bench_fault command_ignores_full test=review_cases 5 s: BENCH FAIL (second command 2 at distance 5: cmd_err not set), limit BENCH FAIL PASS
-   bench_fault walk_match_id_only test=review_cases 3 s: BENCH FAIL (read of 0004516000 before its page translated), limit BENCH FAIL PASS
-   bench_fault short_walk_hold test=review_cases 3 s: BENCH FAIL (fill racing a lookup at offset 1: 2 walks of the shared activation page, 1 of weights), limit BENCH FAIL PASS
+   bench_fault command_ignores_full test=review_cases 8 s: BENCH FAIL (second command 2 at distance 5: cmd_err not set), limit BENCH FAIL PASS
+   bench_fault walk_match_id_only test=review_cases 4 s: BENCH FAIL (read of 0004516000 before its page translated), limit BENCH FAIL PASS
+   bench_fault short_walk_hold test=review_cases 4 s: BENCH FAIL (fill racing a lookup at offset 1: 2 walks of the shared activation page, 1 of weights), limit BENCH FAIL PASS
 
 The tags in the bench's messages are decimal (50 is tile 32, 81 is tile 51). The target was also seen to
 fail on a pair whose test does not catch the fault (``inv_keeps_walks`` with ``slots``), on a misspelled
@@ -165,17 +164,18 @@ Invalidation waits for stale walks
 
 The interface specification states that ``inv_busy`` falls only after the stale walks have answered, so
 that a host knows no walk of the old mapping is still out at the walker. The RTL of the freeze ended the
-invalidation when the AXI drain was done. Test ``inv_wait`` holds the stale walk for 400 cycles and failed
-on that RTL:
+invalidation when the AXI drain was done. A run that held the stale walk for 400 cycles failed on that
+RTL:
 
 .. code-block:: text
 
    BENCH FAIL 869000 cycle 1305: stale walk: inv_busy fell 56 cycles after the command, the stale walk answered after 406
 
 The engine still dropped the stale answer and walked the page again, so no access used the old frame.
-The TLB now leaves its drain state only when no stale walk is outstanding, and ``inv_wait`` passes. The
-fault ``inv_skips_stale_walks`` takes that condition out again and is caught by ``inv_wait``.
-``inv_wait`` is the thirteenth bench run.
+The TLB now leaves its drain state only when no stale walk is outstanding, and the run passes. The
+check first stood as a thirteenth bench run, ``inv_wait``, which sign-off refuses (at most 12 runs), so
+the remap case of ``registers`` now holds the stale walk for 400 cycles and makes the same check. The
+fault ``inv_skips_stale_walks`` takes the condition out again and ``registers`` catches it.
 
 The RTL marks every walk in flight stale on a one-page invalidation, where the plan named only the walks of
 the matching page. That costs one more walk for each walk in flight and needs no comparison of 16 VPNs,

@@ -489,15 +489,6 @@
     u_memory.latency = 30;
   endtask
 
-  // inv_busy with the stale walk held back well past the drain
-  task automatic test_inv_wait();
-    watchdog_cycles = 40000;
-    u_memory.latency = 30;
-    clear_sticky();
-    remap_during_walk(8'h6C, 400, 1'b1);
-    wait_not_busy(8);
-  endtask
-
   // registers and TLB invalidation
   task automatic test_registers();
     logic [31:0] data;
@@ -620,7 +611,8 @@
     submit(8'h64);
     wait_done(8'h64, 10000);
 
-    remap_during_walk(8'h66, 60, 1'b0);
+    // the stale walk is held well past the drain, so inv_busy must wait for its answer
+    remap_during_walk(8'h66, 400, 1'b1);
     registers_inv_drain();
     wait_not_busy(8);
     expect_reg(REG_STATUS, 32'hF0F, 32'h0, "STATUS at the end");
@@ -1459,7 +1451,6 @@
       "idle": test_idle();
       "frozen": test_frozen();
       "review_cases": test_review_cases();
-      "inv_wait": test_inv_wait();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask

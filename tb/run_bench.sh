@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 BUILD_DIR=${BUILD_DIR:-build/bench}
 JOBS=${JOBS:-4}
 TESTS=${TESTS:-"workload shapes faults slots late_fault registers reset_engine reset_host tap idle frozen
-  review_cases inv_wait"}
+  review_cases"}
 PERIOD_NS=${PERIOD_NS:-0.666}
 
 if [ -z "${RTL_FILES:-}" ]; then
