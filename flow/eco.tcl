@@ -145,6 +145,23 @@ puts "eco: [llength $late_captures] macros and registers clocked one buffer late
 unset_case_analysis [get_ports scan_en]
 
 if {[info exists ::env(REPAIR_TCL)]} { source $::env(REPAIR_TCL) }
+# Every input port drives one buffer. The route stage's repair can take a port's buffer out as a
+# hold buffer and leave the port on logic, which the electrical sign-off refuses.
+set port_buffer_cell BUFx2_ASAP7_75t_SL
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {![llength $loads]} continue
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer \
+        -net_name port_net
+    lappend port_buffers [$bterm getName]
+}
+puts "eco: [llength $port_buffers] input ports given a buffer again: $port_buffers"
+
 # Setup is repaired in the at-speed mode. Shift runs at 10 ns, so scan_en's paths at the engine
 # clock are no sign-off paths, and repair would spend its area on them.
 set_case_analysis 0 [get_ports scan_en]
@@ -245,6 +262,7 @@ set summary [open $report_dir/eco_summary.rpt a]
 puts $summary "early_clocks [llength $early_clocks]"
 puts $summary "late_captures [llength $late_captures]"
 puts $summary "threshold_swaps [llength $swapped]"
+puts $summary "port_buffers [llength $port_buffers]"
 puts $summary "changed_cells [llength $changed_cells]"
 puts $summary "changed_nets [dict size $changed_nets]"
 puts $summary "unrouted_nets [llength $unrouted]"
