@@ -17,3 +17,6 @@ flow-10,2026-12-22,96fa078,6_final (GDS) after 5_eco,-19.7,-777,8.2,,0,29746,75,
 flow-11,2026-12-22,RTL of 10777b0 with the activation lanes staged by macro (taken back),6_final (GDS),-19.9,-2890,0.9,,0,,,sign-off slack check; new placement lost more than the change gained (eco-02.rst)
 eco-02,2026-12-22,10777b0 RTL with this flow,6_final (GDS) after 5_eco,-7.9,-19,7.7,,0,,74,three macros clocked one buffer later in the ECO stage; sign-off slack check only; IR at the profiled window VDD/VSS worst 1.66% (eco-02.rst)
 eco-03,2026-12-22,10777b0 RTL with this flow,6_final (GDS) after 5_eco,+1.1,0,7.7,,0,,75,registers and macros clocked one buffer later and SLVT on late paths in the ECO stage; sign-off slack check only (eco-03.rst)
+flow-12,2026-12-22,ef9cfac (inv_busy waits for stale walks) with the ECO stage of eco-03,6_final (GDS) after 5_eco,-10.1,-97,5.1,,0,,75,new netlist of 85653 cells; PE row 2 column 0 and AXI port paths; sign-off slack check slack-f (eco-04.rst)
+eco-04,2026-12-22,ef9cfac RTL with this flow,6_final (GDS) after 5_eco,-0.3,-0.3,3.9,,0,,75,SPEF before SDC in the ECO stage; functional pick of early launches; registers in the SLVT swap; sign-off slack check slack-h (eco-04.rst)
+eco-05,2026-12-22,ef9cfac RTL with this flow,6_final (GDS) after 5_eco,,,,,0,,75,a buffer back on four input ports in the ECO stage; whole sign-off final-05 (eco-04.rst)

@@ -11,10 +11,11 @@ is one flat level, `mxu`, with 22 SRAM macros.
 The design is **not signed off**. The figures below come from the runs named in each row; the items still
 open are listed at the end and in `signoff/pending`. The design is flat, so its timing is the flat timing.
 
-RTL freeze is declared at commit 10777b0. At 62% starting utilization and 1.3:1 the frozen netlist
-(84,595 synthesized cells, 26,621 registers) gives a core of 227.232 x 174.960 um (39,756.5 um2) and a die of
-229.392 x 177.120 um (40,629.9 um2). Later RTL changes need a reason from a report, a review or a failing
-test.
+RTL freeze is declared at commit 10777b0. Later RTL changes need a reason from a report, a review or a
+failing test. One change has followed: the TLB holds `inv_busy` until the stale walks have answered, as the
+interface states (commit ef9cfac), after a bench check of the second design review failed on the frozen
+RTL. At 62% starting utilization and 1.3:1 that netlist (85,653 synthesized cells, 26,621 registers) gives a
+core of 227.664 x 175.230 um (39,893.6 um2) and a die of 229.824 x 177.390 um (40,768.5 um2).
 
 ## Targets and results
 
@@ -41,11 +42,12 @@ stage and the denser mesh). Power figures rest on typical-only SRAM views and ar
 
 ## Use
 
-    make ci          # the checks that CI runs: bench, mutants, flow through routing, constraints, equivalence
+    make ci          # the checks that CI runs: bench, mutants, review-case faults, flow, constraints, equivalence
     make final       # the flow from RTL to GDS in build/flow/mxu
     make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/mxu/handoff
     make signoff     # the whole sign-off on a fresh layout, then the project's own target checks
     make model       # the two Murphi protocol models (outside CI; Debian package rumur)
+    make bench-faults # each review case's test against a copy of the RTL with the fault that brings it back
 
 `make ci` is the test command; `.ci/run` installs what it uses and calls it.
 
