@@ -63,3 +63,22 @@ The route stage's repair had taken those ports' buffers out as hold buffers. The
 which is flow run ``eco-05``, and the stale-walk check moved into the ``registers`` run. Lock, size,
 placement, structure, grid, crossings, equivalence, LVS, coverage, RTL, parasitics, corners, bench,
 macros and power had passed in ``final-04``; the layout-dependent ones ran again in ``final-05``.
+
+Whole sign-off final-05
+-----------------------
+
+Sign-off run ``final-05`` (-j 8, 68 minutes) on flow run ``eco-05``:
+
+.. code-block:: text
+
+   OPEN  slack        47 of 48 items passed, 837 s
+           fail setup/func/SS: -0.005673 ns (at least 0), m_axi_wready to u_axi.u_w_slots.select[1]$_DFF_P_/D; 3 of 54527 endpoints miss, by 0.007271 ns in all [open: -0.3 ps at SS on 1 of 54,527 endpoin
+   FAIL  record       12 of 15 items passed, 0 s
+           fail listed: 10 figures are not in runs/signoff.csv (--record writes them): bench_cycles, bench_first_ar_cycle, bench_frozen_end_ns, bench_frozen_start_ns, bench_idle_end_ns and 5 more
+           fail cell_area_um2: 18461, recorded as 18854 (within 377)
+           fail excepted_endpoints: 12750, recorded as 13580 (within 0.02)
+   SIGNOFF FAIL mxu (not signed off): 27 passed; failed: record; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Hold was +3.8 ps and the worst rail 1.42% (VDD) in the profiled window. The record check failed
+because runs/signoff.csv was not written again with ``--record``, which needs another whole run.
+The pending row named the -0.3 ps of ``slack-h`` during this run and now names this run's figure.
