@@ -66,6 +66,12 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / ([um [$core dx]] * [um [$core dy]])}]
+
+# outline: the specification's 62% starting utilization near 1.3:1, fixed at freeze
+set target_utilization 0.62
+set aspect_ratio 1.3
+set outline [format "core %.3f x %.3f um, settings %.3f x %.3f um" [um [$core dx]] [um [$core dy]] $core_width $core_height]
+verdict [expr {abs([um [$core dx]] - $core_width) < 0.001 && abs([um [$core dy]] - $core_height) < 0.001}] outline $outline
 set text [format "%.1f%% of the core, target %.0f%% at the floorplan" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 if {$stage eq "floorplan"} {
     verdict [expr {abs($utilization - $target_utilization) <= 0.01}] utilization $text

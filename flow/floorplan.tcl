@@ -55,7 +55,7 @@ proc pair_width {macros} {
     expr {2 * [width_of [lindex $macros 0]]}
 }
 
-# outline from the netlist's area
+# netlist's area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -67,11 +67,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_width / $aspect_ratio}]
 
-# the macro plan needs this much, whatever the netlist's area
+# the macro plan needs this much
 set west_macros [concat $tlb $abuf]
 set east_macros [concat $wbuf $save]
 set stack_height [expr {max([column_height $west_macros], [column_height $east_macros])}]
@@ -83,17 +80,16 @@ foreach inst $acc {
 set acc_pairs [expr {[llength $acc] / 2}]
 set least_width [expr {2 * $edge_strip + [pair_width $west_macros] + [pair_width $east_macros] \
     + 2 * $macro_channel + $acc_width + max(0, $acc_pairs - 1) * $macro_channel}]
-set planned_height $core_height
 if {$core_height < $least_height || $core_width < $least_width} {
-    set core_height [expr {max($least_height, $least_width / $aspect_ratio)}]
-    set core_width [expr {$core_height * $aspect_ratio}]
-    puts "warning: the netlist fills [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]% of the least outline that holds the macros"
+    error "outline [format %.3f $core_width] x [format %.3f $core_height] um is smaller than the macro plan's [format %.3f $least_width] x [format %.3f $least_height] um"
 }
 
 set row_height 0.27
 set site_width 0.054
-set core_width [snap $core_width $site_width]
-set core_height [snap $core_height $row_height]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "outline [format %.3f $core_width] x [format %.3f $core_height] um is off the site grid"
+}
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_llx + $core_width}]
@@ -179,7 +175,6 @@ puts $report "die_width_um [format %.3f $die_width]"
 puts $report "die_height_um [format %.3f $die_height]"
 puts $report "die_area_um2 [format %.1f [expr {$die_width * $die_height}]]"
 puts $report "utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"
-puts $report "planned_core_height_um [format %.3f $planned_height]"
 foreach inst [concat $tlb $abuf $wbuf $acc $save] {
     set box [$inst getBBox]
     puts $report "macro [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"

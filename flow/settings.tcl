@@ -3,8 +3,9 @@ set site asap7sc7p5t
 set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
 
 # floorplan
-set target_utilization 0.62
-set aspect_ratio 1.3
+# outline fixed at RTL freeze (62% of the frozen netlist at 1.3:1)
+set core_width 227.664
+set core_height 175.230
 set core_margin 1.08
 set edge_strip 9.0
 set south_band 12.0
@@ -50,6 +51,9 @@ set macro_clock_tolerance 10
 set macro_buffer_guess 12.0
 set hold_margin 5
 set cts_setup_margin 10
+
+# clocks whose port budgets count from the registers' mean arrival
+set budget_clocks {clk hclk}
 
 # routing
 set route_setup_margin 5

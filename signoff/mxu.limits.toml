@@ -88,3 +88,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mac_utilization_pct"
 min = 95.0
+
+# outline fixed at RTL freeze: 62% starting utilization at 1.3:1, die 229.824 x 177.390 um
+[[goal]]
+figure = "die_area_um2"
+min = 40768.0
+max = 40769.0
