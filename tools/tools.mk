@@ -25,3 +25,8 @@ CHECK_SIM_NETLIST = -nospecify
 
 # activity of one window of a dump of the netlist's nets, for the router's power analysis
 ACTIVITY_OPTIONS = -nets -begin_time $(1) -end_time $(2)
+
+# the netlist with the layout's delays: min or max, instance, SDF file, report of the timing checks
+CHECK_SIM_SDF = -sdf $(1):$(2)=$(3) -tchk_report $(4)
+# delays of the arcs that timing leaves out (set, reset, constant inputs), for simulation
+SDF_OPTIONS = -compute_unused_arcs
