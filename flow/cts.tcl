@@ -153,16 +153,10 @@ foreach round {1 2 3} {
 }
 detailed_placement
 
-# Port budgets against the built tree. The timer keeps the ideal budgets beside new ones that
-# name a reference pin instead of replacing them, so they are removed first.
-set inputs [lmap port [all_inputs] { expr {[get_full_name $port] in {clk hclk tck} ? [continue] : $port} }]
-foreach clock {clk hclk} {
-    unset_input_delay -clock $clock $inputs
-    unset_output_delay -clock $clock [all_outputs]
-}
+# port budgets against the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+align_port_references
 
 # repair at both corners
 if {[info exists ::env(REPAIR_TCL)]} { source $::env(REPAIR_TCL) }
@@ -173,10 +167,12 @@ estimate_parasitics -placement
 foreach round {1 2} {
     tune_macro_branch
 }
+align_port_references
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
+align_port_references
 
 # reports
 report_clock_skew > $report_dir/cts_skew.rpt

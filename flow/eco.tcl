@@ -168,9 +168,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 
 # Cells on the paths that still miss, their registers too, take the fastest threshold of the same
-# footprint, which moves no cell and costs only leakage. The flow reads output ports about 45 ps
-# worse than sign-off, whose reference register counts at its late arrival, so those paths are
-# taken along as well.
+# footprint, which moves no cell and costs only leakage.
 set swapped {}
 foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
     foreach point [get_property $path_end points] {
@@ -243,6 +241,7 @@ save_stage 5_eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_OPTIONS)
 write_spef $flow_dir/5_eco.spef
 read_parasitics $flow_dir/5_eco.spef
+align_port_references
 
 # reports
 report_clock_skew > $report_dir/eco_skew.rpt

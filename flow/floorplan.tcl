@@ -160,6 +160,37 @@ foreach {side patterns} $pin_sides {
 }
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 2
 
+# A ready input that every select copy of a data group captures goes to the middle of that
+# group, in the place of the data pin found there. At the group's end its wire to the far
+# copies took the whole input budget.
+proc pin_shape {bterm} {
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    list [$bpin getPlacementStatus] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+proc set_pin_shape {bterm shape} {
+    lassign $shape status layer x1 y1 x2 y2
+    odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus $status
+}
+foreach {name group} $centered_pins {
+    set ready [$block findBTerm $name]
+    set members {}
+    foreach port [get_ports $group] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        lassign [pin_shape $bterm] - - x1 y1 x2 y2
+        lappend members [list [expr {($x1 + $x2) / 2 + ($y1 + $y2) / 2}] $bterm]
+    }
+    set middle [lindex [lsort -integer -index 0 $members] [expr {[llength $members] / 2}] 1]
+    set ready_shape [pin_shape $ready]
+    set middle_shape [pin_shape $middle]
+    set_pin_shape $ready $middle_shape
+    set_pin_shape $middle $ready_shape
+    puts "pin $name moved to the middle of $group, in the place of [$middle getName]"
+}
+
 # rows around macros, taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -22,6 +22,7 @@ proc slack_summary {file} {
 
 # repair on the global routes, then route again around the new cells
 estimate_parasitics -global_routing
+align_port_references
 slack_summary $report_dir/global_route_summary.rpt
 if {[info exists ::env(REPAIR_TCL)]} { source $::env(REPAIR_TCL) }
 
@@ -34,6 +35,7 @@ detailed_placement
 check_placement
 global_route -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
+align_port_references
 slack_summary $report_dir/global_route_repaired.rpt
 
 # antennas, then the detailed route
@@ -64,6 +66,7 @@ write_spef $flow_dir/5_route.spef
 
 # the timer takes the extracted values only once they are read back
 read_spef $flow_dir/5_route.spef
+align_port_references
 
 report_clock_skew > $report_dir/route_skew.rpt
 report_checks -path_delay max -scene slow -sort_by_slack -group_path_count 10 -fields {fanout cap slew} > $report_dir/route_setup.rpt

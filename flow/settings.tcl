@@ -20,6 +20,7 @@ set pin_sides {
     left {desc_* ptw_*}
     bottom {ahb_* irq tck tms tdi tdo trst_n scan_* test_mode clk rst_n hclk hresetn}
 }
+set centered_pins {m_axi_wready m_axi_wdata[*]}
 
 # power grid
 set bump_pitch 50.0

@@ -20,3 +20,5 @@ eco-03,2026-12-22,10777b0 RTL with this flow,6_final (GDS) after 5_eco,+1.1,0,7.
 flow-12,2026-12-22,ef9cfac (inv_busy waits for stale walks) with the ECO stage of eco-03,6_final (GDS) after 5_eco,-10.1,-97,5.1,,0,,75,new netlist of 85653 cells; PE row 2 column 0 and AXI port paths; sign-off slack check slack-f (eco-04.rst)
 eco-04,2026-12-22,ef9cfac RTL with this flow,6_final (GDS) after 5_eco,-0.3,-0.3,3.9,,0,,75,SPEF before SDC in the ECO stage; functional pick of early launches; registers in the SLVT swap; sign-off slack check slack-h (eco-04.rst)
 eco-05,2026-12-22,ef9cfac RTL with this flow,6_final (GDS) after 5_eco,-5.7,-7.3,3.8,,0,,75,a buffer back on four input ports in the ECO stage; whole sign-off final-05 (eco-04.rst)
+flow-13,2026-12-23,ef9cfac RTL; port budgets restated against the tree in the flow,6_final (GDS) after 5_eco,-10.8,,,,0,,75,flow times outputs as sign-off does; functional SS from the flow's one-corner timer on its own extraction; eight write-select ends and m_axi_arvalid miss (flow-13-port-alignment.rst)
+flow-14,2026-12-23,ef9cfac RTL; flow-13 with m_axi_wready in the middle of the write-data pins,6_final (GDS) after 5_eco,+2.9,0,2.9,,0,,75,sign-off slack check slack-j passes all 48 timing items; correlation with the flow in runs/timing-correlation.tsv (flow-13-port-alignment.rst)
