@@ -246,9 +246,38 @@ IEEE 1149.1 requires an asynchronous TRST that works with TCK stopped, so the TA
 Modes
 -----
 
-``func`` runs all three clocks at speed. ``shift`` is full-scan shift at 100 MHz on ``clk`` and ``hclk`` with ``scan_en`` and ``test_mode`` held at 1. Scan uses mux-D flops in 17 chains, 16 on ``clk`` and one on ``hclk``, balanced within 10%, so no chain changes clock. Clock gates pass the clock while ``scan_en`` or ``test_mode`` is high, and at least 95% of the flops sit behind a clock gate. The TAP is not scanned.
+``func`` runs all three clocks at speed. ``shift`` is full-scan shift at 100 MHz on ``clk`` and ``hclk`` with ``scan_en`` and ``test_mode`` held at 1. Scan uses mux-D flops in 17 chains, 16 on ``clk`` and one on ``hclk``, so no chain changes clock. Chains of one clock are balanced within 10%. The ``hclk`` chain holds every ``hclk`` scan flop and stays shorter than the others, because balancing it with them would need a chain that changes clock. In flow run eco-05 the ``clk`` chains hold 1,634 or 1,635 flops (within 0.1%) and the ``hclk`` chain 306, so loading or unloading the chains takes 1,635 shift cycles, 16.35 us at the shift mode's 10 ns period on both clocks. Clock gates pass the clock while ``scan_en`` or ``test_mode`` is high, and at least 95% of the flops sit behind a clock gate. The TAP is not scanned.
 
-MBIST runs March C- on every macro at speed on ``clk``. It is started and read through TAP instructions (MBIST_CTRL and MBIST_STATUS), and a run starts only when nothing is admitted or in flight and both slots are free, because it overwrites the save macros. The TAP follows IEEE 1149.1 for its controller, instruction register, BYPASS and IDCODE. The ports are not package pins, so there is no boundary-scan register, and EXTEST and SAMPLE/PRELOAD select BYPASS. This is the one deviation from the standard.
+MBIST runs March C- on every macro at speed on ``clk``, with the elements ``{w0}``, ``up(r0,w1)``, ``up(r1,w0)``, ``down(r0,w1)``, ``down(r1,w0)`` and ``{r0}``, which make ten operations per word. One sequencer drives all 22 macros in parallel through their wrappers with one operation per cycle. It sweeps a 256-word address space twice, first with a solid data background and then with 0x5555_5555_5555_5555, and the 128-word macros skip the upper half of each sweep. Each read is compared in the wrapper in the next cycle, and a mismatch sets the macro's sticky fail bit. The algorithm detects stuck-at, transition and address decoder faults, and unlinked inversion and idempotent coupling faults between words. Coupling between the bits of one word is covered only as far as the two backgrounds reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 10 16 16
+
+   * - macro
+     - instances
+     - words
+     - operations per run
+     - ``clk`` cycles per run
+   * - ``fakeram7_128x64``
+     - 4 (TLB ways)
+     - 128
+     - 2 x 10 x 128 = 2,560
+     - 5,127
+   * - ``fakeram_256x64``
+     - 10 (activations 4, weights 2, save 4)
+     - 256
+     - 2 x 10 x 256 = 5,120
+     - 5,127
+   * - ``fakeregfile_128x64``
+     - 8 (accumulators)
+     - 128
+     - 2 x 10 x 128 = 2,560
+     - 5,127
+
+A run takes the same 5,127 cycles from the synchronized start to ``done`` for every macro type (3.42 us at 1.5 GHz), because the 128-word macros idle through the upper half of each sweep. These are the 5,120 operation cycles of the 256-word sweeps and seven more: the cycle that takes the start, the clear of the fail bits, one cycle between the backgrounds, three that drain the last compares, and the finish. The count was measured in a simulation of the testbench's tap run with a monitor bound to the controller, which the testbench does not contain. ``MBIST_STATUS`` holds ``done`` in bit 0, ``pass`` in bit 1 and the fail bits in bits 23:2, in the order TLB ways 0 to 3, activation macros 0 to 3, weight macros 0 and 1, accumulator macros 0 to 7 and save macros 0 to 3. Sign-off plants a stuck-at, a transition and an address decoder fault in the testbench model of each macro type, each in one chosen instance, and the tap run must name that macro alone in its failure message.
+
+MBIST is started and read through TAP instructions (MBIST_CTRL and MBIST_STATUS), and a run starts only when nothing is admitted or in flight and both slots are free, because it overwrites the save macros. The TAP follows IEEE 1149.1 for its controller, instruction register, BYPASS and IDCODE. The ports are not package pins, so there is no boundary-scan register, and EXTEST and SAMPLE/PRELOAD select BYPASS. This is the one deviation from the standard.
 
 Translation
 -----------
@@ -289,30 +318,113 @@ In stage 1 the event reads the slot table as it stands at the start of the cycle
 Floorplan
 ---------
 
-The outline is a rectangle near 1.3:1 at 62% starting utilization, counting standard cells and macros over the core, and it is fixed at RTL freeze from the synthesized netlist. The first estimate is:
+The outline is a rectangle near 1.3:1 at 62% starting utilization, counting standard cells and macros over the core. It was fixed at RTL freeze from the synthesized netlist of the frozen RTL with its one later change (commit ef9cfac), and the flow takes it from its settings. The floorplan stops if the macro plan below does not fit the outline or the outline is off the site grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - item
-     - area (um2)
-   * - 80,000 cells at about 0.12 um2
-     - 9,600
-   * - 10 fakeram_256x64 at 702.2
-     - 7,022
-   * - 4 fakeram7_128x64 at 361.2
-     - 1,445
-   * - 8 fakeregfile_128x64 at 280.9
-     - 2,247
+     - first estimate
+     - outline as built
+   * - standard cells
+     - 80,000 at 0.12 um2, 9,600 um2
+     - 85,631 at 0.16 um2, 14,001 um2
+   * - 10 fakeram_256x64 at 702.2 um2
+     - 7,022 um2
+     - 7,022 um2
+   * - 4 fakeram7_128x64 at 361.2 um2
+     - 1,445 um2
+     - 1,445 um2
+   * - 8 fakeregfile_128x64 at 280.9 um2
+     - 2,247 um2
+     - 2,247 um2
    * - total
-     - 20,314
+     - 20,314 um2
+     - 24,715 um2
    * - core at 62%
-     - 32,765
+     - 32,765 um2
+     - 39,863 um2
+   * - core at 1.3:1
+     - 206.4 x 158.8 um
+     - 227.6 x 175.1 um
+   * - core on whole sites and rows
+     -
+     - 227.664 x 175.230 um, 39,893.6 um2
+   * - die
+     - about 207 x 159 um
+     - 229.824 x 177.390 um, 40,768.5 um2
 
-At 1.3:1 that is 206.4 x 158.8 um, so the die is about 207 x 159 um. About 22,200 um2 remain outside the macros for 9,600 um2 of cells, 43% on average. The array region takes 4,560 um2 of cells in about 8,400 um2 (55%), and the channels hold the rest at about 36%.
+The cell count is that of the synthesis of flow run eco-05 and the area that of its floorplan report. The first estimate gave every cell the same small area, but the netlist's 26,621 registers are nearly a third of its cells at 0.29 um2 each and take more than half of the cell area, while the other cells average 0.11 um2. So the cells average 0.16 um2 and the core came out 22% larger than estimated. The core is rounded up to whole sites (0.054 um) and rows (0.27 um), which gives 61.95% utilization and 1.30:1, and the die adds four rows (1.08 um) on each side. About 29,200 um2 remain outside the macros for 14,001 um2 of cells, 48% on average. The scan swap, the clock tree, repair and the ECO stage then raise the standard cells to 112,152 of 18,461 um2 in the routed layout (sign-off run final-05).
 
-Every macro has its pins on one vertical edge on M4. Macros are placed in back-to-back pairs with their pins facing outward into channels of about 10 um, so no row is lost between the two macros of a pair, and every macro of a kind has the same orientation within its column. A pair of fakeram_256x64 is 33.4 um wide, which sets the width of the west and east columns.
+Every macro has its pins on one vertical edge on M4, the west edge as drawn. Macros are placed in back-to-back pairs, the west one as drawn (R0) and the east one mirrored (MY), so both face their pins outward into a channel and no row is lost between the two. Each macro's y is a multiple of 2.16 um, the least common multiple of the row height and the M4 track pitch, because off that grid the router finds no access point on the pins. The columns start 2.0 um (the halo) above the core and leave at least 4.32 um between pairs. The positions below are in die coordinates from the floorplan report of flow run eco-05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 16 18 18
+
+   * - macros
+     - kind
+     - orientation
+     - x (um)
+     - y (um)
+   * - TLB ways 0 and 1
+     - fakeram7_128x64
+     - R0, MY
+     - 10.098 to 43.538
+     - 4.32 to 25.92
+   * - TLB ways 2 and 3
+     - fakeram7_128x64
+     - R0, MY
+     - 10.098 to 43.538
+     - 30.24 to 51.84
+   * - activations 0 and 1
+     - fakeram_256x64
+     - R0, MY
+     - 10.098 to 43.538
+     - 56.16 to 98.16
+   * - activations 2 and 3
+     - fakeram_256x64
+     - R0, MY
+     - 10.098 to 43.538
+     - 103.68 to 145.68
+   * - weights 0 and 1
+     - fakeram_256x64
+     - R0, MY
+     - 186.354 to 219.794
+     - 4.32 to 46.32
+   * - save 0 and 1
+     - fakeram_256x64
+     - R0, MY
+     - 186.354 to 219.794
+     - 51.84 to 93.84
+   * - save 2 and 3
+     - fakeram_256x64
+     - R0, MY
+     - 186.354 to 219.794
+     - 99.36 to 141.36
+   * - accumulators 0 and 1
+     - fakeregfile_128x64
+     - R0, MY
+     - 53.568 to 70.288
+     - 129.6 to 163.2
+   * - accumulators 2 and 3
+     - fakeregfile_128x64
+     - R0, MY
+     - 88.884 to 105.604
+     - 129.6 to 163.2
+   * - accumulators 4 and 5
+     - fakeregfile_128x64
+     - R0, MY
+     - 124.254 to 140.974
+     - 129.6 to 163.2
+   * - accumulators 6 and 7
+     - fakeregfile_128x64
+     - R0, MY
+     - 159.624 to 176.344
+     - 129.6 to 163.2
+
+The macro plan needs a core of at least 201.8 x 155.2 um. Across, that is two edge strips of 9 um, the two column pairs of 33.44 um, a 10 um channel on the inner side of each column, the eight register files of 8.36 um and three 10 um channels between their pairs. Up, it is the 2.0 um halo, the west column of 140.2 um (two TLB pairs of 21.6 um, two activation pairs of 42.0 um and three gaps of 4.32 um) and the 13 um north band. The built core leaves 26 um across, which spreads the accumulator pairs 18.6 um apart instead of the planned 9 um, and 20 um up, which goes to the array region between the south band and the accumulator row, placed against the north band.
 
 .. list-table::
    :header-rows: 1
@@ -320,45 +432,95 @@ Every macro has its pins on one vertical edge on M4. Macros are placed in back-t
 
    * - region
      - contents
-     - first estimate (x, y in um)
+     - as built (x, y in um)
      - reason
    * - north band
      - AXI port registers, R data over the north-west, W data over the center, AR, AW and B in the north-east
-     - full width, y 146 to 159
+     - full width, y 163.3 to 176.3
      - 210 ps from pin to flop
+   * - west strip
+     - descriptor and walker port registers
+     - x 1.1 to 10.1
+     - next to their pins
    * - west column
      - from the south, two TLB pairs, then two activation pairs
-     - x 9 to 43, TLB y 2 to 50, activations y 55 to 145
+     - x 10.1 to 43.5, TLB y 4.3 to 51.8, activations y 56.2 to 145.7
      - TLB beside the walker pins, activations between the AXI band and the array's west edge
    * - north-center
-     - four accumulator pairs in one row with 9 um channels
-     - x 48 to 160, y 112 to 146
+     - four accumulator pairs in one row with 18.6 um channels
+     - x 53.6 to 176.3, y 129.6 to 163.2
      - partial sums leave the array's north edge and stores go north
    * - east column
      - from the south, the weight pair, then two save pairs
-     - x 165 to 199, weights y 2 to 44, save y 55 to 145
+     - x 186.4 to 219.8, weights y 4.3 to 46.3, save y 51.8 to 141.4
      - save beside the accumulators, weights enter the array's east edge
-   * - center
-     - PE array at about 55% local density
-     - about 96 x 87, x 60 to 156, y 12 to 99
+   * - array region
+     - PE array
+     - x 53.5 to 176.4, y 13.1 to 119.6
      - the hot spot, kept off the AXI band
-   * - west strip
-     - descriptor and walker port registers
-     - x 0 to 9
-     - next to their pins
-   * - channels and bands
-     - TLB, AGUs and sequencer in the west channel and the south-west, accumulator datapath between the array and the accumulator row, registers, TAP and MBIST controller in the south band
+   * - south band
+     - registers, TAP and MBIST controller
+     - full width, y 1.1 to 13.1
+     - next to the AHB-Lite and TAP pins
+   * - channels
+     - TLB, AGUs and sequencer in the west channel and the south-west, accumulator datapath between the array and the accumulator row
      -
      - short paths to the macros and pins they serve
 
-The TLB pairs need 2 x 21.6 um plus a channel, 48 um, and the activation and save pairs 2 x 42.0 um plus a channel, 90 um. The accumulator row needs 4 x 16.7 um plus three channels of 9 um, 94 um of its 112 um. The floorplan script checks these against the LEF sizes before the outline is fixed. AXI4 pins are on the north edge, descriptor and walker pins on the west, and AHB-Lite, TAP, interrupt and scan pins on the south. Signals route on M1 to M7.
+Only the macros are fixed. The bands, strips and channels hold no macro and no fence, and timing-driven placement puts the logic next to the pins and macros that it serves. The west column stands within 2 um of its first estimate. The accumulator row and the east column moved east and north with the larger outline, and the array region between them grew from about 96 x 87 um to 122.8 x 106.5 um (13,082 um2). It is the space between the macro columns above the south band and below the accumulator row, less a 10 um channel along each macro edge.
+
+The plan gave the PE array about 55% local density in a region of 8,400 um2, and the floorplan check first held it to 60%. The array region is held to at most 65% at placement instead, and measures 63.7% in the placement of flow run flow-14 (64.2% in eco-05). With cells of 0.16 um2 the netlist fills the free area outside the macro halos at about 62.5% on average, the least density that the placer could reach (run record Placement: density of the array region), so the array region could only be sparser if the channels were packed denser. Where that was tried, two points of density tripled the negative slack. The density costs neither routing nor supply: global routing ends with no overflow and detailed routing with no violation, and the static drop over the array region is at most 0.47% on VDD and 0.52% on VSS (sign-off run final-05, routing and IR drop passed).
+
+AXI4 pins are on the north edge, descriptor and walker pins on the west, and AHB-Lite, TAP, interrupt, clock, reset, test and scan pins on the south. The east edge has none. The pins are on M4 on the west edge and on M5 on the north and south edges, and the pin placer spreads each group along its edge next to its registers. Signals route on M2 to M7, below the supply mesh on M8 and M9.
 
 Power grid
 ----------
 
-There is one supply, VDD and VSS. Standard-cell rails are on M1 and M2, straps run on M5 to M7, and the bump mesh is on M8 and M9. VDD and VSS bumps stand on a 50 um pitch, VSS offset by half a pitch in x and y, and each bump feeds the M9 straps under its pad, which are the sources that sign-off is given. M6 and M7 straps are denser over the array and sparser under the north band, where some 600 AXI signals need those tracks.
+There is one supply, VDD and VSS. Standard-cell rails are on M1 and M2, straps run on M5 to M7, and the bump mesh is on M8 and M9. VDD and VSS bumps stand on a 50 um pitch in a grid centred on the die, VSS offset by half a pitch in x and y, 20 of each (positions in the Sastamala-MXU integration notes, Power). Each bump feeds the M9 straps under its 16 um pad, and sign-off is given points every 4 um along those straps as its sources, 252 for each net. The M5 to M7 straps are doubled over the array region, M5 and M7 across its width and M6 across its height. Elsewhere they keep the base pitch, also under the north band, where some 600 AXI signals need M6 and M7 tracks.
 
-The limit is a static drop of 3% per rail at 1.25 times the sustained tile's power. Static drop scales with current, so each rail is held to 3% / 1.25 = 2.4% at the workload's power. The block is one level fed straight from its bumps, so the whole limit is its own. An SRAM counts 3.0 mW when accessed every cycle, 0.2 mW when disabled, and in between by its access rate in the workload. The block draws about 100 mW at full load, about 3 W/mm2 on average, while the array draws at least 36 mW in its 8,400 um2, about 4.3 W/mm2. A mesh sized for the average would drop about 4.7% over the array, so the plan sized the grid for the array, with M5 to M7 straps at half the pitch there.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 28 28
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - over the array region (um)
+   * - M1, M2
+     - along the rows
+     - 0.018
+     - one rail on each row edge
+     - the same
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - 2.7
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 2.7
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - 5.4
+   * - M8
+     - horizontal
+     - 2.0
+     - 7.143
+     - the same
+   * - M9
+     - vertical
+     - 2.0
+     - 7.143
+     - the same
+
+The macros' supply pins run across them on M4 and connect to the M5 straps above.
+
+The limit is a static drop of 3% per rail at 1.25 times the sustained tile's power. Static drop scales with current, so each rail is held to 3% / 1.25 = 2.4% at the workload's power. Sign-off holds the block's own grid, from the points under the bumps down to the cells, to that figure. A parent level's drop adds to the block's, so the two share the limit, and the share that the block leaves is stated in the Sastamala-MXU integration notes (Power). An SRAM counts 3.0 mW when accessed every cycle, 0.2 mW when disabled, and in between by its access rate in the workload. The block draws about 100 mW at full load, about 3 W/mm2 on average, while the array draws at least 36 mW in its 8,400 um2, about 4.3 W/mm2. A mesh sized for the average would drop about 4.7% over the array, so the plan sized the grid for the array, with M5 to M7 straps at half the pitch there.
 
 The built grid goes further on the top layers. M8 and M9 straps of 2.0 um stand at a seventh of the bump pitch (7.143 um) over the whole die, VSS half a pitch from VDD. Because seven is odd, a strap of each net is centred under every bump of that net and each pad covers three, and the bump rows at the die's edges meet straps of their own net. A grid with one strap a net every 50 um left those edge rows feeding nothing and dropped 5.40% on VDD (run ``ir-01`` in runs/). Each register-file macro has its own M5 strap pairs over its pin edge and three more beside it, because the core's M5 straps stop at its halo and the macro draws about 12 mA through them.
 
@@ -405,6 +567,75 @@ Targets hold at SS (0.63 V, 100 C) with 5% OCV, and hold is also met at FF. The 
      - 40% of the shift period for scan ports
 
 Budgets at the ports have a minimum of zero, so hold is met with no help from outside. The macros' clock branch is built early so that their input hold (50 ps, 55 ps derated, plus 8 ps of uncertainty) is met by skew rather than by some 2,000 hold buffers. The branch is sized at FF, where buffers are about 0.6 times as slow as at SS, so it is about 60 ps early at FF and about 100 ps at SS. Placed timing at SS with scan flops, clock gates, OCV and uncertainty must be within 5% of the period (a WNS of -33 ps) before the first full pass.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The constraints stand in one file for each mode, ``func`` and ``shift``, and both read a common file with the uncertainty, derates, port budget procedures and every path exception. A mode file holds only its clocks, its two case analyses and its port budgets. Sign-off run final-05 counts 16 exceptions: the twelve path exceptions of the common file, which apply in both modes, and the two case analyses of each mode. Each path exception starts at an asynchronous reset input or runs between two asynchronous clocks, and stands in a pair of a bound on the longest path with ``-ignore_clock_latency`` and a false path for hold. One engine period is 666 ps in ``func`` and 10 ns in ``shift``. None is a multicycle path and none is a false path between registers of one clock, so none needs a proof or a testbench assertion.
+
+The endpoint counts of the path exceptions come from the timing audit of sign-off run final-05 at SS, which counts them for each exception and mode. Summed over the twelve exceptions and both modes they give the 12,750 excepted endpoints that the run reports of 110,067 timed ones. Sign-off gives no count for a case analysis, so those rows give the timing endpoints in the port's fanout, counted in a one-corner (SS) session of the layout tool on the final database of flow run eco-05. The counts stand for each of the two exceptions of a pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 25 25
+
+   * - exceptions
+     - mode
+     - endpoints
+     - purpose
+     - why it is safe
+   * - ``set_max_delay`` of one engine period and ``set_false_path -hold``, both ``-from rst_n``
+     - both
+     - 2,654 in ``func``, 3,067 in ``shift``
+     - ``rst_n`` has no clock. The bound makes its assertion reach every engine reset, the synchronizers' clears and the seven port valid and ready outputs within one cycle
+     - the release reaches the engine only through the two-stage synchronizer, whose output is timed as an ordinary ``clk`` path. In test mode ``rst_n`` drives the resets directly and must be held steady while clocks run
+   * - ``set_max_delay`` of one ``tck`` period and ``set_false_path -hold``, both ``-from trst_n``
+     - both
+     - 61
+     - ``trst_n`` has no clock and clears the TAP while ``tck`` may be stopped
+     - IEEE 1149.1 lets ``trst_n`` rise only while ``tms`` is high, so the controller stays in Test-Logic-Reset at the first edge and no register takes the release
+   * - ``set_max_delay`` of one engine period and ``set_false_path -hold``, ``clk`` to ``hclk``
+     - both
+     - 186
+     - crossings into the fabric domain: engine status, the Gray count of finished tiles, handshake acknowledges and the words they hold
+     - every endpoint is a two-stage synchronizer or a register that takes a held word only after its request or acknowledge has been synchronized (sign-off's crossing check). The bound keeps the bits of a Gray count and of a held word within one engine cycle of each other
+   * - ``set_max_delay`` of one engine period and ``set_false_path -hold``, ``hclk`` to ``clk``
+     - both
+     - 53
+     - slot commands, invalidations, ``stop`` and the snapshot request into the engine
+     - as above
+   * - ``set_max_delay`` of one engine period and ``set_false_path -hold``, ``clk`` to ``tck``
+     - both
+     - 25
+     - MBIST status and start acknowledge into the TAP's synchronizers
+     - as above. The status bits change only when a run starts or ends, and the TAP reads them long after
+   * - ``set_max_delay`` of one engine period and ``set_false_path -hold``, ``tck`` to ``clk``
+     - both
+     - 2
+     - MBIST start and stop requests into the engine's synchronizer
+     - as above
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - ``func``
+     - 26,818 (the scan enables of 26,462 flops and 356 clock gates)
+     - functional operation holds ``scan_en`` low. Left free, the scan inputs and the clock-gate enables would be timed at speed
+     - ``scan_en`` must be tied low in functional operation. The scan paths are timed in ``shift``
+   * - ``set_case_analysis 0`` on ``test_mode``
+     - ``func``
+     - 3,421 (2,909 synchronous resets, 499 clock-gate enables, 6 synchronizer clears, 7 outputs)
+     - ``test_mode`` low selects the synchronized reset. Left free, ``rst_n`` would be timed as a synchronous reset of every engine register
+     - ``test_mode`` must be tied low in functional operation. The reset bypass is timed in ``shift``
+   * - ``set_case_analysis 1`` on ``scan_en``
+     - ``shift``
+     - 26,818
+     - selects every scan input, so that only the shift paths are timed at 100 MHz
+     - the functional paths are timed in ``func`` at 1.5 GHz
+   * - ``set_case_analysis 1`` on ``test_mode``
+     - ``shift``
+     - 3,421
+     - opens every clock gate and hands the engine reset to the port
+     - the functional settings are timed in ``func``
+
+The capture cycle of a scan test (``scan_en`` low, ``test_mode`` high) has no mode of its own. Its paths are the functional ones, which ``func`` times at 1.5 GHz, except the reset bypass and the clock-gate test enables, which stay constant through a test. ``scan_en`` itself changes between shift and capture, and no sign-off mode times that change because both hold it constant. The layout flow times it from its own constraints, which free ``scan_en`` with a budget of 40% of the engine period and bound its paths into the ``hclk`` and ``tck`` clock gates to one ``hclk`` period.
 
 Power targets
 -------------

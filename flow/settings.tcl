@@ -39,7 +39,7 @@ set scan_exclude {u_tap[./]* *_sync[./]meta* *_sync[./]q*}
 
 # placement
 set place_density 0.60
-set array_density_limit 0.60
+set array_density_limit 0.65
 
 # clock tree
 set clock_layers {M4 M7}
