@@ -37,7 +37,7 @@ equiv: synth
 equiv-final: final
 	bash tools/equiv.sh $(FLOW_DIR)/6_final.v $(SYNTH_DIR)/stages build/equiv-final
 
-ci: function bench-faults ci-flow final early flow-check flow-check-bad equiv
+ci: function ci-flow final early flow-check flow-check-bad equiv
 
 # the whole sign-off on a layout rebuilt from this checkout, then the project's own checks
 signoff: final handoff doc/layout.png

@@ -160,30 +160,72 @@ check-power-bad: $(foreach run,workload frozen,$(CHECK_DIR)/power/$(run).report)
 	@cat $(CHECK_DIR)/power/bad.log
 	grep -q '^power_idle_ratio .*FAIL$$' $(CHECK_DIR)/power/bad.log
 
-# MBIST and the TAP through the bench on the netlist
+# TAP and MBIST on the layout's netlist: once without delays, and with the delays of the slow and the
+# fast corner, written from the layout and its extracted parasitics (CHECK_SPEF)
+TAP_DIR = $(CHECK_DIR)/tap
+TAP_BENCH := tests/tap_netlist_tb.sv
+TAP_SCOPE := tap_netlist_tb.dut
+.PRECIOUS: $(TAP_DIR)/%.sdf
+
+$(TAP_DIR)/%.sdf: $(CHECK_DB) tests/tap_sdf.tcl
+	@mkdir -p $(dir $@)
+	@[ -n "$(CHECK_SPEF)" ] || { echo "tap_netlist no extracted parasitics for $(CHECK_DB) (CHECK_SPEF) FAIL"; exit 1; }
+	SDF_CORNER=$* LAYOUT_DB=$(CHECK_DB) SPEF_FILE=$(CHECK_SPEF) SDC_FILE=$(CHECK_SDC) SDF_OPTIONS="$(SDF_OPTIONS)" SDF_OUT=$@ \
+	  $(LAYOUT_RUN) tests/tap_sdf.tcl > $(TAP_DIR)/$*.sdf.log 2>&1 || { tail -5 $(TAP_DIR)/$*.sdf.log; exit 1; }
+
+# one run: sources, log, simulator options and plusargs. A nonzero exit or a log without the bench's
+# summary line fails.
 define tap_run
-	@mkdir -p $(CHECK_DIR)/tap
-	$(SIM) $(CHECK_SIM_NETLIST) rtl/mxu_pkg.sv $(1) $(MACRO_MODELS) -v $(CELL_MODELS) -Itb $(BENCH_SOURCES) \
-	  --top mxu_tb +test=tap > $(2) 2>&1 || true
-	@grep -E '^tap|^FIGURE' $(2) || true
-	@if grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2); then \
-	  echo "mbist_tap_netlist bench run tap on $(1), limit BENCH PASS PASS"; \
-	else \
-	  grep '^BENCH FAIL' $(2) | head -5; \
-	  echo "mbist_tap_netlist bench run tap on $(1), limit BENCH PASS FAIL"; \
-	fi | tee -a $(2)
+	@mkdir -p $(dir $(2))
+	$(SIM) $(3) $(1) -v $(CELL_MODELS) $(TAP_BENCH) --top tap_netlist_tb > $(2) 2>&1; \
+	  status=$$?; [ $$status -eq 0 ] || echo "tap_netlist exit $$status FAIL" >> $(2)
+	@grep -q '^tap_netlist [0-9]* checks' $(2) || echo "tap_netlist no summary in $(2) FAIL" >> $(2)
+	@grep -E '^tap_[a-z_]+ .*FAIL$$|^tap_netlist ' $(2) || true
 endef
 
-check-tap-netlist: $(LAYOUT_NETLIST) $(CELL_MODELS)
-	$(call tap_run,$(LAYOUT_NETLIST),$(CHECK_DIR)/tap/netlist.log)
-	$(call verdict,$(CHECK_DIR)/tap/netlist.log,mbist_tap_netlist)
+# one run with a corner's delays: sources, corner, min or max, log, plusargs. A timing check may only fail
+# at the first stage of a synchronizer, whose data comes from another clock.
+define tap_timed_run
+	$(if $(value CHECK_SIM_SDF),,$(error CHECK_SIM_SDF, the simulator's options for an SDF file, is not set))
+	@rm -f $(4).violations
+	$(call tap_run,$(1),$(4),$(call CHECK_SIM_SDF,$(3),$(TAP_SCOPE),$(TAP_DIR)/$(2).sdf,$(4).violations) $(5))
+	@if [ -f $(4).violations ]; then \
+	  awk -F'\t' 'NR > 1 && NF >= 8 { all++; if ($$2 !~ /_sync\.meta/) { n++; if (n <= 5) print "  " $$2, $$4, "short by", $$8 } } \
+	    END { printf "tap_timing_checks %s corner: %d violations, %d of them outside the first stages of synchronizers %s\n", \
+	      "$(2)", all, n, n ? "FAIL" : "PASS" }' $(4).violations; \
+	else \
+	  echo "tap_timing_checks $(2) corner: no report of the timing checks FAIL"; \
+	fi | tee -a $(4)
+endef
 
-# the same run with tdo left undriven
-check-tap-netlist-bad: $(LAYOUT_NETLIST) $(CELL_MODELS)
-	@mkdir -p $(CHECK_DIR)/tap
-	python3 tests/cases/cut_port.py $(LAYOUT_NETLIST) $(CHECK_DIR)/tap/no_tdo.v tdo
-	$(call tap_run,$(CHECK_DIR)/tap/no_tdo.v,$(CHECK_DIR)/tap/no_tdo.log)
-	grep -q '^mbist_tap_netlist .*FAIL$$' $(CHECK_DIR)/tap/no_tdo.log
+check-tap-netlist: $(LAYOUT_NETLIST) $(CELL_MODELS) $(TAP_DIR)/SS.sdf $(TAP_DIR)/FF.sdf
+	$(call tap_run,$(LAYOUT_NETLIST) $(MACRO_MODELS),$(TAP_DIR)/zero_delay.log,$(CHECK_SIM_NETLIST))
+	$(call tap_timed_run,$(LAYOUT_NETLIST) $(MACRO_MODELS),SS,max,$(TAP_DIR)/SS.log)
+	$(call tap_timed_run,$(LAYOUT_NETLIST) $(MACRO_MODELS),FF,min,$(TAP_DIR)/FF.log)
+	$(call verdict,$(TAP_DIR)/zero_delay.log $(TAP_DIR)/SS.log $(TAP_DIR)/FF.log,tap_netlist)
+
+# tdo and desc_ready cut, where every check must fail; wrong expectations with a stuck read bit in weight
+# macro 1 (status bit 11); the engine clock at 0.55 ns with the slow corner's delays
+TAP_BAD = $(TAP_DIR)/bad
+check-tap-netlist-bad: $(LAYOUT_NETLIST) $(CELL_MODELS) $(TAP_DIR)/SS.sdf
+	@mkdir -p $(TAP_BAD)
+	python3 tests/cases/cut_port.py $(LAYOUT_NETLIST) $(TAP_BAD)/no_tdo.v tdo
+	python3 tests/cases/cut_port.py $(TAP_BAD)/no_tdo.v $(TAP_BAD)/cut.v desc_ready
+	$(call tap_run,$(TAP_BAD)/cut.v $(MACRO_MODELS),$(TAP_BAD)/cut.log,$(CHECK_SIM_NETLIST))
+	grep -q '^tap_netlist .*FAIL$$' $(TAP_BAD)/cut.log
+	! grep -E '^tap_[a-z_]+ .*PASS$$' $(TAP_BAD)/cut.log
+
+	python3 tests/cases/macro_stuck.py tb/macros/fakeram_256x64.sv $(TAP_BAD)/fakeram_256x64.sv 'u_wbuf.g_mem[1].' 5
+	$(call tap_run,$(LAYOUT_NETLIST) $(filter-out %/fakeram_256x64.sv,$(MACRO_MODELS)) $(TAP_BAD)/fakeram_256x64.sv,\
+	  $(TAP_BAD)/expectations.log,$(CHECK_SIM_NETLIST) $$(cat tests/cases/tap_wrong_expectations.txt))
+	test $$(grep -c '^tap_register .*FAIL$$' $(TAP_BAD)/expectations.log) -eq 16
+	test $$(grep -c '^tap_reset_tms .*FAIL$$' $(TAP_BAD)/expectations.log) -eq 4
+	test $$(grep -c '^tap_reset_trst .*-bit register.*FAIL$$' $(TAP_BAD)/expectations.log) -eq 3
+	grep -q '^tap_ir_capture .*FAIL$$' $(TAP_BAD)/expectations.log
+	test $$(grep -c '^tap_mbist.* pass 0, fail bits 000200, .*FAIL$$' $(TAP_BAD)/expectations.log) -eq 2
+
+	$(call tap_timed_run,$(LAYOUT_NETLIST) $(MACRO_MODELS),SS,max,$(TAP_BAD)/fast_clock.log,+clk_period=0.55)
+	grep -q '^tap_timing_checks .*FAIL$$' $(TAP_BAD)/fast_clock.log
 
 # power of each step of 1,024 clk cycles by 50 um tile of the die, from the workload's dump, and the window of
 # the hottest tile for the drop analysis
@@ -214,55 +256,18 @@ ir-profile-bad: $(CHECK_DIR)/power/workload.vcd
 	grep -q '^exit 1$$' $(CHECK_DIR)/ir_profile_bad/result.log
 	grep -q 'has no activity in the dump' $(CHECK_DIR)/ir_profile_bad/result.log
 
-# the review cases' directed tests against copies of the RTL with one fault each, assertions off, so that
-# the tests' own checks must catch them. Every pair must end in a BENCH FAIL verdict, and the same tests on
-# the RTL as it stands in BENCH PASS. Run without -j, since each run takes CHECK_THREADS.
-BENCH_FAULT_DIR = $(CHECK_DIR)/bench_faults
-BENCH_FAULT_TIMEOUT ?= 900
-BENCH_FAULT_PAIRS := admit_without_slot:slots inv_keeps_walks:registers inv_skips_drain:registers inv_skips_stale_walks:registers \
-  store_before_loads:late_fault barrier_ignored:slots short_kblock_spacing:shapes \
-  command_ignores_epoch:reset_engine command_ignores_epoch:review_cases save_keeps_bank:review_cases \
-  release_by_tag:review_cases command_ignores_full:review_cases walk_match_id_only:review_cases \
-  short_walk_hold:review_cases
-BENCH_FAULT_TESTS := $(sort $(foreach pair,$(BENCH_FAULT_PAIRS),$(lastword $(subst :, ,$(pair)))))
-BENCH_FAULT_LOGS := $(foreach pair,$(BENCH_FAULT_PAIRS),$(BENCH_FAULT_DIR)/logs/$(subst :,.,$(pair)).log)
-BENCH_CLEAN_LOGS := $(foreach test,$(BENCH_FAULT_TESTS),$(BENCH_FAULT_DIR)/clean/$(test).log)
-
-# one bench run and its result line: check name, RTL folder, test, log, expected verdict. A crash, a
-# time-out or a log without a verdict gives no match with either verdict.
-define bench_run
-	@mkdir -p $(dir $(4))
-	@start=$$(date +%s); \
-	timeout $(BENCH_FAULT_TIMEOUT) $(SIM) $(2)/mxu_pkg.sv $$(ls $(2)/*.sv | grep -v /mxu_pkg.sv) $(MACRO_MODELS) \
-	  -v $(CELL_MODELS) -Itb $(BENCH_SOURCES) --top mxu_tb +test=$(3) > $(4) 2>&1; \
-	status=$$?; \
-	seconds=$$(( $$(date +%s) - start )); \
-	verdict=$$(grep -E '^BENCH (PASS$$|FAIL [0-9]+ errors in test |FAIL watchdog$$)' $(4) | tail -1 | cut -c1-10); \
-	[ $$status -eq 0 ] || verdict="exit $$status"; \
-	if [ "$$verdict" = "BENCH PASS" ] && grep -q '^BENCH FAIL' $(4); then verdict="BENCH FAIL"; fi; \
-	first=$$(grep -m1 '^BENCH FAIL' $(4) | sed -E 's/^BENCH FAIL [0-9]+ (cycle [0-9]+: )?//' | cut -c1-100); \
-	result=$$([ "$$verdict" = "$(5)" ] && echo PASS || echo FAIL); \
-	echo "$(1) $(notdir $(2)) test=$(3) $$seconds s: $${verdict:-no verdict}$${first:+ ($$first)}, limit $(5) $$result" >> $(4)
-endef
-
-.PHONY: bench-faults bench-faults-clean $(BENCH_FAULT_LOGS) $(BENCH_CLEAN_LOGS)
-
-$(BENCH_FAULT_DIR)/%/patched: tests/cases/rtl_faults.py $(CHECK_RTL)
-	python3 tests/cases/rtl_faults.py $* rtl $(BENCH_FAULT_DIR)/$*
-	touch $@
-
-$(foreach pair,$(BENCH_FAULT_PAIRS),$(eval $(BENCH_FAULT_DIR)/logs/$(subst :,.,$(pair)).log: \
-  $(BENCH_FAULT_DIR)/$(firstword $(subst :, ,$(pair)))/patched))
-
-$(BENCH_FAULT_LOGS): $(BENCH_FAULT_DIR)/logs/%.log: $(CELL_MODELS)
-	$(call bench_run,bench_fault,$(BENCH_FAULT_DIR)/$(basename $*),$(subst .,,$(suffix $*)),$@,BENCH FAIL)
-
-$(BENCH_CLEAN_LOGS): $(BENCH_FAULT_DIR)/clean/%.log: $(CELL_MODELS)
-	$(call bench_run,bench_clean,rtl,$*,$@,BENCH PASS)
-
-# a fault counts as caught only by a test that passes on the RTL as it stands
-bench-faults: $(BENCH_CLEAN_LOGS) $(BENCH_FAULT_LOGS)
-	$(call verdict,$^,bench_fault)
-
-bench-faults-clean: $(BENCH_CLEAN_LOGS)
-	$(call verdict,$^,bench_clean)
+# the flow's slack beside sign-off's on sign-off's worst endpoints, one corner a session
+CORRELATION_RUN ?= build/signoff/slack
+CORRELATION_DIR ?= build/correlation
+.PHONY: timing-correlation
+timing-correlation: $(FLOW_DIR)/6_final.odb checks/timing_correlation.tcl
+	@mkdir -p $(CORRELATION_DIR)
+	for corner in SS FF; do \
+	  CORNER=$$corner SIGNOFF_TIMING=$(CORRELATION_RUN)/timing CHECK_DB=$(FLOW_DIR)/6_final.odb \
+	    CHECK_SPEF=$(CORRELATION_RUN)/parasitics/$$corner.spef CHECK_OUT=$(CORRELATION_DIR)/$$corner.tsv \
+	    SDC_FILE=$(CHECK_SDC) FLOW_DIR=$(CORRELATION_DIR)/$$corner DONT_USE_CELLS= \
+	    $(LAYOUT_RUN) checks/timing_correlation.tcl > $(CORRELATION_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(CORRELATION_DIR)/$$corner.log; exit 1; }; \
+	done
+	awk -F'\t' 'FNR > 1 { d = $$6 < 0 ? -$$6 : $$6; n++; if (d <= 2) ok++ } END { printf "%d of %d endpoints within 2 ps\n", ok, n }' \
+	  $(CORRELATION_DIR)/SS.tsv $(CORRELATION_DIR)/FF.tsv

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, and again later from the plan and the requirements alone. Every row below is a failing case worked through the plan as it stood, with the fix now in the Sastamala-MXU specification and the testbench run (``test=NAME``) or flow step that covers it. Rows DR-01 to DR-15 come from the first review and rows SR-1 to SR-6 from the second. Each second-review case also runs in ``make bench-faults`` against a copy of the RTL with the fault that brings it back, and its test must catch it.
+The plan was reviewed against the requirements before any design work, and again later from the plan and the requirements alone. Every row below is a failing case worked through the plan as it stood, with the fix now in the Sastamala-MXU specification and the testbench run (``test=NAME``) or flow step that covers it. Rows DR-01 to DR-15 come from the first review and rows SR-1 to SR-6 from the second. Each second-review case is also a fault of the sign-off configuration: sign-off plants the fault that brings the case back in a copy of the project, and the named testbench run must fail.
 
 .. list-table::
    :header-rows: 1

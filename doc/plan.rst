@@ -695,7 +695,7 @@ The self-checking testbench at the top level is selected by ``test=NAME`` and ch
 
 Each counterexample listed under Protocol models is a directed case of ``review_cases``. The walker counterexample stands in both tables and the epoch counterexample comes from both models, so the run has eight cases. Three of them reach the models' order only in part, because the ports cannot force it. The crossing keeps two slot commands more than 20 ``clk`` cycles apart at the fault controller, so the same-slot case ends with the second command checked after the first has written the slot. The block has two slots and two activation groups, so the reservation case fills both slots instead of using one of each. The walker requirement binds the system, so the walker case answers the old walk before the page is remapped, and the order in which the old answer carries a freed page is never driven.
 
-``make bench-faults`` runs the directed tests of the second review's cases (SR-1 to SR-6 of the design review) and the protocol models' cases against copies of the RTL, each with the fault that brings its case back, with assertions off. Every faulted run must end in BENCH FAIL and the same tests on the RTL in BENCH PASS.
+Sign-off's faults check plants each fault of the configuration in a copy of the project and requires the named testbench run to fail. The faults bring back the second review's cases (SR-1 to SR-6 of the design review) and the protocol models' cases, break the translation and freeze timing that the RTL's assertions check (four cycles from the registered request to the registered physical address, and one cycle from the registered fault flag to every PE clock gate and accumulator write enable), and plant a stuck-at, a transition and an address decoder fault in one macro model of each type for MBIST. Assertions stay on, so some faults are caught first by an RTL assertion, and the tests were also seen to catch them with assertions off.
 
 Protocol models
 ---------------

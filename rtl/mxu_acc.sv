@@ -364,6 +364,10 @@ module mxu_acc
   endproperty
   assert property (window_single);
 
+  // the freeze comes after the drain, so it never holds back a partial sum
+  assert property (@(posedge clk) disable iff (!rst_ni) freeze[N-1] |-> !write_valid)
+    else $error("partial sum at the write stage while frozen");
+
   // external read data
   mxu_icg u_xrd_gate (
     .clk     (clk),

@@ -161,6 +161,11 @@ module mxu_array
         busy_count <= busy_count - 4'd1;
     end
 
+    // a frozen row holds no row and no marker, so its stopped clocks lose nothing
+    assert property (@(posedge clk) disable iff (!rst_ni)
+      freeze[r] |-> !row_start && !switch_seen && busy_count == 4'd0)
+      else $error("row %0d frozen with work in it", r);
+
     for (genvar c = 0; c < N; c++) begin : g_col
       mxu_pe u_pe (
         .clk        (data_clk),

@@ -659,4 +659,12 @@ module mxu_fault #(
     !(state == SAVE && !(inflight_zero && st_xrd_idle)))
     else $error("save started with compute or store reads in flight");
 
+  // Each copy of the fault flag is registered with the save state and drives its PE row's clock gates
+  // and the accumulator write enable directly, so the array stops at the edge after the flag rises.
+  for (genvar i = 0; i < N; i++) begin : g_freeze_check
+    assert property (@(posedge clk) disable iff (!rst_ni)
+      freeze[i] == (state == SAVE || state == SAVE_DRAIN))
+      else $error("fault flag copy %0d out of step with the save state", i);
+  end
+
 endmodule

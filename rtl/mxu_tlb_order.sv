@@ -175,4 +175,15 @@ module mxu_tlb_order #(
       |-> $past(wake_valid && wake_walk == entry_walk[e]));
   end
 
+  // A lookup taken in one cycle is resolved in the third after it, and a hit then has its page in a
+  // register of this queue in the fourth, either the response register or its own entry while an older
+  // lookup still waits. A lookup that is not done at its resolve waits for a walk instead.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_latency
+    assert property (@(posedge clk) disable iff (!rst_ni)
+      $past(alloc && alloc_index == INDEX_W'(e), 4)
+      && !$past(resolve_valid && resolve_index == INDEX_W'(e) && !resolve_done)
+      |-> entry_done[e] || !entry_busy[e])
+      else $error("translation of entry %0d not registered four cycles after its request", e);
+  end
+
 endmodule

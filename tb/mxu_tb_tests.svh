@@ -123,6 +123,16 @@
       wait_done(tag, 40000);
     $display("shapes: %0d walks, %0d junk responses, peak %0d walks outstanding", u_walker.walks,
              u_walker.junk_sent, u_walker.peak_outstanding);
+
+    // 128 one-row tiles back to back, so that every entry of the write response table sees the bank change
+    for (int tag = 8'h40; tag < 8'hC0; tag++)
+      place_tile(tag, "m1k8", "m1k8", region(8'h40), 24'd256, region(8'h40) + 48'h80_0000,
+                 region(8'h40) + 48'hC0_0000 + 48'(32 * (tag - 8'h40)), 24'd32, 1'b0);
+    for (int tag = 8'h40; tag < 8'hC0; tag++)
+      submit(tag);
+    for (int tag = 8'h40; tag < 8'hC0; tag++)
+      wait_done(tag, 5000);
+    wait_not_busy(20);
   endtask
 
   // load, store and weight faults with reissue and abort
@@ -225,6 +235,42 @@
     set_page_fault(fault_va, 1'b0);
     reissue_tile(slot, status[15:8], epoch, "reissue after a weight fault");
     wait_done(8'h24, 20000);
+
+    faults_first_weights(epoch);
+  endtask
+
+  // the weight page of the first k-block faults twice, and each time its weight slot must be freed, so
+  // that a plain tile still finds one. The commands here are outside the model's verdict list.
+  task automatic faults_first_weights(input logic [7:0] epoch);
+    int slot;
+    logic [31:0] status;
+    logic [47:0] wgt_va;
+    bit accepted;
+
+    for (int tag = 8'h29; tag <= 8'h2A; tag++) begin
+      wgt_va = region(tag) + 48'h80_0000;
+      place_plain(tag, "m16k64");
+      set_page_fault(wgt_va, 1'b1);
+      submit(tag);
+      wait_slot(tag, 400, slot, status);
+      if (slot < 0)
+        break;
+      check_slot(tag, slot, status, 1'b0, 0, wgt_va, epoch);
+      if (tile_aw[tag] != 0)
+        fail($sformatf("tile %0d stored before its first weights translated", tag));
+      set_page_fault(wgt_va, 1'b0);
+      slot_command(slot, tag == 8'h29 ? ACTION_REISSUE : ACTION_ABORT, status[15:8], epoch, accepted);
+      if (!accepted)
+        fail($sformatf("command after a fault of the first weights of tile %0d rejected", tag));
+      else if (tag == 8'h29)
+        wait_done(tag, 20000);
+      else
+        tile_state[tag] = TILE_ABORTED;
+    end
+
+    place_plain(8'h2B, "m16k64");
+    submit(8'h2B);
+    wait_done(8'h2B, 20000);
   endtask
 
   // both slots full with a tile loading ahead, then a barrier tile
@@ -489,6 +535,110 @@
     u_memory.latency = 30;
   endtask
 
+  // pages of a tile, each once
+  task automatic tile_pages(input int tag, output logic [47:0] pages [$]);
+    logic [47:0] addresses [$];
+    bit seen [logic [35:0]];
+    for (int row = 0; row < tile_m[tag]; row++) begin
+      for (int beat = 0; beat < act_beats(tile_k[tag]); beat++)
+        addresses.push_back(act_beat_va(tag, row, beat));
+      addresses.push_back(out_row_va(tag, row));
+    end
+    for (int beat = 0; beat < wgt_beats(tile_k[tag]); beat++)
+      addresses.push_back(tile_wgt_va[tag] + 48'(32 * beat));
+    pages.delete();
+    foreach (addresses[i])
+      if (!seen.exists(addresses[i][47:12])) begin
+        seen[addresses[i][47:12]] = 1'b1;
+        pages.push_back({addresses[i][47:12], 12'h0});
+      end
+  endtask
+
+  // a tile of 33 pages with every walk held at the walker, so that the trackers fill up, then an
+  // invalidation of all entries: each walk then in flight must be dropped and walked again. A second
+  // invalidation after the tile, and the tile again, must walk every page once more.
+  task automatic registers_inv_walks();
+    logic [47:0] pages [$];
+    int walks_before [$];
+    int outstanding;
+    int steady;
+    int waited;
+    int in_flight;
+
+    place_strided(8'h6C, "m16k64", 24'd4096);
+    tile_pages(8'h6C, pages);
+    foreach (pages[i])
+      u_walker.held[pages[i][47:12]] = 1'b1;
+    submit(8'h6C);
+
+    // wait until no tracker is left for another walk
+    outstanding = 0;
+    steady = 0;
+    waited = 0;
+    while (steady < 100 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+      if (u_walker.current_outstanding() == outstanding)
+        steady++;
+      else begin
+        outstanding = u_walker.current_outstanding();
+        steady = 0;
+      end
+    end
+    if (outstanding < 14)
+      fail($sformatf("inv walks: only %0d walks in flight with every answer held", outstanding));
+
+    in_flight = 0;
+    foreach (pages[i]) begin
+      walks_before.push_back(walks_of(pages[i]));
+      in_flight += walks_of(pages[i]);
+    end
+    u_walker.invalidate(1'b1, '0);
+    reg_write(REG_TLB_INV, 32'h1);
+    wait_cycles(100);
+    foreach (pages[i])
+      u_walker.held[pages[i][47:12]] = 1'b0;
+    wait_inv_done();
+    wait_done(8'h6C, 20000);
+    foreach (pages[i])
+      if (walks_before[i] > 0 && walks_of(pages[i]) <= walks_before[i])
+        fail($sformatf("inv walks: page %h not walked again after its walk was in flight at the invalidation",
+                       pages[i]));
+
+    // the same pages again after a second invalidation
+    foreach (pages[i])
+      walks_before[i] = walks_of(pages[i]);
+    u_walker.invalidate(1'b1, '0);
+    reg_write(REG_TLB_INV, 32'h1);
+    wait_inv_done();
+    place_tile(8'h6D, "m16k64", "m16k64", tile_act_va[8'h6C], 24'd4096, tile_wgt_va[8'h6C], tile_out_va[8'h6C],
+               24'd4096, 1'b0);
+    submit(8'h6D);
+    wait_done(8'h6D, 20000);
+    foreach (pages[i])
+      if (walks_of(pages[i]) <= walks_before[i])
+        fail($sformatf("inv walks: page %h used after an invalidation of all entries without a walk", pages[i]));
+    $display("registers: inv walks, %0d of %0d pages in flight at the invalidation", in_flight, pages.size());
+  endtask
+
+  // five pages of one set, each holding a whole tile. Four fills leave all four in the ways and the fifth
+  // evicts only the oldest, so no page that the set still holds is walked twice.
+  task automatic registers_tlb_ways();
+    logic [35:0] base;
+    logic [47:0] page;
+    int rounds [13] = '{0, 1, 2, 3, 0, 1, 2, 3, 4, 1, 2, 3, 4};
+    base = region(8'h6E) >> 12;
+    foreach (rounds[i]) begin
+      page = {base ^ 36'(129 * rounds[i]), 12'h0};
+      place_tile(8'h6E, "m1k8", "m1k8", page, 24'd256, page + 48'h400, page + 48'h800, 24'd32, 1'b0);
+      submit(8'h6E);
+      wait_done(8'h6E, 5000);
+      if (walks_of(page) != 1)
+        fail($sformatf("tlb ways: page %h of set %h walked %0d times in round %0d", page,
+                       page[18:12] ^ page[25:19], walks_of(page), i));
+    end
+  endtask
+
   // registers and TLB invalidation
   task automatic test_registers();
     logic [31:0] data;
@@ -530,6 +680,9 @@
     wait_cycles(50);
     if (irq)
       fail("irq high with no cause");
+
+    // first in the run, so that every walk tracker takes its first pages here
+    registers_inv_walks();
 
     // stop holds admission
     reg_write(REG_CTRL, 32'h1);
@@ -614,6 +767,7 @@
     // the stale walk is held well past the drain, so inv_busy must wait for its answer
     remap_during_walk(8'h66, 400, 1'b1);
     registers_inv_drain();
+    registers_tlb_ways();
     wait_not_busy(8);
     expect_reg(REG_STATUS, 32'hF0F, 32'h0, "STATUS at the end");
   endtask
@@ -890,8 +1044,23 @@
     end while (!mbist[0] && polls < 400);
     if (!mbist[0])
       fail("MBIST never finished");
-    else if (!mbist[1] || mbist[23:2] != 0)
-      fail($sformatf("MBIST failed: status %h", mbist));
+    else if (!mbist[1] || mbist[23:2] != 0) begin
+      string groups [5] = '{"u_tlb.g_way", "u_abuf.g_mem", "u_wbuf.g_mem", "u_acc.g_mem", "u_fault.g_mem"};
+      int sizes [5] = '{4, 4, 2, 8, 4};
+      string names;
+      int index;
+
+      // fail bits in status order, named by macro instance
+      index = 2;
+      foreach (groups[g])
+        for (int i = 0; i < sizes[g]; i++) begin
+          if (mbist[index])
+            names = {names, $sformatf(" %s[%0d].u_ram.u_macro", groups[g], i)};
+          index++;
+        end
+      fail($sformatf("MBIST fails:%s%s (status %h)", names,
+                     !mbist[1] && $countones(mbist[23:2]) == 1 ? " only" : "", mbist));
+    end
     $display("tap: MBIST done after %0d status reads", polls);
     wait_done(8'h91, 20000);
 
