@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# one corner a session, so that each timing view has that corner's own delays
+# One corner a session: with several loaded, a view takes the slow corner's clock-to-output.
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
+set view [string tolower $corner]
 file mkdir $handoff_dir
 
 set lib_dir $platform/lib/NLDM
@@ -15,10 +16,14 @@ foreach vt {LVT RVT SLVT} {
 foreach macro $macro_masters {
     read_liberty $lib_dir/$macro.lib
 }
-read_db $flow_dir/6_final.odb
 
-# the constraints without the input driving cells, which would count the slow library's
-# buffer into every arc of the view; the common file is taken in where the mode file sources it
+# the layout after the ECO stage and its own extraction
+read_db $flow_dir/6_final.odb
+read_spef $flow_dir/5_eco.spef
+
+# The view's constraints are the functional mode's without the input driving cells, which
+# would put the slow library's buffer into every input arc. The common file is taken in where
+# the mode file sources it.
 proc sdc_lines {path} {
     set handle [open $path]
     set text [read $handle]
@@ -35,18 +40,21 @@ proc sdc_lines {path} {
     return $lines
 }
 
-set handoff_sdc $handoff_dir/mxu_view_[string tolower $corner].sdc
-set sdc_out [open $handoff_sdc w]
-puts $sdc_out [join [sdc_lines $::env(SDC_FILE)] \n]
-close $sdc_out
-read_sdc $handoff_sdc
-read_spef $flow_dir/5_route.spef
+set view_sdc $handoff_dir/mxu_view_$view.sdc
+set handle [open $view_sdc w]
+puts $handle [join [sdc_lines $::env(HANDOFF_SDC)] \n]
+close $handle
 
-write_timing_model -library_name mxu_[string tolower $corner] $handoff_dir/mxu_[string tolower $corner].lib
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 
+write_timing_model -library_name mxu_$view $handoff_dir/mxu_$view.lib
+
+# corner-free views, once
 if {$corner eq "SS"} {
-    write_abstract_lef $handoff_dir/mxu.lef
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/mxu.lef
     write_verilog $handoff_dir/mxu.v
-    file copy -force $flow_dir/5_route.spef $handoff_dir/mxu.spef
+    file copy -force $flow_dir/5_eco.spef $handoff_dir/mxu.spef
     file copy -force $flow_dir/6_final.gds $handoff_dir/mxu.gds
 }

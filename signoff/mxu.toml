@@ -1,4 +1,4 @@
-include = ["signoff/mxu.limits.toml", "signoff/power_sources.toml", "signoff/power_window.toml", "signoff/faults_mbist.toml", "signoff/faults_review.toml"]
+include = ["signoff/mxu.limits.toml", "signoff/power_sources.toml", "signoff/power_window.toml", "signoff/faults_mbist.toml", "signoff/faults_review.toml", "signoff/views.toml"]
 design = "design.json"
 patience = 3
 
