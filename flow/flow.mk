@@ -134,6 +134,9 @@ final: $(FLOW_DIR)/6_final.odb
 doc/layout.png: $(FLOW_DIR)/6_final.odb
 	cp $(FLOW_DIR)/layout.png $@
 
+doc/placed.png: $(FLOW_DIR)/4_place.odb flow/placed_picture.py
+	$(PYTHON_EXE) flow/placed_picture.py --def $(FLOW_DIR)/4_place.def $(addprefix --lef ,$(LEF_FILES)) $@
+
 # feed points for the drop analysis, on the M9 straps under each bump
 power-sources: $(FLOW_DIR)/3_power.odb
 	SOURCES_DEF=$(FLOW_DIR)/3_power.def SOURCES_BUMPS=$(FLOW_DIR)/reports/bumps.rpt \
