@@ -31,11 +31,17 @@ proc functional_hold_slack {cell} {
     return $slack
 }
 
+# Setup is summed up in the at-speed mode, with scan_en low as functional sign-off holds it; shift
+# runs at 10 ns. Hold keeps scan_en free, so that it covers the shift paths too.
 proc slack_summary {file} {
     set summary [open $file w]
+    set_case_analysis 0 [get_ports scan_en]
     foreach scene {slow fast} {
         puts $summary "${scene}_wns_ps [format %.1f [sta::worst_slack -max -scene $scene]]"
         puts $summary "${scene}_tns_ps [format %.1f [sta::total_negative_slack -max -scene $scene]]"
+    }
+    unset_case_analysis [get_ports scan_en]
+    foreach scene {slow fast} {
         puts $summary "${scene}_hold_wns_ps [format %.1f [sta::worst_slack -min -scene $scene]]"
     }
     close $summary
