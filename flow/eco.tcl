@@ -99,6 +99,10 @@ dict for {name cell} $early_cells {
     if {![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
     set upper_net [[$leaf_buffer findITerm A] getNet]
     if {$upper_net eq "NULL" || [$upper_net getSigType] ne "CLOCK"} continue
+    # a register far from the upper driver would see a clock slew over the typical-corner limit
+    lassign [[[$upper_net getFirstOutput] getInst] getLocation] driver_x driver_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $early_clock_reach * [$block getDbUnitsPerMicron]} continue
     $clock_pin disconnect
     $clock_pin connect $upper_net
     lappend early_clocks [get_full_name $cell]

@@ -61,6 +61,7 @@ set route_setup_margin 5
 set eco_setup_margin 3
 set eco_hold_margin 2
 set early_launch_slack 40
+set early_clock_reach 40
 set late_capture_slack 25
 set route_layer_adjustment 0.25
 set route_time_limit 2400
