@@ -22,3 +22,6 @@ eco-04,2026-12-22,ef9cfac RTL with this flow,6_final (GDS) after 5_eco,-0.3,-0.3
 eco-05,2026-12-22,ef9cfac RTL with this flow,6_final (GDS) after 5_eco,-5.7,-7.3,3.8,,0,,75,a buffer back on four input ports in the ECO stage; whole sign-off final-05 (eco-04.rst)
 flow-13,2026-12-23,ef9cfac RTL; port budgets restated against the tree in the flow,6_final (GDS) after 5_eco,-10.8,,,,0,,75,flow times outputs as sign-off does; functional SS from the flow's one-corner timer on its own extraction; eight write-select ends and m_axi_arvalid miss (flow-13-port-alignment.rst)
 flow-14,2026-12-23,ef9cfac RTL; flow-13 with m_axi_wready in the middle of the write-data pins,6_final (GDS) after 5_eco,+2.9,0,2.9,,0,,75,sign-off slack check slack-j passes all 48 timing items; correlation with the flow in runs/timing-correlation.tsv (flow-13-port-alignment.rst)
+flow-15,2026-12-23,8e984d0 (ECO summary with scan_en low),6_final (GDS) after 5_eco,+0.9,0,3.4,,0,,75,rebuild from scratch; final DEF byte-identical to flow-14; the flow's own slow WNS is now the at-speed one (ci-01.rst)
+final-06,2026-12-23,b1513bd on flow-14,whole sign-off stopped in faults,+2.9,0,2.9,,0,,75,every finished check passed but clocks: one clock pin at 66.2 ps slew at TT against 60 (signoff-06.rst)
+flow-16,2026-12-23,7545947 (early clocks within 40 um of the upper driver),6_final (GDS) after 5_eco,+0.9,0,3.4,,0,,75,ECO stage again on the route of flow-14; 16 early clocks instead of 18; whole sign-off final-07
