@@ -1,7 +1,7 @@
 Sastamala-MXU integration notes
 ===============================
 
-The block ``mxu`` is delivered as one hardened macro of 229.824 x 177.390 um with its origin at the lower-left corner of the die, and a core of 227.664 x 175.230 um inset by 1.08 um. ``make handoff`` builds its views from the routed database into ``build/flow/mxu/handoff/``. The figures in these notes come from flow run eco-05 (RTL of commit ef9cfac), the project's own target checks on that layout, and sign-off run final-05 on the same layout. The design is not signed off, and the open items are listed under Known limitations.
+The block ``mxu`` is delivered as one hardened macro of 229.824 x 177.390 um with its origin at the lower-left corner of the die, and a core of 227.664 x 175.230 um inset by 1.08 um. ``make handoff`` builds its views from the routed database into ``build/flow/mxu/handoff/``. The figures in these notes come from flow run flow-14 (RTL of commit ef9cfac), the project's own target checks on that layout, and sign-off run final-06 on the same layout. The design is not signed off, and the open items are listed under Known limitations.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ The block ``mxu`` is delivered as one hardened macro of 229.824 x 177.390 um wit
 Pins
 ----
 
-Every signal pin sits on an edge of the die, on M4 on the west edge and on M5 on the north and south edges. The east edge has no pins. The positions below are the span that each group takes along its edge in the DEF of flow run eco-05, and the abstract gives each pin.
+Every signal pin sits on an edge of the die, on M4 on the west edge and on M5 on the north and south edges. The east edge has no pins. The positions below are the span that each group takes along its edge in the DEF of flow run flow-14, and the abstract gives each pin.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ Every signal pin sits on an edge of the die, on M4 on the west edge and on M5 on
      - ``rst_n`` within one ``clk`` period
      - ``rst_n`` within 10 ns
 
-A budget is the share of the period that lies outside the block, for inputs and outputs alike. At 1.5 GHz the AXI4 port leaves 233 ps inside the block and takes 433 ps outside it. Budgets have a minimum of zero, so hold is met inside the block with no help from the top. The constraints assume that a ``BUFx4_ASAP7_75t_R`` drives each input and that each output carries 10 fF. The budgets of ``clk`` and ``hclk`` ports count from the mean clock arrival at the block's port registers, and those of the TAP from the ``tck`` pin. ``rst_n`` and ``trst_n`` have no budget and are bounded instead (specification, Timing exceptions). ``ahb_htrans[0]`` is not connected inside the block, because the slave serves SEQ and NONSEQ alike, and the pin placer left it at the corner.
+A budget is the share of the period that lies outside the block, for inputs and outputs alike. At 1.5 GHz the AXI4 port leaves 233 ps inside the block and takes 433 ps outside it. Budgets have a minimum of zero, so hold is met inside the block with no help from the top. The constraints assume that a ``BUFx4_ASAP7_75t_R`` drives each input and that each output carries 10 fF. The budgets of ``clk`` and ``hclk`` ports count from the mean clock arrival at the block's port registers, and those of the TAP from the ``tck`` pin. ``rst_n`` and ``trst_n`` have no budget and are bounded instead (specification, Timing exceptions). ``ahb_htrans[0]`` is not connected inside the block, because the slave serves SEQ and NONSEQ alike, and the pin placer left it at the corner. ``m_axi_wready`` is placed at x 172.7 in the middle of the ``m_axi_wdata`` pins, because it drives eight copies of the write slots' select register that lie along them. ``m_axi_wdata[191]`` stands apart at x 102.5, west of the other data pins (x 118.8 to 210.8).
 
 Clocks
 ------
@@ -109,7 +109,7 @@ Clocks
    * - clock
      - period in ``func``
      - period in ``shift``
-     - mean arrival at the port registers at SS, TT and FF
+     - clock arrival that the port budgets count from, at SS, TT and FF
    * - ``clk``
      - 666 ps (1.5 GHz)
      - 10 ns
@@ -117,13 +117,13 @@ Clocks
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - 10 ns
-     - 163, 120 and 95 ps
+     - 117, 86 and 68 ps
    * - ``tck``
      - 20 ns (50 MHz)
      - 20 ns
-     - 174, 126 and 99 ps
+     - 0, the ``tck`` pin
 
-The three clocks are asynchronous to each other, every crossing inside the block passes through synchronizers or handshakes, and the top needs no balancing between them. Within one clock the budgets count from the arrival listed above, so the top must balance the registers on its side of an interface against it, which is the block's insertion delay from its clock pin (sign-off run final-05). The ``clk`` port registers lie within 29.4 ps of their mean at SS. The constraints carry 20 ps of setup and 8 ps of hold uncertainty on every clock.
+The three clocks are asynchronous to each other, every crossing inside the block passes through synchronizers or handshakes, and the top needs no balancing between them. Within one clock the budgets count from the arrival listed above, so the top must balance the registers on its side of an interface against it. For ``clk`` and ``hclk`` it is the arrival at the port register nearest the mean of the block's port registers, which is the block's insertion delay from its clock pin (timing reports of sign-off run final-06). The ``clk`` port registers lay within 29.4 ps of their mean at SS, and the TAP's port registers at a mean of 174, 126 and 99 ps at SS, TT and FF, in sign-off run final-05 on flow run eco-05. The constraints carry 20 ps of setup and 8 ps of hold uncertainty on every clock.
 
 Resets
 ------
@@ -159,7 +159,7 @@ Test
 Scan
 ~~~~
 
-Scan uses mux-D flops in 17 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz on ``clk`` and ``hclk`` with ``scan_en`` and ``test_mode`` high. Each flop feeds the next scan input from its inverted output, so a chain of odd length inverts from end to end. The chain order is the one in the handed-off netlist, and every chain shifted correctly in a simulation of the routed netlist of flow run eco-05 (own target checks). The TAP and the synchronizers' flops are not scanned.
+Scan uses mux-D flops in 17 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz on ``clk`` and ``hclk`` with ``scan_en`` and ``test_mode`` high. Each flop feeds the next scan input from its inverted output, so a chain of odd length inverts from end to end. The chain order is the one in the handed-off netlist, and every chain shifted correctly in a simulation of the routed netlist of flow run flow-14 (own target checks). The TAP and the synchronizers' flops are not scanned.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ When the run ends, every TLB entry is invalidated and every walk in flight is ma
      - 8 (accumulators)
      - 5,127
 
-One sequencer sweeps a 256-word address space twice, one operation a cycle, and the 128-word macros idle through the upper half of each sweep, so every macro type finishes in the same run. The count is 2 x 10 x 256 = 5,120 operation cycles and seven more for the start, the clear of the fail bits, the gap between the two data backgrounds, three cycles that drain the last compares and the finish. A run takes 3.42 us at 1.5 GHz, about 171 ``tck`` periods at 50 MHz. The request crosses into ``clk`` through a two-stage synchronizer and the status back into ``tck`` through another, so ``done`` reads 1 about 175 ``tck`` cycles after Update-DR. The testbench's ``tap`` run passes MBIST through the TAP on the routed netlist of flow run eco-05 (own target checks).
+One sequencer sweeps a 256-word address space twice, one operation a cycle, and the 128-word macros idle through the upper half of each sweep, so every macro type finishes in the same run. The count is 2 x 10 x 256 = 5,120 operation cycles and seven more for the start, the clear of the fail bits, the gap between the two data backgrounds, three cycles that drain the last compares and the finish. A run takes 3.42 us at 1.5 GHz, about 171 ``tck`` periods at 50 MHz. The request crosses into ``clk`` through a two-stage synchronizer and the status back into ``tck`` through another, so ``done`` reads 1 about 175 ``tck`` cycles after Update-DR. On the routed netlist of flow run flow-14, a testbench that drives the block's ports alone passes all 42 of its TAP and MBIST checks without delays and with the layout's delays at SS and at FF. Each MBIST run reads 0x000003 (``done`` and ``pass``) at the seventh status read, 4.3 us after the start, and the only timing check violations are at the first stages of synchronizers (own target checks on flow run flow-14).
 
 Power
 -----
@@ -267,7 +267,7 @@ The block has one supply, VDD and VSS. Its supply pins are the M9 straps, 2.0 um
 Power figures
 ~~~~~~~~~~~~~
 
-The figures below come from simulations of the routed netlist of flow run eco-05 with its extracted parasitics at the typical corner (run record Own target checks on flow run eco-05). The ratios are the standard cells' power against the standard cells' power at full load, as the specification's targets state. The SRAMs count 3.0 mW when accessed every cycle and 0.2 mW when disabled, and in between by their mean access rate in the window, because their Liberty views give about the same power whatever the access.
+The figures below come from simulations of the routed netlist of flow run flow-14 with its extracted parasitics at the typical corner (run record Own target checks on flow run flow-14). The ratios are the standard cells' power against the standard cells' power at full load, as the specification's targets state. The SRAMs count 3.0 mW when accessed every cycle and 0.2 mW when disabled, and in between by their mean access rate in the window, because their Liberty views give about the same power whatever the access.
 
 .. list-table::
    :header-rows: 1
@@ -282,30 +282,30 @@ The figures below come from simulations of the routed netlist of flow run eco-05
    * - full load (``workload``)
      - 33.6 to 11,313.0
      - 16,936
-     - 52.27 mW
+     - 52.32 mW
      - 21.20 mW (27.3%)
      -
    * - idle (``idle``)
      - 33.0 to 2,031.0
      - 3,000
-     - 5.31 mW
+     - 5.49 mW
      - 4.40 mW (0.0%)
-     - 10.16%, at most 15%
+     - 10.49%, at most 15%
    * - frozen on a fault (``frozen``)
      - 640.4 to 728.3
      - 131
-     - 20.23 mW
+     - 20.46 mW
      - 31.25 mW (43.6%)
-     - 38.71%, at most 45%
+     - 39.10%, at most 45%
 
 The frozen window covers the save and the next tile's loads and lasts only 131 cycles, so its ratio rests on a short sample.
 
 IR drop
 ~~~~~~~
 
-``doc/ir_map_vdd.png`` and ``doc/ir_map_vss.png`` show the static drop of each rail in bins of 2 um, blue for none and red at the worst node, with the macros drawn in black. They are drawn by ``make ir-map`` from the voltage tables of sign-off run final-05. The window is the 1,024-cycle step of the workload from 9,581.4 to 10,263.4 ns, the step with the hottest 50 um tile in the power profile of flow run flow-10 (``doc/ir_profile.png``). The profile was not taken again on flow run eco-05.
+``doc/ir_map_vdd.png`` and ``doc/ir_map_vss.png`` show the static drop of each rail in bins of 2 um, blue for none and red at the worst node, with the macros drawn in black. They are drawn by ``make ir-map`` from the voltage tables of sign-off run final-05 on flow run eco-05, and the figures below are those of sign-off run final-06 on flow run flow-14. The window is the 1,024-cycle step of the workload from 9,581.4 to 10,263.4 ns, the step with the hottest 50 um tile in the power profile of flow run flow-14 (``doc/ir_profile.png``), the same step that the earlier profile of flow run flow-10 gave.
 
-In that window sign-off's power check counts 177.1 mW at the typical corner, 52.5 mW of standard cells and 124.6 mW of macros by their Liberty power. By the specification's count by access rate the macros draw 21.2 mW averaged over the whole workload, so the drop rests on several times the SRAM power that the specification counts. It is on the safe side, though it remains an estimate. Sign-off holds each rail to 2.4% at the workload's power, which is the specification's 3% at 1.25 times that power.
+In that window sign-off's power check counts 177.0 mW at the typical corner, 52.5 mW of standard cells and 124.6 mW of macros by their Liberty power. By the specification's count by access rate the macros draw 21.2 mW averaged over the whole workload, so the drop rests on several times the SRAM power that the specification counts. It is on the safe side, though it remains an estimate. Sign-off holds each rail to 2.4% at the workload's power, which is the specification's 3% at 1.25 times that power.
 
 .. list-table::
    :header-rows: 1
@@ -316,15 +316,15 @@ In that window sign-off's power check counts 177.1 mW at the typical corner, 52.
      - where
      - worst over the array region
    * - VDD
-     - 9.93 mV, 1.42%
-     - (183.7, 141.2) um, beside the top of the east macro column
-     - 3.31 mV, 0.47%
+     - 9.39 mV, 1.34%
+     - (183.7, 140.7) um, beside the top of the east macro column
+     - 3.38 mV, 0.48%
    * - VSS
-     - 9.12 mV, 1.30%
-     - (45.8, 145.8) um, beside the top of the west macro column
-     - 3.64 mV, 0.52%
+     - 10.97 mV, 1.57%
+     - (168.0, 165.2) um, at a clock buffer just above the east accumulator pair
+     - 3.21 mV, 0.46%
 
-The drops of the block and of its parent levels add, and the 3% limit holds for their sum. At 1.25 times the workload's power the block's own grid takes 1.42% x 1.25 = 1.77% on VDD and 1.30% x 1.25 = 1.63% on VSS, so the bumps, the package and any grid above M9 may drop at most 1.23% on VDD and 1.37% on VSS at that power.
+The drops of the block and of its parent levels add, and the 3% limit holds for their sum. At 1.25 times the workload's power the block's own grid takes 1.34% x 1.25 = 1.68% on VDD and 1.57% x 1.25 = 1.96% on VSS, so the bumps, the package and any grid above M9 may drop at most 1.32% on VDD and 1.04% on VSS at that power.
 
 Macro views
 -----------
@@ -334,12 +334,11 @@ The ASAP7 SRAM macros have typical views only. Their Liberty is used at every co
 Known limitations
 -----------------
 
-- The design is not signed off. Sign-off run final-05 ended SIGNOFF FAIL with two checks open. Setup at SS misses by 5.7 ps on 3 of 54,527 endpoints (total -7.3 ps), from ``m_axi_wready`` into the write slots' select, through the input buffer that the electrical check needs. Until it is closed the top must deliver ``m_axi_wready`` 5.7 ps earlier than its budget at SS. The run's record check failed because the project's table of recorded sign-off figures still held an earlier layout's figures, which only another whole run with recording can fix.
+- The design is not signed off. Sign-off run final-06 on flow run flow-14 was stopped in its faults check after its clock check had failed, so it gave no verdict and did not judge the faults and record checks. The clock check failed in both modes on clock slew at TT, 66.2 ps against a limit of 60 ps at one of 26,621 register clock pins (``u_abuf.g_stage[1].row_q[0]``). The ECO stage clocks that register from its clock gate's net, 81 um away. Setup, hold and pulse width pass at that pin. Every other check of the run passed, setup at SS with +2.9 ps (``m_axi_wready`` into the write slots' select) and hold at FF with +2.9 ps.
 - The routed netlist's own equivalence proof against the RTL stayed undecided on the scan-replaced registers. The synthesized netlist is proved equal to the RTL, and sign-off proves the routed netlist equal to the synthesized one.
 - The timing views leave out the block's exceptions that use ``-through`` or ``-to``, which are the bounds between clocks, so they can be tighter than the block's own sign-off.
 - Timing through the macros, power and IR drop rest on typical-only SRAM views and are estimates (Macro views).
-- The IR window was chosen on the power profile of flow run flow-10 and was not profiled again on the layout of flow run eco-05.
 - The ``hclk`` scan chain holds 306 flops against 1,634 or 1,635 in each ``clk`` chain, because no chain changes clock. The ``clk`` chains set the shift time.
 - No sign-off mode times the capture cycle or the change of ``scan_en`` between shift and capture. The layout flow times ``scan_en`` at 40% of the engine period, far tighter than a 100 MHz test needs.
 - MBIST overwrites a tile that is already running, so the host starts it only with the engine idle and both slots empty.
-- The flow counts an output port's reference register at its early clock arrival where sign-off counts it at its late one, about 45 ps apart at SS, so the flow's own worst slack lies on AXI outputs that sign-off passes. Sign-off's figures are the ones to use.
+- The layout flow and sign-off take different port registers of the same mean clock arrival as the reference of the output budgets, so the flow reads some AXI outputs up to 3.5 ps worse than sign-off (flow run flow-14 against sign-off's slack check ``slack-j``). Sign-off's figures are the ones to use.

@@ -246,7 +246,7 @@ IEEE 1149.1 requires an asynchronous TRST that works with TCK stopped, so the TA
 Modes
 -----
 
-``func`` runs all three clocks at speed. ``shift`` is full-scan shift at 100 MHz on ``clk`` and ``hclk`` with ``scan_en`` and ``test_mode`` held at 1. Scan uses mux-D flops in 17 chains, 16 on ``clk`` and one on ``hclk``, so no chain changes clock. Chains of one clock are balanced within 10%. The ``hclk`` chain holds every ``hclk`` scan flop and stays shorter than the others, because balancing it with them would need a chain that changes clock. In flow run eco-05 the ``clk`` chains hold 1,634 or 1,635 flops (within 0.1%) and the ``hclk`` chain 306, so loading or unloading the chains takes 1,635 shift cycles, 16.35 us at the shift mode's 10 ns period on both clocks. Clock gates pass the clock while ``scan_en`` or ``test_mode`` is high, and at least 95% of the flops sit behind a clock gate. The TAP is not scanned.
+``func`` runs all three clocks at speed. ``shift`` is full-scan shift at 100 MHz on ``clk`` and ``hclk`` with ``scan_en`` and ``test_mode`` held at 1. Scan uses mux-D flops in 17 chains, 16 on ``clk`` and one on ``hclk``, so no chain changes clock. Chains of one clock are balanced within 10%. The ``hclk`` chain holds every ``hclk`` scan flop and stays shorter than the others, because balancing it with them would need a chain that changes clock. In flow run flow-14 the ``clk`` chains hold 1,634 or 1,635 flops (within 0.1%) and the ``hclk`` chain 306, so loading or unloading the chains takes 1,635 shift cycles, 16.35 us at the shift mode's 10 ns period on both clocks. Clock gates pass the clock while ``scan_en`` or ``test_mode`` is high, and at least 95% of the flops sit behind a clock gate. The TAP is not scanned.
 
 MBIST runs March C- on every macro at speed on ``clk``, with the elements ``{w0}``, ``up(r0,w1)``, ``up(r1,w0)``, ``down(r0,w1)``, ``down(r1,w0)`` and ``{r0}``, which make ten operations per word. One sequencer drives all 22 macros in parallel through their wrappers with one operation per cycle. It sweeps a 256-word address space twice, first with a solid data background and then with 0x5555_5555_5555_5555, and the 128-word macros skip the upper half of each sweep. Each read is compared in the wrapper in the next cycle, and a mismatch sets the macro's sticky fail bit. The algorithm detects stuck-at, transition and address decoder faults, and unlinked inversion and idempotent coupling faults between words. Coupling between the bits of one word is covered only as far as the two backgrounds reach.
 
@@ -355,9 +355,9 @@ The outline is a rectangle near 1.3:1 at 62% starting utilization, counting stan
      - about 207 x 159 um
      - 229.824 x 177.390 um, 40,768.5 um2
 
-The cell count is that of the synthesis of flow run eco-05 and the area that of its floorplan report. The first estimate gave every cell the same small area, but the netlist's 26,621 registers are nearly a third of its cells at 0.29 um2 each and take more than half of the cell area, while the other cells average 0.11 um2. So the cells average 0.16 um2 and the core came out 22% larger than estimated. The core is rounded up to whole sites (0.054 um) and rows (0.27 um), which gives 61.95% utilization and 1.30:1, and the die adds four rows (1.08 um) on each side. About 29,200 um2 remain outside the macros for 14,001 um2 of cells, 48% on average. The scan swap, the clock tree, repair and the ECO stage then raise the standard cells to 112,152 of 18,461 um2 in the routed layout (sign-off run final-05).
+The cell count is that of the synthesis of flow run flow-14 without its 22 macros, and the area that of its floorplan report. The first estimate gave every cell the same small area, but the netlist's 26,621 registers are nearly a third of its cells at 0.29 um2 each and take more than half of the cell area, while the other cells average 0.11 um2. So the cells average 0.16 um2 and the core came out 22% larger than estimated. The core is rounded up to whole sites (0.054 um) and rows (0.27 um), which gives 61.95% utilization and 1.30:1, and the die adds four rows (1.08 um) on each side. About 29,200 um2 remain outside the macros for 14,001 um2 of cells, 48% on average. The scan swap, the clock tree, repair and the ECO stage then raise the standard cells to 110,856 of 18,332 um2 in the routed layout of flow run flow-14, without fillers and tap cells (a session of the layout tool on its final database).
 
-Every macro has its pins on one vertical edge on M4, the west edge as drawn. Macros are placed in back-to-back pairs, the west one as drawn (R0) and the east one mirrored (MY), so both face their pins outward into a channel and no row is lost between the two. Each macro's y is a multiple of 2.16 um, the least common multiple of the row height and the M4 track pitch, because off that grid the router finds no access point on the pins. The columns start 2.0 um (the halo) above the core and leave at least 4.32 um between pairs. The positions below are in die coordinates from the floorplan report of flow run eco-05.
+Every macro has its pins on one vertical edge on M4, the west edge as drawn. Macros are placed in back-to-back pairs, the west one as drawn (R0) and the east one mirrored (MY), so both face their pins outward into a channel and no row is lost between the two. Each macro's y is a multiple of 2.16 um, the least common multiple of the row height and the M4 track pitch, because off that grid the router finds no access point on the pins. The columns start 2.0 um (the halo) above the core and leave at least 4.32 um between pairs. The positions below are in die coordinates from the floorplan report of flow run flow-14.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +469,7 @@ The macro plan needs a core of at least 201.8 x 155.2 um. Across, that is two ed
 
 Only the macros are fixed. The bands, strips and channels hold no macro and no fence, and timing-driven placement puts the logic next to the pins and macros that it serves. The west column stands within 2 um of its first estimate. The accumulator row and the east column moved east and north with the larger outline, and the array region between them grew from about 96 x 87 um to 122.8 x 106.5 um (13,082 um2). It is the space between the macro columns above the south band and below the accumulator row, less a 10 um channel along each macro edge.
 
-The plan gave the PE array about 55% local density in a region of 8,400 um2, and the floorplan check first held it to 60%. The array region is held to at most 65% at placement instead, and measures 63.7% in the placement of flow run flow-14 (64.2% in eco-05). With cells of 0.16 um2 the netlist fills the free area outside the macro halos at about 62.5% on average, the least density that the placer could reach (run record Placement: density of the array region), so the array region could only be sparser if the channels were packed denser. Where that was tried, two points of density tripled the negative slack. The density costs neither routing nor supply: global routing ends with no overflow and detailed routing with no violation, and the static drop over the array region is at most 0.47% on VDD and 0.52% on VSS (sign-off run final-05, routing and IR drop passed).
+The plan gave the PE array about 55% local density in a region of 8,400 um2, and the floorplan check first held it to 60%. The array region is held to at most 65% at placement instead, and measures 63.7% in the placement of flow run flow-14 (64.2% in eco-05). With cells of 0.16 um2 the netlist fills the free area outside the macro halos at about 62.5% on average, the least density that the placer could reach (run record Placement: density of the array region), so the array region could only be sparser if the channels were packed denser. Where that was tried, two points of density tripled the negative slack. The density costs neither routing nor supply: global routing ends with no overflow and detailed routing with no violation, and the static drop over the array region is at most 0.48% on VDD and 0.46% on VSS (sign-off run final-06, routing and IR drop passed).
 
 AXI4 pins are on the north edge, descriptor and walker pins on the west, and AHB-Lite, TAP, interrupt, clock, reset, test and scan pins on the south. The east edge has none. The pins are on M4 on the west edge and on M5 on the north and south edges, and the pin placer spreads each group along its edge next to its registers. Signals route on M2 to M7, below the supply mesh on M8 and M9.
 
@@ -571,9 +571,9 @@ Budgets at the ports have a minimum of zero, so hold is met with no help from ou
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The constraints stand in one file for each mode, ``func`` and ``shift``, and both read a common file with the uncertainty, derates, port budget procedures and every path exception. A mode file holds only its clocks, its two case analyses and its port budgets. Sign-off run final-05 counts 16 exceptions: the twelve path exceptions of the common file, which apply in both modes, and the two case analyses of each mode. Each path exception starts at an asynchronous reset input or runs between two asynchronous clocks, and stands in a pair of a bound on the longest path with ``-ignore_clock_latency`` and a false path for hold. One engine period is 666 ps in ``func`` and 10 ns in ``shift``. None is a multicycle path and none is a false path between registers of one clock, so none needs a proof or a testbench assertion.
+The constraints stand in one file for each mode, ``func`` and ``shift``, and both read a common file with the uncertainty, derates, port budget procedures and every path exception. A mode file holds only its clocks, its two case analyses and its port budgets. The constraints that sign-off run final-06 read hold 16 exceptions: the twelve path exceptions of the common file, which apply in both modes, and the two case analyses of each mode. Each path exception starts at an asynchronous reset input or runs between two asynchronous clocks, and stands in a pair of a bound on the longest path with ``-ignore_clock_latency`` and a false path for hold. One engine period is 666 ps in ``func`` and 10 ns in ``shift``. None is a multicycle path and none is a false path between registers of one clock, so none needs a proof or a testbench assertion.
 
-The endpoint counts of the path exceptions come from the timing audit of sign-off run final-05 at SS, which counts them for each exception and mode. Summed over the twelve exceptions and both modes they give the 12,750 excepted endpoints that the run reports of 110,067 timed ones. Sign-off gives no count for a case analysis, so those rows give the timing endpoints in the port's fanout, counted in a one-corner (SS) session of the layout tool on the final database of flow run eco-05. The counts stand for each of the two exceptions of a pair.
+The endpoint counts of the path exceptions come from the timing audit of sign-off run final-06 at SS, which counts them for each exception and mode. Summed over the twelve exceptions and both modes they give 12,750 excepted endpoints. Sign-off run final-05 reported the same 12,750 of 110,067 timed endpoints, and final-06 was stopped before it wrote its totals. Sign-off gives no count for a case analysis, so those rows give the timing endpoints in the port's fanout, counted in a one-corner (SS) session of the layout tool on the final database of flow run flow-14. The counts stand for each of the two exceptions of a pair.
 
 .. list-table::
    :header-rows: 1
