@@ -303,7 +303,7 @@ The frozen window covers the save and the next tile's loads and lasts only 131 c
 IR drop
 ~~~~~~~
 
-``doc/ir_map_vdd.png`` and ``doc/ir_map_vss.png`` show the static drop of each rail in bins of 2 um, blue for none and red at the worst node, with the macros drawn in black. They are drawn by ``make ir-map`` from the voltage tables of sign-off run final-05 on flow run eco-05, and the figures below are those of sign-off run final-06 on flow run flow-14. The window is the 1,024-cycle step of the workload from 9,581.4 to 10,263.4 ns, the step with the hottest 50 um tile in the power profile of flow run flow-14 (``doc/ir_profile.png``), the same step that the earlier profile of flow run flow-10 gave.
+``doc/ir_map_vdd.png`` and ``doc/ir_map_vss.png`` show the static drop of each rail in bins of 2 um, blue for none and red at the worst node, with the macros drawn in black. They are drawn by ``make ir-map`` from the voltage tables of sign-off run final-07 on flow run flow-16, and the figures below are those of sign-off runs final-06 on flow run flow-14 and final-07 on flow-16, which agree to the 0.01 mV. The window is the 1,024-cycle step of the workload from 9,581.4 to 10,263.4 ns, the step with the hottest 50 um tile in the power profile of flow run flow-14 (``doc/ir_profile.png``), the same step that the earlier profile of flow run flow-10 gave.
 
 In that window sign-off's power check counts 177.0 mW at the typical corner, 52.5 mW of standard cells and 124.6 mW of macros by their Liberty power. By the specification's count by access rate the macros draw 21.2 mW averaged over the whole workload, so the drop rests on several times the SRAM power that the specification counts. It is on the safe side, though it remains an estimate. Sign-off holds each rail to 2.4% at the workload's power, which is the specification's 3% at 1.25 times that power.
 
@@ -334,7 +334,7 @@ The ASAP7 SRAM macros have typical views only. Their Liberty is used at every co
 Known limitations
 -----------------
 
-- The design is not signed off. Sign-off run final-06 on flow run flow-14 was stopped in its faults check after its clock check had failed, so it gave no verdict and did not judge the faults and record checks. The clock check failed in both modes on clock slew at TT, 66.2 ps against a limit of 60 ps at one of 26,621 register clock pins (``u_abuf.g_stage[1].row_q[0]``). The ECO stage clocks that register from its clock gate's net, 81 um away. Setup, hold and pulse width pass at that pin. Every other check of the run passed, setup at SS with +2.9 ps (``m_axi_wready`` into the write slots' select) and hold at FF with +2.9 ps.
+- The design is not signed off yet. Sign-off run final-06 on flow run flow-14 failed its clock check on clock slew at TT, 66.2 ps against a limit of 60 ps at one of 26,621 register clock pins (``u_abuf.g_stage[1].row_q[0]``), which the ECO stage had clocked from its clock gate's net 81 um away, and was stopped in its faults check. Flow run flow-16 keeps such moves within 40 um. Its whole sign-off run final-07 passed its timing, layout, power, IR, bench, coverage, mutant and gate-simulation checks (setup at SS +3.0 ps, hold at FF +3.4 ps); its clock, faults and record checks are in ``runs/signoff-07.rst``.
 - The routed netlist's own equivalence proof against the RTL stayed undecided on the scan-replaced registers. The synthesized netlist is proved equal to the RTL, and sign-off proves the routed netlist equal to the synthesized one.
 - The timing views leave out the block's exceptions that use ``-through`` or ``-to``, which are the bounds between clocks, so they can be tighter than the block's own sign-off.
 - Timing through the macros, power and IR drop rest on typical-only SRAM views and are estimates (Macro views).

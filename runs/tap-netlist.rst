@@ -126,3 +126,8 @@ test cannot force it.
 
 The interface specification has no table of the TAP instructions, so the test takes them from the
 integration notes. Only flow run ``mxu-r2`` was simulated. The closing layout has not been run.
+
+The same test ran on the routed netlist of flow run ``flow-16`` (``make check-tap-netlist
+CHECK_DB=build/flow/mxu-f16/6_final.odb CHECK_SPEF=build/flow/mxu-f16/5_eco.spef``): 42 of 42
+checks pass without delays and with the SS and FF SDF, and the only timing-check violations are
+at the first stages of synchronizers.
