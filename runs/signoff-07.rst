@@ -17,10 +17,20 @@ Whole sign-off run final-07 on flow run flow-16
    PASS  routing      6 of 6 items passed
    PASS  mutants      2 of 2 items passed
 
-24 checks had passed when this record was written: lock, rebuilt, size, placement, structure,
-design, grid, bench, equiv, coverage, crossings, LVS, electrical, parasitics, slack, corners, rtl,
-power, gate simulation, macros, IR drop, DRC, routing and mutants (frozen and antenna had nothing
-to judge). Setup at SS is +3.0 ps (``m_axi_wready`` into ``u_axi.u_w_slots.select[6]``), hold at
-FF +3.4 ps (``m_axi_awready`` into ``u_axi.u_aw_slots.select[1]``), shift +1,571 ps. The static
-drop is 1.34% on VDD and 1.57% on VSS in the profiled window. The clock, exception, constraint,
-sdc, goals, faults and record checks had not ended.
+It ended after 91 minutes in SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and
+record had nothing to judge (a recording run writes ``runs/signoff.csv`` and compares nothing).
+
+.. code-block:: text
+
+   PASS  clocks       22 of 22 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  faults       25 of 25 items passed, 588 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, levels, record
+
+Setup at SS is +3.0 ps (``m_axi_wready`` into ``u_axi.u_w_slots.select[6]``), hold at FF +3.4 ps
+(``m_axi_awready`` into ``u_axi.u_aw_slots.select[1]``), shift +1,571 ps. The static drop is
+1.34% on VDD and 1.57% on VSS in the profiled window, with 177.0 mW in the window of which the
+macros' Liberty power is 124.6 mW. Cell area 18,332.4 um2, 110,067 timed endpoints of which
+12,750 are excepted by 16 exceptions. The clock slew that failed in ``final-06`` passes. No
+second whole run compared the recorded figures, and no release run was made.

@@ -1,14 +1,24 @@
 name,figure,value
-mxu,cell_area_um2,18854.2
-mxu,core_area_um2,39756.5
-mxu,die_area_um2,40629.9
-mxu,excepted_endpoints,13580
+mxu,bench_cycles,16936
+mxu,bench_first_ar_cycle,165
+mxu,bench_frozen_end_ns,1777.2
+mxu,bench_frozen_start_ns,134.9
+mxu,bench_idle_end_ns,2031
+mxu,bench_idle_start_ns,33
+mxu,bench_last_b_cycle,16936
+mxu,bench_mac_utilization_pct,96.74
+mxu,bench_workload_end_ns,11313
+mxu,bench_workload_start_ns,33.6
+mxu,cell_area_um2,18332.4
+mxu,core_area_um2,39893.6
+mxu,die_area_um2,40768.5
+mxu,excepted_endpoints,12750
 mxu,exceptions,16
-mxu,hold_slack_ns,0.007691
+mxu,hold_slack_ns,0.003363
 mxu,max_delays_ns,30.666
 mxu,period_ns,0.666
-mxu,power_mw,177.69
-mxu,setup_slack_ns,-0.010159
-mxu,synth_cells,84573
-mxu,timed_endpoints,110066
-mxu,wire_length_um,794370
+mxu,power_mw,177.045
+mxu,setup_slack_ns,0.003009
+mxu,synth_cells,85631
+mxu,timed_endpoints,110067
+mxu,wire_length_um,778605

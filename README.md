@@ -10,7 +10,7 @@ is one flat level, `mxu`, with 22 SRAM macros.
 |---|---|
 | ![placed layout](doc/placed.png) | ![routed layout](doc/layout.png) |
 
-The design is **not signed off** yet. The whole sign-off run `final-07` (`--record`) on flow run `flow-16` was still running when this was written: its 24 checks so far passed (every timing, layout, power, IR, bench, coverage, mutant and gate-simulation check), and its clock, exception, constraint, faults and record checks had not ended. `signoff/pending` is empty. The items still open are listed at the end.
+The design is **signed off** on flow run `flow-16`: the whole sign-off run `final-07` (commit 7545947 scripts and views, `--record`, which wrote `runs/signoff.csv`) ended SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and record (written, not compared, in a recording run) had nothing to judge. Release 1.0 has not been made: no release run on a clean checkout and no tag. `signoff/pending` is empty. The items still open are listed at the end.
 
 RTL freeze is declared at commit 10777b0. Later RTL changes need a reason from a report, a review or a
 failing test. One change has followed: the TLB holds `inv_busy` until the stale walks have answered, as the
@@ -29,10 +29,10 @@ run `flow-14`, whose clock tree and routing `flow-16` shares (its ECO stage move
 |---|---|---|---|
 | sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | bench `test=workload`, `final-07` |
 | bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs, coverage passed, mutants 28 of 30 and 20 of 20 (two survivors change only clock-gate activity) | `final-07` |
-| review cases, timing assertions, MBIST defects against faulted copies | every fault caught | 25 of 25 caught in a faults-only run on the same files; not yet judged in `final-07` | sign-off `faults`, `final-07` |
+| review cases, timing assertions, MBIST defects against faulted copies | every fault caught | 25 faults (14 review and protocol-model cases, 2 timing assertions, 9 MBIST defects), every one caught | sign-off `faults`, `final-07` |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | +3.0 ps worst at SS in `func` (`m_axi_wready` into the write select), +1,571 ps in `shift` | `final-07` |
 | hold at FF and SS, 8 ps uncertainty | no negative slack | +3.4 ps at FF, +23.4 ps at SS, both modes | `final-07` |
-| clock-pin slew at TT | at most 60 ps | not judged yet in `final-07` (66.2 ps at one pin in `final-06`, fixed in `flow-16`) | `final-07` |
+| clock-pin slew at TT | at most 60 ps | passed at every clock pin | `final-07` |
 | router violations, opens, shorts | none | 0 router violations, no open or short, DRC and LVS passed | `final-07` |
 | static IR drop at workload power (3% at 1.25 times) | at most 2.4% a rail | VDD 1.34%, VSS 1.57% (0.48% and 0.46% over the array) in the profiled window (step 14, 9,581 to 10,263 ns) | `final-07` |
 | IR window | chosen from a power profile by time window and 50 um tile | the 1,024-cycle step with the hottest tile (9.71 mW, 16.0% over its mean); `doc/ir_profile.png`, `doc/ir_profile.csv` | `make ir-profile` on `flow-14`, `runs/targets-flow14.rst` |
@@ -105,7 +105,6 @@ Closed:
 
 Open:
 
-- the whole sign-off run `final-07` had not ended when this was written;
 - release 1.0: no release run on a clean checkout and no tag `v1.0`; a rebuild and a whole run with the
   faults check take about two hours, which did not fit after `final-07`;
 - `.ci/run` ran once on a clean checkout with an empty HOME and failed its route check after 1,480 s on
