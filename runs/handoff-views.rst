@@ -104,3 +104,9 @@ Liberty against the layout (every arc within 0.8 ps at SS and FF), the netlist r
 instances, nets and ports equal to the DEF pass. ``netlist_signoff_def`` failed there, because
 the slack check alone reads the database and not the DEF; it is judged against the whole
 sign-off run on that layout.
+
+On flow run ``flow-16``, against the whole sign-off run ``final-07``, ``make check-handoff`` passed
+every item: the LEF checks, the Liberty against the layout (within 0.8 ps at SS and FF), the
+netlist read (110,876 cells, 22 macros), the netlist equal to the DEF that sign-off read (sha256
+a4de46d02612) in its 393,535 instances and 117,300 nets, and each mode's SDC equal to what
+sign-off read.
