@@ -7,7 +7,7 @@ with exit 2 after 1,480 s (24.7 minutes).
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside a clean clone, so nothing was compared)
    PASS  design       14 of 14 items passed, 11 s
    PASS  bench        17 of 17 items passed, 151 s
    PASS  coverage     3 of 3 items passed, 159 s
