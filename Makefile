@@ -8,6 +8,8 @@ include model/model.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+# --release for the release bars, --record to write the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all bench function early equiv equiv-final ci signoff
@@ -41,8 +43,9 @@ ci: function ci-flow final early flow-check flow-check-bad equiv
 
 # the whole sign-off on a layout rebuilt from this checkout, then the project's own checks
 signoff: final handoff doc/layout.png
-	$(SIGNOFF) run signoff/mxu.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/mxu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) checks check-handoff CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(FLOW_DIR)/5_eco.spef
+	$(MAKE) port-clocks timing-correlation PORT_CLOCKS_RUN=build/signoff/mxu CORRELATION_RUN=build/signoff/mxu
 
 # the static drop of each rail as a picture, from the sign-off's voltage tables; the box is the array region
 IR_DIR ?= build/signoff/mxu/ir

@@ -271,3 +271,19 @@ timing-correlation: $(FLOW_DIR)/6_final.odb checks/timing_correlation.tcl
 	done
 	awk -F'\t' 'FNR > 1 { d = $$6 < 0 ? -$$6 : $$6; n++; if (d <= 2) ok++ } END { printf "%d of %d endpoints within 2 ps\n", ok, n }' \
 	  $(CORRELATION_DIR)/SS.tsv $(CORRELATION_DIR)/FF.tsv
+
+# clock arrivals at the ports' registers and the budgets' reference register, one corner a session,
+# on sign-off's extraction of the layout
+PORT_CLOCKS_RUN ?= build/signoff/mxu
+PORT_CLOCKS_DIR ?= build/port-clocks
+.PHONY: port-clocks
+port-clocks: $(FLOW_DIR)/6_final.odb checks/port_clocks.tcl checks/corner_session.tcl
+	@mkdir -p $(PORT_CLOCKS_DIR)
+	for corner in SS TT FF; do \
+	  CORNER=$$corner CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(PORT_CLOCKS_RUN)/parasitics/$$corner.spef \
+	    CHECK_OUT=$(PORT_CLOCKS_DIR)/$$corner.tsv SDC_FILE=$(CHECK_SDC) FLOW_DIR=$(PORT_CLOCKS_DIR)/$$corner DONT_USE_CELLS= \
+	    $(LAYOUT_RUN) checks/port_clocks.tcl > $(PORT_CLOCKS_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(PORT_CLOCKS_DIR)/$$corner.log; exit 1; }; \
+	done
+	{ head -1 $(PORT_CLOCKS_DIR)/SS.tsv; for corner in SS TT FF; do tail -n +2 $(PORT_CLOCKS_DIR)/$$corner.tsv; done; } > $(PORT_CLOCKS_DIR)/all.tsv
+	cat $(PORT_CLOCKS_DIR)/all.tsv

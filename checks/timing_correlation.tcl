@@ -1,27 +1,12 @@
-source flow/common.tcl
+source [file join [file dirname [info script]] corner_session.tcl]
 
 # one corner a session, as sign-off times it
 set corner $::env(CORNER)
 set signoff_dir $::env(SIGNOFF_TIMING)
 set facts $signoff_dir/func/$corner/sta.tsv
-foreach file [list $::env(CHECK_DB) $::env(CHECK_SPEF) $facts] {
-    if {![file exists $file]} { error "missing $file" }
-}
-set tag [dict get {SS SS FF FF} $corner]
-set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]] end]
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] end]
-    }
-}
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-}
-read_db $::env(CHECK_DB)
-read_spef $::env(CHECK_SPEF)
-set ::clock_tree_built 1
-read_constraints
+if {![file exists $facts]} { error "missing $facts" }
+if {$corner ni {SS FF}} { error "the correlation covers SS and FF, not $corner" }
+open_corner_session $corner $::env(CHECK_DB) $::env(CHECK_SPEF)
 
 # sign-off's worst endpoints of each check
 set worst {max {} min {}}

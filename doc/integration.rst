@@ -123,7 +123,42 @@ Clocks
      - 20 ns
      - 0, the ``tck`` pin
 
-The three clocks are asynchronous to each other, every crossing inside the block passes through synchronizers or handshakes, and the top needs no balancing between them. Within one clock the budgets count from the arrival listed above, so the top must balance the registers on its side of an interface against it. For ``clk`` and ``hclk`` it is the arrival at the port register nearest the mean of the block's port registers, which is the block's insertion delay from its clock pin (timing reports of sign-off run final-06). The ``clk`` port registers lay within 29.4 ps of their mean at SS, and the TAP's port registers at a mean of 174, 126 and 99 ps at SS, TT and FF, in sign-off run final-05 on flow run eco-05. The constraints carry 20 ps of setup and 8 ps of hold uncertainty on every clock.
+The three clocks are asynchronous to each other, every crossing inside the block passes through synchronizers or handshakes, and the top needs no balancing between them. Within one clock the budgets count from the arrival listed above, so the top must balance the registers on its side of an interface against it. For ``clk`` and ``hclk`` it is the latency, midway between early and late, of the register nearest the mean latency of all the clock's registers (macros and clock gates left out), which is the block's insertion delay from its clock pin; each corner picks its own reference register, as sign-off times one corner at a time. The registers behind each port group lie around that arrival as follows (``runs/port-clocks.tsv``, written by ``make port-clocks`` on flow run flow-16 with the extraction of sign-off run final-07; minimum, mean and maximum at SS):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 34
+
+   * - ports
+     - clock
+     - registers
+     - latency at SS, ps
+   * - AXI4 (``m_axi_*``)
+     - ``clk``
+     - 960
+     - 342.4, 347.5, 378.8
+   * - descriptor (``desc_*``)
+     - ``clk``
+     - 388
+     - 343.5, 353.2, 358.8
+   * - walker (``ptw_*``)
+     - ``clk``
+     - 157
+     - 350.4, 360.1, 367.2
+   * - AHB (``ahb_*``, ``irq``)
+     - ``hclk``
+     - 265
+     - 115.2, 117.0, 118.7
+   * - TAP inputs (``tms``, ``tdi``)
+     - ``tck`` rising
+     - 9
+     - 161.8, 163.4, 164.3
+   * - TAP output (``tdo``)
+     - ``tck`` falling
+     - 1
+     - 164.5
+
+All 26,194 ``clk`` registers lie between 242.8 and 387.6 ps at SS around the mean of 348.5 ps; the early end are the registers that the ECO stage clocks ahead of their gate on purpose. The TAP's budgets count from the ``tck`` pin, so the top sees its port registers about 163 ps (SS), 118 ps (TT) and 93 ps (FF) after its own ``tck`` edge, and the ``tdo`` register changes on the falling edge of ``tck``. The constraints carry 20 ps of setup and 8 ps of hold uncertainty on every clock.
 
 Resets
 ------

@@ -66,6 +66,33 @@ Clocks, resets and test
      - 17
      - chain outputs, stitched by the flow (0 in the RTL)
 
+Test access port
+~~~~~~~~~~~~~~~~
+
+The TAP's controller, its 4-bit instruction register, BYPASS and IDCODE follow IEEE 1149.1. The instruction register captures 0101 in Capture-IR, and Test-Logic-Reset, entered by five ``tck`` cycles with ``tms`` high or by ``trst_n``, selects IDCODE. The block has no boundary-scan register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - instruction
+     - opcode
+     - data register between ``tdi`` and ``tdo``
+   * - IDCODE
+     - 0001
+     - 32 bits, captures 0x1A5C_0001
+   * - MBIST_CTRL
+     - 1000
+     - 1 bit; a 1 in it at Update-DR starts an MBIST run of all 22 macros
+   * - MBIST_STATUS
+     - 1001
+     - 24 bits, captured in Capture-DR: ``done`` in bit 0, ``pass`` in bit 1, and a fail bit a macro in bits 23:2 (TLB ways 0 to 3, activation macros 0 to 3, weight macros 0 and 1, accumulator macros 0 to 7, save macros 0 to 3)
+   * - BYPASS
+     - every other opcode, 1111, 0000 and 0010 among them
+     - 1 bit, captures 0
+
+An MBIST run overwrites the buffers, accumulators and save slots, holds ``desc_ready`` low and ends with every TLB entry invalidated, so the host starts it only with ``STATUS.busy`` clear and both save slots empty. Entering Test-Logic-Reset or asserting ``trst_n`` stops a run and leaves ``done`` low.
+
 Descriptor port
 ~~~~~~~~~~~~~~~
 

@@ -56,10 +56,12 @@ side.
     make ci          # the checks that CI runs: sign-off's function checks, flow, constraints, equivalence
     make final       # the flow from RTL to GDS in build/flow/mxu
     make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/mxu/handoff
-    make signoff     # the whole sign-off on a fresh layout, then the project's own checks
+    make signoff     # the whole sign-off on a fresh layout, then the project's own checks and tables
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8   # the release run on a clean checkout
     make model       # the two Murphi protocol models (outside CI; Debian package rumur)
     make equiv-final # the routed netlist against the RTL (outside CI; undecided so far)
     make timing-correlation CORRELATION_RUN=build/signoff/NAME   # the flow's slack beside sign-off's
+    make port-clocks PORT_CLOCKS_RUN=build/signoff/NAME          # clock arrivals behind each port group
 
 `make ci` is the test command; `.ci/run` installs what it uses and calls it.
 
