@@ -91,7 +91,7 @@ The TAP's controller, its 4-bit instruction register, BYPASS and IDCODE follow I
      - every other opcode, 1111, 0000 and 0010 among them
      - 1 bit, captures 0
 
-An MBIST run overwrites the buffers, accumulators and save slots, holds ``desc_ready`` low and ends with every TLB entry invalidated, so the host starts it only with ``STATUS.busy`` clear and both save slots empty. Entering Test-Logic-Reset or asserting ``trst_n`` stops a run and leaves ``done`` low.
+A host reads MBIST_STATUS until ``done`` is 1 and then once more, and takes the second word, because the 24 status bits cross into ``tck`` through a synchronizer each and one capture can show ``done`` before the other bits. An MBIST run overwrites the buffers, accumulators and save slots, holds ``desc_ready`` low and ends with every TLB entry invalidated, so the host starts it only with ``STATUS.busy`` clear and both save slots empty. Entering Test-Logic-Reset or asserting ``trst_n`` stops a run and leaves ``done`` low.
 
 Descriptor port
 ~~~~~~~~~~~~~~~

@@ -21,3 +21,7 @@ holds at 0. The setup row that had covered it had just left ``signoff/pending``.
 takes setup with ``scan_en`` low (commit 8e984d0); the route check on the summary of a rebuild
 (flow run ``flow-15``) then passed. The steps after the route check (the early sign-off, the
 floorplan checks and the equivalence proof) did not run, and CI was not run end to end again.
+
+The CI service then ran ``.ci/run`` on the landing of commit a5c6fb7 (which carries that fix) and
+reported a pass in 1,860 s (31 minutes), half a minute over the aim of 30 minutes. It keeps no log of
+a run that passed, so no step times of that run are recorded here.

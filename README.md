@@ -121,6 +121,7 @@ Open:
 
 Also noted and left as they are: the timing views leave out exceptions with `-through` or `-to`; MBIST
 overwrites a tile that is already running, so the host starts it only with the engine idle; a host must
-discard slot commands prepared before `hresetn`, since `EPOCH` restarts at 0; a host that reads
-`MBIST_STATUS` in the `tck` cycle where `done` rises could see `done` before `pass`, since they cross
-through separate synchronizers (found by reasoning, not seen in a run).
+discard slot commands prepared before `hresetn`, since `EPOCH` restarts at 0; a capture of
+`MBIST_STATUS` in the `tck` cycle where `done` arrives could show `done` before `pass` and the fail bits,
+since each bit has its own synchronizer (found by reasoning, not seen in a run), so the interface has the
+host read the word once more after `done` and take the second read.
