@@ -1,11 +1,19 @@
 #!/usr/bin/env bash
-# equivalence of a netlist of the flow against the RTL
+# equivalence of a netlist of the flow against the RTL, or register by register against an earlier netlist
 # usage: tools/equiv.sh NETLIST STAGES_DIR WORK_DIR
+#        tools/equiv.sh --against GOLDEN_NETLIST NETLIST WORK_DIR
 set -euo pipefail
 
-netlist=$1
-stages=$2
-work=$3
+golden=
+if [[ $1 == --against ]]; then
+  golden=$2
+  netlist=$3
+  work=$4
+else
+  netlist=$1
+  stages=$2
+  work=$3
+fi
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 lib_dir=$platform/lib/NLDM
 threads=${THREADS:-8}
@@ -38,17 +46,11 @@ for lib in "${libs[@]}"; do
   fi
   liberty+=("in/lib/$name")
 done
+libs_yaml=$(printf "'%s', " "${liberty[@]}")
 
-# reference without the scan outputs, which the RTL ties low
-lib_args=()
-for lib in "${liberty[@]}"; do
-  lib_args+=(--lib "$work/$lib")
-done
-gatesyn ref --top mxu "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" \
-  --findings "$work/findings.txt" ${RTL_FILES} > "$work/ref.log" 2>&1
-
-# candidate without the scan outputs
-python3 - "$netlist" "$work/in/net.v" <<'EOF'
+# a copy without the scan outputs, which the RTL ties low
+without_scan_out() {
+  python3 - "$1" "$2" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 top = re.search(r'module\s+mxu\s*\((.*?)\);', text, re.S)
@@ -57,11 +59,42 @@ ports = [p for p in ports if not re.fullmatch(r'(output\s+(wire\s+)?(\[[^\]]*\]\
 text = text[:top.start(1)] + ', '.join(ports) + text[top.end(1):]
 text = re.sub(r'\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;', r'wire \1scan_out;', text)
 open(sys.argv[2], 'w').write(text)
-EOF
+PY
+}
+without_scan_out "$netlist" "$work/in/net.v"
 
+# against an earlier netlist, whose register names the flow keeps
+if [[ -n $golden ]]; then
+  without_scan_out "$golden" "$work/in/golden.v"
+  cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/golden.v']
+  - ['in/net.v']
+verilog_design1_top: 'mxu'
+verilog_design2_top: 'mxu'
+liberty_files: [${libs_yaml%, }]
+registers: paired
+clock: [clk, hclk, tck]
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+threads: $threads
+budget_wall_s: ${EQUIV_WALL_S:-2400}
+report_json: report.json
+log_file: equiv.log
+EOF
+  cd "$work"
+  exec eqcheck --config job.yaml
+fi
+
+# against the RTL, with the synthesis stages as hints
+lib_args=()
+for lib in "${liberty[@]}"; do
+  lib_args+=(--lib "$work/$lib")
+done
+gatesyn ref --top mxu "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" \
+  --findings "$work/findings.txt" ${RTL_FILES} > "$work/ref.log" 2>&1
 cp -r "$stages" "$work/in/stages"
 
-libs_yaml=$(printf "'%s', " "${liberty[@]}")
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
