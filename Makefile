@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all bench function early equiv equiv-final ci signoff
+.PHONY: all bench function early equiv equiv-final equiv-final-bad ci signoff
 
 all: final
 
@@ -34,12 +34,21 @@ export EQUIV_WALL_S
 equiv: synth
 	bash tools/equiv.sh $(NETLIST) $(SYNTH_DIR)/stages build/equiv
 
-# The routed netlist against the RTL, outside CI. It stays undecided on the scan-replaced
-# registers, and sign-off proves the routed netlist against the synthesized one.
-equiv-final: final
-	bash tools/equiv.sh $(FLOW_DIR)/6_final.v $(SYNTH_DIR)/stages build/equiv-final
+# The routed netlist register by register against the synthesized one, which equiv proves
+# against the RTL. The bad case swaps one gate of a copy and must end in a difference (exit 1).
+equiv-final: final equiv
+	bash tools/equiv.sh --against $(NETLIST) $(FLOW_DIR)/6_final.v build/equiv-final
 
-ci: function ci-flow final early flow-check flow-check-bad equiv
+equiv-final-bad: final
+	@mkdir -p build/equiv-final-bad-input
+	awk '!done && /^ *AND2x2_ASAP7_75t_R / { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); done = 1 } { print }' \
+	  $(FLOW_DIR)/6_final.v > build/equiv-final-bad-input/6_final.v
+	! cmp -s $(FLOW_DIR)/6_final.v build/equiv-final-bad-input/6_final.v
+	status=0; bash tools/equiv.sh --against $(NETLIST) build/equiv-final-bad-input/6_final.v build/equiv-final-bad \
+	  > build/equiv-final-bad-input/result.log 2>&1 || status=$$?; \
+	tail -1 build/equiv-final-bad-input/result.log; test $$status -eq 1
+
+ci: function ci-flow final early flow-check flow-check-bad equiv equiv-final equiv-final-bad
 
 # the whole sign-off on a layout rebuilt from this checkout, then the project's own checks
 signoff: final handoff doc/layout.png

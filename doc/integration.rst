@@ -370,7 +370,7 @@ Known limitations
 -----------------
 
 - Sign-off run final-06 on flow run flow-14 failed its clock check on clock slew at TT, 66.2 ps against a limit of 60 ps at one of 26,621 register clock pins (``u_abuf.g_stage[1].row_q[0]``), which the ECO stage had clocked from its clock gate's net 81 um away. Flow run flow-16 keeps such moves within 40 um, and its whole sign-off run final-07 ended SIGNOFF PASS (setup at SS +3.0 ps, hold at FF +3.4 ps). Release 1.0, a release run on a clean checkout, has not been made.
-- The routed netlist's own equivalence proof against the RTL stayed undecided on the scan-replaced registers. The synthesized netlist is proved equal to the RTL, and sign-off proves the routed netlist equal to the synthesized one.
+- The routed netlist is proved equal to the RTL in two steps, the synthesized netlist against the RTL and the routed netlist against the synthesized one register by register, both with ``scan_en`` and ``test_mode`` held at 0 and without checks for glitches on clocks and resets. A direct proof of the routed netlist against the RTL stayed undecided.
 - The timing views leave out the block's exceptions that use ``-through`` or ``-to``, which are the bounds between clocks, so they can be tighter than the block's own sign-off.
 - Timing through the macros, power and IR drop rest on typical-only SRAM views and are estimates (Macro views).
 - The ``hclk`` scan chain holds 306 flops against 1,634 or 1,635 in each ``clk`` chain, because no chain changes clock. The ``clk`` chains set the shift time.

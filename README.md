@@ -53,13 +53,13 @@ side.
 
 ## Use
 
-    make ci          # the checks that CI runs: sign-off's function checks, flow, constraints, equivalence
+    make ci          # the checks that CI runs: sign-off's function checks, flow, constraints, equivalence of both netlists
     make final       # the flow from RTL to GDS in build/flow/mxu
     make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/mxu/handoff
     make signoff     # the whole sign-off on a fresh layout, then the project's own checks and tables
     make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8   # the release run on a clean checkout
     make model       # the two Murphi protocol models (outside CI; Debian package rumur)
-    make equiv-final # the routed netlist against the RTL (outside CI; undecided so far)
+    make equiv-final # the routed netlist register by register against the synthesized one, which make equiv proves
     make timing-correlation CORRELATION_RUN=build/signoff/NAME   # the flow's slack beside sign-off's
     make port-clocks PORT_CLOCKS_RUN=build/signoff/NAME          # clock arrivals behind each port group
 
@@ -99,6 +99,8 @@ Closed:
   at most 65% at placement (63.7%), routing with no router violation, DRC, LVS, grid and the static IR drop;
 - the specification, interface, integration notes and review table in `doc/`, with the exceptions listed
   and each second-review case shown by a directed test and a planted fault;
+- equivalence in CI: the synthesized netlist against the RTL and the routed netlist against the
+  synthesized one register by register (`make equiv equiv-final`, each shown failing on a changed copy);
 - the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the LEF and Liberty committed and
   compared by sign-off, and checked against the layout by `make check-handoff`;
 - the project's own target checks on the routed layout: clock gating, SLVT share, utilization, scan shift,
@@ -112,8 +114,6 @@ Open:
 - `.ci/run` ran once on a clean checkout with an empty HOME and failed its route check after 1,480 s on
   `scan_en` paths that the at-speed summary now leaves out (`runs/ci-01.rst`); it has not been run end to
   end since;
-- the routed netlist's own equivalence proof against the RTL (`make equiv-final`) stays undecided; it is
-  outside CI, and sign-off's rtl and equiv checks prove the routed netlist;
 - two mutants survive that change only clock-gate activity (`mxu_tlb_order.sv:103`, the reset of a load-order
   entry's busy flag; `mxu_array.sv:96`, `valid_skew[0]` stuck at 1);
 - five output ports read 2.3 to 3.5 ps worse in the flow than in sign-off, because the two timers pick
