@@ -100,7 +100,8 @@ Closed:
 - the specification, interface, integration notes and review table in `doc/`, with the exceptions listed
   and each second-review case shown by a directed test and a planted fault;
 - equivalence in CI: the synthesized netlist against the RTL and the routed netlist against the
-  synthesized one register by register (`make equiv equiv-final`, each shown failing on a changed copy);
+  synthesized one register by register (`make equiv equiv-final`); on a copy with one gate changed the
+  second ends with a difference and the first stays undecided, which also fails;
 - the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the LEF and Liberty committed and
   compared by sign-off, and checked against the layout by `make check-handoff`;
 - the project's own target checks on the routed layout: clock gating, SLVT share, utilization, scan shift,
