@@ -9,8 +9,8 @@ TESTS=${TESTS:-"workload shapes faults slots late_fault registers reset_engine r
   review_cases"}
 PERIOD_NS=${PERIOD_NS:-0.666}
 
-if [ -z "${RTL_FILES:-}" ]; then
-  RTL_FILES="rtl/mxu_pkg.sv $(ls rtl/*.sv | grep -v 'rtl/mxu_pkg.sv') $(ls tb/macros/*.v tb/macros/*.sv 2>/dev/null)"
+if [ -z "${BENCH_RTL_FILES:-}" ]; then
+  BENCH_RTL_FILES="rtl/mxu_pkg.sv $(ls rtl/*.sv | grep -v 'rtl/mxu_pkg.sv') $(ls tb/macros/*.v tb/macros/*.sv 2>/dev/null)"
 fi
 BENCH_FILES="tb/mxu_tb_axi_memory.sv tb/mxu_tb_walker.sv tb/mxu_tb_ahb_master.sv tb/mxu_tb_tap_driver.sv
   tb/mxu_tb_desc_driver.sv tb/mxu_tb.sv"
@@ -29,7 +29,7 @@ endmodule
 EOF
 verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
   --top-module mxu_tb -Irtl -Itb --Mdir "$BUILD_DIR/obj" -o mxu_tb \
-  "$BUILD_DIR/cells.sv" $RTL_FILES $BENCH_FILES > "$BUILD_DIR/build.log" 2>&1
+  "$BUILD_DIR/cells.sv" $BENCH_RTL_FILES $BENCH_FILES > "$BUILD_DIR/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -40 "$BUILD_DIR/build.log"
   echo "bench build failed"
