@@ -1,7 +1,7 @@
 Sastamala-MXU integration notes
 ===============================
 
-The block ``mxu`` is delivered as one hardened macro of 229.824 x 177.390 um with its origin at the lower-left corner of the die, and a core of 227.664 x 175.230 um inset by 1.08 um. ``make handoff`` builds its views from the routed database into ``build/flow/mxu/handoff/``. The figures in these notes come from flow run flow-14 (RTL of commit ef9cfac), the project's own target checks on that layout, and sign-off run final-06 on the same layout. The block is signed off on flow run flow-16 by sign-off run final-07, and the open items are listed under Known limitations.
+The block ``mxu`` is delivered as one hardened macro of 229.824 x 177.390 um with its origin at the lower-left corner of the die, and a core of 227.664 x 175.230 um inset by 1.08 um. ``make handoff`` builds its views from the routed database into ``build/flow/mxu/handoff/``. The figures in these notes come from flow run flow-14 (RTL of commit ef9cfac), the project's own target checks on that layout, and sign-off run final-06 on the same layout. The block is signed off on flow run flow-16 by sign-off run final-07, and release 1.0 by the release run release-01, which rebuilt the same layout from a clean checkout and passed with the same figures. The open items are listed under Known limitations.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +369,7 @@ The ASAP7 SRAM macros have typical views only. Their Liberty is used at every co
 Known limitations
 -----------------
 
-- Sign-off run final-06 on flow run flow-14 failed its clock check on clock slew at TT, 66.2 ps against a limit of 60 ps at one of 26,621 register clock pins (``u_abuf.g_stage[1].row_q[0]``), which the ECO stage had clocked from its clock gate's net 81 um away. Flow run flow-16 keeps such moves within 40 um, and its whole sign-off run final-07 ended SIGNOFF PASS (setup at SS +3.0 ps, hold at FF +3.4 ps). Release 1.0, a release run on a clean checkout, has not been made.
+- Sign-off run final-06 on flow run flow-14 failed its clock check on clock slew at TT, 66.2 ps against a limit of 60 ps at one of 26,621 register clock pins (``u_abuf.g_stage[1].row_q[0]``), which the ECO stage had clocked from its clock gate's net 81 um away. Flow run flow-16 keeps such moves within 40 um, and its whole sign-off run final-07 ended SIGNOFF PASS (setup at SS +3.0 ps, hold at FF +3.4 ps). The release run release-01 on a clean checkout passed with the same figures.
 - The routed netlist is proved equal to the RTL in two steps, the synthesized netlist against the RTL and the routed netlist against the synthesized one register by register, both with ``scan_en`` and ``test_mode`` held at 0 and without checks for glitches on clocks and resets. A direct proof of the routed netlist against the RTL stayed undecided.
 - The timing views leave out the block's exceptions that use ``-through`` or ``-to``, which are the bounds between clocks, so they can be tighter than the block's own sign-off.
 - Timing through the macros, power and IR drop rest on typical-only SRAM views and are estimates (Macro views).

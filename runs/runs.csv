@@ -26,3 +26,4 @@ flow-15,2026-12-23,8e984d0 (ECO summary with scan_en low),6_final (GDS) after 5_
 final-06,2026-12-23,b1513bd on flow-14,whole sign-off stopped in faults,+2.9,0,2.9,,0,,75,every finished check passed but clocks: one clock pin at 66.2 ps slew at TT against 60 (signoff-06.rst)
 flow-16,2026-12-23,7545947 (early clocks within 40 um of the upper driver),6_final (GDS) after 5_eco,+0.9,0,3.4,,0,,75,ECO stage again on the route of flow-14; 16 early clocks instead of 18; whole sign-off final-07
 final-07,2026-12-23,7545947 on flow-16,whole sign-off with --record,+3.0,0,3.4,,0,18332,75,SIGNOFF PASS: 30 checks passed; runs/signoff.csv written (signoff-07.rst)
+release-01,2026-12-23,cd1ca90 clean checkout (flow rebuilt = flow-16),make signoff with --release,+3.0,0,3.4,,0,18332,75,SIGNOFF PASS at the release bars: 31 checks passed incl. record against final-07 (release-01.rst)

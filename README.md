@@ -10,7 +10,13 @@ is one flat level, `mxu`, with 22 SRAM macros.
 |---|---|
 | ![placed layout](doc/placed.png) | ![routed layout](doc/layout.png) |
 
-The design is **signed off** on flow run `flow-16`: the whole sign-off run `final-07` (commit 7545947 scripts and views, `--record`, which wrote `runs/signoff.csv`) ended SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and record (written, not compared, in a recording run) had nothing to judge. Release 1.0 has not been made: no release run on a clean checkout and no tag. `signoff/pending` is empty. The items still open are listed at the end.
+Release 1.0 is **signed off**. The release run `release-01` (`runs/release-01.rst`) rebuilt the layout from a
+clean checkout of commit cd1ca90 and ran `make signoff` with the release bars: SIGNOFF PASS, 31 checks passed
+(record among them, against the figures of `final-07` in `runs/signoff.csv`), frozen, antenna and levels had
+nothing to judge, and the project's own checks, hand-off checks and tables that follow passed. The rebuilt
+layout equals flow run `flow-16` byte for byte. Tag `v1.0` marks the commit that records it, which differs
+from cd1ca90 only in this README and the run records. `signoff/pending` is empty. The items still open are
+listed at the end.
 
 RTL freeze is declared at commit 10777b0. Later RTL changes need a reason from a report, a review or a
 failing test. One change has followed: the TLB holds `inv_busy` until the stale walks have answered, as the
@@ -21,30 +27,30 @@ the flow now takes from its settings.
 
 ## Targets and results
 
-The layout is flow run `flow-16` (scripts of commit 7545947, RTL of ef9cfac with assertions). Sign-off
-figures come from the whole run `final-07` on it, own-check figures from `runs/targets-flow14.rst` on flow
-run `flow-14`, whose clock tree and routing `flow-16` shares (its ECO stage moved two registers fewer).
+The layout is the one that release run `release-01` rebuilt from commit cd1ca90 (identical to flow run
+`flow-16`, RTL of ef9cfac with assertions). Sign-off figures come from `release-01`, and equal those of the
+whole run `final-07` on `flow-16`; own-check figures come from the checks that `make signoff` ran after it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | bench `test=workload`, `final-07` |
-| bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs, coverage passed, mutants 28 of 30 and 20 of 20 (two survivors change only clock-gate activity) | `final-07` |
-| review cases, timing assertions, MBIST defects against faulted copies | every fault caught | 25 faults (14 review and protocol-model cases, 2 timing assertions, 9 MBIST defects), every one caught | sign-off `faults`, `final-07` |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | +3.0 ps worst at SS in `func` (`m_axi_wready` into the write select), +1,571 ps in `shift` | `final-07` |
-| hold at FF and SS, 8 ps uncertainty | no negative slack | +3.4 ps at FF, +23.4 ps at SS, both modes | `final-07` |
-| clock-pin slew at TT | at most 60 ps | passed at every clock pin | `final-07` |
-| router violations, opens, shorts | none | 0 router violations, no open or short, DRC and LVS passed | `final-07` |
-| static IR drop at workload power (3% at 1.25 times) | at most 2.4% a rail | VDD 1.34%, VSS 1.57% (0.48% and 0.46% over the array) in the profiled window (step 14, 9,581 to 10,263 ns) | `final-07` |
+| sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | bench `test=workload`, `release-01` |
+| bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs, coverage passed, mutants 28 of 30 and 20 of 20 (two survivors change only clock-gate activity) | `release-01` |
+| review cases, timing assertions, MBIST defects against faulted copies | every fault caught | 25 faults (14 review and protocol-model cases, 2 timing assertions, 9 MBIST defects), every one caught | sign-off `faults`, `release-01` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | +3.0 ps worst at SS in `func` (`m_axi_wready` into the write select), +1,571 ps in `shift` | `release-01` |
+| hold at FF and SS, 8 ps uncertainty | no negative slack | +3.4 ps at FF, +23.4 ps at SS, both modes | `release-01` |
+| clock-pin slew at TT | at most 60 ps | passed at every clock pin | `release-01` |
+| router violations, opens, shorts | none | 0 router violations, no open or short, DRC and LVS passed | `release-01` |
+| static IR drop at workload power (3% at 1.25 times) | at most 2.4% a rail | VDD 1.34%, VSS 1.57% (0.48% and 0.46% over the array) in the profiled window (step 14, 9,581 to 10,263 ns) | `release-01` |
 | IR window | chosen from a power profile by time window and 50 um tile | the 1,024-cycle step with the hottest tile (9.71 mW, 16.0% over its mean); `doc/ir_profile.png`, `doc/ir_profile.csv` | `make ir-profile` on `flow-14`, `runs/targets-flow14.rst` |
-| clock gating | at least 95% of flops | 99.42% of 26,621 | own check, `flow-14` |
-| SLVT cells | at most 35% | 16.75% of 110,856 | own check, `flow-14` |
-| idle standard-cell power | at most 15% of full load | 10.49% | own check, `flow-14` |
-| frozen with save and next loads | at most 45% of full load | 39.10% (131-cycle save window) | own check, `flow-14` |
+| clock gating | at least 95% of flops | 99.42% of 26,621 | own check, `release-01` |
+| SLVT cells | at most 35% | 16.76% of 110,854 | own check, `release-01` |
+| idle standard-cell power | at most 15% of full load | 10.49% | own check, `release-01` |
+| frozen with save and next loads | at most 45% of full load | 39.10% (131-cycle save window) | own check, `release-01` |
 | memory enables | none idle, none unused at full load | 0 idle, 0 unused of 101,592 | own check on the RTL |
-| scan | every chain shifts on the netlist | 17 of 17 | own check, `flow-14` |
-| MBIST and TAP on the final netlist | pass | 42 of 42 checks without delays and with the layout's delays at SS and FF | own check, `flow-14`, `runs/tap-netlist.rst` |
-| starting utilization, outline | 62%, about 1.3:1, die 40,768 to 40,769 um2 | 61.95%, core 1.30:1, die 40,768.5 um2 | floorplan check, `final-07` goals |
-| flow against sign-off | within 2 ps on the worst ends | 107 of 120 within 2 ps, every register end within 1.5 ps, five outputs 2.3 to 3.5 ps pessimistic | `runs/timing-correlation.tsv`, `flow-14` against `slack-j` |
+| scan | every chain shifts on the netlist | 17 of 17 | own check, `release-01` |
+| MBIST and TAP on the final netlist | pass | 42 of 42 checks without delays and with the layout's delays at SS and FF | own check, `release-01`; `runs/tap-netlist.rst` |
+| starting utilization, outline | 62%, about 1.3:1, die 40,768 to 40,769 um2 | 61.95%, core 1.30:1, die 40,768.5 um2 | floorplan check and goals, `release-01` |
+| flow against sign-off | within 2 ps on the worst ends | 107 of 120 within 2 ps, every register end within 1.5 ps, five outputs 2.3 to 3.5 ps pessimistic | `runs/timing-correlation.tsv` (`flow-14` against `slack-j`); 107 of 120 again in `release-01` |
 
 Power figures rest on typical-only SRAM views and are estimates. Sign-off's power and IR checks count the
 macros' Liberty power (124.6 mW in the window), where the specification and the own power checks count the
@@ -89,6 +95,8 @@ sign-off's own checks use open tools.
 
 Closed:
 
+- release 1.0: the release run `release-01` on a clean checkout, SIGNOFF PASS at the release bars, with
+  `make signoff` reproducing every figure of `final-07`, and the tag `v1.0`;
 - the RTL of every unit at N = 8, and the self-checking bench of twelve runs, passing on the RTL and, in
   the sign-off's gate simulation, on the synthesized and routed netlists;
 - coverage, mutants (28 of 30 and 20 of 20) and the faults that sign-off plants: the review cases, the
@@ -110,11 +118,9 @@ Closed:
 
 Open:
 
-- release 1.0: no release run on a clean checkout and no tag `v1.0`; a rebuild and a whole run with the
-  faults check take about two hours, which did not fit after `final-07`;
-- `.ci/run` ran once on a clean checkout with an empty HOME and failed its route check after 1,480 s on
-  `scan_en` paths that the at-speed summary now leaves out (`runs/ci-01.rst`); it has not been run end to
-  end since;
+- `.ci/run` passed on the CI service's run of commit a5c6fb7 in 1,860 s, half a minute over the aim of 30
+  minutes (`runs/ci-01.rst`); the routed-netlist proof and its bad case added since take about 20 s more, and
+  have not yet run in CI;
 - two mutants survive that change only clock-gate activity (`mxu_tlb_order.sv:103`, the reset of a load-order
   entry's busy flag; `mxu_array.sv:96`, `valid_skew[0]` stuck at 1);
 - five output ports read 2.3 to 3.5 ps worse in the flow than in sign-off, because the two timers pick
