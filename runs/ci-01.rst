@@ -25,3 +25,9 @@ floorplan checks and the equivalence proof) did not run, and CI was not run end 
 The CI service then ran ``.ci/run`` on the landing of commit a5c6fb7 (which carries that fix) and
 reported a pass in 1,860 s (31 minutes), half a minute over the aim of 30 minutes. It keeps no log of
 a run that passed, so no step times of that run are recorded here.
+
+``.ci/run`` then ran end to end on a clean clone of commit eae4e0f (tag ``v1.0``) with an empty HOME,
+beside nothing else, and passed in 1,994 s (33.2 minutes), including the new equivalence steps: the
+synthesized netlist against the RTL (EQUIVALENT), the routed netlist against the synthesized one
+(EQUIVALENT, 12 s) and its changed copy (NOT-EQUIVALENT, as required). That is 3.2 minutes over the
+aim of 30 minutes.

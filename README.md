@@ -118,9 +118,8 @@ Closed:
 
 Open:
 
-- `.ci/run` passed on the CI service's run of commit a5c6fb7 in 1,860 s, half a minute over the aim of 30
-  minutes (`runs/ci-01.rst`); the routed-netlist proof and its bad case added since take about 20 s more, and
-  have not yet run in CI;
+- CI time: `.ci/run` passed end to end on a clean clone of `v1.0` with an empty HOME in 1,994 s, 3.2
+  minutes over the aim of 30 minutes (`runs/ci-01.rst`);
 - two mutants survive that change only clock-gate activity (`mxu_tlb_order.sv:103`, the reset of a load-order
   entry's busy flag; `mxu_array.sv:96`, `valid_skew[0]` stuck at 1);
 - five output ports read 2.3 to 3.5 ps worse in the flow than in sign-off, because the two timers pick
