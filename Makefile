@@ -5,6 +5,7 @@ include flow/flow.mk
 include model/model.mk
 -include checks/checks.mk
 -include checks/handoff.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
