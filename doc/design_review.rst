@@ -117,3 +117,43 @@ The plan was reviewed against the requirements before any design work, and again
      - high
      - Commands carry the ``EPOCH`` count of engine resets, kept in the ``hclk`` domain, and a command in the crossing when ``rst_n`` asserts is dropped and flagged.
      - ``test=reset_engine`` (same slot and ``seq`` across the reset), ``test=faults``, both protocol models
+
+ECO 1: coherent MBIST status
+----------------------------
+
+The change of release 1.1 was reviewed against the requirements, the 1.0 RTL of the TAP, MBIST and synchronizer, and sign-off's frozen, crossings and equivalence checks. Each row below is a failing case of the ECO plan as it stood, with the fix in the ECO and what covers it. The ECO's testbench, mutants and faults are built from the patched copy of the sources (``make eco1-src``), and its sign-off configuration is ``mxu_eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-01
+     - A run ends and a ``tck`` edge samples ``done``. The host stops ``tck``, ``rst_n`` alone clears ``done``, ``pass`` and ``fail``, and ``tck`` restarts. The status register then sees the synchronized ``done`` for the first time and loads the cleared word, so a good memory reads ``done`` 1 and ``pass`` 0.
+     - high
+     - ``rst_n`` leaves the result word alone. The engine clears only ``done`` on ``rst_n`` and on a start, and changes ``pass`` and ``fail`` only on the edge that sets ``done``, so the word that the TAP loads is the last finished run's.
+     - ``test=tap`` of the ECO testbench (``rst_n`` pulsed with ``tck`` stopped between the synchronizer's first sample and the load). A copy of the ECO RTL whose ``rst_n`` clears the word fails that run (reads 0x000001 where the finished run gives 0x000003).
+   * - ECO-02
+     - With ``test_mode`` high the result register's clock gate is open, so it loads ``done`` 1 and the live fail bits on every ``clk`` edge. A poll never sees ``done`` rise, or reads a word from the middle of a run.
+     - high
+     - The result register holds by its own enable (``phase == PhaseFinish``, neither reset nor start), not only by its clock gate.
+     - ``test=tap`` (a run with ``test_mode`` high and ``scan_en`` low: no read shows ``done`` before the run can have ended, and the last read is the finished word). The TAP's own shift clock gates also open in test mode, so the testbench loads the instruction and starts the run with ``test_mode`` low.
+   * - ECO-03
+     - The 1.0 layout is filled. Legalizing new cells moves neighbours and removes fillers, and the data register's capture logic is rewired, so a frozen table that excepts only the dropped synchronizer flops fails its placement item.
+     - high
+     - The cells to remove and add come from a difference of the two synthesized netlists by function. The ECO script removes the 48 dropped registers and the 112 cells that only they used, places the new cells on free sites with every 1.0 cell held, and the frozen table excepts exactly the removed cells.
+     - sign-off ``frozen`` (ports, pins, pin order, outline and placement kept; 0 cells moved) and ``equiv`` in runs eco1-c and eco1-01
+   * - ECO-04
+     - A status read is an IR scan and a 24-bit DR scan of about 40 ``tck`` periods, so a read on every cycle is impossible and the 1.0 fault is hit only by chance. The bench script compiles the RTL folder, so the ECO's faults would test the 1.0 TAP.
+     - medium
+     - The testbench sweeps the first read over one poll period (39 runs, one ``tck`` apart) with a synchronizer model in which each changed bit resolves a cycle late at random, and the RTL assertion ``status_matches_result`` checks the status register at every ``tck`` edge. Every fault of ``mxu_eco1`` rebuilds the patched copy, and the 1.0 result path is a planted fault.
+     - ``test=tap`` and the fault ``status_path_of_1_0`` (the 1.0 TAP and MBIST put back into the copy); the 1.0 RTL with the ECO testbench fails ``test=tap`` with an early ``done``
+   * - ECO-05
+     - New flops hang on an existing ``tck`` leaf and feed the data register behind its clock gate, and the script went from routing to GDS with no timing step, where 1.0 needed hold repair and a legalization that the frozen placement now forbids.
+     - medium
+     - The new cells are sized and buffered with the 1.0 layout held, hold is checked on every changed register input before routing (with delay buffers on free sites where it falls under 8 ps), and both modes are timed at SS and FF after routing. The reason of the ``clk`` to ``tck`` exception now names the qualified status register.
+     - ``make eco1-timing`` (eco1_timing reports) and sign-off ``slack`` in eco1-c and eco1-01

@@ -251,7 +251,7 @@ MBIST tests all 22 macros in parallel with March C- at speed on ``clk``. It over
 
 1. Load MBIST_CTRL, shift a 1 into its data register and pass Update-DR. The request rises on the falling ``tck`` edge in Update-DR.
 2. Keep the TAP out of Test-Logic-Reset, for example in Run-Test/Idle, because the controller's entry into Test-Logic-Reset or ``trst_n`` stops the run. ``desc_ready`` is low and no tile is admitted from a few ``clk`` cycles after Update-DR until the run ends.
-3. Load MBIST_STATUS and read its 24 bits until ``done`` is 1, then read them once more. The second word is the result: ``pass`` is 1 when no macro failed, and each fail bit names its macro. ``done``, ``pass`` and the fail bits are set in the same ``clk`` cycle but cross into ``tck`` through a synchronizer each, so a capture in the ``tck`` cycle where they arrive can show ``done`` without the rest. The next capture comes at least four ``tck`` cycles later, when every bit has settled.
+3. Load MBIST_STATUS and read its 24 bits until ``done`` is 1. From release 1.1 that word is the result: ``pass`` is 1 when no macro failed, and each fail bit names its macro. The TAP's status register loads ``done``, ``pass`` and the fail bits in one edge (see the interface description, TAP section). With release 1.0 the bits cross into ``tck`` through a synchronizer each, so a capture in the ``tck`` cycle where they arrive can show ``done`` without the rest, and the host reads the word once more and takes the second read.
 
 When the run ends, every TLB entry is invalidated and every walk in flight is marked stale.
 

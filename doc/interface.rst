@@ -91,7 +91,7 @@ The TAP's controller, its 4-bit instruction register, BYPASS and IDCODE follow I
      - every other opcode, 1111, 0000 and 0010 among them
      - 1 bit, captures 0
 
-A host reads MBIST_STATUS until ``done`` is 1 and then once more, and takes the second word, because the 24 status bits cross into ``tck`` through a synchronizer each and one capture can show ``done`` before the other bits. An MBIST run overwrites the buffers, accumulators and save slots, holds ``desc_ready`` low and ends with every TLB entry invalidated, so the host starts it only with ``STATUS.busy`` clear and both save slots empty. Entering Test-Logic-Reset or asserting ``trst_n`` stops a run and leaves ``done`` low.
+A host reads MBIST_STATUS until ``done`` is 1 and takes that word. From release 1.1 the 24 bits come from one status register in ``tck``, which loads ``pass`` and the fail bits in the same edge that sets its ``done``. The engine keeps ``pass`` and the fail bits from the end of a run until the next run ends, through ``rst_n`` and a start, and the register loads them once the synchronized ``done`` is high and no start that the TAP issued is still pending. It clears while the synchronized ``done`` is low, at the Update-DR that starts a run, in Test-Logic-Reset and on ``trst_n``, so a word with ``done`` at 0 reads all zero. Release 1.0 carries each bit through a synchronizer of its own, so there one capture can show ``done`` before the other bits, and the host reads once more after ``done`` and takes the second word. The TAP is driven with ``test_mode`` low, because test mode opens the clock gates of its shift registers. An MBIST run overwrites the buffers, accumulators and save slots, holds ``desc_ready`` low and ends with every TLB entry invalidated, so the host starts it only with ``STATUS.busy`` clear and both save slots empty. Entering Test-Logic-Reset or asserting ``trst_n`` stops a run and leaves ``done`` low.
 
 Descriptor port
 ~~~~~~~~~~~~~~~
