@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all bench function early equiv equiv-final equiv-final-bad ci signoff
+.PHONY: all bench function early equiv equiv-final equiv-final-bad ci signoff eco1-function eco1-equiv
 
 all: final
 
@@ -49,7 +49,15 @@ equiv-final-bad: final
 	  > build/equiv-final-bad-input/result.log 2>&1 || status=$$?; \
 	tail -1 build/equiv-final-bad-input/result.log; test $$status -eq 1
 
-ci: function ci-flow final early flow-check flow-check-bad equiv equiv-final equiv-final-bad
+ci: function ci-flow final early flow-check flow-check-bad equiv equiv-final equiv-final-bad eco1-function eco1 eco1-equiv
+
+# ECO 1: the patched copy's bench, and its netlists proved as the block's are
+eco1-function: eco1-src
+	$(SIGNOFF) run signoff/mxu_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco1-function
+
+eco1-equiv: eco1
+	RTL_FILES="$(ECO1_RTL)" bash tools/equiv.sh $(ECO1_NETLIST) $(ECO1_FLOW)/1_synth/stages build/equiv-eco1
+	bash tools/equiv.sh --against $(ECO1_NETLIST) $(ECO1_FLOW)/6_final.v build/equiv-eco1-final
 
 # the whole sign-off on a layout rebuilt from this checkout, then the project's own checks
 signoff: final handoff doc/layout.png
