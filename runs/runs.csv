@@ -27,3 +27,6 @@ final-06,2026-12-23,b1513bd on flow-14,whole sign-off stopped in faults,+2.9,0,2
 flow-16,2026-12-23,7545947 (early clocks within 40 um of the upper driver),6_final (GDS) after 5_eco,+0.9,0,3.4,,0,,75,ECO stage again on the route of flow-14; 16 early clocks instead of 18; whole sign-off final-07
 final-07,2026-12-23,7545947 on flow-16,whole sign-off with --record,+3.0,0,3.4,,0,18332,75,SIGNOFF PASS: 30 checks passed; runs/signoff.csv written (signoff-07.rst)
 release-01,2026-12-23,cd1ca90 clean checkout (flow rebuilt = flow-16),make signoff with --release,+3.0,0,3.4,,0,18332,75,SIGNOFF PASS at the release bars: 31 checks passed incl. record against final-07 (release-01.rst)
+eco1-6,2026-12-23,d2b0475 (ECO 1 on flow-16),ECO 1 routed and filled (make eco1),+1.1,,4.3,,0,,,script's own timing on its extraction; 160 cells removed and 163 added; earlier tries eco1-1 to eco1-5 in eco1-dev.rst
+eco1-c,2026-12-23,1bdc37b on eco1-6,sign-off --only lock frozen equiv slack goals,+2.6,0,3.5,,0,,,frozen and equiv pass; goals failed on 453 rerouted nets over a first bound of 400 (eco1-dev.rst)
+eco1-01,2026-12-23,2397727 on eco1-6,whole sign-off of mxu_eco1 with --record,+2.6,0,3.5,,0,18326,75,SIGNOFF PASS: 31 checks passed; 160 cells removed and 163 added and 0 moved; runs/signoff.csv written (eco1-01.rst)

@@ -22,3 +22,26 @@ mxu,setup_slack_ns,0.003009
 mxu,synth_cells,85631
 mxu,timed_endpoints,110067
 mxu,wire_length_um,778605
+mxu_eco1,bench_cycles,16936
+mxu_eco1,bench_first_ar_cycle,165
+mxu_eco1,bench_frozen_end_ns,1777.2
+mxu_eco1,bench_frozen_start_ns,134.9
+mxu_eco1,bench_idle_end_ns,2031
+mxu_eco1,bench_idle_start_ns,33
+mxu_eco1,bench_last_b_cycle,16936
+mxu_eco1,bench_mac_utilization_pct,96.74
+mxu_eco1,bench_workload_end_ns,11313
+mxu_eco1,bench_workload_start_ns,33.6
+mxu_eco1,cell_area_um2,18326.2
+mxu_eco1,core_area_um2,39893.6
+mxu_eco1,die_area_um2,40768.5
+mxu_eco1,excepted_endpoints,12666
+mxu_eco1,exceptions,16
+mxu_eco1,hold_slack_ns,0.003527
+mxu_eco1,max_delays_ns,30.666
+mxu_eco1,period_ns,0.666
+mxu_eco1,power_mw,177.044
+mxu_eco1,setup_slack_ns,0.002649
+mxu_eco1,synth_cells,84431
+mxu_eco1,timed_endpoints,109983
+mxu_eco1,wire_length_um,781572

@@ -18,6 +18,12 @@ layout equals flow run `flow-16` byte for byte. Tag `v1.0` marks the commit that
 from cd1ca90 only in this README and the run records. `signoff/pending` is empty. The items still open are
 listed at the end.
 
+Release 1.1 is release 1.0 with ECO 1, a functional change on the routed 1.0 layout that makes the MBIST
+status word coherent: `done`, `pass` and the fail bits are read from one register rank in `tck`, so the host
+takes the first word with `done` set. The 1.0 sources and scripts are unchanged and `make final` still
+rebuilds the 1.0 layout; the change is a set of patches in `eco/` and a script on the routed database
+(`make eco1`), with its own sign-off configuration `mxu_eco1` (see "ECO 1" below).
+
 RTL freeze is declared at commit 10777b0. Later RTL changes need a reason from a report, a review or a
 failing test. One change has followed: the TLB holds `inv_busy` until the stale walks have answered, as the
 interface states (commit ef9cfac). Assertions were added later without changing the synthesized netlist.
@@ -57,6 +63,29 @@ macros' Liberty power (124.6 mW in the window), where the specification and the 
 SRAMs by access rate (21.55 mW in the window, 21.20 mW over the workload), so the IR figures are on the safe
 side.
 
+## ECO 1 (release 1.1)
+
+The 1.0 layout (flow run `flow-16`) takes the difference of the two synthesized netlists, found by
+function: 48 registers removed (the 1.0 synchronizer bank), 27 added (the status register, its
+synchronizer and the start flag), new logic on the data inputs of 48 registers (the MBIST result and the
+TAP's data register). The script sweeps the 112 cells that only the removed registers used, places the new
+cells on free sites with every 1.0 cell fixed, sizes and buffers only the new cells and nets, and routes only
+the changed nets (`doc/plan.rst`, section "ECO 1"; development runs in `runs/eco1-dev.rst`). The figures
+below come from sign-off run `eco1-01` on commit 2397727 (`runs/eco1-01.rst`) and from the own checks run
+on the same layout.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| cells of the 1.0 layout moved | none | 0 moved, 0 resized; 160 removed, 163 added | sign-off `frozen` and goals, `eco1-01` |
+| ports, pin shapes and order, outline, placement | as in 1.0 | kept | sign-off `frozen`, `eco1-01` |
+| nets rerouted | at most twice the 288 changed nets | 453 | sign-off goals, `eco1-01` |
+| router violations | none | 0 (5 s of detailed routing for the changed nets) | `make eco1` |
+| equivalence | the changed layout equals the patched RTL | sign-off `equiv` and `rtl` passed; both proofs of `make eco1-equiv` EQUIVALENT | `eco1-01`, `tools/logs/equiv_eco1.txt` |
+| setup and hold, both modes, SS and FF | no negative slack | setup +2.6 ps at SS, hold +3.5 ps at FF; changed register inputs at least +69 ps setup and +21.7 ps hold | `eco1-01`, `make eco1-timing` |
+| MBIST status sweep, restart, stop, `rst_n` with `tck` stopped, `test_mode` high | every read with `done` is the finished word | `test=tap` passes on the patched RTL and netlists; the 1.0 result path put back is caught | sign-off `bench`, `gatesim`, `faults`, `eco1-01` |
+| TAP and MBIST on the changed routed netlist | pass | 42 of 42 without delays and with the layout's SS and FF delays | own check on the ECO layout |
+| scan, clock gating, SLVT, four-state reset, idle and frozen power, memory enables | as for 1.0 | 17 of 17 chains, 99.50%, 16.76%, 0 unknown, 10.48% and 39.10%, 0 and 0 | own checks on the ECO layout |
+
 ## Use
 
     make ci          # the checks that CI runs: sign-off's function checks, flow, constraints, equivalence of both netlists
@@ -64,6 +93,9 @@ side.
     make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/mxu/handoff
     make signoff     # the whole sign-off on a fresh layout, then the project's own checks and tables
     make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8   # the release run on a clean checkout
+    make eco1        # ECO 1 on the routed 1.0 layout, in build/eco1/flow, timed in both modes at SS and FF
+    make signoff-eco1 SIGNOFF_CORES=10 THREADS=8   # the whole sign-off of the changed layout (mxu_eco1)
+    make eco1-equiv  # the patched copy's netlist against its RTL, and the changed layout against that netlist
     make model       # the two Murphi protocol models (outside CI; Debian package rumur)
     make equiv-final # the routed netlist register by register against the synthesized one, which make equiv proves
     make timing-correlation CORRELATION_RUN=build/signoff/NAME   # the flow's slack beside sign-off's
@@ -81,12 +113,13 @@ sign-off's own checks use open tools.
 | folder | content |
 |---|---|
 | `rtl/` | the RTL, one module per file |
+| `eco/` | ECO 1: the RTL, testbench and constraint patches, the netlist difference and the script on the routed layout |
 | `tb/`, `tests/` | the self-checking testbench and the project's own check harnesses; `tests/faults/` holds the faults that sign-off plants, `tests/cases/` generated test inputs |
 | `model/` | the reference model, its case generator and the Murphi models |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/`, `tools/` | the flow, one script a stage, and the tool-specific include and synthesis script |
 | `checks/` | the project's own checks: floorplan and scan, clock report, route summary, cells, scan shift, four-state reset, memory enables, power ratios and IR profile, TAP on the netlist, hand-off views, timing correlation |
-| `views/` | the hand-off LEF and Liberty, written by `make handoff` and compared by sign-off |
+| `views/` | the hand-off LEF and Liberty, written by `make handoff` and compared by sign-off; `views/eco1/` those of the changed layout |
 | `signoff/` | the sign-off configuration, the locked limits, the faults and the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -95,6 +128,10 @@ sign-off's own checks use open tools.
 
 Closed:
 
+- ECO 1 (release 1.1, coherent MBIST status): the whole sign-off of the changed layout, `eco1-01`, gave
+  SIGNOFF PASS with 31 checks (frozen with 0 cells moved, equiv and rtl on the patched RTL, faults 26 of 26
+  with the 1.0 result path planted), and the own checks and both equivalence proofs passed on it;
+  review rows ECO-01 to ECO-05 each have their test or run in `doc/design_review.rst`;
 - release 1.0: the release run `release-01` on a clean checkout, SIGNOFF PASS at the release bars, with
   `make signoff` reproducing every figure of `final-07`, and the tag `v1.0`;
 - the RTL of every unit at N = 8, and the self-checking bench of twelve runs, passing on the RTL and, in
@@ -123,11 +160,24 @@ Open:
 - two mutants survive that change only clock-gate activity (`mxu_tlb_order.sv:103`, the reset of a load-order
   entry's busy flag; `mxu_array.sv:96`, `valid_skew[0]` stuck at 1);
 - five output ports read 2.3 to 3.5 ps worse in the flow than in sign-off, because the two timers pick
-  different reference registers of the same mean arrival.
+  different reference registers of the same mean arrival;
+- release 1.1 has no release run yet: `eco1-01` ran in the working checkout with `--record` (which leaves
+  the record check nothing to compare), not on a clean clone with `--release`, so no tag `v1.1` is set;
+- `make signoff-eco1` runs the sign-off alone; the own checks on the ECO layout were run by hand with the
+  ECO's folders (`runs/eco1-01.rst`), and `make signoff` still covers 1.0 only;
+- CI has not yet been run end to end with the ECO steps added to `make ci` (the ECO script, the patched
+  copy's bench and both ECO proofs, about ten minutes more by the times of the single steps);
+- the ECO's sweep finds the 1.0 result path through the synchronizer model's pseudo-random sequence, so
+  which read catches it depends on that sequence (offset 5 in `eco1-01`); the RTL assertion
+  `status_matches_result` compares with the engine's word and would not see a status register that loads
+  a word cleared by `rst_n` (the testbench's read after `rst_n` with `tck` stopped does, seen on a copy
+  with that fault).
 
 Also noted and left as they are: the timing views leave out exceptions with `-through` or `-to`; MBIST
 overwrites a tile that is already running, so the host starts it only with the engine idle; a host must
-discard slot commands prepared before `hresetn`, since `EPOCH` restarts at 0; a capture of
-`MBIST_STATUS` in the `tck` cycle where `done` arrives could show `done` before `pass` and the fail bits,
-since each bit has its own synchronizer (found by reasoning, not seen in a run), so the interface has the
-host read the word once more after `done` and take the second read.
+discard slot commands prepared before `hresetn`, since `EPOCH` restarts at 0; in release 1.0 a capture of
+`MBIST_STATUS` in the `tck` cycle where `done` arrives can show `done` before `pass` and the fail bits, so
+1.0's host reads the word once more (ECO 1 removes this in 1.1); the TAP is driven with `test_mode` low,
+since test mode opens the clock gates of its shift registers; the ECO plan puts the new cells in a TAP
+region at the south edge, but in this floorplan the TAP and MBIST logic sit near the die's centre (x 108
+to 115 um, y 59 to 97 um), and the new cells are placed beside the cells they connect to.
