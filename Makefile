@@ -13,7 +13,8 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all bench function early equiv equiv-final equiv-final-bad ci signoff eco1-function eco1-equiv
+.PHONY: all bench function early equiv equiv-final equiv-final-bad ci ci-function ci-layout signoff signoff-1.0 eco1-function \
+  eco1-function-run eco1-equiv
 
 all: final
 
@@ -49,18 +50,46 @@ equiv-final-bad: final
 	  > build/equiv-final-bad-input/result.log 2>&1 || status=$$?; \
 	tail -1 build/equiv-final-bad-input/result.log; test $$status -eq 1
 
-ci: function ci-flow final early flow-check flow-check-bad equiv equiv-final equiv-final-bad eco1-function eco1 eco1-equiv
+# CI runs two branches side by side, each in a make of its own: sign-off's function checks (on
+# the copy that ships, and lock, design and bench of 1.0), and the layout with its checks, ECO 1
+# and the equivalence proofs. The copy is made first, so that neither branch writes it.
+CI_FUNCTION_1_0 := lock,design,bench
+CI_LOG := build/ci-function.log
 
-# ECO 1: the patched copy's bench, and its netlists proved as the block's are
+ci: eco1-src
+	@mkdir -p $(dir $(CI_LOG))
+	$(MAKE) ci-function > $(CI_LOG) 2>&1 & function=$$!; \
+	$(MAKE) ci-layout; layout=$$?; \
+	wait $$function; status=$$?; \
+	echo "== function branch (exit $$status)"; cat $(CI_LOG); \
+	echo "== layout branch exit $$layout, function branch exit $$status"; \
+	test $$layout -eq 0 && test $$status -eq 0
+
+ci-function:
+	$(SIGNOFF) run signoff/mxu.toml --only $(CI_FUNCTION_1_0) -j $(SIGNOFF_CORES) --out build/signoff/function
+	$(MAKE) eco1-function-run
+
+ci-layout: ci-flow final early flow-check flow-check-bad equiv equiv-final equiv-final-bad eco1 eco1-equiv
+
+# ECO 1: the function checks of the patched copy, and its netlists proved as the block's are
 eco1-function: eco1-src
-	$(SIGNOFF) run signoff/mxu_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco1-function
+	$(MAKE) eco1-function-run
+
+eco1-function-run:
+	$(SIGNOFF) run signoff/mxu_eco1.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/eco1-function
 
 eco1-equiv: eco1
 	RTL_FILES="$(ECO1_RTL)" bash tools/equiv.sh $(ECO1_NETLIST) $(ECO1_FLOW)/1_synth/stages build/equiv-eco1
 	bash tools/equiv.sh --against $(ECO1_NETLIST) $(ECO1_FLOW)/6_final.v build/equiv-eco1-final
 
-# the whole sign-off on a layout rebuilt from this checkout, then the project's own checks
-signoff: final handoff doc/layout.png
+# The whole sign-off of the layout that ships (release 1.1): the 1.0 layout rebuilt from this
+# checkout, ECO 1 applied to it and its views written, sign-off of mxu_eco1, then the project's own
+# checks, the hand-off checks and the port-clock and correlation tables on the changed layout
+signoff: signoff-eco1 doc/layout_eco1.png doc/eco1_cells.png
+	$(MAKE) eco1-checks eco1-check-handoff eco1-port-clocks eco1-correlation
+
+# the whole sign-off of the 1.0 layout (configuration mxu), then the own checks on it
+signoff-1.0: final handoff doc/layout.png
 	$(SIGNOFF) run signoff/mxu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) checks check-handoff CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(FLOW_DIR)/5_eco.spef
 	$(MAKE) port-clocks timing-correlation PORT_CLOCKS_RUN=build/signoff/mxu CORRELATION_RUN=build/signoff/mxu

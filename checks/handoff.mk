@@ -14,7 +14,8 @@ HANDOFF_SIGNOFF_VARS ?= flow=$(FLOW_DIR)
 
 HANDOFF_SIGNAL_LAYERS := M1 M2 M3 M4 M5 M6 M7
 HANDOFF_TIMED_CORNERS := SS FF
-HANDOFF_FUNC_SDC := constraints/mxu_func.sdc
+HANDOFF_SDC_DIR ?= constraints
+HANDOFF_FUNC_SDC = $(HANDOFF_SDC_DIR)/mxu_func.sdc
 HANDOFF_MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
 HANDOFF_BAD := $(HANDOFF_CHECK_DIR)/bad
 
@@ -62,9 +63,9 @@ check-handoff-lef-bad:
 
 # Liberty against the layout, one session a corner. The session reads the functional SDC without
 # its driving cells, as the views are written.
-$(HANDOFF_CHECK_DIR)/sdc/mxu_func.sdc: $(wildcard constraints/*.sdc)
+$(HANDOFF_CHECK_DIR)/sdc/mxu_func.sdc: $(wildcard $(HANDOFF_SDC_DIR)/*.sdc)
 	@mkdir -p $(dir $@)
-	for file in constraints/*.sdc; do sed '/^\s*set_driving_cell/d' $$file > $(dir $@)$$(basename $$file); done
+	for file in $(HANDOFF_SDC_DIR)/*.sdc; do sed '/^\s*set_driving_cell/d' $$file > $(dir $@)$$(basename $$file); done
 
 $(HANDOFF_CHECK_DIR)/layout_%.tsv: THREADS = $(HANDOFF_THREADS)
 $(HANDOFF_CHECK_DIR)/layout_%.tsv: checks/handoff_liberty.tcl $(HANDOFF_CHECK_DIR)/sdc/mxu_func.sdc $(HANDOFF_DIR)/mxu.v
@@ -73,7 +74,7 @@ $(HANDOFF_CHECK_DIR)/layout_%.tsv: checks/handoff_liberty.tcl $(HANDOFF_CHECK_DI
 	  $(LAYOUT_RUN) -log $(HANDOFF_CHECK_DIR)/layout_$*.log checks/handoff_liberty.tcl > /dev/null
 	mv $@.new $@
 
-HANDOFF_LIBERTY_CHECK = python3 checks/handoff_liberty.py $(1) $(2) --sdc $(HANDOFF_FUNC_SDC) constraints/mxu_common.sdc
+HANDOFF_LIBERTY_CHECK = python3 checks/handoff_liberty.py $(1) $(2) --sdc $(HANDOFF_FUNC_SDC) $(HANDOFF_SDC_DIR)/mxu_common.sdc
 
 check-handoff-liberty: $(foreach corner,$(HANDOFF_TIMED_CORNERS),$(HANDOFF_CHECK_DIR)/layout_$(corner).tsv)
 	$(foreach corner,$(HANDOFF_TIMED_CORNERS),$(call handoff_check,$(call HANDOFF_LIBERTY_CHECK,$(HANDOFF_DIR)/mxu_$(shell echo $(corner) | tr A-Z a-z).lib,$(HANDOFF_CHECK_DIR)/layout_$(corner).tsv) \
@@ -113,7 +114,7 @@ check-handoff-netlist-bad:
 
 # each mode's SDC against the sign-off configuration and report
 HANDOFF_SDC_CHECK = python3 checks/handoff_sdc.py $(1) --config $(HANDOFF_SIGNOFF_CONFIG) --report $(HANDOFF_SIGNOFF_REPORT) \
-  --corners SS TT FF
+  --corners SS TT FF $(addprefix --var ,$(HANDOFF_SIGNOFF_VARS))
 
 check-handoff-sdc:
 	$(call handoff_check,$(call HANDOFF_SDC_CHECK,$(HANDOFF_DIR)),$(HANDOFF_CHECK_DIR)/sdc.log)

@@ -9,10 +9,13 @@ import tomllib
 SOURCE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$")
 
 
-# modes of a sign-off configuration and of the files it includes
-def load_config(path):
+# modes of a sign-off configuration and of the files it includes, with the configuration's
+# variables (and those given, as signoff's -D) filled into their SDC paths
+def load_config(path, overrides):
     with open(path, "rb") as handle:
         config = tomllib.load(handle)
+    values = dict(config.get("vars", {}))
+    values.update(overrides)
     modes = list(config.get("mode", []))
     includes = config.get("include", [])
     for include in [includes] if isinstance(includes, str) else includes:
@@ -20,6 +23,15 @@ def load_config(path):
             modes.extend(tomllib.load(handle).get("mode", []))
     if not modes:
         raise SystemExit(f"{path}: no [[mode]]")
+    for mode in modes:
+        paths = []
+        for sdc in mode.get("sdc", []):
+            for name in sorted(values, key=len, reverse=True):
+                sdc = sdc.replace(f"${name}", values[name])
+            if "$" in sdc:
+                raise SystemExit(f"{path}: unresolved variable in {sdc}")
+            paths.append(sdc)
+        mode["sdc"] = paths
     return modes
 
 
@@ -58,9 +70,10 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--report", required=True, help="report.json of the sign-off run on the layout")
     parser.add_argument("--corners", nargs="+", required=True, help="corners of the Liberty views")
+    parser.add_argument("--var", action="append", default=[], help="NAME=VALUE, as signoff's -D")
     args = parser.parse_args()
 
-    modes = load_config(args.config)
+    modes = load_config(args.config, dict(item.split("=", 1) for item in args.var))
     with open(args.report) as handle:
         recorded = json.load(handle).get("inputs", {})
     results = []

@@ -184,7 +184,7 @@ handoff: $(FLOW_DIR)/6_final.odb flow/handoff.tcl $(CONSTRAINTS)
 	  sed -i -e '1i /* $(HANDOFF_HEADER) */' -e '1{\|^/\* generated|d}' $(HANDOFF_DIR)/mxu_$$(echo $$corner | tr A-Z a-z).lib; \
 	done
 	sed -i -e '1i # $(HANDOFF_HEADER)' -e '1{/^# generated/d}' $(HANDOFF_DIR)/mxu.lef
-	cp $(HANDOFF_MODES) constraints/mxu_common.sdc $(HANDOFF_DIR)/
+	cp $(HANDOFF_MODES) $(dir $(firstword $(HANDOFF_MODES)))mxu_common.sdc $(HANDOFF_DIR)/
 	ls $(HANDOFF_DIR)
 
 # the committed LEF and Liberty, copied from a hand-off build
