@@ -778,3 +778,13 @@ Sign-off's crossing check takes ``u_mbist.done`` as a synchronizer source and ``
 The 1.0 sources, scripts and layout are unchanged, so ``make final`` still rebuilds the 1.0 layout. The RTL, testbench and constraint changes are patches in ``eco/``, which ``make eco1-src`` applies to a copy in the build folder. The copy is synthesized by the 1.0 synthesis script, and its netlist is the one that equivalence compares the changed layout with. Synthesis optimizes the whole block at once, so the two synthesized netlists differ in structure far beyond the change. The difference is therefore taken by function: both netlists and the routed 1.0 netlist are simulated on the same 4,096 random words at registers, ports and macros of the same names, and a register input whose word differs takes the new netlist's logic, copied down to nets whose word a net of the routed netlist already carries. Nets whose word has fewer than 24 ones or zeros are never matched. The difference removes 48 registers (the 1.0 synchronizer bank), adds 27, changes the data inputs of 48 (the MBIST result and the TAP's data register) and adds 128 gates.
 
 The ECO script (``eco/eco1.tcl``) works on the routed 1.0 database. It removes the dropped registers and sweeps the cells that drove only them, clock buffers and ties included, creates the new cells, places each at the mean of its connections, and connects new registers to the nearest leaf of the ``tck`` tree and of the ``trst_n`` tree. The new cells and nets are then sized and buffered at the slow corner while every 1.0 cell and net is held by dont_touch and every 1.0 cell is fixed in place. Every new cell goes on the nearest free sites, the fillers under it removed, and the hold slack of each changed register input is checked at the fast corner, with a delay buffer on free sites in front of any input under 8 ps. Only the changed nets are routed again. The gaps are refilled under names of their own, and ``make eco1`` then extracts the layout and times both modes at SS and FF. The sign-off configuration ``mxu_eco1`` includes the block's limits unchanged, keeps the 1.0 layout's ports, pins, pin order, outline and placement in its frozen table, excepts exactly the removed cells, and adds the ECO's own goals: no cell moved, at most 200 cells removed and 250 added, and at most twice the changed nets rerouted.
+
+The copy also carries two assertions on clock-gate enables (``eco/gate_assert.patch``; synthesis
+reads no assertion, so the netlist does not change). An entry of a load-order queue may have its
+clock open only in the cycle it is allocated and while it holds a lookup, which the queue's pointers
+tell apart from the entry's own busy flag. An array row may have its data clock open only while a
+valid row is in it, from ``r`` to ``r + N + 1`` cycles after ``in_valid`` by the tag line's valid
+bits, which do not pass through the skew lines. Each of the two mutants that survive the mutants
+check opens one of these gates with no new data for its registers. Planted in the RTL as faults of
+``mxu_eco1``, each fails the bench by its assertion. The mutants check itself simulates Yosys's
+netlist of the mutated RTL, which keeps no assertion, so the two stay survivors there.

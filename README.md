@@ -88,20 +88,37 @@ on the same layout.
 
 ## Use
 
-    make ci          # the checks that CI runs: sign-off's function checks, flow, constraints, equivalence of both netlists
-    make final       # the flow from RTL to GDS in build/flow/mxu
-    make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/mxu/handoff
-    make signoff     # the whole sign-off on a fresh layout, then the project's own checks and tables
-    make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8   # the release run on a clean checkout
+    make ci          # the checks that CI runs (below)
+    make final       # the 1.0 flow from RTL to GDS in build/flow/mxu
     make eco1        # ECO 1 on the routed 1.0 layout, in build/eco1/flow, timed in both modes at SS and FF
-    make signoff-eco1 SIGNOFF_CORES=10 THREADS=8   # the whole sign-off of the changed layout (mxu_eco1)
+    make signoff     # the layout that ships: 1.0 rebuilt, ECO 1 applied, whole sign-off of mxu_eco1,
+                     # then the own checks, hand-off checks and tables on the changed layout
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8   # the release run on a clean checkout
+    make signoff-1.0 # the whole sign-off of the 1.0 layout (configuration mxu) and the own checks on it
+    make signoff-eco1 SIGNOFF_CORES=10 THREADS=8   # the sign-off of the changed layout alone
+    make eco1-checks # the own target checks on the changed layout
     make eco1-equiv  # the patched copy's netlist against its RTL, and the changed layout against that netlist
+    make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of 1.0 in build/flow/mxu/handoff
     make model       # the two Murphi protocol models (outside CI; Debian package rumur)
     make equiv-final # the routed netlist register by register against the synthesized one, which make equiv proves
     make timing-correlation CORRELATION_RUN=build/signoff/NAME   # the flow's slack beside sign-off's
     make port-clocks PORT_CLOCKS_RUN=build/signoff/NAME          # clock arrivals behind each port group
 
-`make ci` is the test command; `.ci/run` installs what it uses and calls it.
+`make ci` is the test command; `.ci/run` installs what it uses and calls it. It runs two branches
+side by side, each in a make of its own, after making the patched copy of ECO 1:
+
+- function: sign-off's lock, design and bench of 1.0, and lock, design, bench, coverage and
+  mutants of the patched copy that release 1.1 is built from (`make eco1-function`);
+- layout: the 1.0 flow to GDS with its route check, the early sign-off on the placed layout, the
+  floorplan check and its bad case, both equivalence proofs of 1.0 and the bad case of the second,
+  ECO 1 on the routed layout timed in both modes at SS and FF, and both equivalence proofs of the ECO.
+
+Moved out of CI with release 1.1: the coverage and mutants checks of the 1.0 configuration. The
+1.0 sources are released and change only through ECO patches, and CI runs both checks on the copy,
+which is those sources with the patches applied; `make function` still runs them on 1.0. Outside
+CI as before: the whole sign-off (gate simulation, faults, IR, DRC and LVS take over an hour), the
+direct proof of the routed netlist against the RTL (undecided, `tools/README.rst`), the protocol
+models and the own target checks.
 
 The project needs the `signoff` command, which is the sign-off: only SIGNOFF PASS signs the design off.
 Synthesis, placement and routing, simulation and equivalence checking run on the tools named in
@@ -158,13 +175,15 @@ Open:
 - CI time: `.ci/run` passed end to end on a clean clone of `v1.0` with an empty HOME in 1,994 s, 3.2
   minutes over the aim of 30 minutes (`runs/ci-01.rst`);
 - two mutants survive that change only clock-gate activity (`mxu_tlb_order.sv:103`, the reset of a load-order
-  entry's busy flag; `mxu_array.sv:96`, `valid_skew[0]` stuck at 1);
+  entry; `mxu_array.sv:96`, `valid_skew[0]` stuck at 1). The copy of release 1.1 carries assertions that
+  each of those clock gates opens only while its registers take new data, and each mutant planted in the
+  RTL fails the bench by them (faults `gate_entry_reset` and `gate_row_valid`, `runs/gate-assertions.rst`).
+  The mutants check simulates Yosys's netlist of the mutated RTL, which keeps no assertion, so the two stay
+  survivors there;
 - five output ports read 2.3 to 3.5 ps worse in the flow than in sign-off, because the two timers pick
   different reference registers of the same mean arrival;
 - release 1.1 has no release run yet: `eco1-01` ran in the working checkout with `--record` (which leaves
   the record check nothing to compare), not on a clean clone with `--release`, so no tag `v1.1` is set;
-- `make signoff-eco1` runs the sign-off alone; the own checks on the ECO layout were run by hand with the
-  ECO's folders (`runs/eco1-01.rst`), and `make signoff` still covers 1.0 only;
 - CI has not yet been run end to end with the ECO steps added to `make ci` (the ECO script, the patched
   copy's bench and both ECO proofs, about ten minutes more by the times of the single steps);
 - the ECO's sweep finds the 1.0 result path through the synchronizer model's pseudo-random sequence, so
