@@ -146,7 +146,7 @@ The change of release 1.1 was reviewed against the requirements, the 1.0 RTL of 
      - The 1.0 layout is filled. Legalizing new cells moves neighbours and removes fillers, and the data register's capture logic is rewired, so a frozen table that excepts only the dropped synchronizer flops fails its placement item.
      - high
      - The cells to remove and add come from a difference of the two synthesized netlists by function. The ECO script removes the 48 dropped registers and the 112 cells that only they used, places the new cells on free sites with every 1.0 cell held, and the frozen table excepts exactly the removed cells.
-     - sign-off ``frozen`` (ports, pins, pin order, outline and placement kept; 0 cells moved) and ``equiv`` in runs eco1-c and eco1-01
+     - sign-off ``frozen`` (ports, pins, pin order, outline and placement kept; 0 cells moved) and ``equiv`` in runs eco1-c, eco1-01 and release-11
    * - ECO-04
      - A status read is an IR scan and a 24-bit DR scan of about 40 ``tck`` periods, so a read on every cycle is impossible and the 1.0 fault is hit only by chance. The bench script compiles the RTL folder, so the ECO's faults would test the 1.0 TAP.
      - medium
@@ -156,4 +156,4 @@ The change of release 1.1 was reviewed against the requirements, the 1.0 RTL of 
      - New flops hang on an existing ``tck`` leaf and feed the data register behind its clock gate, and the script went from routing to GDS with no timing step, where 1.0 needed hold repair and a legalization that the frozen placement now forbids.
      - medium
      - The new cells are sized and buffered with the 1.0 layout held, hold is checked on every changed register input before routing (with delay buffers on free sites where it falls under 8 ps), and both modes are timed at SS and FF after routing. The reason of the ``clk`` to ``tck`` exception now names the qualified status register.
-     - ``make eco1-timing`` (eco1_timing reports) and sign-off ``slack`` in eco1-c and eco1-01
+     - ``make eco1-timing`` (eco1_timing reports) and sign-off ``slack`` in eco1-c, eco1-01 and release-11

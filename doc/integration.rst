@@ -3,6 +3,8 @@ Sastamala-MXU integration notes
 
 The block ``mxu`` is delivered as one hardened macro of 229.824 x 177.390 um with its origin at the lower-left corner of the die, and a core of 227.664 x 175.230 um inset by 1.08 um. ``make handoff`` builds its views from the routed database into ``build/flow/mxu/handoff/``. The figures in these notes come from flow run flow-14 (RTL of commit ef9cfac), the project's own target checks on that layout, and sign-off run final-06 on the same layout. The block is signed off on flow run flow-16 by sign-off run final-07, and release 1.0 by the release run release-01, which rebuilt the same layout from a clean checkout and passed with the same figures. The open items are listed under Known limitations.
 
+Release 1.1 is the 1.0 layout with ECO 1, which makes the MBIST status word coherent (see MBIST below). It keeps the outline, every pin and its shape, the placement of every 1.0 cell and the power grid, so the floorplan, pin and power figures of these notes hold for it unchanged. ``make eco1-handoff`` builds its views into ``build/eco1/flow/handoff/``, and its LEF and Liberty are committed in ``views/eco1/``. Release 1.1 is signed off by the release run release-11 (configuration ``mxu_eco1``), on a clean checkout: setup +2.6 ps at SS and hold +3.5 ps at FF, against +3.0 ps and +3.4 ps in 1.0. The one figure of these notes that the ECO moves is the clock arrival at the TAP's port registers, given under Clocks.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -158,7 +160,7 @@ The three clocks are asynchronous to each other, every crossing inside the block
      - 1
      - 164.5
 
-All 26,194 ``clk`` registers lie between 242.8 and 387.6 ps at SS around the mean of 348.5 ps; the early end are the registers that the ECO stage clocks ahead of their gate on purpose. The TAP's budgets count from the ``tck`` pin, so the top sees its port registers about 163 ps (SS), 118 ps (TT) and 93 ps (FF) after its own ``tck`` edge, and the ``tdo`` register changes on the falling edge of ``tck``. The constraints carry 20 ps of setup and 8 ps of hold uncertainty on every clock.
+All 26,194 ``clk`` registers lie between 242.8 and 387.6 ps at SS around the mean of 348.5 ps; the early end are the registers that the ECO stage clocks ahead of their gate on purpose. The TAP's budgets count from the ``tck`` pin, so the top sees its port registers about 163 ps (SS), 118 ps (TT) and 93 ps (FF) after its own ``tck`` edge, and the ``tdo`` register changes on the falling edge of ``tck``. In release 1.1 the ECO hangs its new ``tck`` registers on the nearest leaves of the ``tck`` tree, and the TAP's port registers lie at 160.6, 166.3 and 174.1 ps at SS (minimum, mean and maximum), 120.4 ps at TT and 94.8 ps at FF on the mean, with ``tdo`` at 163.4 ps at SS (``runs/port-clocks-eco1.tsv``, release run release-11). The constraints carry 20 ps of setup and 8 ps of hold uncertainty on every clock.
 
 Resets
 ------

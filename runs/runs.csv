@@ -30,3 +30,4 @@ release-01,2026-12-23,cd1ca90 clean checkout (flow rebuilt = flow-16),make signo
 eco1-6,2026-12-23,d2b0475 (ECO 1 on flow-16),ECO 1 routed and filled (make eco1),+1.1,,4.3,,0,,,script's own timing on its extraction; 160 cells removed and 163 added; earlier tries eco1-1 to eco1-5 in eco1-dev.rst
 eco1-c,2026-12-23,1bdc37b on eco1-6,sign-off --only lock frozen equiv slack goals,+2.6,0,3.5,,0,,,frozen and equiv pass; goals failed on 453 rerouted nets over a first bound of 400 (eco1-dev.rst)
 eco1-01,2026-12-23,2397727 on eco1-6,whole sign-off of mxu_eco1 with --record,+2.6,0,3.5,,0,18326,75,SIGNOFF PASS: 31 checks passed; 160 cells removed and 163 added and 0 moved; runs/signoff.csv written (eco1-01.rst)
+release-11,2026-12-23,12dee8a clean checkout (1.0 rebuilt = flow-16; ECO 1 = eco1-6),make signoff with --release (mxu_eco1),+2.6,0,3.5,,0,18326,75,SIGNOFF PASS at the release bars: 32 checks passed incl. frozen and faults 28 of 28 and record against eco1-01; own and hand-off checks passed (release-11.rst)

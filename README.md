@@ -6,23 +6,27 @@ in a weight-stationary 8x8 array with INT32 accumulation, and stores the result.
 the tile at a k-block boundary and saves its accumulators, so the host can reissue or abort it. The block
 is one flat level, `mxu`, with 22 SRAM macros.
 
-| placed, cells by unit | routed |
-|---|---|
-| ![placed layout](doc/placed.png) | ![routed layout](doc/layout.png) |
+| placed, cells by unit | routed (release 1.1) | ECO 1: added cells |
+|---|---|---|
+| ![placed layout](doc/placed.png) | ![routed layout](doc/layout_eco1.png) | ![ECO 1 cells](doc/eco1_cells.png) |
 
-Release 1.0 is **signed off**. The release run `release-01` (`runs/release-01.rst`) rebuilt the layout from a
-clean checkout of commit cd1ca90 and ran `make signoff` with the release bars: SIGNOFF PASS, 31 checks passed
-(record among them, against the figures of `final-07` in `runs/signoff.csv`), frozen, antenna and levels had
-nothing to judge, and the project's own checks, hand-off checks and tables that follow passed. The rebuilt
-layout equals flow run `flow-16` byte for byte. Tag `v1.0` marks the commit that records it, which differs
-from cd1ca90 only in this README and the run records. `signoff/pending` is empty. The items still open are
-listed at the end.
+Release 1.1 is **signed off**. It is release 1.0 with ECO 1, a functional change on the routed 1.0 layout
+that makes the MBIST status word coherent: `done`, `pass` and the fail bits are read from one register rank
+in `tck`, so the host takes the first word with `done` set. The release run `release-11`
+(`runs/release-11.rst`) ran `make signoff` with the release bars on a clean checkout of the release commit
+12dee8a: it rebuilt the 1.0 layout, applied ECO 1 and gave SIGNOFF PASS for `mxu_eco1`, 32 checks passed
+(frozen, faults 28 of 28 and record against `eco1-01` among them), antenna and levels had nothing to judge,
+and the own checks, hand-off checks and tables that follow passed. Tag `v1.1` marks the commit that records
+it, which differs from 12dee8a only in this README, the integration notes and the run records. The 1.0
+sources and scripts are unchanged and `make final` still rebuilds the 1.0 layout byte for byte; the change
+is a set of patches in `eco/` and a script on the routed database (`make eco1`), with its own sign-off
+configuration `mxu_eco1` (see "ECO 1" below). `signoff/pending` is empty. The items still open are listed
+at the end.
 
-Release 1.1 is release 1.0 with ECO 1, a functional change on the routed 1.0 layout that makes the MBIST
-status word coherent: `done`, `pass` and the fail bits are read from one register rank in `tck`, so the host
-takes the first word with `done` set. The 1.0 sources and scripts are unchanged and `make final` still
-rebuilds the 1.0 layout; the change is a set of patches in `eco/` and a script on the routed database
-(`make eco1`), with its own sign-off configuration `mxu_eco1` (see "ECO 1" below).
+Release 1.0 was signed off by the release run `release-01` (`runs/release-01.rst`) on a clean checkout of
+commit cd1ca90: SIGNOFF PASS, 31 checks passed, with the record against `final-07`. Tag `v1.0` marks the
+commit that records it. `make signoff-1.0` still runs that sign-off. The tables under "Targets and results"
+are those of 1.0; the section "ECO 1" gives the figures of 1.1.
 
 RTL freeze is declared at commit 10777b0. Later RTL changes need a reason from a report, a review or a
 failing test. One change has followed: the TLB holds `inv_busy` until the stale walks have answered, as the
@@ -71,20 +75,24 @@ synchronizer and the start flag), new logic on the data inputs of 48 registers (
 TAP's data register). The script sweeps the 112 cells that only the removed registers used, places the new
 cells on free sites with every 1.0 cell fixed, sizes and buffers only the new cells and nets, and routes only
 the changed nets (`doc/plan.rst`, section "ECO 1"; development runs in `runs/eco1-dev.rst`). The figures
-below come from sign-off run `eco1-01` on commit 2397727 (`runs/eco1-01.rst`) and from the own checks run
-on the same layout.
+below come from the release run `release-11` on commit 12dee8a (`runs/release-11.rst`), which equal those
+of the recorded sign-off run `eco1-01` (`runs/eco1-01.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells of the 1.0 layout moved | none | 0 moved, 0 resized; 160 removed, 163 added | sign-off `frozen` and goals, `eco1-01` |
-| ports, pin shapes and order, outline, placement | as in 1.0 | kept | sign-off `frozen`, `eco1-01` |
-| nets rerouted | at most twice the 288 changed nets | 453 | sign-off goals, `eco1-01` |
-| router violations | none | 0 (5 s of detailed routing for the changed nets) | `make eco1` |
-| equivalence | the changed layout equals the patched RTL | sign-off `equiv` and `rtl` passed; both proofs of `make eco1-equiv` EQUIVALENT | `eco1-01`, `tools/logs/equiv_eco1.txt` |
-| setup and hold, both modes, SS and FF | no negative slack | setup +2.6 ps at SS, hold +3.5 ps at FF; changed register inputs at least +69 ps setup and +21.7 ps hold | `eco1-01`, `make eco1-timing` |
-| MBIST status sweep, restart, stop, `rst_n` with `tck` stopped, `test_mode` high | every read with `done` is the finished word | `test=tap` passes on the patched RTL and netlists; the 1.0 result path put back is caught | sign-off `bench`, `gatesim`, `faults`, `eco1-01` |
-| TAP and MBIST on the changed routed netlist | pass | 42 of 42 without delays and with the layout's SS and FF delays | own check on the ECO layout |
-| scan, clock gating, SLVT, four-state reset, idle and frozen power, memory enables | as for 1.0 | 17 of 17 chains, 99.50%, 16.76%, 0 unknown, 10.48% and 39.10%, 0 and 0 | own checks on the ECO layout |
+| cells of the 1.0 layout moved | none | 0 moved, 0 resized; 160 removed, 163 added | sign-off `frozen` and goals, `release-11` |
+| ports, pin shapes and order, outline, placement | as in 1.0 | kept | sign-off `frozen`, `release-11` |
+| nets rerouted | at most twice the 288 changed nets | 453 | sign-off goals, `release-11` |
+| router violations | none | 0 (5 s of detailed routing for the changed nets) | `make eco1`; sign-off `routing`, `release-11` |
+| equivalence | the changed layout equals the patched RTL | sign-off `equiv` and `rtl` passed; both proofs of `make eco1-equiv` EQUIVALENT | `release-11`, `tools/logs/equiv_eco1.txt` |
+| setup and hold, both modes, SS and FF | no negative slack | setup +2.6 ps at SS (1.0: +3.0 ps), hold +3.5 ps at FF (1.0: +3.4 ps); changed register inputs at least +69 ps setup and +21.7 ps hold | `release-11`, `make eco1-timing` |
+| static IR drop | at most 2.4% a rail | VDD 1.34%, VSS 1.57% | `release-11` |
+| MBIST status sweep, restart, stop, `rst_n` with `tck` stopped, `test_mode` high | every read with `done` is the finished word | `test=tap` passes on the patched RTL and netlists; the 1.0 result path put back is caught | sign-off `bench`, `gatesim`, `faults`, `release-11` |
+| faults planted by sign-off | every fault caught | 28 of 28: the 25 of 1.0, the 1.0 result path and the two surviving mutants | sign-off `faults`, `release-11` |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 98.4%, branches 95.7%; 28 of 30 and 20 of 20 (the two clock-gate survivors of 1.0) | `release-11` |
+| TAP and MBIST on the changed routed netlist | pass | 42 of 42 without delays and with the layout's SS and FF delays | own check, `release-11` |
+| scan, clock gating, SLVT, four-state reset, idle and frozen power, memory enables | as for 1.0 | 17 of 17 chains, 99.50%, 16.76%, 0 unknown, 10.48% and 39.10%, 0 and 0 | own checks, `release-11` |
+| hand-off views of the changed layout | equal to the committed ones, true to the layout | LEF and Liberty rebuilt equal to `views/eco1`; 26 of 26 hand-off items | sign-off `rebuilt` and own checks, `release-11` |
 
 ## Use
 
@@ -145,10 +153,14 @@ sign-off's own checks use open tools.
 
 Closed:
 
-- ECO 1 (release 1.1, coherent MBIST status): the whole sign-off of the changed layout, `eco1-01`, gave
-  SIGNOFF PASS with 31 checks (frozen with 0 cells moved, equiv and rtl on the patched RTL, faults 26 of 26
-  with the 1.0 result path planted), and the own checks and both equivalence proofs passed on it;
-  review rows ECO-01 to ECO-05 each have their test or run in `doc/design_review.rst`;
+- release 1.1 (ECO 1, coherent MBIST status): the release run `release-11` on a clean checkout of 12dee8a,
+  `make signoff` with the release bars, SIGNOFF PASS for `mxu_eco1` with 32 checks (frozen with 0 cells
+  moved, equiv and rtl on the patched RTL, faults 28 of 28, record against `eco1-01`), the own checks,
+  hand-off checks and tables on the changed layout, and the tag `v1.1`; `eco1-01` recorded the figures
+  with `--record` first; both proofs of `make eco1-equiv` are EQUIVALENT; review rows ECO-01 to ECO-05
+  each have their test or run in `doc/design_review.rst`;
+- `make signoff` signs off the layout that ships: it rebuilds 1.0, applies ECO 1 and runs the sign-off of
+  `mxu_eco1` and every own check on the changed layout; `make signoff-1.0` keeps the 1.0 sign-off;
 - release 1.0: the release run `release-01` on a clean checkout, SIGNOFF PASS at the release bars, with
   `make signoff` reproducing every figure of `final-07`, and the tag `v1.0`;
 - the RTL of every unit at N = 8, and the self-checking bench of twelve runs, passing on the RTL and, in
@@ -182,8 +194,6 @@ Open:
   survivors there;
 - five output ports read 2.3 to 3.5 ps worse in the flow than in sign-off, because the two timers pick
   different reference registers of the same mean arrival;
-- release 1.1 has no release run yet: `eco1-01` ran in the working checkout with `--record` (which leaves
-  the record check nothing to compare), not on a clean clone with `--release`, so no tag `v1.1` is set;
 - CI has not yet been run end to end with the ECO steps added to `make ci` (the ECO script, the patched
   copy's bench and both ECO proofs, about ten minutes more by the times of the single steps);
 - the ECO's sweep finds the 1.0 result path through the synchronizer model's pseudo-random sequence, so
