@@ -31,3 +31,4 @@ eco1-6,2026-12-23,d2b0475 (ECO 1 on flow-16),ECO 1 routed and filled (make eco1)
 eco1-c,2026-12-23,1bdc37b on eco1-6,sign-off --only lock frozen equiv slack goals,+2.6,0,3.5,,0,,,frozen and equiv pass; goals failed on 453 rerouted nets over a first bound of 400 (eco1-dev.rst)
 eco1-01,2026-12-23,2397727 on eco1-6,whole sign-off of mxu_eco1 with --record,+2.6,0,3.5,,0,18326,75,SIGNOFF PASS: 31 checks passed; 160 cells removed and 163 added and 0 moved; runs/signoff.csv written (eco1-01.rst)
 release-11,2026-12-23,12dee8a clean checkout (1.0 rebuilt = flow-16; ECO 1 = eco1-6),make signoff with --release (mxu_eco1),+2.6,0,3.5,,0,18326,75,SIGNOFF PASS at the release bars: 32 checks passed incl. frozen and faults 28 of 28 and record against eco1-01; own and hand-off checks passed (release-11.rst)
+ci-02,2026-12-23,6b5d90a clean checkout (tag v1.1),.ci/run (make ci: function and layout branches side by side),+0.9,,3.4,,0,,,passed in 964 s with empty HOME; route check and every proof passed (ci-02.rst)

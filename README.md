@@ -159,6 +159,8 @@ Closed:
   hand-off checks and tables on the changed layout, and the tag `v1.1`; `eco1-01` recorded the figures
   with `--record` first; both proofs of `make eco1-equiv` are EQUIVALENT; review rows ECO-01 to ECO-05
   each have their test or run in `doc/design_review.rst`;
+- CI with ECO 1: `.ci/run` passed end to end on a clean clone of `v1.1` with an empty HOME in 964 s, within
+  the aim of 30 minutes (`runs/ci-02.rst`; `v1.0` took 1,994 s in `runs/ci-01.rst`);
 - `make signoff` signs off the layout that ships: it rebuilds 1.0, applies ECO 1 and runs the sign-off of
   `mxu_eco1` and every own check on the changed layout; `make signoff-1.0` keeps the 1.0 sign-off;
 - release 1.0: the release run `release-01` on a clean checkout, SIGNOFF PASS at the release bars, with
@@ -184,8 +186,6 @@ Closed:
 
 Open:
 
-- CI time: `.ci/run` passed end to end on a clean clone of `v1.0` with an empty HOME in 1,994 s, 3.2
-  minutes over the aim of 30 minutes (`runs/ci-01.rst`);
 - two mutants survive that change only clock-gate activity (`mxu_tlb_order.sv:103`, the reset of a load-order
   entry; `mxu_array.sv:96`, `valid_skew[0]` stuck at 1). The copy of release 1.1 carries assertions that
   each of those clock gates opens only while its registers take new data, and each mutant planted in the
@@ -194,8 +194,6 @@ Open:
   survivors there;
 - five output ports read 2.3 to 3.5 ps worse in the flow than in sign-off, because the two timers pick
   different reference registers of the same mean arrival;
-- CI has not yet been run end to end with the ECO steps added to `make ci` (the ECO script, the patched
-  copy's bench and both ECO proofs, about ten minutes more by the times of the single steps);
 - the ECO's sweep finds the 1.0 result path through the synchronizer model's pseudo-random sequence, so
   which read catches it depends on that sequence (offset 5 in `eco1-01`); the RTL assertion
   `status_matches_result` compares with the engine's word and would not see a status register that loads
