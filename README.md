@@ -17,11 +17,11 @@ in `tck`, so the host takes the first word with `done` set. The release run `rel
 12dee8a: it rebuilt the 1.0 layout, applied ECO 1 and gave SIGNOFF PASS for `mxu_eco1`, 32 checks passed
 (frozen, faults 28 of 28 and record against `eco1-01` among them), antenna and levels had nothing to judge,
 and the own checks, hand-off checks and tables that follow passed. Tag `v1.1` marks the commit that records
-it, which differs from 12dee8a only in this README, the integration notes and the run records. The 1.0
-sources and scripts are unchanged and `make final` still rebuilds the 1.0 layout byte for byte; the change
-is a set of patches in `eco/` and a script on the routed database (`make eco1`), with its own sign-off
-configuration `mxu_eco1` (see "ECO 1" below). `signoff/pending` is empty. The items still open are listed
-at the end.
+it (commit 6b5d90a), which differs from 12dee8a only in this README, the integration notes, the review table
+and the run records. The 1.0 sources and scripts are unchanged and `make final` still rebuilds the 1.0
+layout byte for byte; the change is a set of patches in `eco/` and a script on the routed database
+(`make eco1`), with its own sign-off configuration `mxu_eco1` (see "ECO 1" below). `signoff/pending` is
+empty. The items still open are listed at the end.
 
 Release 1.0 was signed off by the release run `release-01` (`runs/release-01.rst`) on a clean checkout of
 commit cd1ca90: SIGNOFF PASS, 31 checks passed, with the record against `final-07`. Tag `v1.0` marks the
