@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] vt_budget.tcl]
 
 set platform $::env(PLATFORM_DIR)
 set flow_dir $::env(FLOW_DIR)

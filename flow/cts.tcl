@@ -173,6 +173,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 align_port_references
+vt_stage_check cts
 
 # reports
 report_clock_skew > $report_dir/cts_skew.rpt

@@ -194,6 +194,7 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
     }
 }
 puts "eco: [llength $swapped] cells on late paths moved to the fastest threshold"
+vt_stage_check eco
 unset_case_analysis [get_ports scan_en]
 
 repair_timing -hold -hold_margin $eco_hold_margin

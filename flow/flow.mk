@@ -27,7 +27,10 @@ NETLIST := $(FLOW_DIR)/1_synth.v
 export SYNTH_DIR NETLIST
 export SYNTH_SDC := $(SDC_FILE)
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/regions.tcl $(CONSTRAINTS)
+# a grade's own settings, read after flow/settings.tcl; none for release 1.0
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/regions.tcl flow/vt_budget.tcl $(CONSTRAINTS) $(FLOW_SETTINGS)
 CLOCK_COMMON := flow/clocks.tcl
 
 # A stage reruns when the content of its inputs changes: each one's input stamp is rewritten

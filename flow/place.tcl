@@ -15,9 +15,22 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# timing repair before the clock tree
+# timing repair before the clock tree; under a threshold budget the cells on the late paths
+# take SLVT first, within the budget, and repair follows
 estimate_parasitics -placement
+if {$vt_budget_pct > 0} {
+    set vt_report [open $report_dir/place_vt.rpt w]
+    puts $vt_report [vt_line "placed"]
+    puts $vt_report "cells to SLVT on paths under $vt_spend_slack ps: [vt_spend $vt_spend_slack]"
+    estimate_parasitics -placement
+    puts $vt_report [vt_line "after the swap"]
+}
 repair_timing -setup
+if {$vt_budget_pct > 0} {
+    puts $vt_report "SLVT cells back to LVT for the budget after repair: [vt_hold_budget]"
+    puts $vt_report [vt_line "repaired"]
+    close $vt_report
+}
 detailed_placement
 check_placement
 

@@ -31,6 +31,7 @@ if {[info exists ::env(REPAIR_TCL)]} { source $::env(REPAIR_TCL) }
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $route_setup_margin -hold_margin $hold_margin
 repair_timing -hold -hold_margin $hold_margin
+vt_stage_check global_route
 detailed_placement
 check_placement
 global_route -congestion_report_file $report_dir/congestion.rpt

@@ -66,3 +66,13 @@ set late_capture_slack 25
 set route_layer_adjustment 0.25
 set route_time_limit 2400
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# threshold budget: the SLVT share of the cells that the flow holds (0: none), and the slack
+# under which placement moves the cells of late paths to SLVT before repair
+set vt_budget_pct 0
+set vt_spend_slack 0
+
+# a grade's own settings, read last
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
