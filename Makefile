@@ -6,6 +6,7 @@ include model/model.mk
 -include checks/checks.mk
 -include checks/handoff.mk
 include eco/eco.mk
+include grade/grade.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4

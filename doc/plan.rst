@@ -788,3 +788,66 @@ bits, which do not pass through the skew lines. Each of the two mutants that sur
 check opens one of these gates with no new data for its registers. Planted in the RTL as faults of
 ``mxu_eco1``, each fails the bench by its assertion. The mutants check itself simulates Yosys's
 netlist of the mutated RTL, which keeps no assertion, so the two stay survivors there.
+
+Speed grade 1.6 GHz (release 1.2)
+---------------------------------
+
+HBM3's 6.4 Gb/s speed bin feeds the NoC at a quarter of its pin rate, 1.6 GHz, and the NoC stop runs on the engine clock without a ratio, so the engine gets a grade at a 625 ps period, ``mxu_1g6``. The grade drops into the same NPU tile as release 1.1. It keeps the function of release 1.1, ECO 1 included, the ports and their pin edges, the 22 macros, the outline (die 229.824 x 177.390 um), ``hclk`` at 2.5 ns and ``tck`` at 20 ns, the modes ``func`` and ``shift``, scan, MBIST and the TAP. Every target of this specification holds at the new period, and none is relaxed. The grade has its own layout from synthesis; release 1.1 keeps its layout, and both are signed off side by side.
+
+Budgets at 625 ps
+~~~~~~~~~~~~~~~~~
+
+Targets hold at SS with 5% OCV on cells and wires (10% on the SRAM macros, which have a typical view only), 20 ps of setup and 8 ps of hold uncertainty, and hold also at FF. A flop-to-flop path has 625 - 20 = 605 ps, 41 ps less than at 1.5 GHz. Port budgets stay shares of the period; the share outside the block is the neighbour's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - port group
+     - outside
+     - inside
+     - note
+   * - AXI4 master ``m_axi_*``
+     - 65%, 406 ps
+     - 35%, 219 ps
+     - about 199 ps for logic after uncertainty; 14 ps less than at 1.5 GHz
+   * - descriptor ``desc_*``
+     - 45%, 281 ps
+     - 55%, 344 ps
+     -
+   * - page walker ``ptw_*``
+     - 50%, 313 ps
+     - 50%, 313 ps
+     -
+   * - ``scan_en``, ``test_mode``, engine scan ports in ``func``
+     - 40%, 250 ps
+     - 60%, 375 ps
+     - ``scan_en`` and ``test_mode`` are held at 0 in ``func``
+   * - AHB-Lite ``ahb_*``, ``irq``, fabric scan ports
+     - 40% of 2.5 ns, 1,000 ps
+     - 1,500 ps
+     - unchanged, ``hclk``
+   * - TAP ``tms``, ``tdi``, ``tdo``
+     - 40% of 20 ns, against the ``tck`` pin
+     - 12 ns
+     - unchanged
+   * - every port in ``shift``
+     - 40% of 10 ns
+     - 6 ns
+     - unchanged
+   * - ``rst_n``
+     - bounded to one ``clk`` period, 625 ps
+     -
+     - no hold check
+
+The crossings between ``clk`` and the other clocks stay bounded to one ``clk`` period, now 625 ps.
+
+Power basis
+~~~~~~~~~~~
+
+An SRAM's access energy is the one that the 1.5 GHz figure implies, 3.0 mW / 1.5 GHz = 2.0 pJ an access. At 1.6 GHz a macro accessed every cycle counts 3.2 mW, a disabled one still 0.2 mW, and one in between by its access rate. The IR limit applies at 1.25 times the grade's own sustained power, and the IR window comes from the grade's own workload profile. The idle and frozen ratios, the gating share and the memory-enable rules are measured again on the grade's layout.
+
+Threshold-voltage budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells may be at most 35% of the cells. The flow keeps its own budget of 33% and counts as the cell check does: every standard cell with a threshold, taps, fillers, decaps and macros left out. With the budget on, placement moves every cell on the worst path of each failing endpoint to SLVT (registers, latches, clock gates and ties keep theirs), as far as the budget has room, before setup repair; after each repair, SLVT cells over the budget go back to LVT, those with the most slack first. The ECO stage's move of the last late paths to SLVT counts against the same budget. Leakage at TT is about ten times higher for an SLVT cell than for an LVT cell, so the idle ratio is taken again. The budget is off for release 1.0 (``vt_budget_pct`` 0 in the flow's settings), whose layout the flow still rebuilds byte for byte.

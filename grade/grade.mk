@@ -1,0 +1,58 @@
+# Speed grade mxu_1g6: the function of release 1.1 at a 625 ps engine clock, laid out again in
+# the same outline. Its sources are the copy of release 1.1 (the 1.0 sources with the ECO 1
+# patches) with the patches below, applied in this order, one for each change and named for its
+# class. The copy has its own constraints and design description; the 1.0 and 1.1 files stay as
+# they are.
+GRADE_DIR := build/1g6
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_FLOW := $(GRADE_DIR)/flow
+GRADE_PATCHES := grade/period.patch
+GRADE_RTL = $(GRADE_SRC)/rtl/mxu_pkg.sv $(sort $(filter-out $(GRADE_SRC)/rtl/mxu_pkg.sv,$(wildcard $(GRADE_SRC)/rtl/*.sv)))
+GRADE_SETTINGS := grade/settings.tcl
+GRADE_PERIOD_NS := 0.625
+
+.PHONY: grade-src grade-synth grade-place grade-final grade-function grade-period-report
+
+$(GRADE_DIR)/src.inputs: $(ECO1_DIR)/design.json $(GRADE_PATCHES) grade/design_json.py FORCE
+	$(call stamp,$(GRADE_PATCHES))
+
+$(GRADE_DIR)/design.json: $(GRADE_DIR)/src.inputs
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO1_SRC)/. $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	$(PYTHON_EXE) grade/design_json.py $(ECO1_DIR)/design.json $(ECO1_SRC) $(GRADE_SRC) $(GRADE_PERIOD_NS) > $@
+
+grade-src: $(GRADE_DIR)/design.json
+
+# the layout flow in the grade's folder, with its RTL, constraints and settings
+GRADE_FLOW_VARS = FLOW_DIR=$(GRADE_FLOW) RTL_FILES="$(GRADE_RTL)" SDC_FILE=$(GRADE_SRC)/constraints/mxu_layout.sdc \
+    CONSTRAINTS="$(wildcard $(GRADE_SRC)/constraints/*.sdc)" FLOW_SETTINGS=$(GRADE_SETTINGS)
+
+ifneq ($(FLOW_DIR),$(GRADE_FLOW))
+grade-synth: grade-src
+	$(MAKE) synth $(GRADE_FLOW_VARS)
+
+grade-place: grade-src
+	$(MAKE) place $(GRADE_FLOW_VARS)
+
+grade-final: grade-src
+	$(MAKE) final $(GRADE_FLOW_VARS)
+
+# sign-off's function checks of the grade's copy: the locked bench at the grade's period
+grade-function: grade-src
+	$(SIGNOFF) run signoff/mxu_1g6.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/1g6-function
+
+# Every endpoint's setup slack at SS against the grade's constraints, on a routed layout and its
+# sign-off extraction (by default release 1.1's), one corner a session, then counted by class
+PERIOD_REPORT_DB ?= $(ECO1_FLOW)/6_final.odb
+PERIOD_REPORT_SPEF ?= build/signoff/mxu_eco1/parasitics/SS.spef
+PERIOD_REPORT_DIR ?= build/period-report
+PERIOD_REPORT_LIMIT_PS ?= 50
+grade-period-report: grade-src grade/period_report.tcl grade/path_classes.py
+	@mkdir -p $(PERIOD_REPORT_DIR)
+	SLACK_LIMIT_PS=$(PERIOD_REPORT_LIMIT_PS) CORNER=SS CHECK_DB=$(PERIOD_REPORT_DB) CHECK_SPEF=$(PERIOD_REPORT_SPEF) SDC_FILE=$(GRADE_SRC)/constraints/mxu_func.sdc \
+	    CHECK_OUT=$(PERIOD_REPORT_DIR)/endpoints.tsv $(LAYOUT_RUN) grade/period_report.tcl > $(PERIOD_REPORT_DIR)/SS.log 2>&1 \
+	    || { tail -20 $(PERIOD_REPORT_DIR)/SS.log; exit 1; }
+	$(PYTHON_EXE) grade/path_classes.py $(PERIOD_REPORT_DIR)/endpoints.tsv | tee $(PERIOD_REPORT_DIR)/classes.txt
+endif
