@@ -101,6 +101,49 @@ Every signal pin sits on an edge of the die, on M4 on the west edge and on M5 on
 
 A budget is the share of the period that lies outside the block, for inputs and outputs alike. At 1.5 GHz the AXI4 port leaves 233 ps inside the block and takes 433 ps outside it. Budgets have a minimum of zero, so hold is met inside the block with no help from the top. The constraints assume that a ``BUFx4_ASAP7_75t_R`` drives each input and that each output carries 10 fF. The budgets of ``clk`` and ``hclk`` ports count from the mean clock arrival at the block's port registers, and those of the TAP from the ``tck`` pin. ``rst_n`` and ``trst_n`` have no budget and are bounded instead (specification, Timing exceptions). ``ahb_htrans[0]`` is not connected inside the block, because the slave serves SEQ and NONSEQ alike, and the pin placer left it at the corner. ``m_axi_wready`` is placed at x 172.7 in the middle of the ``m_axi_wdata`` pins, because it drives eight copies of the write slots' select register that lie along them. ``m_axi_wdata[191]`` stands apart at x 102.5, west of the other data pins (x 118.8 to 210.8).
 
+Speed grade 1.6 GHz. The grade ``mxu_1g6`` keeps these pins, edges, layers and shares, so its budgets scale with the 625 ps period of ``clk``. The neighbouring tile is held to the outside figures below in picoseconds. The NoC stop runs on the engine clock and is closed at 1.6 GHz in the same SoC, so the AXI4 port keeps the 65% outside share rather than the 433 ps of 1.5 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - port group, ``func``
+     - clock period
+     - outside the block
+     - inside the block
+   * - AXI4 master (``m_axi_*``), 65%
+     - 625 ps
+     - 406 ps
+     - 219 ps
+   * - descriptor (``desc_*``), 45%
+     - 625 ps
+     - 281 ps
+     - 344 ps
+   * - page walker (``ptw_*``), 50%
+     - 625 ps
+     - 313 ps
+     - 313 ps
+   * - ``clk`` scan ports, ``scan_en``, ``test_mode``, 40%
+     - 625 ps
+     - 250 ps
+     - 375 ps
+   * - AHB-Lite (``ahb_*``), ``irq``, ``hclk`` scan ports, 40%
+     - 2.5 ns
+     - 1,000 ps
+     - 1,500 ps
+   * - TAP, 40% against the ``tck`` pin
+     - 20 ns
+     - 8,000 ps
+     - 12,000 ps
+   * - every port in ``shift``, 40%
+     - 10 ns
+     - 4,000 ps
+     - 6,000 ps
+   * - ``rst_n``
+     - 625 ps
+     - within one period
+     -
+
 Clocks
 ------
 

@@ -74,6 +74,19 @@ lassign [layout_state] cells_before nets_before
 # The late paths are picked with scan_en at case 0, as in functional sign-off, and the scan pins
 # are left out of the slack that a register must keep.
 set_case_analysis 0 [get_ports scan_en]
+
+# registers on port paths, which keep their clock when the settings give skew to internal ones only
+set port_registers {}
+if {!$skew_port_registers} {
+    set inputs [get_ports -quiet $budget_ports -filter "direction == input"]
+    set outputs [get_ports -quiet $budget_ports -filter "direction == output"]
+    foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] [all_fanin -to $outputs -startpoints_only -flat]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne ""} { dict set port_registers [get_full_name $cell] 1 }
+    }
+    puts "eco: [dict size $port_registers] registers on port paths keep their clock"
+}
+
 set early_cells {}
 foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
     set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
@@ -82,6 +95,7 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
 
 set early_clocks {}
 dict for {name cell} $early_cells {
+    if {[dict exists $port_registers $name]} continue
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm CLK]
@@ -122,6 +136,7 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
 
 set late_captures {}
 dict for {name cell} $late_cells {
+    if {[dict exists $port_registers $name]} continue
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL"} continue
     set master [$inst getMaster]

@@ -3,6 +3,27 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 3_power
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
+# The registers that the band setting names stay in a band of its height under the north pins.
+if {[llength $north_register_band]} {
+    lassign $north_register_band band_height band_pattern
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set band [odb::dbRegion_create $block north_register_band]
+    $band setRegionType INCLUSIVE
+    odb::dbBox_create $band [$core xMin] [expr {[$core yMax] - round($band_height * $dbu)}] [$core xMax] [$core yMax]
+    set band_group [odb::dbGroup_create $band north_register_band]
+    set band_count 0
+    foreach inst [$block getInsts] {
+        if {[regexp $band_pattern [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            $band_group addInst $inst
+            incr band_count
+        }
+    }
+    if {!$band_count} { error "north register band: no register matches $band_pattern" }
+    puts "north register band: $band_count registers within $band_height um of the north edge"
+}
+
 # global placement, then chains by location
 global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]

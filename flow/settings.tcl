@@ -72,6 +72,13 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 set vt_budget_pct 0
 set vt_spend_slack 0
 
+# registers held in a band under the north pins: {height_um name_pattern}, none when empty
+set north_register_band {}
+
+# whether the ECO stage may skew the clock of registers on the paths of these ports
+set skew_port_registers 1
+set budget_ports {m_axi_* desc_* ptw_* ahb_* irq tms tdi tdo}
+
 # a grade's own settings, read last
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
