@@ -6,21 +6,23 @@
 GRADE_DIR := build/1g6
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_FLOW := $(GRADE_DIR)/flow
-GRADE_PATCHES := grade/period.patch
+GRADE_PATCHES := grade/period.patch grade/array.patch
 GRADE_RTL = $(GRADE_SRC)/rtl/mxu_pkg.sv $(sort $(filter-out $(GRADE_SRC)/rtl/mxu_pkg.sv,$(wildcard $(GRADE_SRC)/rtl/*.sv)))
 GRADE_SETTINGS := grade/settings.tcl
+# a fault of the grade's sign-off: one more patch, applied after the grade's own
+GRADE_FAULT ?=
 GRADE_PERIOD_NS := 0.625
 
 .PHONY: grade-src grade-synth grade-place grade-final grade-function grade-period-report
 
-$(GRADE_DIR)/src.inputs: $(ECO1_DIR)/design.json $(GRADE_PATCHES) grade/design_json.py FORCE
-	$(call stamp,$(GRADE_PATCHES))
+$(GRADE_DIR)/src.inputs: $(ECO1_DIR)/design.json $(GRADE_PATCHES) $(GRADE_FAULT) grade/design_json.py FORCE
+	$(call stamp,$(GRADE_PATCHES) $(GRADE_FAULT))
 
 $(GRADE_DIR)/design.json: $(GRADE_DIR)/src.inputs
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
 	cp -r $(ECO1_SRC)/. $(GRADE_SRC)/
-	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	for patch in $(GRADE_PATCHES) $(GRADE_FAULT); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
 	$(PYTHON_EXE) grade/design_json.py $(ECO1_DIR)/design.json $(ECO1_SRC) $(GRADE_SRC) $(GRADE_PERIOD_NS) > $@
 
 grade-src: $(GRADE_DIR)/design.json
