@@ -80,7 +80,7 @@ set port_registers {}
 if {!$skew_port_registers} {
     set inputs [get_ports -quiet $budget_ports -filter "direction == input"]
     set outputs [get_ports -quiet $budget_ports -filter "direction == output"]
-    foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] [all_fanin -to $outputs -startpoints_only -flat]] {
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
         set cell [get_cells -quiet -of_objects $pin]
         if {$cell ne ""} { dict set port_registers [get_full_name $cell] 1 }
     }

@@ -71,6 +71,8 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 # under which placement moves the cells of late paths to SLVT before repair
 set vt_budget_pct 0
 set vt_spend_slack 0
+# whether registers on late paths may take SLVT as well
+set vt_spend_registers 0
 
 # registers held in a band under the north pins: {height_um name_pattern}, none when empty
 set north_register_band {}

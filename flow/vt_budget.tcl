@@ -38,9 +38,11 @@ proc vt_line {label} {
         [expr {100.0 * [dict get $counts SL] / $total}] $::vt_budget_pct]
 }
 
-# logic that may change threshold: not registers, latches, clock gates or ties
+# logic that may change threshold: not latches, clock gates or ties, and registers only where the
+# settings allow it
 proc vt_swappable {master} {
-    return [expr {![regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} $master]}]
+    if {[regexp {^(DFF|SDF)} $master]} { return $::vt_spend_registers }
+    return [expr {![regexp {^(DHL|DLL|ICG|TIE)} $master]}]
 }
 
 # The cells on the worst path of each endpoint under the slack go to SLVT, the worst endpoints

@@ -6,7 +6,7 @@
 GRADE_DIR := build/1g6
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_FLOW := $(GRADE_DIR)/flow
-GRADE_PATCHES := grade/period.patch grade/array.patch
+GRADE_PATCHES := grade/period.patch grade/array.patch grade/tlb.patch grade/agu.patch grade/mbist.patch grade/buffers.patch
 GRADE_RTL = $(GRADE_SRC)/rtl/mxu_pkg.sv $(sort $(filter-out $(GRADE_SRC)/rtl/mxu_pkg.sv,$(wildcard $(GRADE_SRC)/rtl/*.sv)))
 GRADE_SETTINGS := grade/settings.tcl
 # a fault of the grade's sign-off: one more patch, applied after the grade's own

@@ -3,10 +3,11 @@
 # SLVT up to 33% of the cells by the flow's count, against the specification's 35%
 set vt_budget_pct 33
 set vt_spend_slack 0
+set vt_spend_registers 1
 
-# The AXI port's slot control, select copies and capture registers in eight rows under the north
-# pins. The placer keeps other cells out of the band, so it holds only these.
-set north_register_band {2.16 {^u_axi\.(u_(w|ar|aw)_slots\.(select|port_slot|slot_valid|load_slot)|r_|b_)}}
+# The AXI port's slot registers (data, control and select copies) and capture registers in 16 rows
+# under the north pins. The placer keeps other cells out of the band, so it holds only these.
+set north_register_band {4.32 {^u_axi\.(u_(w|ar|aw)_slots\.|r_|b_)}}
 
 # useful skew on internal registers only: port registers stay near the mean arrival
 set skew_port_registers 0
