@@ -14,15 +14,26 @@ SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
 FLOORPLAN_DEF ?= $(FLOW_DIR)/2_floorplan.def
 SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
 
-CHECK_RTL := rtl/mxu_pkg.sv $(sort $(filter-out rtl/mxu_pkg.sv,$(wildcard rtl/*.sv)))
-MACRO_MODELS := $(wildcard tb/macros/*.sv)
-BENCH_SOURCES := tb/mxu_tb_axi_memory.sv tb/mxu_tb_walker.sv tb/mxu_tb_ahb_master.sv tb/mxu_tb_tap_driver.sv \
-  tb/mxu_tb_desc_driver.sv tb/mxu_tb.sv
+# RTL and bench folders, and the engine clock of the simulations (the benches' own when empty)
+CHECK_RTL_DIR ?= rtl
+BENCH_DIR ?= tb
+CHECK_PERIOD_NS ?=
+PERIOD_PLUSARG = $(if $(CHECK_PERIOD_NS),+period_ns=$(CHECK_PERIOD_NS))
+TAP_PERIOD_PLUSARG = $(if $(CHECK_PERIOD_NS),+clk_period=$(CHECK_PERIOD_NS))
+
+# power of an SRAM accessed every cycle, in mW (the scripts' own figure when empty)
+SRAM_ACTIVE_MW ?=
+SRAM_OPTIONS = $(if $(SRAM_ACTIVE_MW),--sram-active-mw $(SRAM_ACTIVE_MW))
+
+CHECK_RTL := $(CHECK_RTL_DIR)/mxu_pkg.sv $(sort $(filter-out $(CHECK_RTL_DIR)/mxu_pkg.sv,$(wildcard $(CHECK_RTL_DIR)/*.sv)))
+MACRO_MODELS := $(wildcard $(BENCH_DIR)/macros/*.sv)
+BENCH_SOURCES := $(addprefix $(BENCH_DIR)/,mxu_tb_axi_memory.sv mxu_tb_walker.sv mxu_tb_ahb_master.sv mxu_tb_tap_driver.sv \
+  mxu_tb_desc_driver.sv mxu_tb.sv)
 CELL_MODELS := $(CHECK_DIR)/cells/asap7.v
 LAYOUT_NETLIST := $(CHECK_DIR)/layout.v
 SIM = $(CHECK_SIM)
-GATE_SIM = $(SIM) $(CHECK_SIM_NETLIST) rtl/mxu_pkg.sv $(LAYOUT_NETLIST) $(MACRO_MODELS) -v $(CELL_MODELS) -Itb
-RTL_SIM = $(SIM) $(CHECK_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) -Itb -Irtl
+GATE_SIM = $(SIM) $(CHECK_SIM_NETLIST) $(CHECK_RTL_DIR)/mxu_pkg.sv $(LAYOUT_NETLIST) $(MACRO_MODELS) -v $(CELL_MODELS) -I$(BENCH_DIR)
+RTL_SIM = $(SIM) $(CHECK_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) -I$(BENCH_DIR) -I$(CHECK_RTL_DIR)
 
 # a result line ends in PASS; none, or a FAIL, fails the target
 define verdict
@@ -82,17 +93,19 @@ check-scan-bad: $(LAYOUT_NETLIST) $(CELL_MODELS)
 # control outputs known after reset, on the RTL and the synthesized netlist
 check-xcheck: $(SYNTH_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/xcheck
-	$(SIM) --top xcheck_tb $(CHECK_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) tests/xcheck_tb.sv > $(CHECK_DIR)/xcheck/rtl.log 2>&1
+	$(SIM) --top xcheck_tb $(CHECK_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) tests/xcheck_tb.sv $(PERIOD_PLUSARG) \
+	  > $(CHECK_DIR)/xcheck/rtl.log 2>&1
 	$(call verdict,$(CHECK_DIR)/xcheck/rtl.log,xcheck)
 	$(SIM) $(CHECK_SIM_NETLIST) --top xcheck_tb $(SYNTH_NETLIST) $(MACRO_MODELS) -v $(CELL_MODELS) tests/xcheck_tb.sv \
-	  +kind=netlist > $(CHECK_DIR)/xcheck/netlist.log 2>&1
+	  +kind=netlist $(PERIOD_PLUSARG) > $(CHECK_DIR)/xcheck/netlist.log 2>&1
 	$(call verdict,$(CHECK_DIR)/xcheck/netlist.log,xcheck)
 
 check-xcheck-bad: $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/xcheck
-	python3 tests/cases/rtl_faults.py no_port_slot_reset rtl $(CHECK_DIR)/xcheck/rtl_no_reset
+	python3 tests/cases/rtl_faults.py no_port_slot_reset $(CHECK_RTL_DIR) $(CHECK_DIR)/xcheck/rtl_no_reset
 	$(SIM) --top xcheck_tb $(CHECK_DIR)/xcheck/rtl_no_reset/mxu_pkg.sv \
-	  $$(ls $(CHECK_DIR)/xcheck/rtl_no_reset/*.sv | grep -v /mxu_pkg.sv) $(MACRO_MODELS) -v $(CELL_MODELS) tests/xcheck_tb.sv > $(CHECK_DIR)/xcheck/bad.log 2>&1
+	  $$(ls $(CHECK_DIR)/xcheck/rtl_no_reset/*.sv | grep -v /mxu_pkg.sv) $(MACRO_MODELS) -v $(CELL_MODELS) tests/xcheck_tb.sv \
+	  $(PERIOD_PLUSARG) > $(CHECK_DIR)/xcheck/bad.log 2>&1
 	@grep -E '^ |^xcheck' $(CHECK_DIR)/xcheck/bad.log
 	grep -q '^xcheck_rtl .*FAIL$$' $(CHECK_DIR)/xcheck/bad.log
 
@@ -100,18 +113,18 @@ check-xcheck-bad: $(CELL_MODELS)
 check-enables: $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/enables
 	checks/run_window.sh idle $(CHECK_DIR)/enables/idle.log $(RTL_SIM) $(BENCH_SOURCES) tests/enable_monitor.sv \
-	  --top mxu_tb +enable_mode=idle
+	  --top mxu_tb +enable_mode=idle $(PERIOD_PLUSARG)
 	checks/run_window.sh workload $(CHECK_DIR)/enables/workload.log $(RTL_SIM) $(BENCH_SOURCES) \
-	  tests/enable_monitor.sv --top mxu_tb +enable_mode=load
+	  tests/enable_monitor.sv --top mxu_tb +enable_mode=load $(PERIOD_PLUSARG)
 	@sed -n '/^memory enables/,/^memory_enables/p' $(CHECK_DIR)/enables/workload.log | grep -v '^memory_enables'
 	$(call verdict,$(CHECK_DIR)/enables/idle.log $(CHECK_DIR)/enables/workload.log,memory_enables)
 
 check-enables-bad: $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/enables
-	python3 tests/cases/rtl_faults.py abuf_always_enabled rtl $(CHECK_DIR)/enables/rtl_always_enabled
+	python3 tests/cases/rtl_faults.py abuf_always_enabled $(CHECK_RTL_DIR) $(CHECK_DIR)/enables/rtl_always_enabled
 	checks/run_window.sh idle $(CHECK_DIR)/enables/bad.log $(SIM) $(CHECK_DIR)/enables/rtl_always_enabled/mxu_pkg.sv \
 	  $$(ls $(CHECK_DIR)/enables/rtl_always_enabled/*.sv | grep -v /mxu_pkg.sv) $(MACRO_MODELS) \
-	  -v $(CELL_MODELS) -Itb $(BENCH_SOURCES) tests/enable_monitor.sv --top mxu_tb +enable_mode=idle
+	  -v $(CELL_MODELS) -I$(BENCH_DIR) $(BENCH_SOURCES) tests/enable_monitor.sv --top mxu_tb +enable_mode=idle $(PERIOD_PLUSARG)
 	@grep '^memory_enables' $(CHECK_DIR)/enables/bad.log
 	grep -q '^memory_enables_idle .*FAIL$$' $(CHECK_DIR)/enables/bad.log
 
@@ -125,15 +138,15 @@ POWER_DUMP := tests/port_events.sv tests/power_dump.sv
 $(CHECK_DIR)/power/%.vcd: $(LAYOUT_NETLIST) $(CELL_MODELS) $(POWER_DUMP)
 	@mkdir -p $(dir $@)
 	checks/run_window.sh $* $(CHECK_DIR)/power/$*.log $(GATE_SIM) $(BENCH_SOURCES) $(POWER_DUMP) --top mxu_tb \
-	  +dump_file=$@
+	  +dump_file=$@ $(PERIOD_PLUSARG)
 
 # the frozen window is where the registered fault flag (freeze[0] of mxu_fault) is high. Only an RTL run has
 # the hierarchy to find it, and the netlist run must then show the same port handshakes in it
 $(CHECK_DIR)/power/frozen.vcd: $(LAYOUT_NETLIST) $(CELL_MODELS) $(POWER_DUMP) tests/freeze_monitor.sv
 	@mkdir -p $(dir $@)
-	FIRST_RUN="$(RTL_SIM) $(BENCH_SOURCES) $(POWER_DUMP) tests/freeze_monitor.sv --top mxu_tb" WINDOW=freeze \
+	FIRST_RUN="$(RTL_SIM) $(BENCH_SOURCES) $(POWER_DUMP) tests/freeze_monitor.sv --top mxu_tb $(PERIOD_PLUSARG)" WINDOW=freeze \
 	  checks/run_window.sh frozen $(CHECK_DIR)/power/frozen.log $(GATE_SIM) $(BENCH_SOURCES) $(POWER_DUMP) \
-	  --top mxu_tb +dump_file=$@
+	  --top mxu_tb +dump_file=$@ $(PERIOD_PLUSARG)
 
 $(CHECK_DIR)/power/%.report: $(CHECK_DIR)/power/%.vcd $(CHECK_DB) $(CHECK_SPEF) checks/power.tcl
 	start=$$(awk '$$2 == "dump_start_ns" { printf "%d", $$3 * 1000 + 0.5 }' $(CHECK_DIR)/power/$*.log); \
@@ -147,12 +160,12 @@ POWER_SOURCE = $(if $(CHECK_SPEF),extracted parasitics $(CHECK_SPEF),parasitics 
   of $(CHECK_DB), activity from the simulation of that netlist
 
 check-power: $(foreach run,$(POWER_RUNS),$(CHECK_DIR)/power/$(run).report)
-	python3 checks/power_ratio.py --netlist $(LAYOUT_NETLIST) --source "$(POWER_SOURCE)" \
+	python3 checks/power_ratio.py --netlist $(LAYOUT_NETLIST) $(SRAM_OPTIONS) --source "$(POWER_SOURCE)" \
 	  $(foreach run,$(POWER_RUNS),$(run):$(CHECK_DIR)/power/$(run).log:$(CHECK_DIR)/power/$(run).vcd:$(CHECK_DIR)/power/$(run).report)
 
 # the workload's activity given as the idle run's
 check-power-bad: $(foreach run,workload frozen,$(CHECK_DIR)/power/$(run).report)
-	python3 checks/power_ratio.py --netlist $(LAYOUT_NETLIST) --source "workload activity in place of idle" \
+	python3 checks/power_ratio.py --netlist $(LAYOUT_NETLIST) $(SRAM_OPTIONS) --source "workload activity in place of idle" \
 	  workload:$(CHECK_DIR)/power/workload.log:$(CHECK_DIR)/power/workload.vcd:$(CHECK_DIR)/power/workload.report \
 	  idle:$(CHECK_DIR)/power/workload.log:$(CHECK_DIR)/power/workload.vcd:$(CHECK_DIR)/power/workload.report \
 	  frozen:$(CHECK_DIR)/power/frozen.log:$(CHECK_DIR)/power/frozen.vcd:$(CHECK_DIR)/power/frozen.report \
@@ -177,7 +190,7 @@ $(TAP_DIR)/%.sdf: $(CHECK_DB) tests/tap_sdf.tcl
 # summary line fails.
 define tap_run
 	@mkdir -p $(dir $(2))
-	$(SIM) $(3) $(1) -v $(CELL_MODELS) $(TAP_BENCH) --top tap_netlist_tb > $(2) 2>&1; \
+	$(SIM) $(3) $(1) -v $(CELL_MODELS) $(TAP_BENCH) --top tap_netlist_tb $(TAP_PERIOD_PLUSARG) > $(2) 2>&1; \
 	  status=$$?; [ $$status -eq 0 ] || echo "tap_netlist exit $$status FAIL" >> $(2)
 	@grep -q '^tap_netlist [0-9]* checks' $(2) || echo "tap_netlist no summary in $(2) FAIL" >> $(2)
 	@grep -E '^tap_[a-z_]+ .*FAIL$$|^tap_netlist ' $(2) || true
@@ -205,8 +218,10 @@ check-tap-netlist: $(LAYOUT_NETLIST) $(CELL_MODELS) $(TAP_DIR)/SS.sdf $(TAP_DIR)
 	$(call verdict,$(TAP_DIR)/zero_delay.log $(TAP_DIR)/SS.log $(TAP_DIR)/FF.log,tap_netlist)
 
 # tdo and desc_ready cut, where every check must fail; wrong expectations with a stuck read bit in weight
-# macro 1 (status bit 11); the engine clock at 0.55 ns with the slow corner's delays
+# macro 1 (status bit 11); the engine clock 17% short of the period (0.55 ns for 1.0) with the slow
+# corner's delays
 TAP_BAD = $(TAP_DIR)/bad
+TAP_FAST_PERIOD_NS ?= 0.55
 check-tap-netlist-bad: $(LAYOUT_NETLIST) $(CELL_MODELS) $(TAP_DIR)/SS.sdf
 	@mkdir -p $(TAP_BAD)
 	python3 tests/cases/cut_port.py $(LAYOUT_NETLIST) $(TAP_BAD)/no_tdo.v tdo
@@ -215,7 +230,7 @@ check-tap-netlist-bad: $(LAYOUT_NETLIST) $(CELL_MODELS) $(TAP_DIR)/SS.sdf
 	grep -q '^tap_netlist .*FAIL$$' $(TAP_BAD)/cut.log
 	! grep -E '^tap_[a-z_]+ .*PASS$$' $(TAP_BAD)/cut.log
 
-	python3 tests/cases/macro_stuck.py tb/macros/fakeram_256x64.sv $(TAP_BAD)/fakeram_256x64.sv 'u_wbuf.g_mem[1].' 5
+	python3 tests/cases/macro_stuck.py $(BENCH_DIR)/macros/fakeram_256x64.sv $(TAP_BAD)/fakeram_256x64.sv 'u_wbuf.g_mem[1].' 5
 	$(call tap_run,$(LAYOUT_NETLIST) $(filter-out %/fakeram_256x64.sv,$(MACRO_MODELS)) $(TAP_BAD)/fakeram_256x64.sv,\
 	  $(TAP_BAD)/expectations.log,$(CHECK_SIM_NETLIST) $$(cat tests/cases/tap_wrong_expectations.txt))
 	test $$(grep -c '^tap_register .*FAIL$$' $(TAP_BAD)/expectations.log) -eq 16
@@ -224,13 +239,16 @@ check-tap-netlist-bad: $(LAYOUT_NETLIST) $(CELL_MODELS) $(TAP_DIR)/SS.sdf
 	grep -q '^tap_ir_capture .*FAIL$$' $(TAP_BAD)/expectations.log
 	test $$(grep -c '^tap_mbist.* pass 0, fail bits 000200, .*FAIL$$' $(TAP_BAD)/expectations.log) -eq 2
 
-	$(call tap_timed_run,$(LAYOUT_NETLIST) $(MACRO_MODELS),SS,max,$(TAP_BAD)/fast_clock.log,+clk_period=0.55)
+	$(call tap_timed_run,$(LAYOUT_NETLIST) $(MACRO_MODELS),SS,max,$(TAP_BAD)/fast_clock.log,+clk_period=$(TAP_FAST_PERIOD_NS))
 	grep -q '^tap_timing_checks .*FAIL$$' $(TAP_BAD)/fast_clock.log
 
 # power of each step of 1,024 clk cycles by 50 um tile of the die, from the workload's dump, and the window of
 # the hottest tile for the drop analysis
 IR_PROFILE_DIR = $(CHECK_DIR)/ir_profile
 IR_PROFILE_SOURCE = extracted parasitics $(CHECK_SPEF) of $(CHECK_DB), activity of test=workload on that netlist
+IR_PROFILE_CSV ?= doc/ir_profile.csv
+IR_PROFILE_PNG ?= doc/ir_profile.png
+POWER_WINDOW ?= signoff/power_window.toml
 
 .PHONY: ir-profile ir-profile-bad
 
@@ -242,8 +260,8 @@ ir-profile: $(CHECK_DIR)/power/workload.vcd $(CHECK_DB) $(CHECK_SPEF) checks/pow
 	  STEPS_FILE=$(IR_PROFILE_DIR)/steps.txt ACTIVITY_OPTIONS="$(call ACTIVITY_OPTIONS,BEGIN,END)" \
 	  RESULT_DIR=$(IR_PROFILE_DIR) $(LAYOUT_RUN) checks/power_tiles.tcl > $(IR_PROFILE_DIR)/power_tiles.log \
 	  || { tail -5 $(IR_PROFILE_DIR)/power_tiles.log; exit 1; }
-	python3 checks/ir_profile.py profile --dir $(IR_PROFILE_DIR) --array-box $(ARRAY_BOX) --source "$(IR_PROFILE_SOURCE)" \
-	  --csv doc/ir_profile.csv --png doc/ir_profile.png --toml signoff/power_window.toml
+	python3 checks/ir_profile.py profile --dir $(IR_PROFILE_DIR) --array-box $(ARRAY_BOX) $(SRAM_OPTIONS) \
+	  --source "$(IR_PROFILE_SOURCE)" --csv $(IR_PROFILE_CSV) --png $(IR_PROFILE_PNG) --toml $(POWER_WINDOW)
 
 # the workload's dump cut short at 5,000 ns, inside step 7
 ir-profile-bad: $(CHECK_DIR)/power/workload.vcd

@@ -205,7 +205,7 @@ def profile(arguments):
             if (index, name) in rates:
                 # a macro counts by its access rate, shared over the tiles that it covers
                 library_macro += milliwatts
-                milliwatts = SRAM_DISABLED_MW + (SRAM_ACTIVE_MW - SRAM_DISABLED_MW) * rates[(index, name)]
+                milliwatts = SRAM_DISABLED_MW + (arguments.sram_active_mw - SRAM_DISABLED_MW) * rates[(index, name)]
                 sram += milliwatts
                 macros += 1
                 area = width * height
@@ -414,6 +414,7 @@ profile_parser = commands.add_parser("profile", help="tile power of each step an
 profile_parser.add_argument("--dir", required=True, help="steps, access rates and the power of each step")
 profile_parser.add_argument("--array-box", required=True, nargs=4, type=float)
 profile_parser.add_argument("--source", required=True, help="what the activity and parasitics come from")
+profile_parser.add_argument("--sram-active-mw", type=float, default=SRAM_ACTIVE_MW, help="an SRAM accessed every cycle")
 profile_parser.add_argument("--csv", required=True)
 profile_parser.add_argument("--png", required=True)
 profile_parser.add_argument("--toml", required=True)

@@ -100,6 +100,7 @@ def access_rates(vcd, macros, begin_ps, end_ps):
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--source", required=True, help="what the activity and parasitics come from")
+parser.add_argument("--sram-active-mw", type=float, default=SRAM_ACTIVE_MW, help="an SRAM accessed every cycle")
 parser.add_argument("run", nargs="+", help="NAME:FIGURE_LOG:VCD:POWER_REPORT[:WINDOW_NAME]")
 arguments = parser.parse_args()
 
@@ -123,7 +124,7 @@ for item in arguments.run:
     sram = 0.0
     for name in macros:
         rate = enabled[name] / cycles if cycles else 0.0
-        sram += SRAM_DISABLED_MW + (SRAM_ACTIVE_MW - SRAM_DISABLED_MW) * rate
+        sram += SRAM_DISABLED_MW + (arguments.sram_active_mw - SRAM_DISABLED_MW) * rate
     mean_rate = sum(enabled.values()) / (cycles * len(macros)) if cycles else 0.0
     units = {}
     for name, count in enabled.items():

@@ -5,6 +5,7 @@ module xcheck_tb;
   localparam int RESET_CYCLES = 16;
   localparam int CHECK_CYCLES = 400;
 
+  real  clk_period = 0.666;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic tck = 1'b0;
@@ -24,7 +25,10 @@ module xcheck_tb;
   logic ahb_hresp;
   logic irq;
 
-  always #0.333 clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
   always #1.25 hclk = ~hclk;
   always #10 tck = ~tck;
 
