@@ -851,3 +851,55 @@ Threshold-voltage budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 SLVT cells may be at most 35% of the cells. The flow keeps its own budget of 33% and counts as the cell check does: every standard cell with a threshold, taps, fillers, decaps and macros left out. With the budget on, placement moves every cell on the worst path of each failing endpoint to SLVT (registers, latches, clock gates and ties keep theirs), as far as the budget has room, before setup repair; after each repair, SLVT cells over the budget go back to LVT, those with the most slack first. The ECO stage's move of the last late paths to SLVT counts against the same budget. Leakage at TT is about ten times higher for an SLVT cell than for an LVT cell, so the idle ratio is taken again. The budget is off for release 1.0 (``vt_budget_pct`` 0 in the flow's settings), whose layout the flow still rebuilds byte for byte.
+
+Failing paths by class
+~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout of release 1.1, timed at SS on its sign-off extraction against the grade's constraints (run ``1g6-t0``, ``runs/1g6-01-timing-at-625.rst``), fails on 1,356 endpoints, worst -37.7 ps. By class, with the endpoints under 0 ps and the worst slack: the PE's second stage 620 (-37.7 ps) and first stage 98 (-23.4 ps); the TLB 175 (-31.3 ps); the weight buffer's macro inputs 124 (-34.6 ps), the activation buffer 69 (-29.3 ps) and the accumulators 85 (-26.5 ps); the address generators 84 (-32.3 ps); MBIST's bus into the compare registers and the accumulators' inputs 15 (-31.2 ps); the AXI port 80 (-26.5 ps), 73 of them on pin paths. The grade's own placements are counted the same way (``make grade-period-report`` on a placed database, ideal clocks and estimated wires).
+
+RTL changes
+~~~~~~~~~~~
+
+Each change is a patch of its own in ``grade/``, applied to the 1.1 copy in the order of ``GRADE_PATCHES``, and each answers the class named with it. The locked bench passes all twelve runs at 625 ps with every patch applied, and the workload's figure stays at 96.73% (1.1: 96.74% at 625 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - patch
+     - class and report
+     - change
+   * - ``period.patch``
+     - all
+     - ``clk_period`` 625 in the copy's constraints.
+   * - ``array.patch``
+     - PE second stage, 620 endpoints in ``1g6-t0``, 158 still under 0 ps after Vt in placement ``1g6-p1`` (-36.2 ps)
+     - The partial sum goes up each column as a sum word and a carry word (``psum_q``, ``psum_carry_q``, whose bit 0 is always 0 and is not stored). Each PE adds its registered product pair with a 4:2 compressor (two 3:2 rows) and no carry-propagate adder. One parallel-prefix adder a column (five levels of generate and propagate) resolves the pair where the column leaves the array, registered as the first stage of the deskew, so column c has N - c deskew stages. ``ARRAY_LATENCY`` is 2N + 2 = 18; the input skews, the row clock gates and the busy window (N + 1) are unchanged, because a PE still takes one cycle a row. 1,984 carry flops, 256 adder flops and 12 tag flops are added, 64 adders of 32 bits removed and 8 added. A first version used the synthesized ``+`` for the column adder, which synthesis built as a ripple of full adders (-51.2 ps at placement ``1g6-p5``, -74.0 ps with carry select in ``1g6-p6``); the prefix adder took it to -4.3 ps after the ECO stage (``1g6-f7``).
+   * - ``tlb.patch``
+     - TLB, 108 endpoints after Vt in ``1g6-p1`` (-28.3 ps): request slots, ``s1_set``, ``s1_vpn`` and the order queues' PPN from the walkers' state, the prefetcher's address add, the room flags
+     - The next request and the next fill are registered one cycle ahead as one-hot selects; stage 3 keeps the stage-2 match as a one-hot select; free walks are counted a cycle ahead in four registered groups; the prefetcher registers its stride, last row and next page, and adds by carry select.
+   * - ``agu.patch``
+     - address generators, 31 endpoints after Vt in ``1g6-p1`` (-24.6 ps): ``addr_va``, ``check_va``, ``ctx_va_q``, ``ctx_open`` and kin
+     - Job start addresses and the selected stride are registered before they are used, addresses are held from bit 5 up (their low five bits are always 0), the 48-bit adds are carry-select adds, and the row queue's head is registered with a bypass.
+   * - ``mbist.patch``
+     - MBIST bus, 15 endpoints in ``1g6-t0`` (-31.2 ps), 5 after Vt (-8.6 ps)
+     - MBIST's enable, write data, background and expected-value registers have a copy for each macro group (TLB, activation buffer, weight buffer, accumulators, save memories), loaded by the original's next-value logic in the same cycle.
+   * - ``buffers.patch``
+     - weight buffer 124 (-34.6 ps) and accumulators 85 (-26.5 ps) in ``1g6-t0``; activation buffer 22 after Vt in ``1g6-p1`` (-18.3 ps)
+     - The head slot and beat, and a one-hot select of each macro's write data, are registered; the activation buffer's head and next rows and a 16-way one-hot data select are registered; the accumulators' window and write-stage choice is a registered one-hot select a macro.
+   * - ``reset_gate.patch``
+     - AXI port, reset-gated outputs: ``u_rst_sync.q`` to ``m_axi_rready``, ``wvalid``, ``awvalid``, ``arvalid`` (4 endpoints, -5.8 ps in sign-off run ``1g6-s7``)
+     - The AXI port's AND on its valid and ready outputs takes its own copy of the engine reset synchronizer (``u_axi_rst_sync``), asserted by ``rst_n`` as the engine's is and released through its own two stages, so the gate sits by the pins and not behind the engine's reset tree. Either synchronizer may release a cycle before the other: while the engine is still in reset the slots are empty, and while the port's copy is still low the slots only wait.
+
+The AXI port keeps the structure of release 1.0 (review findings SG-01 and SG-02). Inputs are captured by registers at the pins, outputs come from the two-entry slots through registered select copies, one a 32 bits, and the five valid and ready outputs keep the AND with the engine reset. A version with complementary select pairs, so that each output bit is one and-or gate, put an inverter on each ready's path into the complement copies and made those paths worse (``runs/1g6-02-closure-trials.rst``); it is not used.
+
+Flow for the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's settings (``grade/settings.tcl``, read after the flow's own) turn on features that stay off for release 1.0, whose layout the flow still rebuilds byte for byte:
+
+- the threshold-voltage budget above, with registers on late paths allowed into SLVT;
+- a band of 16 rows (4.32 um) under the north pins that holds every register of the AXI port's slots and its read and response capture registers. The placer keeps other cells out of a region, so the band is only as high as these registers need;
+- useful skew in the ECO stage on internal registers only: registers on port paths keep their place in the tree, near the mean arrival that the port budgets count from;
+- after the ECO stage's hold repair, the cells of paths that still miss setup take SLVT, and go back where a hold path through them falls under the margin;
+- one hold buffer comes out of each path that still misses setup where the fast corner's hold slack through it exceeds a buffer's delay there (15 ps) and the margin, because the stages before the ECO pad hold on estimated wires and with their own margins.

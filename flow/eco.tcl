@@ -213,6 +213,65 @@ vt_stage_check eco
 unset_case_analysis [get_ports scan_en]
 
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Where the settings ask for it, cells on the paths that still miss setup after hold repair,
+# hold buffers among them, take SLVT too; a cell goes back to its threshold when a hold path
+# through it then falls under the margin.
+set late_swaps {}
+if {$vt_final_swap} {
+    set_case_analysis 0 [get_ports scan_en]
+    foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        foreach point [get_property $path_end points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq "" || [dict exists $late_swaps [get_full_name $cell]]} continue
+            set master [get_property $cell ref_name]
+            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] || [string match ICG* $master]} continue
+            set faster [get_lib_cells -quiet */${stem}SL]
+            if {$faster eq ""} continue
+            replace_cell $cell [lindex $faster 0]
+            dict set late_swaps [get_full_name $cell] $master
+        }
+    }
+    set reverted 0
+    dict for {name master} $late_swaps {
+        set cell [get_cells $name]
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "INF" && $slack < $eco_hold_margin} {
+                replace_cell $cell [lindex [get_lib_cells */$master] 0]
+                incr reverted
+                break
+            }
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    puts "eco: [dict size $late_swaps] cells on paths late after hold repair moved to SLVT, $reverted moved back for hold"
+    vt_stage_check eco_final
+}
+
+# Where the settings ask for it, one hold buffer on each path that still misses setup comes out
+# again when the hold slack through it at the fast corner is more than a buffer's delay there and
+# the margin: earlier stages padded hold on estimated wires and with their own margins.
+set hold_removed {}
+if {$hold_buffer_recovery} {
+    set_case_analysis 0 [get_ports scan_en]
+    foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        foreach point [get_property $path_end points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq ""} continue
+            set name [get_full_name $cell]
+            if {![regexp {^hold[0-9]+$} $name] || ![string match BUF* [get_property $cell ref_name]]} continue
+            set slack [get_property [get_pins $name/Y] slack_min]
+            if {$slack eq "INF" || $slack < $hold_buffer_delay + $eco_hold_margin} continue
+            lappend hold_removed $name
+            break
+        }
+    }
+    set hold_removed [lsort -unique $hold_removed]
+    if {[llength $hold_removed]} { remove_buffers {*}[get_cells $hold_removed] }
+    unset_case_analysis [get_ports scan_en]
+    puts "eco: [llength $hold_removed] hold buffers taken out of late paths: [lrange $hold_removed 0 9]"
+}
 detailed_placement
 check_placement
 lassign [layout_state] cells_after nets_after

@@ -73,6 +73,12 @@ set vt_budget_pct 0
 set vt_spend_slack 0
 # whether registers on late paths may take SLVT as well
 set vt_spend_registers 0
+# whether the ECO stage moves the cells of paths still late after its hold repair to SLVT
+set vt_final_swap 0
+# whether the ECO stage takes a hold buffer out of a late path whose fast-corner hold slack
+# exceeds a buffer's delay there (ps) and the margin
+set hold_buffer_recovery 0
+set hold_buffer_delay 15
 
 # registers held in a band under the north pins: {height_um name_pattern}, none when empty
 set north_register_band {}

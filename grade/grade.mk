@@ -6,7 +6,7 @@
 GRADE_DIR := build/1g6
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_FLOW := $(GRADE_DIR)/flow
-GRADE_PATCHES := grade/period.patch grade/array.patch grade/tlb.patch grade/agu.patch grade/mbist.patch grade/buffers.patch
+GRADE_PATCHES := grade/period.patch grade/array.patch grade/tlb.patch grade/agu.patch grade/mbist.patch grade/buffers.patch grade/reset_gate.patch
 GRADE_RTL = $(GRADE_SRC)/rtl/mxu_pkg.sv $(sort $(filter-out $(GRADE_SRC)/rtl/mxu_pkg.sv,$(wildcard $(GRADE_SRC)/rtl/*.sv)))
 GRADE_SETTINGS := grade/settings.tcl
 # a fault of the grade's sign-off: one more patch, applied after the grade's own
@@ -58,3 +58,5 @@ grade-period-report: grade-src grade/period_report.tcl grade/path_classes.py
 	    || { tail -20 $(PERIOD_REPORT_DIR)/SS.log; exit 1; }
 	$(PYTHON_EXE) grade/path_classes.py $(PERIOD_REPORT_DIR)/endpoints.tsv | tee $(PERIOD_REPORT_DIR)/classes.txt
 endif
+
+include grade/checks.mk

@@ -4,6 +4,8 @@
 set vt_budget_pct 33
 set vt_spend_slack 0
 set vt_spend_registers 1
+set vt_final_swap 1
+set hold_buffer_recovery 1
 
 # The AXI port's slot registers (data, control and select copies) and capture registers in 16 rows
 # under the north pins. The placer keeps other cells out of the band, so it holds only these.
