@@ -93,9 +93,18 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
     if {$cell ne "" && ![dict exists $early_cells [get_full_name $cell]]} { dict set early_cells [get_full_name $cell] $cell }
 }
 
+# the clock's arrival at a pin at the slow corner, midway between early and late
+proc slow_clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    expr {($early + $late) / 2}
+}
+
 set early_clocks {}
+set port_mean ""
 dict for {name cell} $early_cells {
-    if {[dict exists $port_registers $name]} continue
+    # a register on a port path moves only when the move brings it nearer the mean arrival
+    set toward_mean [dict exists $port_registers $name]
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm CLK]
@@ -113,6 +122,12 @@ dict for {name cell} $early_cells {
     if {![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
     set upper_net [[$leaf_buffer findITerm A] getNet]
     if {$upper_net eq "NULL" || [$upper_net getSigType] ne "CLOCK"} continue
+    if {$toward_mean} {
+        if {$port_mean eq ""} { set port_mean [mean_clock_arrival clk slow] }
+        set now [slow_clock_arrival [get_pins $name/CLK]]
+        set upper [slow_clock_arrival [get_pins [$leaf_buffer getName]/A]]
+        if {$now eq "" || $upper eq "" || abs($upper - $port_mean) >= abs($now - $port_mean)} continue
+    }
     # a register far from the upper driver would see a clock slew over the typical-corner limit
     lassign [[[$upper_net getFirstOutput] getInst] getLocation] driver_x driver_y
     lassign [$inst getLocation] x y

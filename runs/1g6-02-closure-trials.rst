@@ -27,6 +27,13 @@ trial    patches                               flow settings                    
          engine's reset, bready on the gate     in the band; each corner's own reference
          alone                                  register for port budgets, inputs as
                                                 numbers; hold buffers out of late paths
+1g6-f11  as f10                                 as f10 without the per-corner references    -          -          -8.1        -3.1 ps, 1 end (``1g6-s11``)
+1g6-f12  as f11                                 as f11, port registers may move toward the  -          -          -8.1        (same layout as f11)
+                                                mean arrival in the ECO stage
+1g6-f13  as f12, reset gate without the test-   as f12                                      -24.3      -69.3      -38.2       not run
+         mode mux (an OR with test_mode and
+         rst_n)
+1g6-f14  as f12 (rebuilt)                       as f12                                      -          -          -           whole run ``1g6-01``
 =======  ====================================  ==========================================  =========  =========  ==========  ===========================
 
 What each trial showed:
@@ -58,3 +65,14 @@ What each trial showed:
   then lose the common-path credit that a reference pin on the tree gets, which threw every
   ``scan_en`` path of the layout's mode into repair (TNS -1,830 ns after the tree, -18.0 ns after
   the ECO stage). The setting was taken out of the flow again.
+- ``1g6-f11``: every class passes in sign-off but one AXI output: ``m_axi_wvalid`` from the port's
+  reset synchronizer misses by 3.1 ps (``1g6-s11``; hold +2.8 ps, electrical passed). The
+  synchronizer's clock is at the mean arrival (364 ps against 368 ps at SS), and every cell on
+  the path is SLVT; 50 ps of it is the test-mode mux before the gate.
+- ``1g6-f12``: the ECO stage may clock a port register one buffer earlier only when that brings it
+  nearer the mean arrival. It did not move the synchronizer (one buffer up is 31 ps early), and
+  the layout came out as ``1g6-f11``'s.
+- ``1g6-f13``: the mux written as an OR of the synchronizer and ``test_mode & rst_n`` (the same
+  function, since ``rst_n`` clears the synchronizer) changed synthesis and placement, and the
+  ready paths lost 30 ps to ``arready`` into ``select[0]`` (-38.4 ps in the flow). It was taken
+  back, and ``1g6-f14`` rebuilt ``1g6-f12``.
