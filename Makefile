@@ -51,24 +51,30 @@ equiv-final-bad: final
 	  > build/equiv-final-bad-input/result.log 2>&1 || status=$$?; \
 	tail -1 build/equiv-final-bad-input/result.log; test $$status -eq 1
 
-# CI runs two branches side by side, each in a make of its own: sign-off's function checks (on
-# the copy that ships, and lock, design and bench of 1.0), and the layout with its checks, ECO 1
-# and the equivalence proofs. The copy is made first, so that neither branch writes it.
+# CI runs three branches side by side, each in a make of its own: sign-off's function checks (on
+# the copy that ships, and lock, design and bench of 1.0 and of the 1.6 GHz grade), the layout
+# with its checks, ECO 1 and the equivalence proofs, and the grade's layout through the route
+# check with its two proofs. The copies are made first, so that no branch writes them.
 CI_FUNCTION_1_0 := lock,design,bench
 CI_LOG := build/ci-function.log
+CI_GRADE_LOG := build/ci-grade.log
 
-ci: eco1-src
+ci: eco1-src grade-src
 	@mkdir -p $(dir $(CI_LOG))
 	$(MAKE) ci-function > $(CI_LOG) 2>&1 & function=$$!; \
+	$(MAKE) ci-grade > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
 	$(MAKE) ci-layout; layout=$$?; \
 	wait $$function; status=$$?; \
+	wait $$grade; grade_status=$$?; \
 	echo "== function branch (exit $$status)"; cat $(CI_LOG); \
-	echo "== layout branch exit $$layout, function branch exit $$status"; \
-	test $$layout -eq 0 && test $$status -eq 0
+	echo "== grade branch (exit $$grade_status)"; cat $(CI_GRADE_LOG); \
+	echo "== layout branch exit $$layout, function branch exit $$status, grade branch exit $$grade_status"; \
+	test $$layout -eq 0 && test $$status -eq 0 && test $$grade_status -eq 0
 
 ci-function:
 	$(SIGNOFF) run signoff/mxu.toml --only $(CI_FUNCTION_1_0) -j $(SIGNOFF_CORES) --out build/signoff/function
 	$(MAKE) eco1-function-run
+	$(SIGNOFF) run signoff/mxu_1g6.toml --only $(CI_FUNCTION_1_0) -j $(SIGNOFF_CORES) --out build/signoff/1g6-function
 
 ci-layout: ci-flow final early flow-check flow-check-bad equiv equiv-final equiv-final-bad eco1 eco1-equiv
 

@@ -1,5 +1,5 @@
-lassign $argv summary_file pending_file
-set design mxu
+lassign $argv summary_file pending_file design
+if {$design eq ""} { set design mxu }
 
 set handle [open $summary_file]
 set figures {}
@@ -50,8 +50,14 @@ proc judge {figure bad key text} {
 
 judge unrouted_nets {$value > 0} $design:routing:opens "signal nets without wires"
 judge drc_count {$value > 0} $design:routing:rules "violations left by the router"
+# setup at SS into output ports and into every other end apart, where the summary has them
 foreach {scene corner} {slow SS fast FF} {
-    judge ${scene}_wns_ps {$value < 0} $design:slack:setup/func/$corner "negative setup slack at $corner"
+    if {$scene eq "slow" && [dict exists $figures slow_output_wns_ps]} {
+        judge slow_internal_wns_ps {$value < 0} $design:slack:setup/func/$corner "negative setup slack at $corner"
+        judge slow_output_wns_ps {$value < 0} $design:slack:output_setup/func/$corner "negative output setup slack at $corner"
+    } else {
+        judge ${scene}_wns_ps {$value < 0} $design:slack:setup/func/$corner "negative setup slack at $corner"
+    }
     judge ${scene}_hold_wns_ps {$value < 0} $design:slack:hold/func/$corner "negative hold slack at $corner"
 }
 

@@ -33,12 +33,30 @@ proc functional_hold_slack {cell} {
 
 # Setup is summed up in the at-speed mode, with scan_en low as functional sign-off holds it; shift
 # runs at 10 ns. Hold keeps scan_en free, so that it covers the shift paths too.
-proc slack_summary {file} {
+proc slack_summary {file {apart 0}} {
     set summary [open $file w]
     set_case_analysis 0 [get_ports scan_en]
     foreach scene {slow fast} {
         puts $summary "${scene}_wns_ps [format %.1f [sta::worst_slack -max -scene $scene]]"
         puts $summary "${scene}_tns_ps [format %.1f [sta::total_negative_slack -max -scene $scene]]"
+    }
+    # the slow corner's worst slack into output ports and into every other end, apart
+    if {$apart} {
+        set output_wns ""
+        foreach path_end [find_timing_paths -path_delay max -scene slow -to [all_outputs] -group_path_count 1] {
+            set slack [get_property $path_end slack]
+            if {$output_wns eq "" || $slack < $output_wns} { set output_wns $slack }
+        }
+        set internal_wns ""
+        foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+            if {[get_ports -quiet [get_full_name [get_property $path_end endpoint]]] ne ""} continue
+            set slack [get_property $path_end slack]
+            if {$internal_wns eq "" || $slack < $internal_wns} { set internal_wns $slack }
+        }
+        foreach {name value} [list slow_output_wns_ps $output_wns slow_internal_wns_ps $internal_wns] {
+            if {$value eq ""} { error "slack_summary: no path for $name" }
+            puts $summary "$name [format %.1f $value]"
+        }
     }
     unset_case_analysis [get_ports scan_en]
     foreach scene {slow fast} {
@@ -349,7 +367,7 @@ report_checks -path_delay max -scene slow -sort_by_slack -group_path_count 10 -f
 report_checks -path_delay min -scene fast -sort_by_slack -group_path_count 10 -fields {fanout cap slew} > $report_dir/eco_hold.rpt
 report_checks -path_delay min -scene slow -sort_by_slack -group_path_count 10 > $report_dir/eco_hold_slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
-slack_summary $report_dir/eco_summary.rpt
+slack_summary $report_dir/eco_summary.rpt 1
 
 set drc_count 0
 if {[file exists $report_dir/eco_drc.rpt]} {

@@ -153,8 +153,10 @@ clock-report-route: $(FLOW_DIR)/5_route.odb
 	CHECK_STAGE=5_route $(LAYOUT_RUN) checks/clock_report.tcl
 
 # the whole flow at full size through detailed routing, held to the open sign-off items
+# the sign-off configuration whose open items the route check reads
+ROUTE_CHECK_DESIGN ?= mxu
 ci-flow: $(FLOW_DIR)/5_eco.odb
-	tclsh checks/route_check.tcl $(FLOW_DIR)/reports/eco_summary.rpt signoff/pending
+	tclsh checks/route_check.tcl $(FLOW_DIR)/reports/eco_summary.rpt signoff/pending $(ROUTE_CHECK_DESIGN)
 
 flow-check: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/4_place.odb checks/floorplan_check.tcl
 	CHECK_DEF=$(FLOW_DIR)/2_floorplan.def $(LAYOUT_RUN) checks/floorplan_check.tcl

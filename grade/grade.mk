@@ -13,7 +13,7 @@ GRADE_SETTINGS := grade/settings.tcl
 GRADE_FAULT ?=
 GRADE_PERIOD_NS := 0.625
 
-.PHONY: grade-src grade-synth grade-place grade-final grade-function grade-period-report
+.PHONY: grade-src grade-synth grade-place grade-final grade-function grade-period-report grade-equiv grade-equiv-run ci-grade signoff-1g6
 
 $(GRADE_DIR)/src.inputs: $(ECO1_DIR)/design.json $(GRADE_PATCHES) $(GRADE_FAULT) grade/design_json.py FORCE
 	$(call stamp,$(GRADE_PATCHES) $(GRADE_FAULT))
@@ -44,6 +44,25 @@ grade-final: grade-src
 # sign-off's function checks of the grade's copy: the locked bench at the grade's period
 grade-function: grade-src
 	$(SIGNOFF) run signoff/mxu_1g6.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/1g6-function
+
+# the grade's netlists proved as the block's are: the synthesized one against the copy's RTL, the
+# routed one against the synthesized one
+grade-equiv: grade-final
+	$(MAKE) grade-equiv-run
+
+grade-equiv-run:
+	RTL_FILES="$(GRADE_RTL)" bash tools/equiv.sh $(GRADE_FLOW)/1_synth.v $(GRADE_FLOW)/1_synth/stages build/equiv-1g6
+	bash tools/equiv.sh --against $(GRADE_FLOW)/1_synth.v $(GRADE_FLOW)/6_final.v build/equiv-1g6-final
+
+# CI: the grade's flow through the route check, with the grade's open items, and both proofs. The
+# copy is made before the branches start, so this branch leaves its stamps alone.
+ci-grade:
+	$(MAKE) ci-flow final $(GRADE_FLOW_VARS) ROUTE_CHECK_DESIGN=mxu_1g6
+	$(MAKE) grade-equiv-run
+
+# the whole sign-off of the grade, then its own checks, hand-off checks and tables
+signoff-1g6: grade-final grade-handoff
+	$(SIGNOFF) run signoff/mxu_1g6.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Every endpoint's setup slack at SS against the grade's constraints, on a routed layout and its
 # sign-off extraction (by default release 1.1's), one corner a session, then counted by class
