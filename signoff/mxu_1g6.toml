@@ -1,5 +1,5 @@
 # speed grade mxu_1g6: release 1.1 laid out again at a 625 ps engine clock
-include = ["signoff/mxu_1g6.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/mxu_1g6.limits.toml", "signoff/power_sources.toml", "signoff/power_window_1g6.toml", "signoff/mxu_1g6_faults.toml", "signoff/mxu_1g6_views.toml"]
 design = "build/1g6/design.json"
 patience = 3
 
@@ -41,7 +41,8 @@ reason = "scan flops are swapped in and stitched by the layout flow, after synth
 [routing]
 top_supply_layer = "M9"
 
-# the feed points on the M9 straps under each bump pad are in power_sources.toml
+# the feed points on the M9 straps under each bump pad are in power_sources.toml, and the window
+# with the hottest 50 um tile of the grade's own workload profile in power_window_1g6.toml
 [power]
 workload = "test=workload"
 
@@ -71,7 +72,7 @@ reason = "levels, toggles, handshake requests and acknowledges and a Gray count,
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_csr.u_reset_seen_sync.meta", "u_csr.u_reset_seen_sync.q", "u_mbist.u_request_sync.meta", "u_mbist.u_request_sync.q", "u_rst_sync.meta", "u_rst_sync.q"]
+to = ["u_axi_rst_sync.meta", "u_axi_rst_sync.q", "u_csr.u_reset_seen_sync.meta", "u_csr.u_reset_seen_sync.q", "u_mbist.u_request_sync.meta", "u_mbist.u_request_sync.q", "u_rst_sync.meta", "u_rst_sync.q"]
 reason = "the engine reset clears its synchronizers asynchronously and is released through their two stages"
 
 [[crossing]]
