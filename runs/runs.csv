@@ -32,3 +32,13 @@ eco1-c,2026-12-23,1bdc37b on eco1-6,sign-off --only lock frozen equiv slack goal
 eco1-01,2026-12-23,2397727 on eco1-6,whole sign-off of mxu_eco1 with --record,+2.6,0,3.5,,0,18326,75,SIGNOFF PASS: 31 checks passed; 160 cells removed and 163 added and 0 moved; runs/signoff.csv written (eco1-01.rst)
 release-11,2026-12-23,12dee8a clean checkout (1.0 rebuilt = flow-16; ECO 1 = eco1-6),make signoff with --release (mxu_eco1),+2.6,0,3.5,,0,18326,75,SIGNOFF PASS at the release bars: 32 checks passed incl. frozen and faults 28 of 28 and record against eco1-01; own and hand-off checks passed (release-11.rst)
 ci-02,2026-12-23,6b5d90a clean checkout (tag v1.1),.ci/run (make ci: function and layout branches side by side),+0.9,,3.4,,0,,,passed in 964 s with empty HOME; route check and every proof passed (ci-02.rst)
+1g6-t0,2026-12-24,4399814 (release 1.1 layout = eco1-6),1.1 routed layout timed at 625 ps on release-11's SS extraction,-37.7,,,,,,,1356 ends under 0 ps by class (1g6-01-timing-at-625.rst)
+1g6-p0,2026-12-24,4399814 (1.1 RTL at 625 ps),4_place,-54.7,-28652.5,16.1,,,,,no threshold budget (1g6-02-closure-trials.rst)
+1g6-f1,2026-12-24,1dc4924 (1.1 RTL at 625 ps),5_eco and sign-off slack 1g6-s1,-28.0,,,,0,,,Vt budget: placed -35.9; flow's ECO stage -27.6; sign-off 68 ends fail (1g6-02-closure-trials.rst)
+1g6-f7,2026-12-24,6ea669d with axi patch (first form),5_eco and sign-off slack 1g6-s7,-9.7,,,,0,,,array/tlb/agu/mbist/buffers patches; flow's ECO stage -13.0; sign-off 9 ends fail (1g6-02-closure-trials.rst)
+1g6-f9,2026-12-24,6ea669d with reset gate (first form),5_eco and sign-off slack 1g6-s9,-93.5,,,,0,,,port reset synchronizer in the band: rst_n paths across the die (1g6-02-closure-trials.rst)
+1g6-f10,2026-12-24,7d6919a with per-corner port references,5_eco,-80.4,-18018.2,,,0,,,inputs as numbers lose the common-path credit; setting taken out (1g6-02-closure-trials.rst)
+1g6-f11,2026-12-24,7d6919a,5_eco and sign-off slack 1g6-s11,-3.1,,2.8,,0,,,flow's ECO stage -8.1 ps; sign-off: one end fails (m_axi_wvalid from the port reset synchronizer) (1g6-02-closure-trials.rst)
+1g6-f13,2026-12-24,8989162 with the reset gate as an OR,5_eco,-38.2,-126.5,,,0,,,ready paths lost 30 ps; taken back (1g6-02-closure-trials.rst)
+1g6-f14,2026-12-24,8989162,6_final,-8.1,-12.9,2.2,,0,31181,78,rebuild of 1g6-f11 (same ECO-stage summary); the grade's layout of the whole run 1g6-01
+1g6-01,2026-12-24,519e66d on 1g6-f14,whole sign-off of mxu_1g6 with --record,-3.1,-3.1,2.8,,0,20289,,SIGNOFF OPEN: 29 checks passed; slack open on one AXI output (m_axi_wvalid); faults 28 of 28; IR 1.39/1.47% (1g6-03-signoff-01.rst)

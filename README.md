@@ -35,6 +35,42 @@ That netlist (85,653 synthesized cells, 26,621 registers) fixed the outline at 6
 1.3:1: a core of 227.664 x 175.230 um (39,893.6 um2) and a die of 229.824 x 177.390 um (40,768.5 um2), which
 the flow now takes from its settings.
 
+## Speed grade 1.6 GHz (`mxu_1g6`, release 1.2 in progress)
+
+The grade has the function of release 1.1 at a 625 ps engine clock, in the same outline, pins and macros,
+laid out again from synthesis (`grade/`, `doc/plan.rst` section "Speed grade 1.6 GHz"). Its sources are
+the 1.1 copy with seven patches, one a class: the period, carry-save partial sums in the array with a
+prefix adder a column, precomputed and one-hot selects in the TLB, the address generators and the buffers,
+MBIST bus copies beside each macro group, and the AXI port's own reset synchronizer. Release 1.0 and 1.1
+are unchanged: `make final` and `make eco1` rebuild their layouts byte for byte (checked after the last flow
+change of this work). `make grade-final` builds the grade's layout in `build/1g6/flow`, `make signoff-1g6`
+signs it off, `make grade-checks` runs the own checks on it.
+
+**Not signed off.** The whole sign-off run `1g6-01` (`--record`, flow run `1g6-f14`, commit 519e66d) ends
+SIGNOFF OPEN: one AXI output, `m_axi_wvalid` from the port's reset synchronizer, misses setup at SS by 3.1 ps,
+and stands on the pending list after three attempts on the AXI class (`runs/1g6-02-closure-trials.rst`).
+Two own checks miss as well (below). Release 1.1 stays the release, and no release 1.2 is made.
+
+| target | specification | `mxu_1g6` at 1.6 GHz | `mxu_eco1` at 1.5 GHz (release 1.1) | run |
+|---|---|---|---|---|
+| throughput, 4 tiles of 128 x 256 | at least 95% | 96.73% | 96.74% | bench `test=workload`, `1g6-01` |
+| bench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs at 625 ps; lines 98.36%, branches 95.42%; 29 of 30 and 19 of 20 | 12 of 12; 98.4%, 95.7%; 28 of 30 and 20 of 20 | `1g6-01`, `release-11` |
+| faults planted by sign-off | every one caught | 28 of 28, rebased onto the grade's copy (`tests/faults/1g6/`) | 28 of 28 | `1g6-01` |
+| setup at SS, 5% OCV, 20 ps uncertainty | no negative slack | **-3.1 ps, one end** (`m_axi_wvalid`), open | +2.6 ps | `1g6-01` |
+| hold at FF | no negative slack | +2.8 ps | +3.5 ps | `1g6-01` |
+| port registers against the mean arrival | within 31.25 ps (5%) | 17.6 ps at SS | passed | sign-off `clocks`, `1g6-01` |
+| static IR drop at workload power | at most 2.4% a rail | VDD 1.39%, VSS 1.47% | 1.34%, 1.57% | `1g6-01` |
+| IR window | from the grade's own workload profile | step 14, 9,004.7 to 9,645.8 ns, hottest tile 11.55 mW; `doc/ir_profile_1g6.png` | step 14 of 1.0 | `make grade-ir-profile` on `1g6-f11` (same layout as `1g6-f14`) |
+| power in the IR run (TT, macros by Liberty) | - | 198.8 mW | 177.0 mW | `1g6-01` |
+| cell area, synthesized cells, registers | at most 160,000 cells | 20,289 um2, 91,080, 29,178 | 18,326 um2, 84,431, 26,600 | `1g6-01` |
+| starting utilization at the fixed die | 62% (own check: 62 +- 1) | **64.37%, open** | 61.95% (1.0) | own check on `1g6-f14` |
+| SLVT cells | at most 35% | 21.04% of 126,790 | 16.76% | own check |
+| clock gating | at least 95% | 99.53% of 29,178 flops | 99.50% | own check |
+| idle and frozen standard-cell power (SRAMs at 3.2 and 0.2 mW) | at most 15% and 45% | 10.53% and 36.40% | 10.48% and 39.10% | own checks on `1g6-f14` |
+| memory enables, scan, four-state reset | none idle or unused; every chain; no unknown | 0 and 0; 17 of 17; 0 of 11 | same | own checks on `1g6-f14` |
+| TAP and MBIST on the routed netlist | pass | 42 of 42 without delays and at SS and FF; timing checks at FF: **2 hits outside synchronizer first stages, open** | 42 of 42 | own check on `1g6-f14` |
+| DRC, LVS, routing, equivalence, crossings | pass | passed | passed | `1g6-01` |
+
 ## Targets and results
 
 The layout is the one that release run `release-01` rebuilt from commit cd1ca90 (identical to flow run
@@ -107,16 +143,23 @@ of the recorded sign-off run `eco1-01` (`runs/eco1-01.rst`).
     make eco1-checks # the own target checks on the changed layout
     make eco1-equiv  # the patched copy's netlist against its RTL, and the changed layout against that netlist
     make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of 1.0 in build/flow/mxu/handoff
+    make grade-final # the 1.6 GHz grade (mxu_1g6) from synthesis to GDS in build/1g6/flow
+    make signoff-1g6 SIGNOFF_CORES=8 THREADS=8   # its whole sign-off
+    make grade-checks grade-check-handoff grade-port-clocks grade-correlation   # its own checks and tables
+    make grade-period-report   # every endpoint's setup slack at SS at 625 ps, counted by class
     make model       # the two Murphi protocol models (outside CI; Debian package rumur)
     make equiv-final # the routed netlist register by register against the synthesized one, which make equiv proves
     make timing-correlation CORRELATION_RUN=build/signoff/NAME   # the flow's slack beside sign-off's
     make port-clocks PORT_CLOCKS_RUN=build/signoff/NAME          # clock arrivals behind each port group
 
-`make ci` is the test command; `.ci/run` installs what it uses and calls it. It runs two branches
-side by side, each in a make of its own, after making the patched copy of ECO 1:
+`make ci` is the test command; `.ci/run` installs what it uses and calls it. It runs three branches
+side by side, each in a make of its own, after making the patched copies of ECO 1 and of the grade:
 
-- function: sign-off's lock, design and bench of 1.0, and lock, design, bench, coverage and
-  mutants of the patched copy that release 1.1 is built from (`make eco1-function`);
+- function: sign-off's lock, design and bench of 1.0, lock, design, bench, coverage and
+  mutants of the patched copy that release 1.1 is built from (`make eco1-function`), and lock,
+  design and bench of the grade's copy at 625 ps;
+- grade: the grade's flow from synthesis to GDS with its route check (the grade's open item is read
+  from `signoff/pending`), and both equivalence proofs of the grade;
 - layout: the 1.0 flow to GDS with its route check, the early sign-off on the placed layout, the
   floorplan check and its bad case, both equivalence proofs of 1.0 and the bad case of the second,
   ECO 1 on the routed layout timed in both modes at SS and FF, and both equivalence proofs of the ECO.
@@ -139,6 +182,7 @@ sign-off's own checks use open tools.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `eco/` | ECO 1: the RTL, testbench and constraint patches, the netlist difference and the script on the routed layout |
+| `grade/` | the 1.6 GHz grade: its patches of the 1.1 copy (one a class), flow settings, make rules, the timing report by class and the fault rebase |
 | `tb/`, `tests/` | the self-checking testbench and the project's own check harnesses; `tests/faults/` holds the faults that sign-off plants, `tests/cases/` generated test inputs |
 | `model/` | the reference model, its case generator and the Murphi models |
 | `constraints/` | SDC by mode (`func`, `shift`) |
@@ -186,6 +230,18 @@ Closed:
 
 Open:
 
+- the 1.6 GHz grade `mxu_1g6` is not signed off: its whole run `1g6-01` ends SIGNOFF OPEN on one AXI
+  output, `m_axi_wvalid` from the port's reset synchronizer, 3.1 ps short at SS (pending list; three
+  attempts on the AXI class in `runs/1g6-02-closure-trials.rst`). The run was made with `--record`
+  only; the second whole run without it, and the release run of release 1.2, were not made. Two own
+  checks miss on the grade: the starting utilization at the fixed die is 64.37% against 62% +- 1,
+  because the carry-save array adds 2,252 flops in the 1.0 outline; and the TAP test's timing checks
+  at FF show two hold hits outside synchronizer first stages, on the second stages of the two reset
+  synchronizers (`u_rst_sync.q`, `u_axi_rst_sync.q`) where the bench releases `rst_n` 15 ps before
+  a clock edge. Both are listed, and neither check was changed. `make signoff` still signs off 1.1
+  only. The grade's CI branch was written but its time was not measured end to end;
+- two mutants of the grade's copy survive (29 of 30 and 19 of 20 pass the bars): a walk's end stuck
+  at 1 (`mxu_tlb.sv:975`) and `check_page_next` stuck at 1 (`mxu_st_agu.sv:143`); no better test yet;
 - two mutants survive that change only clock-gate activity (`mxu_tlb_order.sv:103`, the reset of a load-order
   entry; `mxu_array.sv:96`, `valid_skew[0]` stuck at 1). The copy of release 1.1 carries assertions that
   each of those clock gates opens only while its registers take new data, and each mutant planted in the
@@ -200,7 +256,11 @@ Open:
   a word cleared by `rst_n` (the testbench's read after `rst_n` with `tck` stopped does, seen on a copy
   with that fault).
 
-Also noted and left as they are: the timing views leave out exceptions with `-through` or `-to`; MBIST
+Also noted and left as they are: the locked bench runs the grade's clock at 626 ps, because its 1 ps
+time precision rounds the half period up (sign-off accepts it within 1%); the flow times the reset-gated
+AXI outputs 4.6 ps worse than sign-off on the grade (`runs/timing-correlation-1g6.tsv`); the TAP test's
+bad case runs the grade at 0.516 ns, 17% short of the period as 1.0's 0.55 ns is, since at 0.55 ns the
+grade's netlist showed only synchronizer hits; the timing views leave out exceptions with `-through` or `-to`; MBIST
 overwrites a tile that is already running, so the host starts it only with the engine idle; a host must
 discard slot commands prepared before `hresetn`, since `EPOCH` restarts at 0; in release 1.0 a capture of
 `MBIST_STATUS` in the `tck` cycle where `done` arrives can show `done` before `pass` and the fail bits, so
