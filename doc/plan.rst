@@ -889,7 +889,7 @@ Each change is a patch of its own in ``grade/``, applied to the 1.1 copy in the 
      - The head slot and beat, and a one-hot select of each macro's write data, are registered; the activation buffer's head and next rows and a 16-way one-hot data select are registered; the accumulators' window and write-stage choice is a registered one-hot select a macro.
    * - ``reset_gate.patch``
      - AXI port, reset-gated outputs: ``u_rst_sync.q`` to ``m_axi_rready``, ``wvalid``, ``awvalid``, ``arvalid`` (4 endpoints, -5.8 ps in sign-off run ``1g6-s7``)
-     - The AXI port's AND on its valid and ready outputs takes its own copy of the engine reset synchronizer (``u_axi_rst_sync``), asserted by ``rst_n`` as the engine's is and released through its own two stages, so the gate sits by the pins and not behind the engine's reset tree. Either synchronizer may release a cycle before the other: while the engine is still in reset the slots are empty, and while the port's copy is still low the slots only wait.
+     - The AXI port's AND on its valid and ready outputs takes its own reset synchronizer (``u_axi_rst_sync``), cleared by ``rst_n`` as the engine's is and fed by the engine's synchronized reset, so it releases two cycles after the engine and is never high while the engine is in reset; ``m_axi_bready`` is this gate alone. The gate no longer hangs behind the engine's reset tree. While it is still low after the release the slots only wait. In test mode the gate follows ``rst_n``. Sign-off's ``slack`` still finds ``m_axi_wvalid`` from this synchronizer 3.1 ps short at SS (run ``1g6-01``), the one open item of the grade.
 
 The AXI port keeps the structure of release 1.0 (review findings SG-01 and SG-02). Inputs are captured by registers at the pins, outputs come from the two-entry slots through registered select copies, one a 32 bits, and the five valid and ready outputs keep the AND with the engine reset. A version with complementary select pairs, so that each output bit is one and-or gate, put an inverter on each ready's path into the complement copies and made those paths worse (``runs/1g6-02-closure-trials.rst``); it is not used.
 
@@ -903,3 +903,8 @@ The grade's settings (``grade/settings.tcl``, read after the flow's own) turn on
 - useful skew in the ECO stage on internal registers only: registers on port paths keep their place in the tree, near the mean arrival that the port budgets count from;
 - after the ECO stage's hold repair, the cells of paths that still miss setup take SLVT, and go back where a hold path through them falls under the margin;
 - one hold buffer comes out of each path that still misses setup where the fast corner's hold slack through it exceeds a buffer's delay there (15 ps) and the margin, because the stages before the ECO pad hold on estimated wires and with their own margins.
+
+Results
+~~~~~~~
+
+The whole sign-off run ``1g6-01`` on flow run ``1g6-f14`` ends SIGNOFF OPEN with 29 checks passed and ``slack`` open on one end, ``m_axi_wvalid``, -3.1 ps at SS; hold is +2.8 ps at FF, the IR drop 1.39% on VDD and 1.47% on VSS, and every fault is caught (``runs/1g6-03-signoff-01.rst``). Starting utilization at the fixed die is 64.37%, above the 62% at which the outline was fixed; the grade keeps that outline, so this is listed open rather than met. The grade is therefore not released, and release 1.1 stays the release.

@@ -70,6 +70,8 @@ Two own checks miss as well (below). Release 1.1 stays the release, and no relea
 | memory enables, scan, four-state reset | none idle or unused; every chain; no unknown | 0 and 0; 17 of 17; 0 of 11 | same | own checks on `1g6-f14` |
 | TAP and MBIST on the routed netlist | pass | 42 of 42 without delays and at SS and FF; timing checks at FF: **2 hits outside synchronizer first stages, open** | 42 of 42 | own check on `1g6-f14` |
 | DRC, LVS, routing, equivalence, crossings | pass | passed | passed | `1g6-01` |
+| hand-off views | equal to the committed ones, true to the layout | LEF and Liberty rebuilt equal to `views/1g6` (4 of 4); 26 of 26 hand-off items | same | sign-off `rebuilt`, `1g6-01`; `make grade-check-handoff` |
+| flow against sign-off | within 2 ps on the worst ends | 102 of 120 within 2 ps; reset-gated outputs 4.6 ps and select hold at SS 7.0 ps pessimistic in the flow | 107 of 120 | `runs/timing-correlation-1g6.tsv` |
 
 ## Targets and results
 
