@@ -20,8 +20,11 @@ if {[file exists $pending_file]} {
     close $handle
 }
 
-# A pending key names a sign-off check or one of its items, and may hold globs.
+# A pending key names a sign-off check or one of its items, and may hold globs. A key under the
+# name flow-DESIGN is the project's own: the flow's timer reads an end worse than sign-off does,
+# and the row says by how much.
 proc listed {key} {
+    if {"flow-$::design:[join [lrange [split $key :] 1 end] :]" in $::pending} { return 1 }
     foreach entry $::pending {
         if {[string match $entry $key] || [string match $key $entry]} { return 1 }
         lassign [split $entry :] name check item
