@@ -242,6 +242,9 @@ Open:
   synchronizers (`u_rst_sync.q`, `u_axi_rst_sync.q`) where the bench releases `rst_n` 15 ps before
   a clock edge. Both are listed, and neither check was changed. `make signoff` still signs off 1.1
   only. The grade's CI branch was written but its time was not measured end to end;
+- the grade's flow reads `m_axi_awready` into the AW slot's `port_slot` at -0.9 ps after its ECO stage,
+  where sign-off passes it at +1.9 ps; the route check in CI takes it as the project's own pending row
+  `flow-mxu_1g6:slack:setup/func/SS`;
 - two mutants of the grade's copy survive (29 of 30 and 19 of 20 pass the bars): a walk's end stuck
   at 1 (`mxu_tlb.sv:975`) and `check_page_next` stuck at 1 (`mxu_st_agu.sv:143`); no better test yet;
 - two mutants survive that change only clock-gate activity (`mxu_tlb_order.sv:103`, the reset of a load-order
