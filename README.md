@@ -205,6 +205,9 @@ Closed:
   hand-off checks and tables on the changed layout, and the tag `v1.1`; `eco1-01` recorded the figures
   with `--record` first; both proofs of `make eco1-equiv` are EQUIVALENT; review rows ECO-01 to ECO-05
   each have their test or run in `doc/design_review.rst`;
+- CI with the grade: `.ci/run` passed end to end on a clean clone of 9d208a2 with an empty HOME in 1,157 s,
+  its three branches side by side; the grade's flow rebuilt `1g6-f14` byte for byte and both of its proofs
+  are EQUIVALENT (`runs/ci-03.rst`);
 - CI with ECO 1: `.ci/run` passed end to end on a clean clone of `v1.1` with an empty HOME in 964 s, within
   the aim of 30 minutes (`runs/ci-02.rst`; `v1.0` took 1,994 s in `runs/ci-01.rst`);
 - `make signoff` signs off the layout that ships: it rebuilds 1.0, applies ECO 1 and runs the sign-off of
@@ -241,7 +244,7 @@ Open:
   at FF show two hold hits outside synchronizer first stages, on the second stages of the two reset
   synchronizers (`u_rst_sync.q`, `u_axi_rst_sync.q`) where the bench releases `rst_n` 15 ps before
   a clock edge. Both are listed, and neither check was changed. `make signoff` still signs off 1.1
-  only. The grade's CI branch was written but its time was not measured end to end;
+  only;
 - the grade's flow reads `m_axi_awready` into the AW slot's `port_slot` at -0.9 ps after its ECO stage,
   where sign-off passes it at +1.9 ps; the route check in CI takes it as the project's own pending row
   `flow-mxu_1g6:slack:setup/func/SS`;
