@@ -119,10 +119,14 @@ proc slow_clock_arrival {pin} {
 }
 
 set early_clocks {}
+set port_clock_buffers {}
 set port_mean ""
 dict for {name cell} $early_cells {
-    # a register on a port path moves only when the move brings it nearer the mean arrival
+    # a register on a port path moves only when the move brings it nearer the mean arrival, or,
+    # where the settings name a cell for it, through a clock buffer of its own that keeps it
+    # within the window of the mean
     set toward_mean [dict exists $port_registers $name]
+    set own_buffer 0
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm CLK]
@@ -144,17 +148,42 @@ dict for {name cell} $early_cells {
         if {$port_mean eq ""} { set port_mean [mean_clock_arrival clk slow] }
         set now [slow_clock_arrival [get_pins $name/CLK]]
         set upper [slow_clock_arrival [get_pins [$leaf_buffer getName]/A]]
-        if {$now eq "" || $upper eq "" || abs($upper - $port_mean) >= abs($now - $port_mean)} continue
+        if {$now eq "" || $upper eq ""} continue
+        if {abs($upper - $port_mean) >= abs($now - $port_mean)} {
+            if {$port_clock_buffer eq ""} continue
+            set own_buffer 1
+        }
     }
     # a register far from the upper driver would see a clock slew over the typical-corner limit
     lassign [[[$upper_net getFirstOutput] getInst] getLocation] driver_x driver_y
     lassign [$inst getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $early_clock_reach * [$block getDbUnitsPerMicron]} continue
+    set leaf_net [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $upper_net
+    if {$own_buffer} {
+        set buffer [insert_buffer -buffer_cell $port_clock_buffer -load_pins [get_pins $name/CLK] \
+            -buffer_name port_clock_buffer -net_name port_clock]
+        set buffer_net [[$buffer findITerm Y] getNet]
+        $buffer_net setSigType CLOCK
+        $buffer setLocation {*}[$inst getLocation]
+        set arrival [slow_clock_arrival [get_pins $name/CLK]]
+        if {$arrival eq "" || $arrival >= $now || abs($arrival - $port_mean) > $port_register_window} {
+            # back on its leaf
+            $clock_pin disconnect
+            $clock_pin connect $leaf_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+            puts "eco: $name keeps its clock: '$arrival' ps through a buffer of its own, mean [format %.1f $port_mean] ps"
+            continue
+        }
+        lappend port_clock_buffers [list $name [format %.1f $now] [format %.1f $arrival]]
+        continue
+    }
     lappend early_clocks [get_full_name $cell]
 }
 puts "eco: [llength $early_clocks] registers clocked one stage earlier: [lrange $early_clocks 0 9]"
+puts "eco: [llength $port_clock_buffers] port registers clocked earlier through a buffer of their own (name, slow arrival before and after, mean [expr {$port_mean eq {} ? {-} : [format %.1f $port_mean]}] ps): $port_clock_buffers"
 
 # A macro or register that captures failing paths takes its clock one buffer later, where its
 # inputs have the hold slack and its outputs the setup slack for it. The macro branch is tuned at
@@ -377,6 +406,7 @@ if {[file exists $report_dir/eco_drc.rpt]} {
 }
 set summary [open $report_dir/eco_summary.rpt a]
 puts $summary "early_clocks [llength $early_clocks]"
+puts $summary "port_clock_buffers [llength $port_clock_buffers]"
 puts $summary "late_captures [llength $late_captures]"
 puts $summary "threshold_swaps [llength $swapped]"
 puts $summary "port_buffers [llength $port_buffers]"

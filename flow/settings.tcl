@@ -85,6 +85,11 @@ set north_register_band {}
 
 # whether the ECO stage may skew the clock of registers on the paths of these ports
 set skew_port_registers 1
+# When a port register that launches a late path would leave the mean arrival by moving one buffer
+# up, it may take a clock buffer of its own of this cell on the upper net instead, as long as it
+# then stays within the window (ps) of the mean; none when empty
+set port_clock_buffer ""
+set port_register_window 20
 set budget_ports {m_axi_* desc_* ptw_* ahb_* irq tms tdi tdo}
 
 # a grade's own settings, read last

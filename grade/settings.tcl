@@ -13,3 +13,8 @@ set north_register_band {4.32 {^u_axi\.(u_(w|ar|aw)_slots\.|r_|b_)}}
 
 # useful skew on internal registers only: port registers stay near the mean arrival
 set skew_port_registers 0
+
+# A port register that launches a late path, and would leave the mean arrival by moving one buffer
+# up, may take a clock buffer of its own on that net: the AXI port's reset synchronizer, whose
+# path into the five reset-gated outputs runs from the die's centre to the north pins
+set port_clock_buffer BUFx3_ASAP7_75t_L
