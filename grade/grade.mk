@@ -60,8 +60,12 @@ ci-grade:
 	$(MAKE) ci-flow final $(GRADE_FLOW_VARS) ROUTE_CHECK_DESIGN=mxu_1g6
 	$(MAKE) grade-equiv-run
 
+# the grade's routed layout as a picture, written by the flow's last stage
+doc/layout_1g6.png: grade-final
+	cp $(GRADE_FLOW)/layout.png $@
+
 # the whole sign-off of the grade, then its own checks, hand-off checks and tables
-signoff-1g6: grade-final grade-handoff
+signoff-1g6: grade-final grade-handoff doc/layout_1g6.png
 	$(SIGNOFF) run signoff/mxu_1g6.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Every endpoint's setup slack at SS against the grade's constraints, on a routed layout and its
