@@ -34,6 +34,9 @@ trial    patches                               flow settings                    
          mode mux (an OR with test_mode and
          rst_n)
 1g6-f14  as f12 (rebuilt)                       as f12                                      -          -          -           whole run ``1g6-01``
+1g6-f15  as f12                                 as f12, a port register may take a clock    -          -          -0.9        +0.6 ps (``1g6-s15``)
+                                               buffer of its own one buffer up, within
+                                               20 ps of the mean arrival
 =======  ====================================  ==========================================  =========  =========  ==========  ===========================
 
 What each trial showed:
@@ -76,3 +79,22 @@ What each trial showed:
   function, since ``rst_n`` clears the synchronizer) changed synthesis and placement, and the
   ready paths lost 30 ps to ``arready`` into ``select[0]`` (-38.4 ps in the flow). It was taken
   back, and ``1g6-f14`` rebuilt ``1g6-f12``.
+- ``1g6-f15``: the path from the AXI port's reset synchronizer to the five reset-gated outputs runs
+  from the synchronizer beside the engine's one near the die's centre (x 82 um, y 70 um) to the
+  north pins (y 171 um): the test-mode mux (``OA222x2``, 53 ps into the 23 um wire to its first
+  inverter), two inverters on the way north (46 ps) and the output gate. Moving the synchronizer
+  north puts the asynchronous ``rst_n`` path across the die (``1g6-s9``), so the launch moves
+  instead: the ECO stage now lets a port register that launches a late path, and would leave the
+  mean arrival by moving one buffer up (31 ps), take a clock buffer of its own on the net one buffer
+  up (setting ``port_clock_buffer``, ``BUFx3_ASAP7_75t_L``), kept only if it stays within 20 ps of
+  the mean. A trial in a scratch session on ``1g6-f14`` gave 356.8 ps with ``BUFx2`` (+1.2 ps on
+  ``m_axi_wvalid`` in the flow), 362.3 ps with the RVT ``BUFx2`` (-5.1 ps) and 355.3 ps with
+  ``BUFx3`` (+3.0 ps). In the flow the synchronizer's slow-corner arrival went from 364.1 to
+  354.3 ps against a mean of 367.5 ps; the rest of the ECO stage ran as before (the same six early
+  clocks, five late captures and 252 threshold swaps). The flow reads -0.9 ps after the ECO stage
+  (``m_axi_awready`` into ``u_axi.u_aw_slots.port_slot``; TNS -1.0 ps) and -0.2 ps on outputs.
+  Sign-off's ``slack``, ``electrical`` and ``clocks`` checks (``1g6-s15``): setup +0.6 ps at SS
+  (``m_axi_awready``), ``m_axi_wvalid`` no longer among the worst, the ``rst_n`` paths into the
+  gated outputs +9.9 ps, hold +2.8 ps at FF, port registers within 17.6 ps of the mean (limit
+  31.25 ps), electrical and clocks passed. ``make final`` rebuilt flow-16's DEF and netlist byte
+  for byte with the setting off.

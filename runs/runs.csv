@@ -43,3 +43,5 @@ ci-02,2026-12-23,6b5d90a clean checkout (tag v1.1),.ci/run (make ci: function an
 1g6-f14,2026-12-24,8989162,6_final,-8.1,-12.9,2.2,,0,31181,78,rebuild of 1g6-f11 (same ECO-stage summary); the grade's layout of the whole run 1g6-01
 1g6-01,2026-12-24,519e66d on 1g6-f14,whole sign-off of mxu_1g6 with --record,-3.1,-3.1,2.8,,0,20289,,SIGNOFF OPEN: 29 checks passed; slack open on one AXI output (m_axi_wvalid); faults 28 of 28; IR 1.39/1.47% (1g6-03-signoff-01.rst)
 ci-03,2026-12-24,9d208a2 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 1157 s with empty HOME; grade flow rebuilt 1g6-f14 and both grade proofs EQUIVALENT; ci-03a on 45d4411 failed the grade route check (ci-03.rst)
+1g6-f15,2026-12-24,cb873ea,6_final and sign-off slack 1g6-s15,0.6,,2.8,,0,20289,,flow's ECO stage -0.9 ps (TNS -1.0); port clock buffer on the AXI reset synchronizer; m_axi_wvalid closed (1g6-02-closure-trials.rst)
+1g6-02,2026-12-24,18583f5 on 1g6-f15,whole sign-off of mxu_1g6 with --record,0.6,0,2.8,,0,20289,,SIGNOFF PASS: 30 checks passed; faults 28 of 28; IR 1.39/1.47%; own checks: utilization and TAP FF timing checks miss (1g6-04-signoff-02.rst)
