@@ -176,17 +176,17 @@ The speed-grade section of the plan was reviewed against the requirements, the 1
      - A pin register with no logic before the pin clears only at the edge after ``rst_n`` falls, because the kit has no scan flop with an asynchronous reset. When ``rst_n`` drops 62.5 ps after an edge, ``m_axi_rready``, ``arvalid`` or ``wvalid`` stays high for a cycle in reset, and the NoC can take a beat from an engine in reset.
      - high
      - The five AXI valid and ready outputs keep the AND with the asynchronously asserted engine reset. In the grade the AND takes the port's own copy of the reset synchronizer (``u_axi_rst_sync``), asserted by ``rst_n`` and released two cycles after the engine's reset, so that the gate sits by the pins and is never high while the engine is in reset; ``m_axi_bready`` is that gate alone.
-     - ``test=reset_engine`` on the grade's RTL (sign-off ``bench``) and on its synthesized and routed netlists (sign-off ``gatesim``) in the whole sign-off run ``1g6-01``
+     - ``test=reset_engine`` on the grade's RTL (sign-off ``bench``) and on its synthesized and routed netlists (sign-off ``gatesim``) in the whole sign-off runs ``1g6-01`` and ``1g6-02``
    * - SG-02
      - A bare register at each ``wdata`` pin must hold while ``wready`` is low, so ``wready`` enables 257 flops over 92 um of pins. It is already the worst path of 1.0 (+3.0 ps), about -11 ps at 625 ps, with about 21 loads.
      - high
      - The registered two-slot mux of 1.0 stays on every output that a ready controls, with its select copies. The slot registers sit in a band under the north pins, and the ready paths close by Vt and drive. A version with complementary select pairs was tried and is not used.
-     - sign-off ``slack`` at SS, items on ``m_axi_wready``, ``arready`` and ``awready`` in ``1g6-01``: the ready paths pass; one reset-gated output, ``m_axi_wvalid``, misses by 3.1 ps and is on the pending list
+     - sign-off ``slack`` at SS, items on ``m_axi_wready``, ``arready`` and ``awready`` in ``1g6-02``: the ready paths pass (``m_axi_awready`` into the AW slot's ``port_slot`` is the worst end of the grade, +0.6 ps); the reset-gated outputs pass since the ECO stage gives the port's reset synchronizer a clock buffer of its own (``m_axi_wvalid`` was -3.1 ps in ``1g6-01``)
    * - SG-03
      - An extra stage between the 3:2 row and the adder takes each partial sum two cycles per row, so every result is wrong unless the skews, ``ARRAY_LATENCY`` and the busy window change. It also adds about 4,400 flops, over 3 points of utilization at the fixed outline, and the array region would rise by over ten points.
      - high
      - The partial sum goes up each column in carry-save form with a 4:2 compressor in each PE and one parallel-prefix adder a column at the array's edge, registered as the first deskew stage. ``ARRAY_LATENCY`` is 2N + 2; skews, busy window and row gates are unchanged. 2,252 flops are added.
-     - all twelve runs of the locked bench at 625 ps (throughput 96.73%); a bench with ``ARRAY_LATENCY`` left at 2N + 1 fails ``test=shapes`` and ``test=workload``; utilization and area: flow run ``1g6-f14`` places at 64.37% starting utilization of the fixed core (1.0: 61.95%), over the own check's 62% +- 1, listed as open
+     - all twelve runs of the locked bench at 625 ps (throughput 96.73%); a bench with ``ARRAY_LATENCY`` left at 2N + 1 fails ``test=shapes`` and ``test=workload``; utilization and area: the grade's synthesized netlist (flow runs ``1g6-f14`` and ``1g6-f15``) takes 64.37% of the fixed core (1.0: 61.95%), over the own check's 62% +- 1, listed as open; the array's PE registers and the deskew stage alone add 654 um2 (1.64 points) over 1.0
    * - SG-04
      - If the fabric's hop keeps its 433 ps at 625 ps, it takes 69.3% of the period, and a grade signed off at 65% misses the tile-to-tile path by up to 27 ps at SS.
      - medium
@@ -196,4 +196,4 @@ The speed-grade section of the plan was reviewed against the requirements, the 1
      - The 28 fault patches are written against the 1.0 text. Nine of them edit files that the grade rewrites. A patch that no longer applies is a crash, not a catch, and one that applies to replaced logic is caught by nothing.
      - high
      - ``grade/faults_rebase.py`` plants each fault in a fresh copy of the grade after its patches, as release 1.1 plants it, and writes the difference as ``tests/faults/1g6/NAME.patch``; ``make grade-src GRADE_FAULT=...`` applies it after the grade's own. Every hunk that needed an offset or fuzz was read: none landed on replaced logic.
-     - each of the 28 faults built by hand and caught by its bench run at 625 ps before the whole run, then sign-off ``faults`` in ``1g6-01``
+     - each of the 28 faults built by hand and caught by its bench run at 625 ps before the whole run, then sign-off ``faults`` in ``1g6-01`` and ``1g6-02``

@@ -889,7 +889,7 @@ Each change is a patch of its own in ``grade/``, applied to the 1.1 copy in the 
      - The head slot and beat, and a one-hot select of each macro's write data, are registered; the activation buffer's head and next rows and a 16-way one-hot data select are registered; the accumulators' window and write-stage choice is a registered one-hot select a macro.
    * - ``reset_gate.patch``
      - AXI port, reset-gated outputs: ``u_rst_sync.q`` to ``m_axi_rready``, ``wvalid``, ``awvalid``, ``arvalid`` (4 endpoints, -5.8 ps in sign-off run ``1g6-s7``)
-     - The AXI port's AND on its valid and ready outputs takes its own reset synchronizer (``u_axi_rst_sync``), cleared by ``rst_n`` as the engine's is and fed by the engine's synchronized reset, so it releases two cycles after the engine and is never high while the engine is in reset; ``m_axi_bready`` is this gate alone. The gate no longer hangs behind the engine's reset tree. While it is still low after the release the slots only wait. In test mode the gate follows ``rst_n``. Sign-off's ``slack`` still finds ``m_axi_wvalid`` from this synchronizer 3.1 ps short at SS (run ``1g6-01``), the one open item of the grade.
+     - The AXI port's AND on its valid and ready outputs takes its own reset synchronizer (``u_axi_rst_sync``), cleared by ``rst_n`` as the engine's is and fed by the engine's synchronized reset, so it releases two cycles after the engine and is never high while the engine is in reset; ``m_axi_bready`` is this gate alone. The gate no longer hangs behind the engine's reset tree. While it is still low after the release the slots only wait. In test mode the gate follows ``rst_n``. Sign-off's ``slack`` still found ``m_axi_wvalid`` from this synchronizer 3.1 ps short at SS (run ``1g6-01``); the ECO stage's clock buffer for port registers (below) closed it (run ``1g6-02``).
 
 The AXI port keeps the structure of release 1.0 (review findings SG-01 and SG-02). Inputs are captured by registers at the pins, outputs come from the two-entry slots through registered select copies, one a 32 bits, and the five valid and ready outputs keep the AND with the engine reset. A version with complementary select pairs, so that each output bit is one and-or gate, put an inverter on each ready's path into the complement copies and made those paths worse (``runs/1g6-02-closure-trials.rst``); it is not used.
 
@@ -900,11 +900,11 @@ The grade's settings (``grade/settings.tcl``, read after the flow's own) turn on
 
 - the threshold-voltage budget above, with registers on late paths allowed into SLVT;
 - a band of 16 rows (4.32 um) under the north pins that holds every register of the AXI port's slots and its read and response capture registers. The placer keeps other cells out of a region, so the band is only as high as these registers need;
-- useful skew in the ECO stage on internal registers only: registers on port paths keep their place in the tree, near the mean arrival that the port budgets count from;
+- useful skew in the ECO stage on internal registers only: registers on port paths keep their place in the tree, near the mean arrival that the port budgets count from. A port register moves one buffer up only when that brings it nearer the mean; where one buffer up would take it farther from the mean, it may instead take a clock buffer of its own (``BUFx3_ASAP7_75t_L``) on that net, kept only if it then stays within 20 ps of the mean. This takes the AXI port's reset synchronizer, which sits by the engine's near the die's centre, from 364.1 to 354.3 ps at the slow corner (mean 367.5 ps), and closes its path to the five reset-gated outputs at the north pins. Moving the synchronizer north instead puts the asynchronous ``rst_n`` path from the south edge across the die (``1g6-s9``, -93.5 ps);
 - after the ECO stage's hold repair, the cells of paths that still miss setup take SLVT, and go back where a hold path through them falls under the margin;
 - one hold buffer comes out of each path that still misses setup where the fast corner's hold slack through it exceeds a buffer's delay there (15 ps) and the margin, because the stages before the ECO pad hold on estimated wires and with their own margins.
 
 Results
 ~~~~~~~
 
-The whole sign-off run ``1g6-01`` on flow run ``1g6-f14`` ends SIGNOFF OPEN with 29 checks passed and ``slack`` open on one end, ``m_axi_wvalid``, -3.1 ps at SS; hold is +2.8 ps at FF, the IR drop 1.39% on VDD and 1.47% on VSS, and every fault is caught (``runs/1g6-03-signoff-01.rst``). Starting utilization at the fixed die is 64.37%, above the 62% at which the outline was fixed; the grade keeps that outline, so this is listed open rather than met. The grade is therefore not released, and release 1.1 stays the release.
+The whole sign-off run ``1g6-01`` on flow run ``1g6-f14`` ended SIGNOFF OPEN with one end, ``m_axi_wvalid``, -3.1 ps at SS (``runs/1g6-03-signoff-01.rst``). With the port clock buffer above, flow run ``1g6-f15`` gives SIGNOFF PASS in the whole run ``1g6-02`` (``--record``, ``runs/1g6-04-signoff-02.rst``): 30 checks passed, setup +0.6 ps at SS (``m_axi_awready`` into the AW slot's ``port_slot``), hold +2.8 ps at FF, the IR drop 1.39% on VDD and 1.47% on VSS, port registers within 17.6 ps of the mean, and every fault caught. Two of the project's own checks still miss on the grade. Starting utilization at the fixed die is 64.37%, above the 62% +- 1 of the own check: the outline was fixed at 62% for release 1.0's netlist, and the grade keeps it, while the array's carry-save registers and the deskew stage that SG-03 asks for add 654 um2 (1.64 points) by themselves, and the other patches 309 um2 more. The TAP test's timing checks at FF show two removal hits (the kit's model states removal as a hold check of ``RESETN`` against ``CLK``) on the second stages of the two reset synchronizers, where the bench releases ``rst_n`` 15 ps after a clock edge; the second stage's data then equals its reset value, but the check as written counts every hit outside a first stage. With these open, release 1.2 is not made, and release 1.1 stays the release.
