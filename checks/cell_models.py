@@ -15,6 +15,15 @@ if not sources:
     sys.exit(f"no cell models in {model_dir}")
 
 text = "".join(open(path).read() + "\n" for path in sources)
+
+# The kit states the removal check of an asynchronous set or reset as a hold check of that pin
+# against the clock. It is written here as the removal check it is, with the same events,
+# conditions and limit, so that the simulator's report names it and the SDF's REMOVAL lands on it.
+REMOVAL_AS_HOLD = re.compile(
+    r"\$hold\s*\(\s*(posedge CLK(?:\s*&&&\s*\w+)?)\s*,\s*(posedge (?:RESETN|SETN)(?:\s*&&&\s*\w+)?)\s*,")
+text, removals = REMOVAL_AS_HOLD.subn(r"$removal (\2, \1,", text)
+if not removals:
+    sys.exit("no removal check stated as a hold check in the kit's models: the rewrite is out of date")
 without_primitives = re.sub(r"^\s*primitive\b.*?^\s*endprimitive\b", "", text, flags=re.S | re.M)
 modeled = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
 

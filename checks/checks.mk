@@ -197,21 +197,16 @@ define tap_run
 endef
 
 # one run with a corner's delays: sources, corner, min or max, log, plusargs. A timing check may only fail
-# at the first stage of a synchronizer, whose data comes from another clock.
+# at the first stage of a synchronizer, whose data comes from another clock, or, at any stage of a
+# synchronizer, as the removal or recovery of its asynchronous reset (checks/timing_hits.py).
 define tap_timed_run
 	$(if $(value CHECK_SIM_SDF),,$(error CHECK_SIM_SDF, the simulator's options for an SDF file, is not set))
 	@rm -f $(4).violations
 	$(call tap_run,$(1),$(4),$(call CHECK_SIM_SDF,$(3),$(TAP_SCOPE),$(TAP_DIR)/$(2).sdf,$(4).violations) $(5))
-	@if [ -f $(4).violations ]; then \
-	  awk -F'\t' 'NR > 1 && NF >= 8 { all++; if ($$2 !~ /_sync\.meta/) { n++; if (n <= 5) print "  " $$2, $$4, "short by", $$8 } } \
-	    END { printf "tap_timing_checks %s corner: %d violations, %d of them outside the first stages of synchronizers %s\n", \
-	      "$(2)", all, n, n ? "FAIL" : "PASS" }' $(4).violations; \
-	else \
-	  echo "tap_timing_checks $(2) corner: no report of the timing checks FAIL"; \
-	fi | tee -a $(4)
+	@python3 checks/timing_hits.py $(2) $(4).violations | tee -a $(4)
 endef
 
-check-tap-netlist: $(LAYOUT_NETLIST) $(CELL_MODELS) $(TAP_DIR)/SS.sdf $(TAP_DIR)/FF.sdf
+check-tap-netlist: $(LAYOUT_NETLIST) $(CELL_MODELS) $(TAP_DIR)/SS.sdf $(TAP_DIR)/FF.sdf checks/timing_hits.py
 	$(call tap_run,$(LAYOUT_NETLIST) $(MACRO_MODELS),$(TAP_DIR)/zero_delay.log,$(CHECK_SIM_NETLIST))
 	$(call tap_timed_run,$(LAYOUT_NETLIST) $(MACRO_MODELS),SS,max,$(TAP_DIR)/SS.log)
 	$(call tap_timed_run,$(LAYOUT_NETLIST) $(MACRO_MODELS),FF,min,$(TAP_DIR)/FF.log)
@@ -241,6 +236,11 @@ check-tap-netlist-bad: $(LAYOUT_NETLIST) $(CELL_MODELS) $(TAP_DIR)/SS.sdf
 
 	$(call tap_timed_run,$(LAYOUT_NETLIST) $(MACRO_MODELS),SS,max,$(TAP_BAD)/fast_clock.log,+clk_period=$(TAP_FAST_PERIOD_NS))
 	grep -q '^tap_timing_checks .*FAIL$$' $(TAP_BAD)/fast_clock.log
+
+	@# a data hold hit at a later synchronizer stage and a removal hit outside synchronizers must fail
+	python3 checks/timing_hits.py bad tests/cases/tap_timing_hits_bad.tsv > $(TAP_BAD)/hits.log || true
+	@cat $(TAP_BAD)/hits.log
+	grep -q '^tap_timing_checks bad corner: 4 violations, 2 of them .*FAIL$$' $(TAP_BAD)/hits.log
 
 # power of each step of 1,024 clk cycles by 50 um tile of the die, from the workload's dump, and the window of
 # the hottest tile for the drop analysis
