@@ -60,3 +60,10 @@ and the TAP test's timing checks at FF (2 hits outside the first stages of synch
 profile, made again on ``1g6-f15`` (``make grade-ir-profile`` into a scratch folder, then copied to
 ``doc/ir_profile_1g6.csv``), picks the same window (step 14, 9,004.7 to 9,645.8 ns, hottest tile
 11.55 mW), so ``signoff/power_window_1g6.toml`` is unchanged.
+
+After this run, the TAP check's two FF hits were read as removal hits of ``rst_n`` on the second
+stages of the reset synchronizers (the kit's cell model names them hold checks of ``RESETN``). The
+project's cell models now name them ``$removal``, and the check lets a synchronizer's stages take the
+removal or recovery of their shared reset (commit 8efc91f). Run again on ``1g6-f15``: TAP and MBIST 42
+of 42 at SS and FF, 0 hits outside synchronizer first stages and their reset release (238 hits at SS,
+140 at FF, all on synchronizers); the bad cases fail.
