@@ -48,7 +48,8 @@ signs it off, `make grade-checks` runs the own checks on it. Its routed layout i
 
 **Signed off, not released.** The whole sign-off run `1g6-02` (`--record`, flow run `1g6-f15`, commit
 18583f5; `runs/1g6-04-signoff-02.rst`) ends SIGNOFF PASS with 30 checks passed, and the run without
-`--record`, `1g6-03`, RESULT_1G6_03. The first whole run `1g6-01` (flow run `1g6-f14`) had ended SIGNOFF OPEN
+`--record`, `1g6-03` (commit 4ef9247; `runs/1g6-05-signoff-03.rst`), ends SIGNOFF PASS with 31 checks and the record
+check against `1g6-02`. The first whole run `1g6-01` (flow run `1g6-f14`) had ended SIGNOFF OPEN
 on `m_axi_wvalid`, 3.1 ps short at SS; the ECO stage now gives the AXI port's reset synchronizer a clock
 buffer of its own one buffer up the tree, within 20 ps of the mean arrival, which closes it
 (`runs/1g6-02-closure-trials.rst`, trial `1g6-f15`). One of the project's own checks still misses on the
