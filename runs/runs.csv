@@ -46,3 +46,4 @@ ci-03,2026-12-24,9d208a2 clean checkout,.ci/run (make ci: function layout and gr
 1g6-f15,2026-12-24,cb873ea,6_final and sign-off slack 1g6-s15,0.6,,2.8,,0,20289,,flow's ECO stage -0.9 ps (TNS -1.0); port clock buffer on the AXI reset synchronizer; m_axi_wvalid closed (1g6-02-closure-trials.rst)
 1g6-02,2026-12-24,18583f5 on 1g6-f15,whole sign-off of mxu_1g6 with --record,0.6,0,2.8,,0,20289,,SIGNOFF PASS: 30 checks passed; faults 28 of 28; IR 1.39/1.47%; own checks: utilization and TAP FF timing checks miss (1g6-04-signoff-02.rst)
 1g6-03,2026-12-24,4ef9247 on 1g6-f15,whole sign-off of mxu_1g6 without --record,0.6,0,2.8,,0,20289,,SIGNOFF PASS: 31 checks passed; record 25 of 25 against 1g6-02 (1g6-05-signoff-03.rst)
+ci-04,2026-12-24,027e166 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 913 s with empty HOME; grade flow rebuilt 1g6-f15; both grade proofs EQUIVALENT (ci-04.rst)

@@ -213,6 +213,8 @@ Closed:
 - the 1.6 GHz grade `mxu_1g6`: SIGNOFF PASS in the whole run `1g6-02` with `--record` (30 checks, setup
   +0.6 ps at SS, hold +2.8 ps at FF, IR 1.39% / 1.47%, faults 28 of 28) and again without it in `1g6-03`;
   hand-off 26 of 26, port-clock and correlation tables, and every own check but the two listed as open;
+- CI after the grade's sign-off: `.ci/run` passed on a clean clone of 027e166 with an empty HOME in 913 s,
+  the grade's flow rebuilding `1g6-f15` and both of its proofs EQUIVALENT (`runs/ci-04.rst`);
 - CI with the grade: `.ci/run` passed end to end on a clean clone of 9d208a2 with an empty HOME in 1,157 s,
   its three branches side by side; the grade's flow rebuilt `1g6-f14` byte for byte and both of its proofs
   are EQUIVALENT (`runs/ci-03.rst`);
