@@ -5,8 +5,30 @@ include flow/flow.mk
 include model/model.mk
 -include checks/checks.mk
 -include checks/handoff.mk
-include eco/eco.mk
 include grade/grade.mk
+
+# The bench's copy of the sources: the RTL and constraints as they are, and the locked testbench
+# with the two patches of release 1.1 and the directed tests. Sign-off, the faults and the grade
+# read the copy.
+COPY_DIR ?= build/copy
+COPY_SRC := $(COPY_DIR)/src
+COPY_PATCHES := eco/status_bench.patch eco/status_bench_script.patch tests/bench/directed.patch
+COPY_RTL = $(COPY_SRC)/rtl/mxu_pkg.sv $(sort $(filter-out $(COPY_SRC)/rtl/mxu_pkg.sv,$(wildcard $(COPY_SRC)/rtl/*.sv)))
+
+$(COPY_DIR)/src.inputs: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/*.sh tb/macros/* constraints/* tests/cases/* tests/bench/*) \
+    $(COPY_PATCHES) design.json FORCE
+	$(call stamp,)
+
+$(COPY_DIR)/design.json: $(COPY_DIR)/src.inputs
+	rm -rf $(COPY_SRC)
+	mkdir -p $(COPY_SRC)/tests
+	cp -r rtl tb constraints $(COPY_SRC)/
+	cp -r tests/cases $(COPY_SRC)/tests/
+	for patch in $(COPY_PATCHES); do patch -s -p1 -d $(COPY_SRC) < $$patch || exit 1; done
+	cp tests/bench/*.svh $(COPY_SRC)/tb/
+	$(PYTHON_EXE) tests/bench/design_json.py design.json $(COPY_SRC) > $@
+
+copy: $(COPY_DIR)/design.json
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
@@ -14,7 +36,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all bench function early equiv equiv-final equiv-final-bad ci ci-function ci-layout signoff signoff-1.0 eco1-function \
+.PHONY: all copy bench function early equiv equiv-final equiv-final-bad ci ci-function ci-layout signoff signoff-1.0 eco1-function \
   eco1-function-run eco1-equiv
 
 all: final

@@ -15,15 +15,15 @@ GRADE_PERIOD_NS := 0.625
 
 .PHONY: grade-src grade-synth grade-place grade-final grade-function grade-period-report grade-equiv grade-equiv-run ci-grade signoff-1g6
 
-$(GRADE_DIR)/src.inputs: $(ECO1_DIR)/design.json $(GRADE_PATCHES) $(GRADE_FAULT) grade/design_json.py FORCE
+$(GRADE_DIR)/src.inputs: $(COPY_DIR)/design.json $(GRADE_PATCHES) $(GRADE_FAULT) grade/design_json.py FORCE
 	$(call stamp,$(GRADE_PATCHES) $(GRADE_FAULT))
 
 $(GRADE_DIR)/design.json: $(GRADE_DIR)/src.inputs
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
-	cp -r $(ECO1_SRC)/. $(GRADE_SRC)/
+	cp -r $(COPY_SRC)/. $(GRADE_SRC)/
 	for patch in $(GRADE_PATCHES) $(GRADE_FAULT); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
-	$(PYTHON_EXE) grade/design_json.py $(ECO1_DIR)/design.json $(ECO1_SRC) $(GRADE_SRC) $(GRADE_PERIOD_NS) > $@
+	$(PYTHON_EXE) grade/design_json.py $(COPY_DIR)/design.json $(COPY_SRC) $(GRADE_SRC) $(GRADE_PERIOD_NS) > $@
 
 grade-src: $(GRADE_DIR)/design.json
 

@@ -166,6 +166,21 @@ module mxu_array
       freeze[r] |-> !row_start && !switch_seen && busy_count == 4'd0)
       else $error("row %0d frozen with work in it", r);
 
+    // The data clock of a row runs only while its registers take new data: from the cycle a
+    // valid row reaches it (r cycles after in_valid) until that row and its switch marker have
+    // left its last column (N + 1 cycles later). The tag line's valid bits, which do not pass
+    // through the skew lines, give that window: tag_valid[d-1] is in_valid of d cycles ago.
+    logic data_window;
+    if (r == 0) begin : g_window0
+      assign data_window = in_valid | (|tag_valid[N:0]);
+    end else begin : g_window
+      assign data_window = |tag_valid[r+N:r-1];
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_ni)
+      (row_start | switch_seen | (busy_count != 4'd0)) & ~freeze[r] |-> data_window)
+      else $error("row %0d data clock enabled with no data in the row", r);
+
     for (genvar c = 0; c < N; c++) begin : g_col
       mxu_pe u_pe (
         .clk        (data_clk),

@@ -279,12 +279,17 @@ module mxu_mbist (
   );
 
   always_ff @(posedge result_clk) begin
-    if (!rst_ni || start) begin
+    if (!rst_ni || start)
       done <= 1'b0;
-      pass <= 1'b0;
-      fail <= '0;
-    end else begin
+    else if (phase == PhaseFinish)
       done <= 1'b1;
+  end
+
+  // The word changes only on the edge that sets done and is kept through an engine reset and a
+  // start, so the tap may load it while its synchronized done still stands. The enables are
+  // written out because the clock gate is open in test mode.
+  always_ff @(posedge result_clk) begin
+    if (rst_ni && !start && phase == PhaseFinish) begin
       pass <= !(|bist_fail);
       fail <= bist_fail;
     end

@@ -107,19 +107,56 @@ module mxu_tap (
   logic        select_status;
   logic        select_control;
   logic [31:0] dr_shift;
-  logic [23:0] status_sync;
   logic        dr_shift_clk;
 
   assign select_idcode = instruction == InstrIdcode;
   assign select_status = instruction == InstrMbistStatus;
   assign select_control = instruction == InstrMbistCtrl;
 
-  mxu_sync #(.W(24)) u_status_sync (
+  // mbist status
+  // The engine holds its result word from the edge that sets done until the next run sets it
+  // again, so the word is loaded beside the synchronized done and read from one register rank.
+  logic        start_event;
+  logic        done_sync;
+  logic        status_pending;
+  logic [23:0] status;
+
+  assign start_event = state == UpdateDr && select_control && dr_shift[0];
+
+  mxu_sync u_done_sync (
     .clk    (tck),
     .rst_ni (trst_n),
-    .d      ({mbist_fail, mbist_pass, mbist_done}),
-    .q      (status_sync)
+    .d      (mbist_done),
+    .q      (done_sync)
   );
+
+  // A started run clears done in the engine, but the old done can still stand in the
+  // synchronizer for two edges, so nothing is loaded until it has been seen low.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      status_pending <= 1'b0;
+    else if (state == TestLogicReset)
+      status_pending <= 1'b0;
+    else if (start_event)
+      status_pending <= 1'b1;
+    else if (!done_sync)
+      status_pending <= 1'b0;
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      status <= '0;
+    else if (state == TestLogicReset || start_event || !done_sync)
+      status <= '0;
+    else if (!status[0] && !status_pending && !mbist_start_req)
+      status <= {mbist_fail, mbist_pass, 1'b1};
+  end
+
+  // status check
+  always_ff @(posedge tck) begin
+    if (trst_n && status[0])
+      status_matches_result: assert (status[23:1] == {mbist_fail, mbist_pass});
+  end
 
   mxu_icg u_dr_shift_gate (
     .clk     (tck),
@@ -133,7 +170,7 @@ module mxu_tap (
       if (select_idcode)
         dr_shift <= IdcodeValue;
       else if (select_status)
-        dr_shift <= {8'd0, status_sync};
+        dr_shift <= {8'd0, status};
       else
         dr_shift <= '0;
     end else if (select_idcode) begin
@@ -146,10 +183,7 @@ module mxu_tap (
   end
 
   // mbist start handshake
-  logic start_event;
   logic start_ack_sync;
-
-  assign start_event = state == UpdateDr && select_control && dr_shift[0];
 
   mxu_sync u_start_ack_sync (
     .clk    (tck),

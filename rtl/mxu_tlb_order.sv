@@ -99,6 +99,18 @@ module mxu_tlb_order #(
       .gclk    (entry_clk)
     );
 
+    // The entry's clock runs only while its registers take new data: in the cycle it is
+    // allocated, and while it holds a lookup that a resolve, a wake or its pop will still change.
+    // The pointers tell which entries hold a lookup: the count entries from head on.
+    logic [INDEX_W-1:0] entry_offset;
+    logic               entry_held;
+    assign entry_offset = INDEX_W'(e) - head;
+    assign entry_held = (INDEX_W+1)'(entry_offset) < count;
+
+    assert property (@(posedge clk) disable iff (!rst_ni)
+      entry_alloc || busy_q |-> entry_alloc || entry_held)
+      else $error("entry %0d clock enabled with no lookup in it", e);
+
     always_ff @(posedge entry_clk) begin
       if (!rst_ni) begin
         busy_q <= 1'b0;
