@@ -36,16 +36,15 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all copy bench function early equiv equiv-final equiv-final-bad ci ci-function ci-layout signoff signoff-1.0 eco1-function \
-  eco1-function-run eco1-equiv
+.PHONY: all copy bench function early equiv equiv-final equiv-final-bad ci ci-function ci-layout signoff
 
 all: final
 
-bench:
-	bash tb/run_bench.sh
+bench: copy
+	cd $(COPY_SRC) && bash tb/run_bench.sh
 
 # bench on the RTL, mutants, design description and the lock
-function:
+function: copy
 	$(SIGNOFF) run signoff/mxu.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # constraints and taps on the placed layout
@@ -73,15 +72,15 @@ equiv-final-bad: final
 	  > build/equiv-final-bad-input/result.log 2>&1 || status=$$?; \
 	tail -1 build/equiv-final-bad-input/result.log; test $$status -eq 1
 
-# CI runs three branches side by side, each in a make of its own: sign-off's function checks (on
-# the copy that ships, and lock, design and bench of 1.0 and of the 1.6 GHz grade), the layout
-# with its checks, ECO 1 and the equivalence proofs, and the grade's layout through the route
-# check with its two proofs. The copies are made first, so that no branch writes them.
-CI_FUNCTION_1_0 := lock,design,bench
+# CI runs three branches side by side, each in a make of its own: sign-off's function checks (the
+# block's, and lock, design and bench of the 1.6 GHz grade), the layout with its checks and the
+# equivalence proofs, and the grade's layout through the route check with its two proofs. The
+# copies are made first, so that no branch writes them.
+CI_FUNCTION_1G6 := lock,design,bench
 CI_LOG := build/ci-function.log
 CI_GRADE_LOG := build/ci-grade.log
 
-ci: eco1-src grade-src
+ci: copy grade-src
 	@mkdir -p $(dir $(CI_LOG))
 	$(MAKE) ci-function > $(CI_LOG) 2>&1 & function=$$!; \
 	$(MAKE) ci-grade > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
@@ -93,32 +92,16 @@ ci: eco1-src grade-src
 	echo "== layout branch exit $$layout, function branch exit $$status, grade branch exit $$grade_status"; \
 	test $$layout -eq 0 && test $$status -eq 0 && test $$grade_status -eq 0
 
-ci-function:
-	$(SIGNOFF) run signoff/mxu.toml --only $(CI_FUNCTION_1_0) -j $(SIGNOFF_CORES) --out build/signoff/function
-	$(MAKE) eco1-function-run
-	$(SIGNOFF) run signoff/mxu_1g6.toml --only $(CI_FUNCTION_1_0) -j $(SIGNOFF_CORES) --out build/signoff/1g6-function
+ci-function: copy
+	$(SIGNOFF) run signoff/mxu.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function
+	$(SIGNOFF) run signoff/mxu_1g6.toml --only $(CI_FUNCTION_1G6) -j $(SIGNOFF_CORES) --out build/signoff/1g6-function
 
-ci-layout: ci-flow final early flow-check flow-check-bad equiv equiv-final equiv-final-bad eco1 eco1-equiv
+ci-layout: ci-flow final early flow-check flow-check-bad equiv equiv-final equiv-final-bad
 
-# ECO 1: the function checks of the patched copy, and its netlists proved as the block's are
-eco1-function: eco1-src
-	$(MAKE) eco1-function-run
-
-eco1-function-run:
-	$(SIGNOFF) run signoff/mxu_eco1.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/eco1-function
-
-eco1-equiv: eco1
-	RTL_FILES="$(ECO1_RTL)" bash tools/equiv.sh $(ECO1_NETLIST) $(ECO1_FLOW)/1_synth/stages build/equiv-eco1
-	bash tools/equiv.sh --against $(ECO1_NETLIST) $(ECO1_FLOW)/6_final.v build/equiv-eco1-final
-
-# The whole sign-off of the layout that ships (release 1.1): the 1.0 layout rebuilt from this
-# checkout, ECO 1 applied to it and its views written, sign-off of mxu_eco1, then the project's own
-# checks, the hand-off checks and the port-clock and correlation tables on the changed layout
-signoff: signoff-eco1 doc/layout_eco1.png doc/eco1_cells.png
-	$(MAKE) eco1-checks eco1-check-handoff eco1-port-clocks eco1-correlation
-
-# the whole sign-off of the 1.0 layout (configuration mxu), then the own checks on it
-signoff-1.0: final handoff doc/layout.png
+# The whole sign-off of the block: its layout rebuilt from this checkout with its views, sign-off
+# of mxu, then the project's own checks, the hand-off checks and the port-clock and correlation
+# tables on the routed layout
+signoff: copy final handoff doc/layout.png
 	$(SIGNOFF) run signoff/mxu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) checks check-handoff CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(FLOW_DIR)/5_eco.spef
 	$(MAKE) port-clocks timing-correlation PORT_CLOCKS_RUN=build/signoff/mxu CORRELATION_RUN=build/signoff/mxu

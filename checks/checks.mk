@@ -16,7 +16,7 @@ SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
 
 # RTL and bench folders, and the engine clock of the simulations (the benches' own when empty)
 CHECK_RTL_DIR ?= rtl
-BENCH_DIR ?= tb
+BENCH_DIR ?= build/copy/src/tb
 CHECK_PERIOD_NS ?=
 PERIOD_PLUSARG = $(if $(CHECK_PERIOD_NS),+period_ns=$(CHECK_PERIOD_NS))
 TAP_PERIOD_PLUSARG = $(if $(CHECK_PERIOD_NS),+clk_period=$(CHECK_PERIOD_NS))

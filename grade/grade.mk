@@ -1,8 +1,7 @@
-# Speed grade mxu_1g6: the function of release 1.1 at a 625 ps engine clock, laid out again in
-# the same outline. Its sources are the copy of release 1.1 (the 1.0 sources with the ECO 1
-# patches) with the patches below, applied in this order, one for each change and named for its
-# class. The copy has its own constraints and design description; the 1.0 and 1.1 files stay as
-# they are.
+# Speed grade mxu_1g6: the block's function at a 625 ps engine clock, laid out again in the same
+# outline. Its sources are the block's copy (make copy) with the patches below, applied in this
+# order, one for each change and named for its class. The copy has its own constraints and design
+# description.
 GRADE_DIR := build/1g6
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_FLOW := $(GRADE_DIR)/flow
@@ -69,9 +68,9 @@ signoff-1g6: grade-final grade-handoff doc/layout_1g6.png
 	$(SIGNOFF) run signoff/mxu_1g6.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Every endpoint's setup slack at SS against the grade's constraints, on a routed layout and its
-# sign-off extraction (by default release 1.1's), one corner a session, then counted by class
-PERIOD_REPORT_DB ?= $(ECO1_FLOW)/6_final.odb
-PERIOD_REPORT_SPEF ?= build/signoff/mxu_eco1/parasitics/SS.spef
+# sign-off extraction (by default the block's), one corner a session, then counted by class
+PERIOD_REPORT_DB ?= $(FLOW_DIR)/6_final.odb
+PERIOD_REPORT_SPEF ?= build/signoff/mxu/parasitics/SS.spef
 PERIOD_REPORT_DIR ?= build/period-report
 PERIOD_REPORT_LIMIT_PS ?= 50
 grade-period-report: grade-src grade/period_report.tcl grade/path_classes.py

@@ -1,5 +1,5 @@
-include = ["signoff/mxu.limits.toml", "signoff/power_sources.toml", "signoff/power_window.toml", "signoff/faults_mbist.toml", "signoff/faults_review.toml", "signoff/views.toml"]
-design = "design.json"
+include = ["signoff/mxu.limits.toml", "signoff/power_sources.toml", "signoff/power_window.toml", "signoff/mxu_faults.toml", "signoff/views.toml"]
+design = "build/copy/design.json"
 patience = 3
 
 [vars]
@@ -63,7 +63,7 @@ reason = "every transaction is a single beat, so rlast is always 1 and bid alway
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.ctrl_stop", "u_csr.tiles_gray", "u_csr.u_bus_err_event.toggle", "u_csr.u_inv_command.acknowledge", "u_csr.u_inv_command.request", "u_csr.u_late_fault_event.toggle", "u_csr.u_slot_command.acknowledge", "u_csr.u_slot_command.request", "u_csr.u_snapshot.acknowledge", "u_csr.u_snapshot.request", "u_mbist.done", "u_mbist.fail", "u_mbist.pass", "u_mbist.start_ack", "u_seq.eng_busy", "u_tap.mbist_start_req", "u_tap.mbist_stop_req"]
+from = ["u_csr.ctrl_stop", "u_csr.tiles_gray", "u_csr.u_bus_err_event.toggle", "u_csr.u_inv_command.acknowledge", "u_csr.u_inv_command.request", "u_csr.u_late_fault_event.toggle", "u_csr.u_slot_command.acknowledge", "u_csr.u_slot_command.request", "u_csr.u_snapshot.acknowledge", "u_csr.u_snapshot.request", "u_mbist.done", "u_mbist.start_ack", "u_seq.eng_busy", "u_tap.mbist_start_req", "u_tap.mbist_stop_req"]
 reason = "levels, toggles, handshake requests and acknowledges and a Gray count, each bit into its own two-stage synchronizer"
 
 [[crossing]]
@@ -77,6 +77,12 @@ reason = "the engine reset clears its synchronizers asynchronously and is releas
 scheme = "reset"
 from = ["u_csr.reset_flag", "u_csr.reset_flag_seen"]
 reason = "the record that the engine was reset crosses to hclk and back through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.pass", "u_mbist.fail"]
+gated_by = ["u_tap.u_done_sync.q"]
+reason = "the MBIST result word changes only on the edge that sets done, and the status register loads it only once the synchronized done is high and no start is pending"
 
 [[crossing]]
 scheme = "qualified"

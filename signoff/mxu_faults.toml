@@ -1,0 +1,174 @@
+# the faults of release 1.0 and the three of the MBIST status change, each planted in the RTL and caught on the bench's copy
+
+[[fault]]
+build = "make copy"
+patch = "tests/faults/mbist_tlb_stuck_at.patch"
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=tap JOBS=1 BUILD_DIR=build/mbist bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/mbist/tap.log; exit 1; }'
+says = "MBIST fails: u_tlb.g_way[2].u_ram.u_macro only"
+
+[[fault]]
+build = "make copy"
+patch = "tests/faults/mbist_tlb_transition.patch"
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=tap JOBS=1 BUILD_DIR=build/mbist bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/mbist/tap.log; exit 1; }'
+says = "MBIST fails: u_tlb.g_way[0].u_ram.u_macro only"
+
+[[fault]]
+build = "make copy"
+patch = "tests/faults/mbist_tlb_decoder.patch"
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=tap JOBS=1 BUILD_DIR=build/mbist bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/mbist/tap.log; exit 1; }'
+says = "MBIST fails: u_tlb.g_way[3].u_ram.u_macro only"
+
+[[fault]]
+build = "make copy"
+patch = "tests/faults/mbist_act_stuck_at.patch"
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=tap JOBS=1 BUILD_DIR=build/mbist bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/mbist/tap.log; exit 1; }'
+says = "MBIST fails: u_abuf.g_mem[1].u_ram.u_macro only"
+
+[[fault]]
+build = "make copy"
+patch = "tests/faults/mbist_weight_transition.patch"
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=tap JOBS=1 BUILD_DIR=build/mbist bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/mbist/tap.log; exit 1; }'
+says = "MBIST fails: u_wbuf.g_mem[1].u_ram.u_macro only"
+
+[[fault]]
+build = "make copy"
+patch = "tests/faults/mbist_save_decoder.patch"
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=tap JOBS=1 BUILD_DIR=build/mbist bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/mbist/tap.log; exit 1; }'
+says = "MBIST fails: u_fault.g_mem[2].u_ram.u_macro only"
+
+[[fault]]
+build = "make copy"
+patch = "tests/faults/mbist_acc_stuck_at.patch"
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=tap JOBS=1 BUILD_DIR=build/mbist bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/mbist/tap.log; exit 1; }'
+says = "MBIST fails: u_acc.g_mem[5].u_ram.u_macro only"
+
+[[fault]]
+build = "make copy"
+patch = "tests/faults/mbist_acc_transition.patch"
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=tap JOBS=1 BUILD_DIR=build/mbist bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/mbist/tap.log; exit 1; }'
+says = "MBIST fails: u_acc.g_mem[0].u_ram.u_macro only"
+
+[[fault]]
+build = "make copy"
+patch = "tests/faults/mbist_acc_decoder.patch"
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=tap JOBS=1 BUILD_DIR=build/mbist bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/mbist/tap.log; exit 1; }'
+says = "MBIST fails: u_acc.g_mem[7].u_ram.u_macro only"
+
+[[fault]]
+build = "make copy"
+name = "admit_without_slot"
+patch = "tests/faults/admit_without_slot.patch"
+fails = "bench:run/test=slots"
+
+[[fault]]
+build = "make copy"
+name = "inv_keeps_walks"
+patch = "tests/faults/inv_keeps_walks.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+build = "make copy"
+name = "inv_skips_drain"
+patch = "tests/faults/inv_skips_drain.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+build = "make copy"
+name = "inv_skips_stale_walks"
+patch = "tests/faults/inv_skips_stale_walks.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+build = "make copy"
+name = "store_before_loads"
+patch = "tests/faults/store_before_loads.patch"
+fails = "bench:run/test=late_fault"
+
+[[fault]]
+build = "make copy"
+name = "barrier_ignored"
+patch = "tests/faults/barrier_ignored.patch"
+fails = "bench:run/test=slots"
+
+[[fault]]
+build = "make copy"
+name = "short_kblock_spacing"
+patch = "tests/faults/short_kblock_spacing.patch"
+fails = "bench:run/test=shapes"
+
+[[fault]]
+build = "make copy"
+name = "command_ignores_epoch"
+patch = "tests/faults/command_ignores_epoch.patch"
+fails = "bench:run/test=reset_engine"
+
+[[fault]]
+build = "make copy"
+name = "command_ignores_epoch_in_crossing"
+patch = "tests/faults/command_ignores_epoch.patch"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+build = "make copy"
+name = "save_keeps_bank"
+patch = "tests/faults/save_keeps_bank.patch"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+build = "make copy"
+name = "release_by_tag"
+patch = "tests/faults/release_by_tag.patch"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+build = "make copy"
+name = "command_ignores_full"
+patch = "tests/faults/command_ignores_full.patch"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+build = "make copy"
+name = "walk_match_id_only"
+patch = "tests/faults/walk_match_id_only.patch"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+build = "make copy"
+name = "short_walk_hold"
+patch = "tests/faults/short_walk_hold.patch"
+fails = "bench:run/test=review_cases"
+
+# the two latency rules, each held by an assertion in the RTL
+
+[[fault]]
+build = "make copy"
+name = "tlb_resolve_late"
+patch = "tests/faults/tlb_resolve_late.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+build = "make copy"
+name = "freeze_late"
+patch = "tests/faults/freeze_late.patch"
+fails = "bench:run/test=frozen"
+
+# the 1.0 result path: the status word through one synchronizer a bit
+[[fault]]
+name = "status_path_of_1_0"
+build = "make copy"
+patch = "tests/faults/status_path_of_1_0.patch"
+fails = "bench:run/test=tap"
+
+# the two mutants that survive the mutants check, planted in the RTL: each opens a clock gate with
+# no new data for its registers, which only the clock-gate assertions see
+[[fault]]
+build = "make copy"
+name = "gate_entry_reset"
+patch = "tests/faults/gate_entry_reset.patch"
+fails = "bench:run/test=reset_engine"
+
+[[fault]]
+build = "make copy"
+name = "gate_row_valid"
+patch = "tests/faults/gate_row_valid.patch"
+fails = "bench:run/test=workload"
