@@ -768,25 +768,22 @@ Writing and running the models settled four points, which are now part of this s
      - pipeline
      - Two tiles look up one page. The fill lands after the second lookup read its set, the lookup finds no tracker, and a second walk starts for a page that the TLB holds.
 
-ECO 1: coherent MBIST status
-----------------------------
+MBIST status word
+-----------------
 
-Release 1.1 is release 1.0 with one functional ECO on its routed layout. In 1.0 the MBIST result word ``{fail[21:0], pass, done}`` crosses into ``tck`` through 24 separate two-stage synchronizers, so one capture of MBIST_STATUS can show ``done`` before ``pass`` and the fail bits. In 1.1 only ``done`` passes a synchronizer (``u_tap.u_done_sync``), and a 24-bit status register in ``tck`` (``u_tap.status``) loads ``pass``, the fail bits and its own ``done`` in one edge. The load needs the engine's word to be stable from the edge that first samples ``done`` until the load, so the engine changes ``pass`` and the fail bits only in the cycle that sets ``done``, keeps them through ``rst_n`` and a start, and holds them by their own enable when test mode opens the clock gate. ``done`` still clears on ``rst_n`` and on a start. The status register loads while the synchronized ``done`` is high, its own ``done`` is 0, no start request is outstanding and no start is pending. A start is pending from the Update-DR that starts a run until the synchronized ``done`` has been seen low, because an old ``done`` can still stand in the synchronizer after the engine has cleared it. The register clears while the synchronized ``done`` is low, at that Update-DR, in Test-Logic-Reset and on ``trst_n``. The RTL assertion ``status_matches_result`` checks at every ``tck`` edge that the register, while its ``done`` is set, equals the engine's word.
+In release 1.0 the MBIST result word ``{fail[21:0], pass, done}`` crosses into ``tck`` through 24 separate two-stage synchronizers, so one capture of MBIST_STATUS can show ``done`` before ``pass`` and the fail bits. Since release 1.1 only ``done`` passes a synchronizer (``u_tap.u_done_sync``), and a 24-bit status register in ``tck`` (``u_tap.status``) loads ``pass``, the fail bits and its own ``done`` in one edge. The load needs the engine's word to be stable from the edge that first samples ``done`` until the load, so the engine changes ``pass`` and the fail bits only in the cycle that sets ``done``, keeps them through ``rst_n`` and a start, and holds them by their own enable when test mode opens the clock gate. ``done`` still clears on ``rst_n`` and on a start. The status register loads while the synchronized ``done`` is high, its own ``done`` is 0, no start request is outstanding and no start is pending. A start is pending from the Update-DR that starts a run until the synchronized ``done`` has been seen low, because an old ``done`` can still stand in the synchronizer after the engine has cleared it. The register clears while the synchronized ``done`` is low, at that Update-DR, in Test-Logic-Reset and on ``trst_n``. The RTL assertion ``status_matches_result`` checks at every ``tck`` edge that the register, while its ``done`` is set, equals the engine's word.
 
 Sign-off's crossing check takes ``u_mbist.done`` as a synchronizer source and ``u_mbist.pass`` and ``u_mbist.fail`` as qualified data gated by ``u_tap.u_done_sync.q``. The ``clk`` to ``tck`` paths keep their bound of one ``clk`` period and no hold check, now with the qualified status register as the reason.
 
-The 1.0 sources, scripts and layout are unchanged, so ``make final`` still rebuilds the 1.0 layout. The RTL, testbench and constraint changes are patches in ``eco/``, which ``make eco1-src`` applies to a copy in the build folder. The copy is synthesized by the 1.0 synthesis script, and its netlist is the one that equivalence compares the changed layout with. Synthesis optimizes the whole block at once, so the two synthesized netlists differ in structure far beyond the change. The difference is therefore taken by function: both netlists and the routed 1.0 netlist are simulated on the same 4,096 random words at registers, ports and macros of the same names, and a register input whose word differs takes the new netlist's logic, copied down to nets whose word a net of the routed netlist already carries. Nets whose word has fewer than 24 ones or zeros are never matched. The difference removes 48 registers (the 1.0 synchronizer bank), adds 27, changes the data inputs of 48 (the MBIST result and the TAP's data register) and adds 128 gates.
+Release 1.1 made this change as a functional ECO on the routed 1.0 layout: the RTL, testbench and constraint changes were patches in ``eco/``, the cells to change were found by simulating both synthesized netlists and the routed one on the same random words, and ``eco/eco1.tcl`` removed 160 cells and placed and routed 163 new ones with every 1.0 cell fixed, signed off as ``mxu_eco1`` with a frozen table. The block's RTL and constraints now contain the change, and its layout is built from them, so the ECO's scripts, patches and configuration are outside the build. They run at the commit of tag ``v1.1``.
 
-The ECO script (``eco/eco1.tcl``) works on the routed 1.0 database. It removes the dropped registers and sweeps the cells that drove only them, clock buffers and ties included, creates the new cells, places each at the mean of its connections, and connects new registers to the nearest leaf of the ``tck`` tree and of the ``trst_n`` tree. The new cells and nets are then sized and buffered at the slow corner while every 1.0 cell and net is held by dont_touch and every 1.0 cell is fixed in place. Every new cell goes on the nearest free sites, the fillers under it removed, and the hold slack of each changed register input is checked at the fast corner, with a delay buffer on free sites in front of any input under 8 ps. Only the changed nets are routed again. The gaps are refilled under names of their own, and ``make eco1`` then extracts the layout and times both modes at SS and FF. The sign-off configuration ``mxu_eco1`` includes the block's limits unchanged, keeps the 1.0 layout's ports, pins, pin order, outline and placement in its frozen table, excepts exactly the removed cells, and adds the ECO's own goals: no cell moved, at most 200 cells removed and 250 added, and at most twice the changed nets rerouted.
-
-The copy also carries two assertions on clock-gate enables (``eco/gate_assert.patch``; synthesis
-reads no assertion, so the netlist does not change). An entry of a load-order queue may have its
+The RTL also carries two assertions on clock-gate enables, which synthesis does not read. An entry of a load-order queue may have its
 clock open only in the cycle it is allocated and while it holds a lookup, which the queue's pointers
 tell apart from the entry's own busy flag. An array row may have its data clock open only while a
 valid row is in it, from ``r`` to ``r + N + 1`` cycles after ``in_valid`` by the tag line's valid
 bits, which do not pass through the skew lines. Each of the two mutants that survive the mutants
-check opens one of these gates with no new data for its registers. Planted in the RTL as faults of
-``mxu_eco1``, each fails the bench by its assertion. The mutants check itself simulates Yosys's
+check opens one of these gates with no new data for its registers. Planted in the RTL as faults,
+each fails the bench by its assertion. The mutants check itself simulates Yosys's
 netlist of the mutated RTL, which keeps no assertion, so the two stay survivors there.
 
 Speed grade 1.6 GHz (release 1.2)
@@ -850,7 +847,7 @@ An SRAM's access energy is the one that the 1.5 GHz figure implies, 3.0 mW / 1.5
 Threshold-voltage budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-SLVT cells may be at most 35% of the cells. The flow keeps its own budget of 33% and counts as the cell check does: every standard cell with a threshold, taps, fillers, decaps and macros left out. With the budget on, placement moves every cell on the worst path of each failing endpoint to SLVT (registers, latches, clock gates and ties keep theirs), as far as the budget has room, before setup repair; after each repair, SLVT cells over the budget go back to LVT, those with the most slack first. The ECO stage's move of the last late paths to SLVT counts against the same budget. Leakage at TT is about ten times higher for an SLVT cell than for an LVT cell, so the idle ratio is taken again. The budget is off for release 1.0 (``vt_budget_pct`` 0 in the flow's settings), whose layout the flow still rebuilds byte for byte.
+SLVT cells may be at most 35% of the cells. The flow keeps its own budget of 33% and counts as the cell check does: every standard cell with a threshold, taps, fillers, decaps and macros left out. With the budget on, placement moves every cell on the worst path of each failing endpoint to SLVT (registers, latches, clock gates and ties keep theirs), as far as the budget has room, before setup repair; after each repair, SLVT cells over the budget go back to LVT, those with the most slack first. The ECO stage's move of the last late paths to SLVT counts against the same budget. Leakage at TT is about ten times higher for an SLVT cell than for an LVT cell, so the idle ratio is taken again. The block and the grade both use the budget.
 
 Failing paths by class
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -896,7 +893,7 @@ The AXI port keeps the structure of release 1.0 (review findings SG-01 and SG-02
 Flow for the grade
 ~~~~~~~~~~~~~~~~~~
 
-The grade's settings (``grade/settings.tcl``, read after the flow's own) turn on features that stay off for release 1.0, whose layout the flow still rebuilds byte for byte:
+These features of the flow were first set for the grade. Since the block's layout is built from its own sources with the MBIST status change, the block's settings (``flow/settings.tcl``) turn them on as well, and both layouts use the same settings:
 
 - the threshold-voltage budget above, with registers on late paths allowed into SLVT;
 - a band of 16 rows (4.32 um) under the north pins that holds every register of the AXI port's slots and its read and response capture registers. The placer keeps other cells out of a region, so the band is only as high as these registers need;

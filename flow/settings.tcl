@@ -67,32 +67,34 @@ set route_layer_adjustment 0.25
 set route_time_limit 2400
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# threshold budget: the SLVT share of the cells that the flow holds (0: none), and the slack
-# under which placement moves the cells of late paths to SLVT before repair
-set vt_budget_pct 0
+# threshold budget: SLVT up to 33% of the cells by the flow's count, against the specification's
+# 35%; placement moves the cells of paths under the slack to SLVT before repair
+set vt_budget_pct 33
 set vt_spend_slack 0
 # whether registers on late paths may take SLVT as well
-set vt_spend_registers 0
+set vt_spend_registers 1
 # whether the ECO stage moves the cells of paths still late after its hold repair to SLVT
-set vt_final_swap 0
+set vt_final_swap 1
 # whether the ECO stage takes a hold buffer out of a late path whose fast-corner hold slack
 # exceeds a buffer's delay there (ps) and the margin
-set hold_buffer_recovery 0
+set hold_buffer_recovery 1
 set hold_buffer_delay 15
 
-# registers held in a band under the north pins: {height_um name_pattern}, none when empty
-set north_register_band {}
+# The AXI port's slot registers (data, control and select copies) and capture registers in 16 rows
+# under the north pins. The placer keeps other cells out of the band, so it holds only these.
+set north_register_band {4.32 {^u_axi\.(u_(w|ar|aw)_slots\.|r_|b_)}}
 
-# whether the ECO stage may skew the clock of registers on the paths of these ports
-set skew_port_registers 1
-# When a port register that launches a late path would leave the mean arrival by moving one buffer
-# up, it may take a clock buffer of its own of this cell on the upper net instead, as long as it
-# then stays within the window (ps) of the mean; none when empty
-set port_clock_buffer ""
+# useful skew on internal registers only: port registers stay near the mean arrival
+set skew_port_registers 0
+# A port register that launches a late path, and would leave the mean arrival by moving one buffer
+# up, may take a clock buffer of its own on that net, kept only within the window (ps) of the mean:
+# the AXI port's reset synchronizer, whose paths into the reset-gated outputs run from the die's
+# centre to the north pins
+set port_clock_buffer BUFx3_ASAP7_75t_L
 set port_register_window 20
 set budget_ports {m_axi_* desc_* ptw_* ahb_* irq tms tdi tdo}
 
-# a grade's own settings, read last
+# settings of a trial, read last
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 }
