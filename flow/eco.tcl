@@ -31,6 +31,40 @@ proc functional_hold_slack {cell} {
     return $slack
 }
 
+# A slack figure names its worst end, and its failing ends with their slack, the ten worst of them,
+# so that the route check can tell a listed end from any other.
+proc summary_ends {summary name worst_ends failing_paths} {
+    set worst_end -
+    set worst ""
+    foreach {end slack} $worst_ends {
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set worst_end $end
+        }
+    }
+    puts $summary "${name}_wns_end $worst_end"
+    set failing {}
+    foreach path_end $failing_paths {
+        set end [get_full_name [get_property $path_end endpoint]]
+        set slack [get_property $path_end slack]
+        if {$slack >= 0} continue
+        if {![dict exists $failing $end] || $slack < [dict get $failing $end]} { dict set failing $end $slack }
+    }
+    puts $summary "${name}_failing_ends [dict size $failing]"
+    foreach {end slack} [lrange [lsort -real -stride 2 -index 1 $failing] 0 19] {
+        puts $summary "${name}_failing $end [format %.1f $slack]"
+    }
+}
+
+# the end and slack of each path
+proc end_slacks {path_ends} {
+    set ends {}
+    foreach path_end $path_ends {
+        lappend ends [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+    }
+    return $ends
+}
+
 # Setup is summed up in the at-speed mode, with scan_en low as functional sign-off holds it; shift
 # runs at 10 ns. Hold keeps scan_en free, so that it covers the shift paths too.
 proc slack_summary {file {apart 0}} {
@@ -39,28 +73,46 @@ proc slack_summary {file {apart 0}} {
     foreach scene {slow fast} {
         puts $summary "${scene}_wns_ps [format %.1f [sta::worst_slack -max -scene $scene]]"
         puts $summary "${scene}_tns_ps [format %.1f [sta::total_negative_slack -max -scene $scene]]"
+        summary_ends $summary $scene [end_slacks [find_timing_paths -path_delay max -scene $scene -group_path_count 1]] \
+            [find_timing_paths -path_delay max -scene $scene -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
     }
     # the slow corner's worst slack into output ports and into every other end, apart
     if {$apart} {
+        set output_ends [end_slacks [find_timing_paths -path_delay max -scene slow -to [all_outputs] -group_path_count 1]]
         set output_wns ""
-        foreach path_end [find_timing_paths -path_delay max -scene slow -to [all_outputs] -group_path_count 1] {
-            set slack [get_property $path_end slack]
+        foreach {end slack} $output_ends {
             if {$output_wns eq "" || $slack < $output_wns} { set output_wns $slack }
         }
+        set internal_ends {}
         set internal_wns ""
         foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
             if {[get_ports -quiet [get_full_name [get_property $path_end endpoint]]] ne ""} continue
             set slack [get_property $path_end slack]
+            lappend internal_ends [get_full_name [get_property $path_end endpoint]] $slack
             if {$internal_wns eq "" || $slack < $internal_wns} { set internal_wns $slack }
         }
         foreach {name value} [list slow_output_wns_ps $output_wns slow_internal_wns_ps $internal_wns] {
             if {$value eq ""} { error "slack_summary: no path for $name" }
             puts $summary "$name [format %.1f $value]"
         }
+        set failing_paths [find_timing_paths -path_delay max -scene slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+        set output_paths {}
+        set internal_paths {}
+        foreach path_end $failing_paths {
+            if {[get_ports -quiet [get_full_name [get_property $path_end endpoint]]] ne ""} {
+                lappend output_paths $path_end
+            } else {
+                lappend internal_paths $path_end
+            }
+        }
+        summary_ends $summary slow_output $output_ends $output_paths
+        summary_ends $summary slow_internal $internal_ends $internal_paths
     }
     unset_case_analysis [get_ports scan_en]
     foreach scene {slow fast} {
         puts $summary "${scene}_hold_wns_ps [format %.1f [sta::worst_slack -min -scene $scene]]"
+        summary_ends $summary ${scene}_hold [end_slacks [find_timing_paths -path_delay min -scene $scene -group_path_count 1]] \
+            [find_timing_paths -path_delay min -scene $scene -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
     }
     close $summary
 }
