@@ -15,7 +15,8 @@ foreach macro $macro_masters {
 }
 read_def $::env(CHECK_DEF)
 
-# a miss that signoff/pending lists under floorplan-ITEM stays open and fails nothing
+# a miss that signoff/pending lists under floorplan-DESIGN-ITEM stays open and fails nothing
+set design $::env(CHECK_DESIGN)
 set pending_file [file join [file dirname [info script]] .. signoff pending]
 set pending {}
 if {[file exists $pending_file]} {
@@ -32,7 +33,7 @@ set failures 0
 proc verdict {ok item text} {
     if {$ok} {
         set word pass
-    } elseif {"floorplan-$item" in $::pending} {
+    } elseif {"floorplan-$::design-$item" in $::pending} {
         set word open
     } else {
         set word FAIL

@@ -152,21 +152,22 @@ clock-report: $(FLOW_DIR)/4_cts.odb
 clock-report-route: $(FLOW_DIR)/5_route.odb
 	CHECK_STAGE=5_route $(LAYOUT_RUN) checks/clock_report.tcl
 
+# the design whose rows of signoff/pending the route and floorplan checks read
+CHECK_DESIGN ?= mxu
+
 # the whole flow at full size through detailed routing, held to the open sign-off items
-# the sign-off configuration whose open items the route check reads
-ROUTE_CHECK_DESIGN ?= mxu
 ci-flow: $(FLOW_DIR)/5_eco.odb
-	tclsh checks/route_check.tcl $(FLOW_DIR)/reports/eco_summary.rpt signoff/pending $(ROUTE_CHECK_DESIGN)
+	tclsh checks/route_check.tcl $(FLOW_DIR)/reports/eco_summary.rpt signoff/pending $(CHECK_DESIGN)
 
 flow-check: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/4_place.odb checks/floorplan_check.tcl
-	CHECK_DEF=$(FLOW_DIR)/2_floorplan.def $(LAYOUT_RUN) checks/floorplan_check.tcl
-	CHECK_DEF=$(FLOW_DIR)/4_place.def $(LAYOUT_RUN) checks/floorplan_check.tcl
+	CHECK_DESIGN=$(CHECK_DESIGN) CHECK_DEF=$(FLOW_DIR)/2_floorplan.def $(LAYOUT_RUN) checks/floorplan_check.tcl
+	CHECK_DESIGN=$(CHECK_DESIGN) CHECK_DEF=$(FLOW_DIR)/4_place.def $(LAYOUT_RUN) checks/floorplan_check.tcl
 
 # the check must reject a layout with a turned macro, a pin on the wrong edge, a cut chain
 # and scan enables taken off their buffer tree
 flow-check-bad: $(FLOW_DIR)/4_place.odb
 	GOOD_DEF=$(FLOW_DIR)/4_place.def BAD_DEF=$(FLOW_DIR)/bad_layout.def $(LAYOUT_RUN) tests/cases/floorplan_bad_layout.tcl > /dev/null
-	! CHECK_DEF=$(FLOW_DIR)/bad_layout.def $(LAYOUT_RUN) checks/floorplan_check.tcl
+	! CHECK_DESIGN=$(CHECK_DESIGN) CHECK_DEF=$(FLOW_DIR)/bad_layout.def $(LAYOUT_RUN) checks/floorplan_check.tcl
 
 # hand-off views: GDS, abstract LEF, netlist, SPEF, each mode's SDC, and Liberty for each corner
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff

@@ -57,7 +57,7 @@ grade-equiv-run:
 # CI: the grade's flow through the route check, with the grade's open items, and both proofs. The
 # copy is made before the branches start, so this branch leaves its stamps alone.
 ci-grade:
-	$(MAKE) ci-flow final $(GRADE_FLOW_VARS) ROUTE_CHECK_DESIGN=mxu_1g6
+	$(MAKE) ci-flow final $(GRADE_FLOW_VARS) CHECK_DESIGN=mxu_1g6
 	$(MAKE) grade-equiv-run
 
 # the grade's routed layout as a picture, written by the flow's last stage
