@@ -51,7 +51,7 @@ endef
 
 FORCE:
 
-.PHONY: synth floorplan scan power place cts route eco final clock-report clock-report-route power-sources ci-flow flow-check flow-check-bad FORCE
+.PHONY: synth floorplan scan power place cts route eco final clock-report clock-report-route power-sources ci-flow route-check-bad flow-check flow-check-bad FORCE
 
 $(FLOW_DIR)/1_synth.inputs: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) tools/tools.mk FORCE
 	$(call stamp,$(MACROS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
@@ -158,6 +158,17 @@ CHECK_DESIGN ?= mxu
 # the whole flow at full size through detailed routing, held to the open sign-off items
 ci-flow: $(FLOW_DIR)/5_eco.odb
 	tclsh checks/route_check.tcl $(FLOW_DIR)/reports/eco_summary.rpt signoff/pending $(CHECK_DESIGN)
+
+# The route check must reject an end that no row names, a listed end worse than its row, a second
+# failing end behind a listed one and a summary without end names, and pass the good case.
+ROUTE_CASES := tests/cases/route_pending.txt
+route-check-bad:
+	tclsh checks/route_check.tcl tests/cases/route_summary_good.rpt $(ROUTE_CASES) mxu_1g6
+	for case in tests/cases/route_summary_bad_*.rpt; do \
+	  output=$$(tclsh checks/route_check.tcl $$case $(ROUTE_CASES) mxu_1g6 2>&1); status=$$?; \
+	  echo "$$case:"; echo "$$output" | grep '^FAIL'; \
+	  test $$status -eq 1 && echo "$$output" | grep -q '^FAILED: ' || { echo "$$case was not rejected"; exit 1; }; \
+	done
 
 flow-check: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/4_place.odb checks/floorplan_check.tcl
 	CHECK_DESIGN=$(CHECK_DESIGN) CHECK_DEF=$(FLOW_DIR)/2_floorplan.def $(LAYOUT_RUN) checks/floorplan_check.tcl
