@@ -13,7 +13,7 @@ GRADE_SETTINGS := grade/settings.tcl
 GRADE_FAULT ?=
 GRADE_PERIOD_NS := 0.625
 
-.PHONY: grade-src grade-synth grade-place grade-final grade-function grade-period-report grade-equiv grade-equiv-run ci-grade signoff-1g6
+.PHONY: grade-src grade-synth grade-place grade-final grade-function grade-period-report grade-equiv grade-equiv-run grade-early grade-early-run ci-grade signoff-1g6
 
 $(GRADE_DIR)/src.inputs: $(COPY_DIR)/design.json $(GRADE_PATCHES) $(GRADE_FAULT) grade/design_json.py FORCE
 	$(call stamp,$(GRADE_PATCHES) $(GRADE_FAULT))
@@ -54,11 +54,28 @@ grade-equiv-run:
 	RTL_FILES="$(GRADE_RTL)" bash tools/equiv.sh $(GRADE_FLOW)/1_synth.v $(GRADE_FLOW)/1_synth/stages build/equiv-1g6
 	bash tools/equiv.sh --against $(GRADE_FLOW)/1_synth.v $(GRADE_FLOW)/6_final.v build/equiv-1g6-final
 
-# CI: the grade's flow through the route check, with the grade's open items, and both proofs. The
-# copy is made before the branches start, so this branch leaves its stamps alone.
+# sign-off's constraint and tap checks on the grade's placed layout
+grade-early: grade-place
+	$(MAKE) grade-early-run
+
+grade-early-run:
+	$(SIGNOFF) run signoff/mxu_1g6.toml --early $(GRADE_FLOW)/4_place.def -j $(SIGNOFF_CORES) --out build/signoff/1g6-early
+
+# CI: the route check's bad cases, the grade's placed layout through the floorplan and scan check,
+# then its route with the route check, the last stage and both proofs, while the early sign-off runs
+# beside them on the placed layout. The floorplan and route checks read the grade's own rows of
+# signoff/pending. The copy is made before the branches start, so this branch leaves its stamps
+# alone.
+GRADE_EARLY_LOG := build/ci-grade-early.log
+
 ci-grade:
-	$(MAKE) ci-flow final $(GRADE_FLOW_VARS) CHECK_DESIGN=mxu_1g6
-	$(MAKE) grade-equiv-run
+	$(MAKE) route-check-bad
+	$(MAKE) flow-check $(GRADE_FLOW_VARS) CHECK_DESIGN=mxu_1g6
+	$(MAKE) grade-early-run > $(GRADE_EARLY_LOG) 2>&1 & early=$$!; \
+	$(MAKE) ci-flow final $(GRADE_FLOW_VARS) CHECK_DESIGN=mxu_1g6 && $(MAKE) grade-equiv-run; status=$$?; \
+	wait $$early; early_status=$$?; \
+	echo "== grade early sign-off (exit $$early_status)"; cat $(GRADE_EARLY_LOG); \
+	test $$status -eq 0 && test $$early_status -eq 0
 
 # the grade's routed layout as a picture, written by the flow's last stage
 doc/layout_1g6.png: grade-final
