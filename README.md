@@ -52,9 +52,10 @@ signs it off, `make grade-checks` runs the own checks on it. Its routed layout i
 check against `1g6-02`. The first whole run `1g6-01` (flow run `1g6-f14`) had ended SIGNOFF OPEN
 on `m_axi_wvalid`, 3.1 ps short at SS; the ECO stage now gives the AXI port's reset synchronizer a clock
 buffer of its own one buffer up the tree, within 20 ps of the mean arrival, which closes it
-(`runs/1g6-02-closure-trials.rst`, trial `1g6-f15`). One of the project's own checks still misses on the
-grade, the starting utilization (below), so release 1.2 is not made: release 1.1 stays the release and `make signoff` still signs
-off 1.1 only. `signoff/pending` holds only the project's own row for the flow's route check.
+(`runs/1g6-02-closure-trials.rst`, trial `1g6-f15`). Two items of the project's own floorplan check still
+miss on the grade, the starting utilization and the array region's density (below), so release 1.2 is not
+made: release 1.1 stays the release and `make signoff` still signs off 1.1 only. `signoff/pending` holds
+only the project's own rows, two for the flow's route check and two for the floorplan check.
 
 | target | specification | `mxu_1g6` at 1.6 GHz | `mxu_eco1` at 1.5 GHz (release 1.1) | run |
 |---|---|---|---|---|
@@ -165,11 +166,20 @@ side by side, each in a make of its own, after making the patched copies of ECO 
 - function: sign-off's lock, design and bench of 1.0, lock, design, bench, coverage and
   mutants of the patched copy that release 1.1 is built from (`make eco1-function`), and lock,
   design and bench of the grade's copy at 625 ps;
-- grade: the grade's flow from synthesis to GDS with its route check (the grade's open item is read
-  from `signoff/pending`), and both equivalence proofs of the grade;
+- grade: the route check's bad cases (`make route-check-bad`), the floorplan and scan check on the
+  grade's floorplan and placed layout, the early sign-off on the placed layout (`make grade-early`),
+  which runs beside the rest of the grade's flow to GDS with its route check, and both equivalence
+  proofs of the grade;
 - layout: the 1.0 flow to GDS with its route check, the early sign-off on the placed layout, the
   floorplan check and its bad case, both equivalence proofs of 1.0 and the bad case of the second,
   ECO 1 on the routed layout timed in both modes at SS and FF, and both equivalence proofs of the ECO.
+
+The route check fails on negative slack at any end that `signoff/pending` does not name. The ECO stage's
+summary names the worst end of each slack figure and lists its failing ends. A row waives one end, which
+its reason gives as the summary names it, with the flow's slack, in the form "end NAME at SLACK ps". The
+end may then read worse than that figure by no more than the tolerance that the check states. A row of the
+key alone waives no slack. The floorplan check takes its rows under `floorplan-DESIGN-ITEM`, so that a
+miss of the grade is listed for the grade alone.
 
 Moved out of CI with release 1.1: the coverage and mutants checks of the 1.0 configuration. The
 1.0 sources are released and change only through ECO patches, and CI runs both checks on the copy,
@@ -246,16 +256,19 @@ Closed:
 Open:
 
 - release 1.2 is not made. The grade `mxu_1g6` is signed off (SIGNOFF PASS in `1g6-02` and `1g6-03`),
-  but one of the project's own checks misses on it: the starting utilization at the fixed die is 64.37%
-  against 62% +- 1. The outline was fixed at 62% for 1.0's netlist, and the array's carry-save registers
-  and deskew stage that review finding SG-03 asks for add 654 um2 (1.64 points) by themselves, the other
-  patches 309 um2. The check was not changed. `make signoff` still signs off 1.1 only, and the release
-  run of both grades was not made;
+  but two items of the project's floorplan check miss on it. The starting utilization at the fixed die is
+  64.37% against 62% +- 1. The outline was fixed at 62% for 1.0's netlist, and the array's carry-save
+  registers and deskew stage that review finding SG-03 asks for add 654 um2 (1.64 points) by themselves,
+  the other patches 309 um2. The array region's density after placement is 70.1% against at most 65%,
+  because in the same outline the grade's cells fill the free area at 69.1% on average (1.0: 62.5%).
+  Neither limit was relaxed, and both stand in `signoff/pending` as `floorplan-mxu_1g6-utilization` and
+  `floorplan-mxu_1g6-array_density` (run record "CI checks of the 1.6 GHz grade"). `make signoff` still
+  signs off 1.1 only, and the release run of both grades was not made;
 - the grade's flow reads `m_axi_awready` into the AW slot's `port_slot` at -0.9 ps after its ECO stage
   (`1g6-f15`), where sign-off passes it at +0.6 ps, and `m_axi_wdata[165]` at -0.2 ps, where sign-off
-  passes it at +2.6 ps; the route check in CI takes them as the project's own pending rows
-  `flow-mxu_1g6:slack:setup/func/SS` and `flow-mxu_1g6:slack:output_setup/func/SS`. The grade's worst
-  end in sign-off has 0.6 ps of slack;
+  passes it at +2.6 ps. These are the only failing ends in the flow, and the route check in CI takes
+  each at its own end and figure, as the project's own pending rows `flow-mxu_1g6:slack:setup/func/SS`
+  and `flow-mxu_1g6:slack:output_setup/func/SS`. The grade's worst end in sign-off has 0.6 ps of slack;
 - two mutants of the grade's copy survive (29 of 30 and 19 of 20 pass the bars): a walk's end stuck
   at 1 (`mxu_tlb.sv:975`) and `check_page_next` stuck at 1 (`mxu_st_agu.sv:143`); no better test yet;
 - two mutants survive that change only clock-gate activity (`mxu_tlb_order.sv:103`, the reset of a load-order
