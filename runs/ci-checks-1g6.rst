@@ -1,5 +1,5 @@
 CI checks of the 1.6 GHz grade
-=============================
+==============================
 
 Cause
 -----
@@ -19,7 +19,7 @@ The ECO stage's summary now names the worst end of each slack figure and lists i
 with their slack, the ten worst, and their count. The existing lines are unchanged. The route check
 passes negative slack only where every failing end has a row under its key that gives the end and
 the flow's slack in the form "end NAME at SLACK ps", and the end reads no worse than that figure
-less 0.1 ps. A row of the key alone, a summary without end names, and more failing ends than the
+less the tolerance that the check states. A row of the key alone, a summary without end names, and more failing ends than the
 summary names all fail. The floorplan check reads rows under ``floorplan-DESIGN-ITEM``. The grade's
 CI branch runs the route check's bad cases, the floorplan check on the grade's floorplan and placed
 layout, and ``signoff run signoff/mxu_1g6.toml --early`` on the placed DEF beside the route stages,
@@ -74,7 +74,7 @@ The early sign-off of the grade's placed layout::
 both proofs included.
 
 ==============================================================  ====================  ====================
-case (route check, design ``mxu_1g6``)                          before                after
+case                                                            before                after
 ==============================================================  ====================  ====================
 ``1g6-f15``, the two listed ends at their figures               passed                passed, 2 open
 internal -40.0 ps, outputs -35.0 ps, no end names               passed (0 failures)   failed (5)
@@ -87,8 +87,8 @@ floorplan check on the grade                                    not run in CI   
 early sign-off of the grade                                     not run in CI         PARTIAL, 5 passed
 ==============================================================  ====================  ====================
 
-The "before" column is the former check with the rows as they were (with the key-only row of the
-cases' pending file for the hold case).
+The route check's cases are judged for ``mxu_1g6``. The "before" column is the former check with
+the rows as they were (with the key-only row of the cases' pending file for the hold case).
 
 The 1.0 flow was rebuilt from this branch too (``make ci-flow flow-check flow-check-bad``, 4
 threads). Its floorplan check passed on the floorplan and the placed layout with no row, and its bad
@@ -105,8 +105,9 @@ That miss belongs to the 1.0 layout and is neither mended nor listed here.
 Time
 ----
 
-The early run took 483 s at ``-j 4`` beside the grade's route stages, which took 549 s at 4
-threads in the rebuild (clock tree 309 s, route 183 s, ECO 57 s), so it adds little to the branch.
+The early run took 445 s and 483 s at ``-j 4`` in the two runs here, each beside other work. In CI
+it runs beside the grade's clock tree, route and ECO stages, which took 549 s at 4 threads in the
+rebuild (309 s, 183 s and 57 s), so it adds little to the branch.
 The floorplan check takes about 1 s for both layouts, and the route check's bad cases less than a
 second.
 
@@ -116,4 +117,5 @@ Not run
 ``.ci/run`` and the whole ``make ci`` were not run, so the three branches side by side were not
 timed together. At this commit the make rule of the grade's copy names the bench copy's folder
 before the Makefile sets it, so ``make grade-src`` stops with "No rule to make target
-'/design.json'". The runs above set ``COPY_DIR=build/copy`` on the command line.
+'/design.json'". The runs above set ``COPY_DIR=build/copy`` on the command line. ``make ci`` itself
+stops at once, since no included file defines ``eco1-src`` any more.
