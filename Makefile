@@ -2,10 +2,6 @@
 SHELL := /bin/bash
 
 include flow/flow.mk
-include model/model.mk
--include checks/checks.mk
--include checks/handoff.mk
-include grade/grade.mk
 
 # The bench's copy of the sources: the RTL and constraints as they are, and the locked testbench
 # with the two patches of release 1.1 and the directed tests. Sign-off, the faults and the grade
@@ -29,6 +25,11 @@ $(COPY_DIR)/design.json: $(COPY_DIR)/src.inputs
 	$(PYTHON_EXE) tests/bench/design_json.py design.json $(COPY_SRC) > $@
 
 copy: $(COPY_DIR)/design.json
+
+include model/model.mk
+-include checks/checks.mk
+-include checks/handoff.mk
+include grade/grade.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
