@@ -586,8 +586,12 @@ module mxu_axi (
   logic [7:0] drain_act;
   logic [7:0] drain_wgt;
   logic [7:0] drain_writes;
+  logic [3:0] stores_waiting;
   logic       drain_busy;
   logic       drain_clk;
+
+  // stores waiting for an address slot, taken at the pointers' width so that a wrap drops out
+  assign stores_waiting = store_wr - aw_rd;
 
   mxu_icg u_icg_drain (
     .clk     (clk),
@@ -606,7 +610,7 @@ module mxu_axi (
     end else if (axi_drain_req) begin
       drain_act <= act_open + 8'(ar_push && !ld_ar_id) - 8'(r_valid_q && !r_id_q);
       drain_wgt <= wgt_open + 8'(ar_push && ld_ar_id) - 8'(r_valid_q && r_id_q);
-      drain_writes <= writes_open + 8'(store_wr - aw_rd) + 8'(st_wr_valid) - 8'(b_valid_q);
+      drain_writes <= writes_open + 8'(stores_waiting) + 8'(st_wr_valid) - 8'(b_valid_q);
       drain_busy <= 1'b1;
       axi_drain_done <= 1'b0;
     end else begin
