@@ -28,6 +28,13 @@ SHAPES = [
     ("m24k48", 24, 48),
 ]
 
+# short tiles with three activation beats a row, drawn from a stream of their own so that the
+# cases above keep their data
+LATE_BEAT_SHAPES = [
+    ("m2k96", 2, 96),
+    ("m3k96", 3, 96),
+]
+
 WORKLOAD_TILES = 4
 
 
@@ -194,6 +201,9 @@ def main():
     for name, m, k in SHAPES:
         write_case(directory, name, make_activations(rng, m, k), make_weights(rng, k), m, k)
     write_extreme(directory, rng)
+    late_rng = random.Random(96)
+    for name, m, k in LATE_BEAT_SHAPES:
+        write_case(directory, name, make_activations(late_rng, m, k), make_weights(late_rng, k), m, k)
 
     write_verdicts(directory, "faults", fault_scenario())
     write_verdicts(directory, "epoch", epoch_scenario())
