@@ -87,6 +87,7 @@ module mxu_feed
   logic     row_end;
   logic     issue;
   logic     start;
+  logic     spaced;
 
   command_t wcmd;
   logic     wcmd_valid;
@@ -156,7 +157,8 @@ module mxu_feed
   assign frozen = |freeze;
   assign row_landed = abuf_landed[8*head.group +: 8] > {1'b0, row_index};
   assign row_end = {1'b0, row_index} == (head.rows - 8'd1);
-  assign issue = head_valid & ~frozen & row_landed & (head_started | shadow_ready);
+  assign spaced = since_start >= 5'(KB_SPACING - 1);
+  assign issue = head_valid & ~frozen & row_landed & (head_started | (shadow_ready & spaced));
   assign start = issue & ~head_started;
 
   // weight load decision
@@ -208,13 +210,18 @@ module mxu_feed
         end
       end
 
+      // every row issue loads its index, so the count runs from the issue cycle less the row index.
+      // A row that issued late then holds the next k-block back until each of its rows trails the
+      // same row here by the spacing, which the accumulators' read-modify-write needs
+      if (issue)
+        since_start <= row_index > 7'(SINCE_MAX) ? SINCE_MAX : row_index[4:0];
+      else if (since_start != SINCE_MAX)
+        since_start <= since_start + 5'd1;
+
       if (start) begin
-        since_start <= '0;
         wload_busy <= 1'b0;
         shadow_ready <= 1'b0;
       end else begin
-        if (since_start != SINCE_MAX)
-          since_start <= since_start + 5'd1;
         if (wstart)
           wload_busy <= 1'b1;
         if (wread_valid && wread_row == 3'(N - 2))
