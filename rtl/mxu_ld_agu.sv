@@ -287,10 +287,13 @@ module mxu_ld_agu (
         req_valid[req_head] <= 1'b0;
         req_head <= !req_head;
       end
+      // a slot's flag drops as its new tile is queued, since the store context of that tile can
+      // start while this unit still works on an earlier request
       if (ld_req_valid) begin
         req_valid[req_head ^ req_valid[req_head]] <= 1'b1;
         req_slot[req_head ^ req_valid[req_head]] <= ld_req_slot;
         req_start[req_head ^ req_valid[req_head]] <= ld_req_start;
+        ld_slot_loaded[ld_req_slot] <= 1'b0;
       end
 
       unique case (state)
@@ -301,7 +304,6 @@ module mxu_ld_agu (
             tile_start <= req_start[req_head];
             tile_group <= req_start[req_head][4:2];
             tile_groups_done <= 1'b0;
-            ld_slot_loaded[req_slot[req_head]] <= 1'b0;
           end
         end
         WGT_WAIT: begin
