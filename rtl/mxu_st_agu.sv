@@ -69,7 +69,6 @@ module mxu_st_agu (
   logic [23:0] ctx_stride [2];
   logic [7:0]  ctx_rows [2];
   logic [1:0]  ctx_loaded;
-  logic [1:0]  ctx_epoch;
   logic [1:0]  ctx_check_pending;
   logic [1:0]  ctx_check_scanned;
   logic [1:0]  ctx_check_fail;
@@ -89,7 +88,7 @@ module mxu_st_agu (
   // lookup tags
   logic        tag_store [TAGS];
   logic        tag_ctx [TAGS];
-  logic        tag_epoch [TAGS];
+  logic [TAGS-1:0] tag_live;
   logic [42:0] tag_va [TAGS];
   logic [3:0]  tag_wr;
   logic [3:0]  tag_rd;
@@ -153,6 +152,7 @@ module mxu_st_agu (
   logic [1:0]  ctx_need;
   logic [1:0]  ctx_page_next;
   logic        store_lookup;
+  logic        lookup_ctx;
   logic        row_push;
 
   // the store permission is registered and trails its conditions by a cycle to keep the lookup path short.
@@ -179,6 +179,7 @@ module mxu_st_agu (
   assign check_step = check_busy && (!check_need || (check_lookup && lk_free));
 
   assign lk_load = (store_lookup || check_lookup) && lk_free;
+  assign lookup_ctx = store_lookup ? queue_pick : check_ctx;
   assign st_lk_valid = lk_valid_q;
   assign st_lk_vpn = lk_vpn_q;
 
@@ -229,7 +230,7 @@ module mxu_st_agu (
 
   assign rs_store = tag_store[tag_rd[2:0]];
   assign rs_ctx = tag_ctx[tag_rd[2:0]];
-  assign rs_live = ctx_active[rs_ctx] && tag_epoch[tag_rd[2:0]] == ctx_epoch[rs_ctx];
+  assign rs_live = tag_live[tag_rd[2:0]];
 
   // store data return
   logic [39:0] addr_queue [CREDITS];
@@ -275,7 +276,6 @@ module mxu_st_agu (
     if (!rst_ni) begin
       ctx_active <= '0;
       ctx_loaded <= '0;
-      ctx_epoch <= '0;
       ctx_check_pending <= '0;
       ctx_check_scanned <= '0;
       ctx_check_fail <= '0;
@@ -296,6 +296,7 @@ module mxu_st_agu (
       end
       tag_wr <= '0;
       tag_rd <= '0;
+      tag_live <= '0;
       lk_valid_q <= 1'b0;
       row_wr <= '0;
       row_rd <= '0;
@@ -384,6 +385,15 @@ module mxu_st_agu (
       end else if (st_lk_ready) begin
         lk_valid_q <= 1'b0;
       end
+      // a cancel kills the lookups of its context still out, so that none of them counts for a
+      // later tile in that bank, however late its walk answers
+      for (int e = 0; e < TAGS; e++) begin
+        if (lk_load && tag_wr[2:0] == 3'(e)) begin
+          tag_live[e] <= !(st_cancel_valid && st_cancel_bank == lookup_ctx);
+        end else if (st_cancel_valid && st_cancel_bank == tag_ctx[e]) begin
+          tag_live[e] <= 1'b0;
+        end
+      end
       if (st_rs_valid) begin
         tag_rd <= tag_rd + 4'd1;
         if (rs_store) begin
@@ -467,7 +477,6 @@ module mxu_st_agu (
         if (st_start_valid && st_start_bank == 1'(c)) begin
           ctx_active[c] <= 1'b1;
           ctx_loaded[c] <= st_start_complete;
-          ctx_epoch[c] <= !ctx_epoch[c];
           ctx_check_pending[c] <= 1'b1;
           ctx_check_scanned[c] <= 1'b0;
           ctx_check_fail[c] <= 1'b0;
@@ -591,13 +600,11 @@ module mxu_st_agu (
   for (genvar e = 0; e < TAGS; e++) begin : g_tag
     logic        tag_store_q;
     logic        tag_ctx_q;
-    logic        tag_epoch_q;
     logic [42:0] tag_va_q;
     logic        tag_clk;
 
     assign tag_store[e] = tag_store_q;
     assign tag_ctx[e] = tag_ctx_q;
-    assign tag_epoch[e] = tag_epoch_q;
     assign tag_va[e] = tag_va_q;
 
     mxu_icg u_icg_tag (
@@ -609,8 +616,7 @@ module mxu_st_agu (
 
     always_ff @(posedge tag_clk) begin
       tag_store_q <= store_lookup;
-      tag_ctx_q <= store_lookup ? queue_pick : check_ctx;
-      tag_epoch_q <= store_lookup ? ctx_epoch[queue_pick] : ctx_epoch[check_ctx];
+      tag_ctx_q <= lookup_ctx;
       tag_va_q <= store_lookup ? queue_va[47:5] : check_va[47:5];
     end
   end
