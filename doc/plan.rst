@@ -108,7 +108,7 @@ Weights of the next k-block shift in from the array's east edge along the rows i
 Accumulation
 ~~~~~~~~~~~~
 
-A result row is added to its accumulator bank over three cycles: the bank row is read, the sum is formed, and the row is written. The first k-block of a tile that was not restored writes without reading. Row m of k-block j + 1 reaches the accumulators at least 15 cycles after row m of k-block j, so a row is never read before its previous sum is written and no other idle cycles are needed.
+A result row is added to its accumulator bank over three cycles: the bank row is read, the sum is formed, and the row is written. The first k-block of a tile that was not restored writes without reading. Row m of k-block j + 1 reaches the accumulators at least 15 cycles after row m of k-block j, so a row is never read before its previous sum is written and no other idle cycles are needed. A row issues only once its beat has landed, so a late beat can spread the rows of a k-block apart. The next k-block therefore starts no earlier than 15 cycles after the latest row issue less that row's index, which keeps each of its rows 15 cycles behind the same row of the k-block before. With the rows back to back this is the start 15 cycles after the first row.
 
 Schedule and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~
