@@ -194,6 +194,7 @@ def main():
     for name, m, k in SHAPES:
         write_case(directory, name, make_activations(rng, m, k), make_weights(rng, k), m, k)
     write_extreme(directory, rng)
+    write_case(directory, "m1k1", make_activations(rng, 1, 1), make_weights(rng, 1), 1, 1)
 
     write_verdicts(directory, "faults", fault_scenario())
     write_verdicts(directory, "epoch", epoch_scenario())
