@@ -180,7 +180,6 @@ module mxu_csr (
     .hresetn      (hresetn),
     .test_en      (test_en),
     .pulse        (bus_err),
-    .engine_reset (engine_reset),
     .event_seen   (bus_err_event)
   );
 
@@ -191,7 +190,6 @@ module mxu_csr (
     .hresetn      (hresetn),
     .test_en      (test_en),
     .pulse        (late_fault),
-    .engine_reset (engine_reset),
     .event_seen   (late_fault_event)
   );
 
@@ -238,7 +236,8 @@ module mxu_csr (
     .gclk    (tiles_delayed_clk)
   );
 
-  // one stage more than engine_reset, for the same reason as the event toggles
+  // the extra stage keeps an engine reset, which clears the count, from being
+  // seen here before engine_reset has risen through its own synchronizer
   always_ff @(posedge tiles_delayed_clk)
     tiles_gray_delayed <= tiles_gray_sync;
 

@@ -6,59 +6,69 @@ module mxu_csr_event (
   input  logic test_en,
 
   input  logic pulse,
-  input  logic engine_reset,
   output logic event_seen
 );
 
-  logic toggle;
-  logic toggle_sync;
-  logic toggle_delayed;
-  logic toggle_seen;
-  logic toggle_clk;
-  logic compare_clk;
+  logic request;
+  logic pending;
+  logic send;
+  logic request_sync;
+  logic acknowledge;
+  logic acknowledge_sync;
+  logic request_clk;
+  logic acknowledge_clk;
 
   // engine side
-  mxu_icg u_toggle_gate (
-    .clk     (clk),
-    .en      (!rst_ni | pulse),
-    .test_en (test_en),
-    .gclk    (toggle_clk)
-  );
-
-  always_ff @(posedge toggle_clk) begin
-    if (!rst_ni)
-      toggle <= 1'b0;
-    else
-      toggle <= !toggle;
-  end
-
-  // host side
-  mxu_sync u_toggle_sync (
-    .clk    (hclk),
+  // an event that comes while a request is open waits in pending and is sent after the
+  // acknowledge has fallen, so events closer together than the handshake merge but none is lost
+  mxu_sync u_acknowledge_sync (
+    .clk    (clk),
     .rst_ni (1'b1),
-    .d      (toggle),
-    .q      (toggle_sync)
+    .d      (acknowledge),
+    .q      (acknowledge_sync)
   );
 
-  mxu_icg u_compare_gate (
-    .clk     (hclk),
-    .en      (!hresetn | (toggle_sync != toggle_delayed) | (toggle_delayed != toggle_seen)),
+  assign send = (pulse | pending) & !request & !acknowledge_sync;
+
+  mxu_icg u_request_gate (
+    .clk     (clk),
+    .en      (!rst_ni | pulse | send | (request & acknowledge_sync)),
     .test_en (test_en),
-    .gclk    (compare_clk)
+    .gclk    (request_clk)
   );
 
-  // the extra stage keeps an engine reset, which clears the toggle, from being
-  // seen here before engine_reset has risen through its own synchronizer
-  always_ff @(posedge compare_clk) begin
-    if (!hresetn) begin
-      toggle_delayed <= toggle_sync;
-      toggle_seen <= toggle_sync;
+  always_ff @(posedge request_clk) begin
+    if (!rst_ni) begin
+      request <= 1'b0;
+      pending <= 1'b0;
     end else begin
-      toggle_delayed <= toggle_sync;
-      toggle_seen <= toggle_delayed;
+      if (send)
+        request <= 1'b1;
+      else if (acknowledge_sync)
+        request <= 1'b0;
+      pending <= (pending | pulse) & !send;
     end
   end
 
-  assign event_seen = hresetn & !engine_reset & (toggle_delayed != toggle_seen);
+  // host side
+  mxu_sync u_request_sync (
+    .clk    (hclk),
+    .rst_ni (1'b1),
+    .d      (request),
+    .q      (request_sync)
+  );
+
+  mxu_icg u_acknowledge_gate (
+    .clk     (hclk),
+    .en      (!hresetn | (request_sync != acknowledge)),
+    .test_en (test_en),
+    .gclk    (acknowledge_clk)
+  );
+
+  // follows the request through hresetn, so that the handshake goes on and no event is seen twice
+  always_ff @(posedge acknowledge_clk)
+    acknowledge <= request_sync;
+
+  assign event_seen = hresetn & request_sync & !acknowledge;
 
 endmodule
