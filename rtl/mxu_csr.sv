@@ -474,6 +474,29 @@ module mxu_csr (
       inv_wait <= inv_wait - 2'd1;
   end
 
+  // stopped waits for two snapshots after a CTRL write or the answer to a slot
+  // command, because a snapshot taken before the engine saw either can still show it
+  logic [1:0] stop_wait;
+  logic       stop_wait_clk;
+
+  mxu_icg u_stop_wait_gate (
+    .clk     (hclk),
+    .en      (!hresetn | write_ctrl | command_start | command_done | command_dropped | snapshot_update),
+    .test_en (test_en),
+    .gclk    (stop_wait_clk)
+  );
+
+  always_ff @(posedge stop_wait_clk) begin
+    if (!hresetn)
+      stop_wait <= 2'd0;
+    else if (command_start)
+      stop_wait <= 2'd3;
+    else if (command_done || command_dropped || (write_ctrl && stop_wait != 2'd3))
+      stop_wait <= 2'd2;
+    else if (snapshot_update && (stop_wait == 2'd2 || stop_wait == 2'd1))
+      stop_wait <= stop_wait - 2'd1;
+  end
+
   // sticky status and epoch
   logic rst_seen;
   logic cmd_err;
@@ -539,8 +562,9 @@ module mxu_csr (
   logic [31:0] status_word;
   logic [1:0][31:0] slot_status_word;
 
-  assign status_word = {20'd0, late_fault_seen, bus_err_seen, cmd_err, rst_seen,
-                        4'd0, snap_inv_busy | (inv_wait != 2'd0), engine_reset, snap_stopped, busy_sync};
+  assign status_word = {20'd0, late_fault_seen, bus_err_seen, cmd_err, rst_seen, 4'd0,
+                        snap_inv_busy | (inv_wait != 2'd0), engine_reset,
+                        ctrl_stop & snap_stopped & (stop_wait == 2'd0), busy_sync};
 
   for (genvar s = 0; s < 2; s++) begin : g_slot_word
     assign slot_status_word[s] = {snap_tag[s], slot_epoch[s], snap_seq[s], snap_resume[s], snap_kind[s], snap_full[s]};
