@@ -310,9 +310,9 @@
   endtask
 
   // A tile with an unmapped weight page fills slot 0, a second tile is storing with its write
-  // responses 600 cycles late, and an invalidation waits for those writes. hresetn alone is
-  // asserted for 1 to 10 hclk cycles, and STATUS and SLOT_STATUS(0) are read back to back from
-  // the first cycle after its release.
+  // responses 600 cycles late, and an invalidation of an unused page waits for those writes.
+  // hresetn alone is asserted for 1 to 10 hclk cycles, and STATUS and SLOT_STATUS(0) are read
+  // back to back from the first cycle after its release.
   task automatic csr_host_reset_state();
     int slot;
     logic [31:0] status;
@@ -358,10 +358,15 @@
       reg_write(REG_TLB_INV_VPN_HI, 32'(unused_vpn[35:32]));
       u_walker.invalidate(1'b0, unused_vpn);
       reg_write(REG_TLB_INV, 32'h0);
-      repeat (40)
-        @(posedge hclk);
-      expect_reg(REG_STATUS, (32'h1 << STATUS_BUSY) | (32'h1 << STATUS_INV_BUSY),
-                 (32'h1 << STATUS_BUSY) | (32'h1 << STATUS_INV_BUSY), {what, ", STATUS before"});
+
+      // odd lengths reset after the invalidation has been answered, even ones while its answer
+      // is still crossing back
+      if (cycles % 2 == 1) begin
+        repeat (40)
+          @(posedge hclk);
+        expect_reg(REG_STATUS, (32'h1 << STATUS_BUSY) | (32'h1 << STATUS_INV_BUSY),
+                   (32'h1 << STATUS_BUSY) | (32'h1 << STATUS_INV_BUSY), {what, ", STATUS before"});
+      end
 
       @(posedge hclk);
       #(u_ahb.drive_delay);
