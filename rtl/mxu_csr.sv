@@ -159,12 +159,13 @@ module mxu_csr (
 
   // busy level
   // busy takes its own synchronizer rather than the snapshot, whose handshake
-  // refreshes only every 20 ns, so a read soon after the last write response sees it
+  // refreshes only every 20 ns, so a read soon after the last write response sees it.
+  // hresetn leaves it running, because busy must be right in the first cycle after.
   logic busy_sync;
 
   mxu_sync u_busy_sync (
     .clk    (hclk),
-    .rst_ni (hresetn),
+    .rst_ni (1'b1),
     .d      (eng_busy),
     .q      (busy_sync)
   );
@@ -455,7 +456,9 @@ module mxu_csr (
   );
 
   // an invalidation stays busy until two snapshots have completed after its
-  // delivery, because the first one may have been taken before the TLB saw it
+  // delivery, because the first one may have been taken before the TLB saw it.
+  // hresetn drops a request that has not crossed and the answer to one that has,
+  // so an invalidation open at hresetn waits for two snapshots after it instead.
   mxu_icg u_inv_wait_gate (
     .clk     (hclk),
     .en      (!hresetn | engine_reset | inv_start | inv_done | snapshot_update),
@@ -464,8 +467,10 @@ module mxu_csr (
   );
 
   always_ff @(posedge inv_wait_clk) begin
-    if (!hresetn || engine_reset)
+    if (engine_reset)
       inv_wait <= 2'd0;
+    else if (!hresetn)
+      inv_wait <= (inv_busy_crossing || inv_wait != 2'd0) ? 2'd2 : 2'd0;
     else if (inv_start)
       inv_wait <= 2'd3;
     else if (inv_done)

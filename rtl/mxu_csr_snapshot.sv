@@ -40,26 +40,25 @@ module mxu_csr_snapshot #(
     .gclk    (request_clk)
   );
 
-  always_ff @(posedge request_clk) begin
-    if (!hresetn)
-      request <= 1'b0;
-    else
-      request <= !acknowledge_sync;
-  end
+  // the handshake and the copy run on through hresetn, so that the copy is current in the
+  // first cycle after it, and in reset the request takes only the value that the handshake
+  // would give it, which also defines it after power-up
+  always_ff @(posedge request_clk)
+    request <= !acknowledge_sync;
 
   // valid only with update
   assign data_next = held_data;
-  assign update = hresetn & request & acknowledge_sync & !engine_reset;
+  assign update = request & acknowledge_sync & !engine_reset;
 
   mxu_icg u_data_gate (
     .clk     (hclk),
-    .en      (!hresetn | engine_reset | update),
+    .en      (engine_reset | update),
     .test_en (test_en),
     .gclk    (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    if (!hresetn || engine_reset)
+    if (engine_reset)
       data <= '0;
     else
       data <= held_data;
