@@ -412,7 +412,7 @@ Registers are 32-bit words on the AHB-Lite slave in the ``hclk`` domain. Unliste
    * - 0x008
      - ``STATUS``
      - RO, W1C
-     - [0] ``busy``, a tile is admitted, computing or storing. It crosses into ``hclk`` through a two-stage synchronizer, so it falls at most 3 ``clk`` and 3 ``hclk`` cycles after the last write response. [1] ``stopped``, ``stop`` is set and nothing is admitted or in flight. [2] ``engine_in_reset``. [3] ``inv_busy``. [8] ``rst_seen``, sticky, set when ``rst_n`` asserts. [9] ``cmd_err``, sticky. [10] ``bus_err``, sticky. [11] ``late_fault``, sticky. Bits 8 to 11 clear when written with 1
+     - [0] ``busy``, a tile is admitted, computing or storing. It crosses into ``hclk`` through a two-stage synchronizer, so it falls at most 3 ``clk`` and 3 ``hclk`` cycles after the last write response. [1] ``stopped``, ``stop`` is set and nothing is admitted or in flight. After a write to ``CTRL``, and after a slot command has been carried out, it reads 0 until the engine's state from after the write has crossed, which is at most 16 ``hclk`` cycles after a ``CTRL`` write. [2] ``engine_in_reset``. [3] ``inv_busy``. [8] ``rst_seen``, sticky, set when ``rst_n`` asserts. [9] ``cmd_err``, sticky. [10] ``bus_err``, sticky. [11] ``late_fault``, sticky. Bits 8 to 11 clear when written with 1
    * - 0x00C
      - ``IRQ_EN``
      - RW
@@ -483,7 +483,7 @@ Reset behaviour at the ports
    * - ``hresetn``
      - the slave answers no transfer and ``irq`` is low
      - every ``hclk`` register returns to its reset value, including ``EPOCH``, ``IRQ_EN`` and the sticky bits. The engine goes on unchanged
-     - a transfer in the first cycle is taken. ``SLOT_STATUS`` shows the engine's slots, with ``epoch`` equal to the new ``EPOCH``, and ``irq`` follows them again
+     - a transfer in the first cycle is taken. ``STATUS.busy``, ``STATUS.inv_busy`` and ``SLOT_STATUS`` show the engine's state, ``SLOT_STATUS`` with ``epoch`` equal to the new ``EPOCH``, and ``irq`` follows the slots again from the end of that cycle
    * - ``trst_n``
      - the TAP is held in Test-Logic-Reset, also with ``tck`` stopped, and ``tdo`` is 0
      - the instruction becomes IDCODE and an MBIST run stops, leaving ``done`` low
@@ -532,6 +532,8 @@ Where requests meet
      - The walk is marked stale in the cycle the invalidation starts, also when its response arrives in that cycle. So is every other walk then outstanding, whatever its page. A stale walk's response fills nothing, and the page is walked anew for the lookups waiting on it. ``inv_busy`` falls after the entries are cleared, the stale walks have answered and the AXI transactions outstanding at the command have completed
    * - two invalidations
      - A ``TLB_INV`` write while ``inv_busy`` is high is ignored. The host waits for ``inv_busy`` to fall
+   * - ``CTRL.stop`` set while a descriptor is offered
+     - Order free. A descriptor taken before the engine sees the stop, a few ``clk`` cycles after the write, is admitted and runs, and ``STATUS.stopped`` reads 0 until that tile has stored
    * - AHB access to a register whose engine side is in reset
      - Reads return the values stated for ``rst_n`` above with zero wait states. ``SLOT_CMD`` is rejected with ``cmd_err``, ``TLB_INV`` is ignored, and ``CTRL`` writes take effect when the engine leaves reset
    * - two tiles writing one output region

@@ -220,7 +220,7 @@ Clocks and resets
      - 20 ns
      - TAP controller and its data registers
 
-The clocks are asynchronous to each other, and clock names in the constraints equal the port names. Uncertainty is 20 ps for setup and 8 ps for hold on every clock. Single bits cross through two-flop synchronizers, slot state and counters cross as Gray codes or with a request and acknowledge handshake, and the TAP starts MBIST with a handshake.
+The clocks are asynchronous to each other, and clock names in the constraints equal the port names. Uncertainty is 20 ps for setup and 8 ps for hold on every clock. Levels cross through two-flop synchronizers, the count of finished tiles as a Gray code, and slot state, commands and engine events with a request and acknowledge handshake. An engine event (a bus error or a late fault) that comes while the previous one is still in its handshake is held and sent after it, so that close events merge into one and none is lost. The TAP starts MBIST with a handshake.
 
 A reset of one domain alone is legal, and while a domain is in reset no port that it owns accepts a transfer.
 
@@ -236,7 +236,7 @@ In the first cycle after the synchronizer releases, ``desc_ready`` is high and a
 Fabric reset
 ~~~~~~~~~~~~
 
-AMBA releases ``hresetn`` synchronously to ``hclk``, so the AHB-Lite slave resets from the port directly and only its crossing logic uses a synchronizer. All fault and slot state is in the engine, so during ``hresetn`` alone the engine goes on, tiles still fault into slots and commands cannot arrive. Every ``hclk`` register returns to its reset value, ``EPOCH`` included. In the first cycle after release a transfer is taken, and the slot registers and ``irq`` show the engine's slots as they are. A host must discard commands prepared before an ``hresetn``, because the restarted ``EPOCH`` can match an older snapshot.
+AMBA releases ``hresetn`` synchronously to ``hclk``, so the AHB-Lite slave resets from the port directly and only its crossing logic uses a synchronizer. All fault and slot state is in the engine, so during ``hresetn`` alone the engine goes on, tiles still fault into slots and commands cannot arrive. Every register of the slave returns to its reset value, ``EPOCH`` included, while the fabric side of the crossings runs on: the busy synchronizer, the snapshot of the engine's state and the event handshakes are not reset by ``hresetn``. In the first cycle after release a transfer is taken, and ``STATUS``, the slot registers and ``irq`` show the engine as it is. A host must discard commands prepared before an ``hresetn``, because the restarted ``EPOCH`` can match an older snapshot.
 
 Test reset
 ~~~~~~~~~~
@@ -597,12 +597,12 @@ The endpoint counts of the path exceptions come from the timing audit of sign-of
    * - ``set_max_delay`` of one engine period and ``set_false_path -hold``, ``clk`` to ``hclk``
      - both
      - 186
-     - crossings into the fabric domain: engine status, the Gray count of finished tiles, handshake acknowledges and the words they hold
+     - crossings into the fabric domain: engine status and events, the Gray count of finished tiles, handshake acknowledges and the words they hold
      - every endpoint is a two-stage synchronizer or a register that takes a held word only after its request or acknowledge has been synchronized (sign-off's crossing check). The bound keeps the bits of a Gray count and of a held word within one engine cycle of each other
    * - ``set_max_delay`` of one engine period and ``set_false_path -hold``, ``hclk`` to ``clk``
      - both
      - 53
-     - slot commands, invalidations, ``stop`` and the snapshot request into the engine
+     - slot commands, invalidations, ``stop``, the snapshot request and the event acknowledges into the engine
      - as above
    * - ``set_max_delay`` of one engine period and ``set_false_path -hold``, ``clk`` to ``tck``
      - both
