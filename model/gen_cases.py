@@ -204,6 +204,7 @@ def main():
     late_rng = random.Random(96)
     for name, m, k in LATE_BEAT_SHAPES:
         write_case(directory, name, make_activations(late_rng, m, k), make_weights(late_rng, k), m, k)
+    write_case(directory, "m1k1", make_activations(rng, 1, 1), make_weights(rng, 1), 1, 1)
 
     write_verdicts(directory, "faults", fault_scenario())
     write_verdicts(directory, "epoch", epoch_scenario())

@@ -159,12 +159,13 @@ module mxu_csr (
 
   // busy level
   // busy takes its own synchronizer rather than the snapshot, whose handshake
-  // refreshes only every 20 ns, so a read soon after the last write response sees it
+  // refreshes only every 20 ns, so a read soon after the last write response sees it.
+  // hresetn leaves it running, because busy must be right in the first cycle after.
   logic busy_sync;
 
   mxu_sync u_busy_sync (
     .clk    (hclk),
-    .rst_ni (hresetn),
+    .rst_ni (1'b1),
     .d      (eng_busy),
     .q      (busy_sync)
   );
@@ -180,7 +181,6 @@ module mxu_csr (
     .hresetn      (hresetn),
     .test_en      (test_en),
     .pulse        (bus_err),
-    .engine_reset (engine_reset),
     .event_seen   (bus_err_event)
   );
 
@@ -191,7 +191,6 @@ module mxu_csr (
     .hresetn      (hresetn),
     .test_en      (test_en),
     .pulse        (late_fault),
-    .engine_reset (engine_reset),
     .event_seen   (late_fault_event)
   );
 
@@ -238,7 +237,8 @@ module mxu_csr (
     .gclk    (tiles_delayed_clk)
   );
 
-  // one stage more than engine_reset, for the same reason as the event toggles
+  // the extra stage keeps an engine reset, which clears the count, from being
+  // seen here before engine_reset has risen through its own synchronizer
   always_ff @(posedge tiles_delayed_clk)
     tiles_gray_delayed <= tiles_gray_sync;
 
@@ -456,7 +456,9 @@ module mxu_csr (
   );
 
   // an invalidation stays busy until two snapshots have completed after its
-  // delivery, because the first one may have been taken before the TLB saw it
+  // delivery, because the first one may have been taken before the TLB saw it.
+  // hresetn drops a request that has not crossed and the answer to one that has,
+  // so an invalidation open at hresetn waits for two snapshots after it instead.
   mxu_icg u_inv_wait_gate (
     .clk     (hclk),
     .en      (!hresetn | engine_reset | inv_start | inv_done | snapshot_update),
@@ -465,14 +467,39 @@ module mxu_csr (
   );
 
   always_ff @(posedge inv_wait_clk) begin
-    if (!hresetn || engine_reset)
+    if (engine_reset)
       inv_wait <= 2'd0;
+    else if (!hresetn)
+      inv_wait <= (inv_busy_crossing || inv_wait != 2'd0) ? 2'd2 : 2'd0;
     else if (inv_start)
       inv_wait <= 2'd3;
     else if (inv_done)
       inv_wait <= 2'd2;
     else if (snapshot_update && (inv_wait == 2'd2 || inv_wait == 2'd1))
       inv_wait <= inv_wait - 2'd1;
+  end
+
+  // stopped waits for two snapshots after a CTRL write or the answer to a slot
+  // command, because a snapshot taken before the engine saw either can still show it
+  logic [1:0] stop_wait;
+  logic       stop_wait_clk;
+
+  mxu_icg u_stop_wait_gate (
+    .clk     (hclk),
+    .en      (!hresetn | write_ctrl | command_start | command_done | command_dropped | snapshot_update),
+    .test_en (test_en),
+    .gclk    (stop_wait_clk)
+  );
+
+  always_ff @(posedge stop_wait_clk) begin
+    if (!hresetn)
+      stop_wait <= 2'd0;
+    else if (command_start)
+      stop_wait <= 2'd3;
+    else if (command_done || command_dropped || (write_ctrl && stop_wait != 2'd3))
+      stop_wait <= 2'd2;
+    else if (snapshot_update && (stop_wait == 2'd2 || stop_wait == 2'd1))
+      stop_wait <= stop_wait - 2'd1;
   end
 
   // sticky status and epoch
@@ -540,8 +567,9 @@ module mxu_csr (
   logic [31:0] status_word;
   logic [1:0][31:0] slot_status_word;
 
-  assign status_word = {20'd0, late_fault_seen, bus_err_seen, cmd_err, rst_seen,
-                        4'd0, snap_inv_busy | (inv_wait != 2'd0), engine_reset, snap_stopped, busy_sync};
+  assign status_word = {20'd0, late_fault_seen, bus_err_seen, cmd_err, rst_seen, 4'd0,
+                        snap_inv_busy | (inv_wait != 2'd0), engine_reset,
+                        ctrl_stop & snap_stopped & (stop_wait == 2'd0), busy_sync};
 
   for (genvar s = 0; s < 2; s++) begin : g_slot_word
     assign slot_status_word[s] = {snap_tag[s], slot_epoch[s], snap_seq[s], snap_resume[s], snap_kind[s], snap_full[s]};
