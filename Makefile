@@ -37,12 +37,19 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all copy bench function early equiv equiv-final equiv-final-bad ci ci-function ci-layout signoff
+.PHONY: all copy bench directed function early equiv equiv-final equiv-final-bad ci ci-function ci-layout signoff
 
 all: final
 
 bench: copy
 	cd $(COPY_SRC) && bash tb/run_bench.sh
+
+# The directed tests of the mends after release 1.1. Sign-off's bench takes twelve runs, which the
+# locked bench fills, so these run here and in CI, and each is planted as a fault in sign-off.
+DIRECTED_TESTS := feed_late_beat slot_reuse check_reuse inv_drain_wrap bus_err_pair late_fault_pair stopped_after_ctrl \
+  stopped_after_reissue host_reset_state
+directed: copy
+	cd $(COPY_SRC) && TESTS="$(DIRECTED_TESTS)" BUILD_DIR=build/directed bash tb/run_bench.sh
 
 # bench on the RTL, mutants, design description and the lock
 function: copy
@@ -73,8 +80,8 @@ equiv-final-bad: final
 	  > build/equiv-final-bad-input/result.log 2>&1 || status=$$?; \
 	tail -1 build/equiv-final-bad-input/result.log; test $$status -eq 1
 
-# CI runs three branches side by side, each in a make of its own: sign-off's function checks (the
-# block's, and lock, design and bench of the 1.6 GHz grade), the layout with its checks and the
+# CI runs three branches side by side, each in a make of its own: the directed tests and
+# sign-off's function checks (the block's, and lock, design and bench of the 1.6 GHz grade), the layout with its checks and the
 # equivalence proofs, and the grade's layout through the route check with its two proofs. The
 # copies are made first, so that no branch writes them.
 CI_FUNCTION_1G6 := lock,design,bench

@@ -95,16 +95,7 @@
       "+test=tap",
       "+test=idle",
       "+test=frozen",
-      "+test=review_cases",
-      "+test=feed_late_beat",
-      "+test=slot_reuse",
-      "+test=check_reuse",
-      "+test=inv_drain_wrap",
-      "+test=bus_err_pair",
-      "+test=late_fault_pair",
-      "+test=stopped_after_ctrl",
-      "+test=stopped_after_reissue",
-      "+test=host_reset_state"
+      "+test=review_cases"
     ]
   },
   "spec": "doc/plan.rst",
