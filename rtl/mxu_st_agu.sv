@@ -385,11 +385,12 @@ module mxu_st_agu (
       end else if (st_lk_ready) begin
         lk_valid_q <= 1'b0;
       end
-      // a cancel kills the lookups of its context still out, so that none of them counts for a
-      // later tile in that bank, however late its walk answers
+      // A cancel kills the lookups of its context still out, so that none of them counts for a
+      // later tile in that bank, however late its walk answers. The pre-check runs on for a cycle
+      // after a cancel, so a lookup is live only if its context is still active.
       for (int e = 0; e < TAGS; e++) begin
         if (lk_load && tag_wr[2:0] == 3'(e)) begin
-          tag_live[e] <= !(st_cancel_valid && st_cancel_bank == lookup_ctx);
+          tag_live[e] <= ctx_active[lookup_ctx] && !(st_cancel_valid && st_cancel_bank == lookup_ctx);
         end else if (st_cancel_valid && st_cancel_bank == tag_ctx[e]) begin
           tag_live[e] <= 1'b0;
         end
