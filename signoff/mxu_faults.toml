@@ -178,40 +178,47 @@ fails = "bench:run/test=workload"
 name = "revert_feed_spacing"
 build = "make copy"
 patch = "tests/faults/revert_feed_spacing.patch"
-command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=feed_late_beat JOBS=1 BUILD_DIR=build/directed/feed_late_beat bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/directed/feed_late_beat/feed_late_beat.log; exit 1; }'
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=feed_late_beat JOBS=1 BUILD_DIR=build/directed/feed_late_beat bash build/copy/src/tb/run_bench.sh || { grep -h -e "^BENCH FAIL" -e "Assertion failed" build/copy/src/build/directed/feed_late_beat/feed_late_beat.log; exit 1; }'
+says = "expected"
 
 [[fault]]
 name = "revert_slot_loaded"
 build = "make copy"
 patch = "tests/faults/revert_slot_loaded.patch"
-command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=slot_reuse JOBS=1 BUILD_DIR=build/directed/slot_reuse bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/directed/slot_reuse/slot_reuse.log; exit 1; }'
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=slot_reuse JOBS=1 BUILD_DIR=build/directed/slot_reuse bash build/copy/src/tb/run_bench.sh || { grep -h -e "^BENCH FAIL" -e "Assertion failed" build/copy/src/build/directed/slot_reuse/slot_reuse.log; exit 1; }'
+says = "cancel of a tile that has stored"
 
 [[fault]]
 name = "revert_cancel_lookups"
 build = "make copy"
 patch = "tests/faults/revert_cancel_lookups.patch"
-command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=check_reuse JOBS=1 BUILD_DIR=build/directed/check_reuse bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/directed/check_reuse/check_reuse.log; exit 1; }'
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=check_reuse JOBS=1 BUILD_DIR=build/directed/check_reuse bash build/copy/src/tb/run_bench.sh || { grep -h -e "^BENCH FAIL" -e "Assertion failed" build/copy/src/build/directed/check_reuse/check_reuse.log; exit 1; }'
+says = "store issued before the tile's pages all translated"
 
 [[fault]]
 name = "revert_event_toggle"
 build = "make copy"
 patch = "tests/faults/revert_event_toggle.patch"
-command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=bus_err_pair JOBS=1 BUILD_DIR=build/directed/bus_err_pair bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/directed/bus_err_pair/bus_err_pair.log; exit 1; }'
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=bus_err_pair JOBS=1 BUILD_DIR=build/directed/bus_err_pair bash build/copy/src/tb/run_bench.sh || { grep -h -e "^BENCH FAIL" -e "Assertion failed" build/copy/src/build/directed/bus_err_pair/bus_err_pair.log; exit 1; }'
+says = "bus_err clear"
 
 [[fault]]
 name = "revert_stopped_guard"
 build = "make copy"
 patch = "tests/faults/revert_stopped_guard.patch"
-command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=stopped_after_ctrl JOBS=1 BUILD_DIR=build/directed/stopped_after_ctrl bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/directed/stopped_after_ctrl/stopped_after_ctrl.log; exit 1; }'
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=stopped_after_ctrl JOBS=1 BUILD_DIR=build/directed/stopped_after_ctrl bash build/copy/src/tb/run_bench.sh || { grep -h -e "^BENCH FAIL" -e "Assertion failed" build/copy/src/build/directed/stopped_after_ctrl/stopped_after_ctrl.log; exit 1; }'
+says = "three cycles after the stop"
 
 [[fault]]
 name = "revert_host_reset_copy"
 build = "make copy"
 patch = "tests/faults/revert_host_reset_copy.patch"
-command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=host_reset_state JOBS=1 BUILD_DIR=build/directed/host_reset_state bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/directed/host_reset_state/host_reset_state.log; exit 1; }'
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=host_reset_state JOBS=1 BUILD_DIR=build/directed/host_reset_state bash build/copy/src/tb/run_bench.sh || { grep -h -e "^BENCH FAIL" -e "Assertion failed" build/copy/src/build/directed/host_reset_state/host_reset_state.log; exit 1; }'
+says = "after the release"
 
 [[fault]]
 name = "revert_drain_width"
 build = "make copy"
 patch = "tests/faults/revert_drain_width.patch"
-command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=inv_drain_wrap JOBS=1 BUILD_DIR=build/directed/inv_drain_wrap bash build/copy/src/tb/run_bench.sh || { grep -h "^BENCH FAIL" build/copy/src/build/directed/inv_drain_wrap/inv_drain_wrap.log; exit 1; }'
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=inv_drain_wrap JOBS=1 BUILD_DIR=build/directed/inv_drain_wrap bash build/copy/src/tb/run_bench.sh || { grep -h -e "^BENCH FAIL" -e "Assertion failed" build/copy/src/build/directed/inv_drain_wrap/inv_drain_wrap.log; exit 1; }'
+says = "inv_busy"
