@@ -214,8 +214,9 @@ dict for {name cell} $early_cells {
     $clock_pin disconnect
     $clock_pin connect $upper_net
     if {$own_buffer} {
-        set buffer [insert_buffer -buffer_cell $port_clock_buffer -load_pins [get_pins $name/CLK] \
+        set inserted [insert_buffer -buffer_cell $port_clock_buffer -load_pins [get_pins $name/CLK] \
             -buffer_name port_clock_buffer -net_name port_clock]
+        set buffer [$block findInst [$inserted getName]]
         set buffer_net [[$buffer findITerm Y] getNet]
         $buffer_net setSigType CLOCK
         $buffer setLocation {*}[$inst getLocation]
