@@ -80,8 +80,9 @@ set vt_final_swap 1
 set hold_buffer_recovery 1
 set hold_buffer_delay 15
 
-# registers held in a band under the north pins: {height_um name_pattern}, none when empty
-set north_register_band {}
+# The AXI port's slot registers (data, control and select copies) and capture registers in 16 rows
+# under the north pins. The placer keeps other cells out of the band, so it holds only these.
+set north_register_band {4.32 {^u_axi\.(u_(w|ar|aw)_slots\.|r_|b_)}}
 
 # useful skew on internal registers only: port registers stay near the mean arrival
 set skew_port_registers 0
@@ -93,7 +94,7 @@ set port_clock_buffer BUFx3_ASAP7_75t_L
 set port_register_window 20
 set budget_ports {m_axi_* desc_* ptw_* ahb_* irq tms tdi tdo}
 
-# a grade's own settings, read last
+# settings of a trial, read last
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 }

@@ -5,12 +5,11 @@
 GRADE_DIR := build/1g6
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_FLOW := $(GRADE_DIR)/flow
-GRADE_PATCHES := grade/period.patch grade/array.patch grade/tlb.patch grade/agu.patch grade/mbist.patch grade/buffers.patch grade/reset_gate.patch
+GRADE_PATCHES := grade/before_mends.patch grade/period.patch grade/array.patch grade/tlb.patch grade/agu.patch grade/mbist.patch grade/buffers.patch grade/reset_gate.patch
 GRADE_RTL = $(GRADE_SRC)/rtl/mxu_pkg.sv $(sort $(filter-out $(GRADE_SRC)/rtl/mxu_pkg.sv,$(wildcard $(GRADE_SRC)/rtl/*.sv)))
 # a fault of the grade's sign-off: one more patch, applied after the grade's own
 GRADE_FAULT ?=
 GRADE_PERIOD_NS := 0.625
-GRADE_SETTINGS := grade/settings.tcl
 
 .PHONY: grade-src grade-synth grade-place grade-final grade-function grade-period-report grade-equiv grade-equiv-run grade-early grade-early-run ci-grade signoff-1g6
 
@@ -28,7 +27,7 @@ grade-src: $(GRADE_DIR)/design.json
 
 # the layout flow in the grade's folder, with its RTL, constraints and settings
 GRADE_FLOW_VARS = FLOW_DIR=$(GRADE_FLOW) RTL_FILES="$(GRADE_RTL)" SDC_FILE=$(GRADE_SRC)/constraints/mxu_layout.sdc \
-    CONSTRAINTS="$(wildcard $(GRADE_SRC)/constraints/*.sdc)" FLOW_SETTINGS=$(GRADE_SETTINGS)
+    CONSTRAINTS="$(wildcard $(GRADE_SRC)/constraints/*.sdc)"
 
 ifneq ($(FLOW_DIR),$(GRADE_FLOW))
 grade-synth: grade-src
