@@ -1,5 +1,5 @@
-Flow run flow-17: the block laid out again with the mended RTL
-===============================================================
+Flow runs flow-17 and flow-18: the block laid out again with the mended RTL
+===========================================================================
 
 The block's layout is now built from its own sources, which carry the MBIST status change of release
 1.1 and the seven mends that followed it (feeder spacing, a slot's loads-done flag, cancelled store
@@ -81,5 +81,49 @@ data capture register at +0.5 ps:
 The floorplan check passes on the floorplan (61.7%) and on the placed layout. The ECO stage
 swapped 324 cells to SLVT and gave no port register a clock buffer of its own.
 
-Not run in this record: the sign-off of the layout (below in ``runs/``), the own checks and the
-grade's layout with the mends.
+Flow-17 went to the whole sign-off run final-08 (``runs/signoff-08.rst``).
+
+Flow-18
+-------
+
+Final-08 failed on a store AGU fault in the gate simulation and on port skew at SS (46.8 ps against
+33.3 ps). The store AGU change moved the netlist, and the run without the register band then missed
+setup at SS by 42.3 ps on 312 ends, every one an AXI read data capture register far from the north
+pins (placed at -23.0 ps). The same RTL with the band (``try6``) met timing, and its port groups lay
+within 15.5 ps of the mean arrival on the flow's extraction, where flow-17's AXI registers had spread
+from 300.1 to 358.3 ps. The band's placement is steadier because it holds the port's registers under
+their pins whatever the rest of the netlist does, so the block takes it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - settings
+     - placed WNS
+     - ECO stage, setup at SS
+     - hold at FF
+     - array density
+     - port groups at SS (flow's extraction)
+   * - without the band
+     - the grade's without the band
+     - -23.0 ps
+     - -42.3 ps, 312 ends (``u_axi.r_data_q[206]``)
+     - not read
+     - not read
+     - not read
+   * - try6, flow-18
+     - the grade's
+     - -33.4 ps
+     - +2.5 ps (``u_axi.r_data_q[99]``), outputs +13.1 ps
+     - +3.5 ps
+     - 65.0% (limit 65%)
+     - 323.0 to 353.5 ps, mean of all registers 338.0 ps
+
+``make final`` at 5965587 rebuilt ``try6`` byte for byte (``6_final.def`` sha256
+38a388fabcc9...). The floorplan check passes on the floorplan (62.0%) and on the placed layout, with
+the array region exactly at its limit.
+
+The grade with the mends (``1g6-f16``, the grade's patches on the copy of 2d16676) missed setup at SS by
+8.4 ps on 43 ends after its ECO stage: ``u_array.g_deskew[6].column_sum_q[31]`` at -8.4 ps, the W slots'
+select registers and the reset-gated AXI outputs. The grade is therefore built from the sources of its
+signed-off layout, and rebuilds ``1g6-f15``.

@@ -47,3 +47,12 @@ ci-03,2026-12-24,9d208a2 clean checkout,.ci/run (make ci: function layout and gr
 1g6-02,2026-12-24,18583f5 on 1g6-f15,whole sign-off of mxu_1g6 with --record,0.6,0,2.8,,0,20289,,SIGNOFF PASS: 30 checks passed; faults 28 of 28; IR 1.39/1.47%; own checks: utilization and TAP FF timing checks miss (1g6-04-signoff-02.rst)
 1g6-03,2026-12-24,4ef9247 on 1g6-f15,whole sign-off of mxu_1g6 without --record,0.6,0,2.8,,0,20289,,SIGNOFF PASS: 31 checks passed; record 25 of 25 against 1g6-02 (1g6-05-signoff-03.rst)
 ci-04,2026-12-24,027e166 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 913 s with empty HOME; grade flow rebuilt 1g6-f15; both grade proofs EQUIVALENT (ci-04.rst)
+fold,2026-12-25,fba3f50 (ECO 1 folded into rtl/; settings of 1.0),6_final after 5_eco,-7.2,-16.8,5.2,,0,,,flow's ECO stage; worst u_axi.u_aw_slots.select[1]; placed -16.1 ps (flow-17-mended-layout.rst)
+try1,2026-12-25,fba3f50 with SLVT budget and recovery and port clock buffer,6_final after 5_eco,-2.5,-3.0,1.0,,0,,,placed -7.2 ps; array density 64.0% (flow-17-mended-layout.rst)
+try2,2026-12-25,fba3f50 with the grade's settings,6_final after 5_eco,1.8,0,1.5,,0,,,array density 65.0% fails the floorplan check (flow-17-mended-layout.rst)
+try3,2026-12-25,0665bb5 (mended) with the grade's settings,6_final after 5_eco,1.6,0,1.6,,0,,,placed -26.2 ps; array density 64.8% (flow-17-mended-layout.rst)
+flow-17,2026-12-25,a532544 (mended; grade settings without the band; = try4),6_final after 5_eco,1.8,0,4.7,,0,19243,,array density 63.9%; whole sign-off final-08 (flow-17-mended-layout.rst)
+final-08,2026-12-25,c632367 on flow-17,whole sign-off of mxu with --record,2.5,0,4.1,,0,19243,,SIGNOFF FAIL: 27 passed; gatesim reset_host seed 2 (store AGU); port skew 46.8 ps; faults' form (signoff-08.rst)
+1g6-f16,2026-12-25,eccab17 (grade patches on the mended copy),6_final after 5_eco,-8.4,-120.5,,,0,,,43 failing ends at SS; the grade keeps the sources of 1g6-f15 (flow-17-mended-layout.rst)
+no-band,2026-12-25,70fd48b (store AGU change) without the band,6_final after 5_eco,-42.3,-9289.1,,,0,,,312 ends: AXI read data capture registers; placed -23.0 ps (flow-17-mended-layout.rst)
+flow-18,2026-12-25,5965587 (= try6; with the band),6_final after 5_eco,2.5,0,3.5,,0,,,array density 65.0% at its limit; port groups within 15.5 ps of the mean (flow-17-mended-layout.rst)
