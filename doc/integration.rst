@@ -3,7 +3,7 @@ Sastamala-MXU integration notes
 
 The block ``mxu`` is delivered as one hardened macro of 229.824 x 177.390 um with its origin at the lower-left corner of the die, and a core of 227.664 x 175.230 um inset by 1.08 um. ``make handoff`` builds its views from the routed database into ``build/flow/mxu/handoff/``. The figures in these notes come from flow run flow-14 (RTL of commit ef9cfac), the project's own target checks on that layout, and sign-off run final-06 on the same layout. The block is signed off on flow run flow-16 by sign-off run final-07, and release 1.0 by the release run release-01, which rebuilt the same layout from a clean checkout and passed with the same figures. The open items are listed under Known limitations.
 
-Release 1.1 is the 1.0 layout with ECO 1, which makes the MBIST status word coherent (see MBIST below). It keeps the outline, every pin and its shape, the placement of every 1.0 cell and the power grid, so the floorplan, pin and power figures of these notes hold for it unchanged. ``make eco1-handoff`` builds its views into ``build/eco1/flow/handoff/``, and its LEF and Liberty are committed in ``views/eco1/``. Release 1.1 is signed off by the release run release-11 (configuration ``mxu_eco1``), on a clean checkout: setup +2.6 ps at SS and hold +3.5 ps at FF, against +3.0 ps and +3.4 ps in 1.0. The one figure of these notes that the ECO moves is the clock arrival at the TAP's port registers, given under Clocks.
+The block's current layout is flow run flow-18, built from the RTL of release 1.1 (ECO 1's MBIST status change included, see MBIST below) with the mends that followed it. It keeps the outline, every pin and its edge, the macros' places and the power grid of releases 1.0 and 1.1, so the floorplan, pin and power-grid figures of these notes hold for it. Its cells were placed and its clock tree built again, so clock arrivals, slack and power differ from the flow-14 figures below: the figures of flow-18 are in ``runs/port-clocks.tsv`` and ``runs/timing-correlation.tsv``, both taken on the extraction of its sign-off run, and in the README. ``make handoff`` builds its views, and its LEF and Liberty are committed in ``views/``. Release 1.1's views stay in ``views/eco1/`` and those of the 1.6 GHz grade in ``views/1g6/``.
 
 .. list-table::
    :header-rows: 1
