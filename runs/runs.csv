@@ -56,3 +56,4 @@ final-08,2026-12-25,c632367 on flow-17,whole sign-off of mxu with --record,2.5,0
 1g6-f16,2026-12-25,eccab17 (grade patches on the mended copy),6_final after 5_eco,-8.4,-120.5,,,0,,,43 failing ends at SS; the grade keeps the sources of 1g6-f15 (flow-17-mended-layout.rst)
 no-band,2026-12-25,70fd48b (store AGU change) without the band,6_final after 5_eco,-42.3,-9289.1,,,0,,,312 ends: AXI read data capture registers; placed -23.0 ps (flow-17-mended-layout.rst)
 flow-18,2026-12-25,5965587 (= try6; with the band),6_final after 5_eco,2.5,0,3.5,,0,,,array density 65.0% at its limit; port groups within 15.5 ps of the mean (flow-17-mended-layout.rst)
+final-09,2026-12-25,b5a2d62 on flow-18,whole sign-off of mxu with --record,3.1,0,3.8,,0,18752,74,SIGNOFF PASS: 30 checks passed; gatesim 24 of 24; port skew 17.1 ps; faults 35 of 35; IR 1.42/1.25% (signoff-09.rst)
