@@ -101,6 +101,7 @@ ci: copy grade-src
 	test $$layout -eq 0 && test $$status -eq 0 && test $$grade_status -eq 0
 
 ci-function: copy
+	$(MAKE) directed
 	$(SIGNOFF) run signoff/mxu.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function
 	$(SIGNOFF) run signoff/mxu_1g6.toml --only $(CI_FUNCTION_1G6) -j $(SIGNOFF_CORES) --out build/signoff/1g6-function
 
