@@ -1,0 +1,26 @@
+CI run ci-05
+============
+
+``.ci/run`` ran on a clean clone of commit 6693848 with an empty HOME and only PATH, FLOW_HOME,
+PDK_ROOT and PYTHON_EXE in its environment, beside the own checks of ``make signoff`` after sign-off
+run final-09. It passed with exit 0 after 1,090 s (18.2 minutes; ``ci-04``: 913 s, with nothing else
+running).
+
+.. code-block:: text
+
+   == function branch (exit 0)
+   == grade branch (exit 0)
+   == grade early sign-off (exit 0)
+   == layout branch exit 0, function branch exit 0, grade branch exit 0
+
+The layout branch rebuilt flow-18 byte for byte (``6_final.def`` sha256 38a388fabcc9...), its route
+check passed with no pending row, and both proofs ended EQUIVALENT, with the bad case NOT-EQUIVALENT.
+The grade branch rebuilt ``1g6-f15`` (101de3441fd4...) from the sources of its signed-off layout, its
+route check passed at the two ends that its rows name, its route and floorplan bad cases failed as
+they must, and its early sign-off passed. The function branch passed lock (not applicable outside the
+project's own tree), design, bench, coverage and mutants of the block (28 of 30 and 20 of 20, the two
+clock-gate survivors), and lock, design and bench of the grade at 625 ps.
+
+Not run in ci-05: the directed tests. CI's function branch was meant to run ``make directed`` first,
+but at 6693848 the rule did not call it; it does from b53ad70, and ``make directed`` was run on its own
+afterwards (below).
