@@ -22,5 +22,5 @@ project's own tree), design, bench, coverage and mutants of the block (28 of 30 
 clock-gate survivors), and lock, design and bench of the grade at 625 ps.
 
 Not run in ci-05: the directed tests. CI's function branch was meant to run ``make directed`` first,
-but at 6693848 the rule did not call it; it does from b53ad70, and ``make directed`` was run on its own
-afterwards (below).
+but at 6693848 the rule did not call it; it does from b53ad70. ``make directed`` was run on its own afterwards: 9 of 9 passed,
+and with the bench built without optimization the step takes 46 s.
