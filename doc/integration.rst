@@ -221,7 +221,7 @@ Each of ``rst_n``, ``hresetn`` and ``trst_n`` may be asserted alone, and no port
    * - ``rst_n``
      - asserted asynchronously, released through a two-stage synchronizer on ``clk``
      - ``desc_ready``, ``ptw_req_valid``, ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready`` are low from the cycle in which it asserts. Walker and AXI responses are dropped. The registers stay accessible
-     - a descriptor offered in the first ``clk`` cycle after the synchronizer releases is taken
+     - ``desc_ready`` rises in the second ``clk`` cycle after the synchronizer releases
    * - ``hresetn``
      - released synchronously to ``hclk``, as AMBA requires
      - the AHB-Lite slave answers no transfer and ``irq`` is low. The engine goes on

@@ -91,7 +91,7 @@ The TAP's controller, its 4-bit instruction register, BYPASS and IDCODE follow I
      - every other opcode, 1111, 0000 and 0010 among them
      - 1 bit, captures 0
 
-A host reads MBIST_STATUS until ``done`` is 1 and takes that word. From release 1.1 the 24 bits come from one status register in ``tck``, which loads ``pass`` and the fail bits in the same edge that sets its ``done``. The engine keeps ``pass`` and the fail bits from the end of a run until the next run ends, through ``rst_n`` and a start, and the register loads them once the synchronized ``done`` is high and no start that the TAP issued is still pending. It clears while the synchronized ``done`` is low, at the Update-DR that starts a run, in Test-Logic-Reset and on ``trst_n``, so a word with ``done`` at 0 reads all zero. Release 1.0 carries each bit through a synchronizer of its own, so there one capture can show ``done`` before the other bits, and the host reads once more after ``done`` and takes the second word. The TAP is driven with ``test_mode`` low, because test mode opens the clock gates of its shift registers. An MBIST run overwrites the buffers, accumulators and save slots, holds ``desc_ready`` low and ends with every TLB entry invalidated, so the host starts it only with ``STATUS.busy`` clear and both save slots empty. Entering Test-Logic-Reset or asserting ``trst_n`` stops a run and leaves ``done`` low.
+A host reads MBIST_STATUS until ``done`` is 1 and takes that word. From release 1.1 the 24 bits come from one status register in ``tck``, which loads ``pass`` and the fail bits in the same edge that sets its ``done``. The engine keeps ``pass`` and the fail bits from the end of a run until the next run ends, through ``rst_n`` and a start, and the register loads them once the synchronized ``done`` is high and no start that the TAP issued is still pending. It clears while the synchronized ``done`` is low, at the Update-DR that starts a run, in Test-Logic-Reset and on ``trst_n``, so a word with ``done`` at 0 reads all zero. Release 1.0 carries each bit through a synchronizer of its own, so there one capture can show ``done`` before the other bits, and the host reads once more after ``done`` and takes the second word. The TAP is driven with ``test_mode`` low, because test mode opens the clock gates of its shift registers. An MBIST run overwrites the buffers, accumulators and save slots, holds ``desc_ready`` low and ends with every TLB entry invalidated, so the host starts it only with ``STATUS.busy`` clear and both save slots empty. Entering Test-Logic-Reset, or asserting ``trst_n`` or ``rst_n``, stops a run and leaves ``done`` low.
 
 Descriptor port
 ~~~~~~~~~~~~~~~
@@ -166,6 +166,8 @@ Page walker port
      - in
      - 1
      - translation fault, the page is not mapped
+
+``ptw_req_id`` and ``ptw_req_vpn`` are stable while ``ptw_req_valid`` is high and ``ptw_req_ready`` low, and ``ptw_req_valid`` does not fall before the transfer.
 
 AXI4 master
 ~~~~~~~~~~~
@@ -261,7 +263,7 @@ AHB-Lite slave and interrupt
    * - ``ahb_haddr``
      - in
      - 12
-     - byte address, bits 1:0 ignored
+     - byte address; a transfer with bits 1:0 not 0 gets an ERROR response
    * - ``ahb_htrans``
      - in
      - 2
@@ -339,7 +341,7 @@ A descriptor defines one tile: C[m][c] = sum over k < K of A[m][k] W[k][c] for 0
      - K - 1, K from 1 to 256
    * - 208
      - ``barrier``
-     - the tile's loads and stores wait until every earlier tile has stored or been aborted
+     - the tile's loads and stores wait until every earlier tile has stored, its last write response returned, or been aborted
    * - 215:209
      - reserved
      - 0
@@ -391,7 +393,7 @@ The system must complete a change of a page-table entry only after the walker ha
 Registers
 ---------
 
-Registers are 32-bit words on the AHB-Lite slave in the ``hclk`` domain. Unlisted bits read 0 and ignore writes. Writes to read-only registers are ignored with an OKAY response, and write-only registers read 0. An unmapped offset gets an ERROR response.
+Registers are 32-bit words on the AHB-Lite slave in the ``hclk`` domain. Unlisted bits read 0 and ignore writes. Writes to read-only registers are ignored with an OKAY response, and write-only registers read 0. An unmapped offset gets an ERROR response. A transfer that gets an ERROR response changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -408,11 +410,11 @@ Registers are 32-bit words on the AHB-Lite slave in the ``hclk`` domain. Unliste
    * - 0x004
      - ``CTRL``
      - RW
-     - [0] ``stop``: no new tile is admitted. Queued descriptors stay queued and ``desc_ready`` is low. Reset value 0
+     - [0] ``stop``: no new tile is admitted. Queued descriptors stay queued and ``desc_ready`` is low. A reissued tile runs while ``stop`` is set. Reset value 0
    * - 0x008
      - ``STATUS``
      - RO, W1C
-     - [0] ``busy``, a tile is admitted, computing or storing. It crosses into ``hclk`` through a two-stage synchronizer, so it falls at most 3 ``clk`` and 3 ``hclk`` cycles after the last write response. [1] ``stopped``, ``stop`` is set and nothing is admitted or in flight. After a write to ``CTRL``, and after a slot command has been carried out, it reads 0 until the engine's state from after the write has crossed, which is at most 16 ``hclk`` cycles after a ``CTRL`` write. [2] ``engine_in_reset``. [3] ``inv_busy``. [8] ``rst_seen``, sticky, set when ``rst_n`` asserts. [9] ``cmd_err``, sticky. [10] ``bus_err``, sticky. [11] ``late_fault``, sticky. Bits 8 to 11 clear when written with 1
+     - [0] ``busy``, a tile is admitted, computing or storing. It crosses into ``hclk`` through a two-stage synchronizer, so it falls at most 3 ``clk`` and 3 ``hclk`` cycles after the last write response. [1] ``stopped``, ``stop`` is set and nothing is admitted or in flight. After a write to ``CTRL``, and after a slot command has been carried out, it reads 0 until the engine's state from after the write has crossed, which is at most 16 ``hclk`` cycles after a ``CTRL`` write. [2] ``engine_in_reset``. [3] ``inv_busy``. [8] ``rst_seen``, sticky, set when ``rst_n`` asserts. [9] ``cmd_err``, sticky. [10] ``bus_err``, sticky. [11] ``late_fault``, sticky. Bits 8 to 11 clear when written with 1. A tile saved in a full slot is neither busy nor in flight
    * - 0x00C
      - ``IRQ_EN``
      - RW
@@ -420,27 +422,27 @@ Registers are 32-bit words on the AHB-Lite slave in the ``hclk`` domain. Unliste
    * - 0x010
      - ``EPOCH``
      - RO
-     - [7:0] number of ``rst_n`` assertions seen, modulo 256. Cleared only by ``hresetn``
+     - [7:0] number of ``rst_n`` assertions seen, modulo 256. Cleared only by ``hresetn``. An assertion still in progress when ``hresetn`` is released is neither counted nor sets ``rst_seen``. Assertions less than 6 ``hclk`` cycles apart, from a release to the next assertion, may count once
    * - 0x014
      - ``TILES_DONE``
      - RO
-     - [15:0] tiles whose last write response has returned, modulo 2^16
+     - [15:0] tiles whose last write response has returned, modulo 2^16. Cleared by ``rst_n`` and read as 0 while the engine is in reset. ``hresetn`` leaves it unchanged
    * - 0x020, 0x040
      - ``SLOT_STATUS(s)``
      - RO
-     - [0] ``full``. [1] ``kind``, 0 load page, 1 store page. [7:2] ``resume``, the first k-block to compute, 32 for a complete tile. [15:8] ``seq``, fill count of the slot. [23:16] ``epoch``, ``EPOCH`` when the fill was seen. [31:24] ``tag``
+     - [0] ``full``. [1] ``kind``, 0 load page, 1 store page. [7:2] ``resume``, the first k-block to compute, 32 for a complete tile. [15:8] ``seq``, fill count of the slot. [23:16] ``epoch``, ``EPOCH`` when the fill was seen. [31:24] ``tag``. While ``full`` is 0 the other fields are undefined
    * - 0x024, 0x044
      - ``SLOT_VA_LO(s)``
      - RO
-     - faulting VA[31:0]
+     - [31:0] VA[31:0] of the 32-byte access that faulted (a load beat, or an output row)
    * - 0x028, 0x048
      - ``SLOT_VA_HI(s)``
      - RO
-     - [15:0] faulting VA[47:32]
+     - [15:0] VA[47:32] of the 32-byte access that faulted
    * - 0x060
      - ``SLOT_CMD``
      - WO
-     - [0] ``slot``. [2:1] ``action``, 1 reissue, 2 abort. [15:8] ``seq``. [23:16] ``epoch``
+     - [0] ``slot``. [2:1] ``action``, 1 reissue, 2 abort. Any other action is rejected with ``cmd_err``. [15:8] ``seq``. [23:16] ``epoch``
    * - 0x064
      - ``TLB_INV``
      - WO
@@ -457,6 +459,8 @@ Registers are 32-bit words on the AHB-Lite slave in the ``hclk`` domain. Unliste
 ``irq`` is the OR of ``IRQ_EN[i]`` and cause i, recomputed every ``hclk`` cycle from the current state. A slot's ``full`` cause stays true until the slot is reissued or aborted, so ``irq`` cannot be lost to a reset of the fabric domain.
 
 A slot command is accepted when all of these hold at the time it is checked: ``epoch`` equals ``EPOCH``, the engine is out of reset, no earlier command is still in the crossing, the slot is full, and ``seq`` equals the slot's ``seq``. Otherwise it is rejected, ``cmd_err`` is set and nothing else changes. The epoch and reset checks are made in the ``hclk`` domain when the write completes, and the full and sequence checks in the engine when the command arrives. An accepted reissue puts the tile at the head of the admission order. An accepted abort frees the slot, and no store of that tile is ever issued. ``seq`` counts the fills of a slot and wraps at 256, and it is cleared by ``rst_n``, which is why the epoch is part of the command.
+
+Crossing delays are counted from the end of a write's data phase or from the event. ``desc_ready`` follows a ``CTRL.stop`` write within 3 ``clk`` cycles. A change of the save slots, of the engine's stopped state or of the TLB's ``inv_busy`` shows in the slot registers, ``STATUS.stopped`` and ``STATUS.inv_busy`` within 9 ``hclk`` cycles. ``STATUS.engine_in_reset`` rises within 3 ``hclk`` cycles after ``rst_n`` asserts and falls within 7 after its release, and ``EPOCH`` and ``rst_seen`` count the assertion within 4. ``cmd_err`` is set within 4 ``hclk`` cycles after a rejected ``SLOT_CMD`` write, and ``bus_err`` and ``late_fault`` within 10 after the AXI response or the late fault. ``irq`` follows its causes one ``hclk`` cycle later. With nothing outstanding, ``inv_busy`` falls within 15 ``hclk`` cycles after a ``TLB_INV`` write.
 
 Fault protocol at the registers
 -------------------------------
@@ -479,11 +483,11 @@ Reset behaviour at the ports
    * - ``rst_n``
      - ``desc_ready``, ``ptw_req_valid``, ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready`` are low from the cycle in which it asserts. Walker responses and AXI responses that arrive are dropped. ``STATUS.engine_in_reset`` reads 1 and ``SLOT_STATUS`` reads 0
      - every tile, queued descriptor, slot, TLB entry and walk tracker is dropped. ``EPOCH`` counts up, ``rst_seen`` is set, and a slot command in the crossing is dropped and sets ``cmd_err``. Transactions that the NoC stop had accepted are lost with it
-     - a descriptor offered in the first cycle after the synchronizer releases is taken. The first walk request may reuse any id
+     - ``desc_ready`` rises in the second ``clk`` cycle after the synchronizer releases. The first walk request may reuse any id
    * - ``hresetn``
      - the slave answers no transfer and ``irq`` is low
      - every ``hclk`` register returns to its reset value, including ``EPOCH``, ``IRQ_EN`` and the sticky bits. The engine goes on unchanged
-     - a transfer in the first cycle is taken. ``STATUS.busy``, ``STATUS.inv_busy`` and ``SLOT_STATUS`` show the engine's state, ``SLOT_STATUS`` with ``epoch`` equal to the new ``EPOCH``, and ``irq`` follows the slots again from the end of that cycle
+     - a transfer in the first cycle is taken. ``STATUS.busy``, ``STATUS.inv_busy``, ``SLOT_STATUS`` and ``TILES_DONE`` show the engine's state, ``SLOT_STATUS`` with ``epoch`` equal to the new ``EPOCH``, and ``irq`` follows the slots again from the end of that cycle
    * - ``trst_n``
      - the TAP is held in Test-Logic-Reset, also with ``tck`` stopped, and ``tdo`` is 0
      - the instruction becomes IDCODE and an MBIST run stops, leaving ``done`` low
@@ -531,7 +535,7 @@ Where requests meet
    * - ``TLB_INV`` racing a walk of the page
      - The walk is marked stale in the cycle the invalidation starts, also when its response arrives in that cycle. So is every other walk then outstanding, whatever its page. A stale walk's response fills nothing, and the page is walked anew for the lookups waiting on it. ``inv_busy`` falls after the entries are cleared, the stale walks have answered and the AXI transactions outstanding at the command have completed
    * - two invalidations
-     - A ``TLB_INV`` write while ``inv_busy`` is high is ignored. The host waits for ``inv_busy`` to fall
+     - A ``TLB_INV`` write while ``inv_busy`` is high is ignored, or invalidates every entry after the running invalidation. The host waits for ``inv_busy`` to fall before it writes ``TLB_INV`` again
    * - ``CTRL.stop`` set while a descriptor is offered
      - Order free. A descriptor taken before the engine sees the stop, a few ``clk`` cycles after the write, is admitted and runs, and ``STATUS.stopped`` reads 0 until that tile has stored
    * - AHB access to a register whose engine side is in reset

@@ -142,14 +142,14 @@ The target is 95% of N squared MACs per cycle, measured by the testbench's workl
 
 That gives 16,384 / 16,984, about 96.5%. To stay within it, k-block 0 starts row by row as its beats land, and the last tile's stores start row by row as its final sums are written.
 
-A tile's weights are read in two parts. The beats of its first k-block come first (beats 0 and 1 for a tile that starts at k-block 0), then its first activation group, then the remaining weight beats, then the other groups in order. The command of a k-block is sent only after its weight beats and its activation group have been issued without fault. The store address generator queues and translates a tile's rows ahead of its final sums and reads each row as soon as its final sum is written, one row per cycle. The accumulators keep the last four final rows of a tile in a window, and a store read that finds its row there is answered without the bank's read port, which the read-modify-write of the last k-block still holds. A final row is written into the bank only when a later final row takes its window entry before the row was read. Every external read of a row still in the window is answered from the window, so a save after a store-page fault reads the same sums. Each row of a tile is read at most once, because no tile is saved after its first store, and a row read from the window is never written into the bank. The port keeps up to 128 writes outstanding, so the last tile's 128 rows leave back to back.
+A tile's weights are read in two parts. The beats of its first k-block come first (beats 0 to 2r + 1 for a tile that starts at k-block r, so a reissued tile reads the weights of its finished k-blocks again), then its first activation group, then the remaining weight beats, then the other groups in order. The command of a k-block is sent only after its weight beats and its activation group have been issued without fault. The store address generator queues and translates a tile's rows ahead of its final sums and reads each row as soon as its final sum is written, one row per cycle. The accumulators keep the last four final rows of a tile in a window, and a store read that finds its row there is answered without the bank's read port, which the read-modify-write of the last k-block still holds. A final row is written into the bank only when a later final row takes its window entry before the row was read. Every external read of a row still in the window is answered from the window, so a save after a store-page fault reads the same sums. Each row of a tile is read at most once, because no tile is saved after its first store, and a row read from the window is never written into the bank. The port keeps up to 128 writes outstanding, so the last tile's 128 rows leave back to back.
 
 The workload run measured 16,937 cycles, 96.7% (bench run ``test=workload`` at commit e8ac7e7): 336 cycles from the first descriptor to the first array row, 39 cycles while the first group lands, no bubble between k-blocks, groups or tiles, and 178 cycles from the last array row to the last write response. The table above is the plan's estimate. The measured tail is shorter and the start-up longer, because the first walk, the first memory round trip and the first group's landing cannot overlap.
 
 Memories
 --------
 
-All 22 macros are on ``clk`` and sit behind wrappers that add the MBIST multiplexer. Read data is valid the cycle after the enable. No macro is enabled in a cycle whose data goes unused, except the TLB's four parallel way reads.
+All 22 macros are on ``clk`` and sit behind wrappers that add the MBIST multiplexer. Read data is valid the cycle after the enable. No macro is enabled in a cycle whose data goes unused, except the TLB's four parallel way reads and the weight rows before the resume point that a reissued tile loads again.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ Engine reset
 
 In mid-traffic, the reset drops every queued descriptor, running tile, save slot, reservation, TLB entry and walk tracker. Transactions in the NoC stop are lost with it, and walker and AXI responses that arrive while the reset is asserted are dropped. The ``hclk`` side counts the reset in ``EPOCH`` and sets ``rst_seen``, and a slot command in the crossing is dropped with ``cmd_err``. The walker is not reset and may answer old walks later, which the id and VPN match handles (see Translation).
 
-In the first cycle after the synchronizer releases, ``desc_ready`` is high and a descriptor offered then is taken. The first walk may reuse any id.
+``desc_ready`` rises in the second ``clk`` cycle after the synchronizer releases. The first walk may reuse any id.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -277,7 +277,7 @@ MBIST runs March C- on every macro at speed on ``clk``, with the elements ``{w0}
 
 A run takes the same 5,127 cycles from the synchronized start to ``done`` for every macro type (3.42 us at 1.5 GHz), because the 128-word macros idle through the upper half of each sweep. These are the 5,120 operation cycles of the 256-word sweeps and seven more: the cycle that takes the start, the clear of the fail bits, one cycle between the backgrounds, three that drain the last compares, and the finish. The count was measured in a simulation of the testbench's tap run with a monitor bound to the controller, which the testbench does not contain. ``MBIST_STATUS`` holds ``done`` in bit 0, ``pass`` in bit 1 and the fail bits in bits 23:2, in the order TLB ways 0 to 3, activation macros 0 to 3, weight macros 0 and 1, accumulator macros 0 to 7 and save macros 0 to 3. Sign-off plants a stuck-at, a transition and an address decoder fault in the testbench model of each macro type, each in one chosen instance, and the tap run must name that macro alone in its failure message.
 
-MBIST is started and read through TAP instructions (MBIST_CTRL and MBIST_STATUS), and a run starts only when nothing is admitted or in flight and both slots are free, because it overwrites the save macros. The TAP follows IEEE 1149.1 for its controller, instruction register, BYPASS and IDCODE. The ports are not package pins, so there is no boundary-scan register, and EXTEST and SAMPLE/PRELOAD select BYPASS. This is the one deviation from the standard.
+MBIST is started and read through TAP instructions (MBIST_CTRL and MBIST_STATUS), and a run starts at once, so the host starts it only when nothing is admitted or in flight and both slots are free, because it overwrites the save macros. The TAP follows IEEE 1149.1 for its controller, instruction register, BYPASS and IDCODE. The ports are not package pins, so there is no boundary-scan register, and EXTEST and SAMPLE/PRELOAD select BYPASS. This is the one deviation from the standard.
 
 Translation
 -----------
@@ -302,7 +302,7 @@ The protocol models check every rule below except the resume point and the one-c
 2. A miss to a page that is being walked waits for that walk. A walk stays matchable until every lookup that read its set before the fill has retired, so a fill racing a lookup never starts a second walk or leaves two ways with one tag.
 3. A tile's first store is issued only after every activation, weight and output page of the tile has translated without fault. The host must not unmap a page of a queued or running tile, except after a stop, so a page that was evicted and walked again cannot fault. A fault after the first store can only follow a broken host rule and sets ``late_fault``.
 4. A tile enters the admission order when a save slot is reserved for it, and its data loads start only then, in the order in which the tiles will compute. Translation and prefetch may run ahead. The reservation is released at the tile's first store or on abort, and the release names the slot. So every bank that may need saving owns a slot, a reissued tile finds both a free bank and a free activation group, and with both slots full both banks are free for a restore.
-5. A tile with the ``barrier`` bit starts no load and no store until every tile accepted before it has stored or been aborted. It may reserve its slot and take a bank while it waits. Tiles without the bit may complete in any order.
+5. A tile with the ``barrier`` bit starts no load and no store until every tile accepted before it has stored, its last write response returned, or been aborted. It may reserve its slot and take a bank while it waits. Tiles without the bit may complete in any order.
 6. On a fault in a load page, only that tile's loads stop. The resume point is the first k-block whose activations or weights are incomplete. The array finishes the k-blocks before it, the partial sums drain into the accumulators, and then the registered fault flag freezes the array. The flag reaches every PE clock gate and accumulator write enable in one cycle. It is replicated, one copy a PE row, and each copy is the same register function.
 7. The frozen bank is copied to the tile's reserved slot with the descriptor and the resume point. The slot turns full in the same cycle in which the bank is released, and the sequence number of the slot counts up then. The array runs the next tile while the host resolves the fault.
 8. A fault in a store page can only occur before the first store, and saves the completed bank in the same way with resume point 32. A reissue restores the slot into a free bank and resumes at the saved k-block, or only stores. An abort frees the slot, and no store of that tile is ever issued.
