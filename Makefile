@@ -46,8 +46,8 @@ bench: copy
 
 # The directed tests of the mends after release 1.1. Sign-off's bench takes twelve runs, which the
 # locked bench fills, so these run here and in CI, and each is planted as a fault in sign-off.
-DIRECTED_TESTS := feed_late_beat slot_reuse check_reuse inv_drain_wrap bus_err_pair late_fault_pair stopped_after_ctrl \
-  stopped_after_reissue host_reset_state
+DIRECTED_TESTS := feed_late_beat slot_reuse check_reuse precheck_cancel inv_drain_wrap bus_err_pair late_fault_pair \
+  stopped_after_ctrl stopped_after_reissue host_reset_state
 # the bench is compiled without optimization, since its build takes minutes and these runs a second
 directed: copy
 	cd $(COPY_SRC) && MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS="$(DIRECTED_TESTS)" BUILD_DIR=build/directed-O0 \

@@ -69,6 +69,11 @@ B's answer took one off D's open count, D's own answer then wrapped it, and D's 
 let a row issue in between. Each tag now carries a live bit, set when the lookup is loaded and cleared
 when a cancel names its context, and only live answers count. The epoch registers are removed.
 
+That first form of the live bit left a lookup taken in the cycle of a cancel, or in the cycle after
+it, live, and the gate simulation of sign-off run final-08 found it. The bit is now set only while the
+context is active and not being cancelled. ``precheck_cancel`` drives that cycle (run record "Directed
+test of a pre-check lookup taken as its context is cancelled").
+
 No other state kept by slot or by bank was found that a new tile reads from the tile before: the
 sequencer clears its per-slot contexts at admission, the activation and weight buffers clear their landed
 counts at allocation, the accumulators' window is overwritten by the new tile's first writes of each row

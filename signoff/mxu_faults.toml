@@ -196,6 +196,13 @@ command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=check_reus
 says = "store issued before the tile's pages all translated"
 
 [[fault]]
+name = "revert_precheck_live"
+build = "make copy"
+patch = "tests/faults/revert_precheck_live.patch"
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=precheck_cancel JOBS=1 BUILD_DIR=build/directed/precheck_cancel bash build/copy/src/tb/run_bench.sh || { grep -h -e "^BENCH FAIL" -e "Assertion failed" build/copy/src/build/directed/precheck_cancel/precheck_cancel.log; exit 1; }'
+says = "queued before its own pre-check answered"
+
+[[fault]]
 name = "revert_event_toggle"
 build = "make copy"
 patch = "tests/faults/revert_event_toggle.patch"

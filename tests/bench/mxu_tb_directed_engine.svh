@@ -144,12 +144,118 @@
     wait_not_busy(20);
   endtask
 
+  // Tile A faults on its first activation page while its pre-check, one output page a row, takes a
+  // lookup every cycle, so its park cancels the store context with lookups taken in that cycle and the
+  // next. Tile B then starts in that bank with its output pages unmapped. The walks of A's later pages
+  // and of B's are held until B has run a while. A's answers must count for nobody, so B waits for its
+  // own answers, faults on its store page and queues no row that could be dropped as a late fault.
+  task automatic precheck_cancel_round(input int first, input int rows_before_boundary);
+    int warm;
+    int tile_a;
+    int tile_b;
+    int slot_a;
+    int slot_b;
+    logic [31:0] status_a;
+    logic [31:0] status_b;
+    logic [31:0] status;
+    logic [7:0] epoch;
+    logic [47:0] out_va;
+    logic [47:0] fault_a;
+    int held_row;
+    bit accepted;
+    warm = first;
+    tile_a = first + 1;
+    tile_b = first + 2;
+    clear_sticky();
+    read_epoch(epoch);
+
+    // The tile before leaves the pages of A's first 30 output rows in the TLB, so A's pre-check runs
+    // at a lookup a cycle and is at row 30 when the cancel comes. Walks from there on are held.
+    held_row = 30;
+    out_va = region(tile_a) + 48'h40_0000;
+    place_tile(warm, "m32k64", "m32k64", region(warm), 24'd256, region(warm) + 48'h80_0000,
+               out_va - 48'h1000 * 48'(32 - held_row), 24'd4096, 1'b0);
+    submit(warm);
+    wait_done(warm, 5000);
+
+    place_tile(tile_a, "m128k8", "m128k8", region(tile_a), 24'd256, region(tile_a) + 48'h80_0000, out_va,
+               24'd4096, 1'b0);
+    place_tile(tile_b, "m8k24", "m8k24", region(tile_b), 24'd256, region(tile_b) + 48'h80_0000,
+               region(tile_b) + 48'hC0_1000 - 48'(32 * rows_before_boundary), 24'd32, 1'b0);
+    fault_a = act_beat_va(tile_a, 0, 0);
+    set_page_fault(fault_a, 1'b1);
+    for (int row = held_row; row < tile_m[tile_a]; row++)
+      u_walker.held[out_row_va(tile_a, row) >> 12] = 1'b1;
+    for (int row = 0; row < tile_m[tile_b]; row++) begin
+      set_page_fault(out_row_va(tile_b, row), 1'b1);
+      u_walker.held[out_row_va(tile_b, row) >> 12] = 1'b1;
+    end
+    submit(tile_a);
+    submit(tile_b);
+
+    wait_slot(tile_a, 400, slot_a, status_a);
+    check_slot(tile_a, slot_a, status_a, 1'b0, 0, fault_a, epoch);
+    wait_first_read(tile_b, 2000);
+    wait_cycles(100);
+
+    // A's answers first, then B's
+    for (int row = held_row; row < tile_m[tile_a]; row++)
+      u_walker.held[out_row_va(tile_a, row) >> 12] = 1'b0;
+    wait_cycles(50);
+    for (int row = 0; row < tile_m[tile_b]; row++)
+      u_walker.held[out_row_va(tile_b, row) >> 12] = 1'b0;
+
+    wait_slot(tile_b, 400, slot_b, status_b);
+    check_slot(tile_b, slot_b, status_b, 1'b1, 32, out_row_va(tile_b, 0), epoch);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_LATE_FAULT])
+      fail($sformatf("tile %0d set STATUS.late_fault: a row was queued before its own pre-check answered", tile_b));
+    if (tile_aw[tile_b] != 0)
+      fail($sformatf("store-faulted tile %0d issued %0d writes", tile_b, tile_aw[tile_b]));
+
+    // both reissued once mapped
+    for (int row = 0; row < tile_m[tile_b]; row++)
+      set_page_fault(out_row_va(tile_b, row), 1'b0);
+    slot_command(slot_b, ACTION_REISSUE, status_b[15:8], epoch, accepted);
+    if (!accepted)
+      fail($sformatf("reissue of tile %0d rejected", tile_b));
+    wait_done(tile_b, 3000);
+    set_page_fault(fault_a, 1'b0);
+    slot_command(slot_a, ACTION_REISSUE, status_a[15:8], epoch, accepted);
+    if (!accepted)
+      fail($sformatf("reissue of tile %0d rejected", tile_a));
+    wait_done(tile_a, 5000);
+  endtask
+
+  // A stray answer shows only when it takes B's count of open lookups to zero while B's own walks are
+  // held, so B's output rows lie on one page and then on two, for the one or two lookups that A takes
+  // in the cycle of the cancel and the cycle after it
+  task automatic test_precheck_cancel();
+    logic [31:0] done_before;
+    logic [31:0] done_after;
+    watchdog_cycles = 20000;
+    u_memory.latency = 20;
+    u_walker.latency_min = 4;
+    u_walker.latency_max = 4;
+    u_walker.in_order = 1'b1;
+    reg_read(REG_TILES_DONE, done_before);
+
+    precheck_cancel_round(8'h77, 8);
+    precheck_cancel_round(8'h7A, 4);
+
+    wait_not_busy(20);
+    reg_read(REG_TILES_DONE, done_after);
+    if (done_after[15:0] != done_before[15:0] + 16'd6)
+      fail($sformatf("TILES_DONE went from %0d to %0d, expected 6 more", done_before[15:0], done_after[15:0]));
+  endtask
+
   task automatic directed_engine(input string name, output bit found);
     found = 1'b1;
     case (name)
       "feed_late_beat": test_feed_late_beat();
       "slot_reuse": test_slot_reuse();
       "check_reuse": test_check_reuse();
+      "precheck_cancel": test_precheck_cancel();
       default: found = 1'b0;
     endcase
   endtask

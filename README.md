@@ -36,14 +36,16 @@ mend's removal as a fault and expects its test to fail. The run records are `run
 |---|---|---|
 | a short tile loses a k-block when an activation beat lands late | the next k-block's first row waits 15 cycles after the latest row issue less its row index (`mxu_feed`) | `feed_late_beat` |
 | a tile admitted into a reused slot takes the previous tile's loads-done flag | the flag drops when the slot's new load request is queued (`mxu_ld_agu`) | `slot_reuse` |
-| a pre-check answer of a cancelled tile counts for a later tile in that bank | a lookup has a live bit that a cancel clears, and is live only while its context is active (`mxu_st_agu`) | `check_reuse`, and `reset_host` in gate simulation |
+| a pre-check answer of a cancelled tile counts for a later tile in that bank | a lookup has a live bit that a cancel clears, and is live only while its context is active (`mxu_st_agu`) | `check_reuse`, `precheck_cancel`, and `reset_host` in gate simulation |
 | two bus errors or late faults close together are lost | each event crosses as a request and acknowledge, and an event that comes while one is open waits (`mxu_csr_event`) | `bus_err_pair`, `late_fault_pair` |
 | `inv_busy` stays high for ever, or falls early, when the store pointer has wrapped | the count of stores waiting for an address is taken at the pointers' 4 bits (`mxu_axi`) | `inv_drain_wrap` |
 | `STATUS.stopped` reads 1 from before the last `CTRL` write | `stopped` waits for two snapshots after a `CTRL` write or a slot command's answer (`mxu_csr`) | `stopped_after_ctrl`, `stopped_after_reissue` |
 | after `hresetn` alone the engine's state reads 0 for a few cycles | the snapshot and the busy synchronizer run on through `hresetn` (`mxu_csr_snapshot`, `mxu_csr`) | `host_reset_state` |
 
 The third row's first mend let a lookup taken in the cycle after a cancel count for the next tile;
-the gate simulation of `final-08` caught it with two of four seeds (`runs/signoff-08.rst`).
+the gate simulation of `final-08` caught it with two of four seeds (`runs/signoff-08.rst`), and
+`precheck_cancel` now drives that cycle (run record "Directed test of a pre-check lookup taken as its
+context is cancelled").
 
 ## Targets and results
 
@@ -56,7 +58,7 @@ own-check figures from the checks that `make signoff` ran after it. Release 1.1'
 |---|---|---|---|
 | sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | 96.74% |
 | bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; lines 98.2%, branches 95.4%; 28 of 30 and 20 of 20 | 12 of 12; 98.4%, 95.7%; 28 of 30 and 20 of 20 |
-| directed tests of the mends | every one passes | 9 of 9 (`make directed`) | each of the 9 fails on its RTL |
+| directed tests of the mends | every one passes | 10 of 10 (`make directed`) | the first 9 fail on its RTL, `precheck_cancel` passes |
 | faults planted by sign-off | every one caught | 35 of 35: the 28 of 1.1 and the seven mends taken out again | 28 of 28 |
 | gate simulation of the bench on both netlists | every run and seed | 24 of 24 | 24 of 24 |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | +3.1 ps in `func` (`m_axi_rdata[99]` into `u_axi.r_data_q[99]`), +1,573 ps in `shift` | +2.6 ps |
@@ -217,7 +219,7 @@ Open:
 - the block's array region sits exactly at the floorplan check's 65% after placement in `flow-18`;
 - the directed tests run in CI and as sign-off faults, not in sign-off's bench, which takes twelve
   runs and has them filled by the locked bench; the bank-reuse fault that the first store AGU mend left
-  was caught only by the gate simulation's random seeds, and no directed test drives it;
+  was caught by the gate simulation's random seeds, and `precheck_cancel` now drives it;
 - two mutants survive that change only clock-gate activity (`mxu_tlb_order.sv`, the reset of a
   load-order entry; `mxu_array.sv`, `valid_skew[0]` stuck at 1). Assertions in the RTL catch each when it
   is planted as a fault, but the mutants check simulates Yosys's netlist, which keeps no assertion;
