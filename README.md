@@ -10,13 +10,17 @@ is one flat level, `mxu`, with 22 SRAM macros.
 |---|---|---|
 | ![placed layout](doc/placed.png) | ![routed layout](doc/layout.png) | ![grade layout](doc/layout_1g6.png) |
 
-**Signed off, not released.** The block's layout is flow run `flow-18`, built by `make final` from
-this checkout: the RTL of release 1.1 with the seven mends below. The whole sign-off run `final-09` on
-commit b5a2d62 (`--record`, `runs/signoff-09.rst`) ended SIGNOFF PASS with 30 checks passed, setup +3.1
-ps at SS, hold +3.8 ps at FF and faults 35 of 35. The first run on the mended sources, `final-08`, had
-failed; its causes are mended (`runs/signoff-08.rst`). No second whole run without `--record` and no
-release run were made, so no tag names this layout. Figures in this README come from `final-09` and
-the own checks that `make signoff` ran after it, unless a run is named. `signoff/pending` holds only the 1.6 GHz grade's rows.
+**Signed off; release 1.1.1 is next.** The block's layout is flow run `flow-18`, built by `make final`
+from this checkout: the RTL of release 1.1 with the seven mends below. The whole sign-off run `final-09`
+on commit b5a2d62 (`--record`, `runs/signoff-09.rst`) ended SIGNOFF PASS with 30 checks passed, setup
++3.1 ps at SS, hold +3.8 ps at FF and faults 35 of 35. The whole run `final-10` with the release bars on a
+clean checkout of 9bb3efa (`runs/signoff-10.rst`) ended SIGNOFF PASS with 31 checks and every figure
+equal to `final-09`'s. The first run on the mended sources, `final-08`, had failed; its causes are
+mended (`runs/signoff-08.rst`). Release 1.1.1 is the mended block, made by a release run on a clean
+checkout of a later commit, with the directed test `precheck_cancel` and its fault in; until its tag
+`v1.1.1` is set, no tag names this layout. Figures in this README come from `final-09` and the own
+checks that `make signoff` ran after it, unless a run is named. `signoff/pending` holds only the 1.6 GHz
+grade's rows.
 
 Release 1.1 (tag `v1.1`, release run `release-11` on commit 12dee8a) stays the last release. Its layout was
 release 1.0's with ECO 1, a functional change on the routed 1.0 database. The block's RTL and constraints
@@ -59,7 +63,7 @@ own-check figures from the checks that `make signoff` ran after it. Release 1.1'
 | sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | 96.74% |
 | bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; lines 98.2%, branches 95.4%; 28 of 30 and 20 of 20 | 12 of 12; 98.4%, 95.7%; 28 of 30 and 20 of 20 |
 | directed tests of the mends | every one passes | 10 of 10 (`make directed`) | the first 9 fail on its RTL, `precheck_cancel` passes |
-| faults planted by sign-off | every one caught | 35 of 35: the 28 of 1.1 and the seven mends taken out again | 28 of 28 |
+| faults planted by sign-off | every one caught | 35 of 35: the 28 of 1.1 and the seven mends taken out again (a 36th, `revert_precheck_live`, added after `final-10`, was run by hand) | 28 of 28 |
 | gate simulation of the bench on both netlists | every run and seed | 24 of 24 | 24 of 24 |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | +3.1 ps in `func` (`m_axi_rdata[99]` into `u_axi.r_data_q[99]`), +1,573 ps in `shift` | +2.6 ps |
 | hold at FF and SS, 8 ps uncertainty | no negative slack | +3.8 ps at FF, +10.7 ps at SS | +3.5 ps at FF |
@@ -187,7 +191,8 @@ sign-off's own checks use open tools.
 
 Closed:
 
-- the block `mxu` on flow run `flow-18`: SIGNOFF PASS in the whole run `final-09` with `--record` (30 checks, gate simulation 24 of 24, faults 35 of 35), and the own checks, hand-off checks and tables that `make signoff` ran after it;
+- the block `mxu` on flow run `flow-18`: SIGNOFF PASS in the whole run `final-09` with `--record` (30 checks, gate simulation 24 of 24, faults 35 of 35) and in `final-10` with the release bars on a clean checkout (31 checks, every figure as in `final-09`), and the own checks, hand-off checks and tables that `make signoff` ran after each;
+- the specification's corrections: five statements that the RTL does not do are corrected, and twelve rules that the documents left open are stated, among them the bounds of the crossing delays that a host waits on (interface, Registers), each derived from the RTL's synchronizers and handshakes and not measured;
 - the seven mends after release 1.1, each with a directed test that failed before it and passes after it
   (`make directed`, in CI), and each planted back by sign-off as a fault that its test catches;
 - the block's layout built from its own sources with ECO 1's change in them (`flow-18`), which `make
@@ -206,8 +211,7 @@ Closed:
 
 Open:
 
-- no release is made from the mended sources. A release run (`make signoff SIGNOFF_FLAGS=--release` on a
-  clean checkout, with nothing open) and a tag are the next step;
+- release 1.1.1: its release run on a clean checkout and the tag `v1.1.1` follow this commit;
 - the grade's layout predates the mends and carries the faults they mend. With the mends its flow
   misses setup at SS by 8.4 ps on 43 ends (`1g6-f16`). Two items of the floorplan check also miss on the
   grade: starting utilization 64.37% against 62% +- 1, and the array region at 70.1% after placement
@@ -219,7 +223,10 @@ Open:
 - the block's array region sits exactly at the floorplan check's 65% after placement in `flow-18`;
 - the directed tests run in CI and as sign-off faults, not in sign-off's bench, which takes twelve
   runs and has them filled by the locked bench; the bank-reuse fault that the first store AGU mend left
-  was caught by the gate simulation's random seeds, and `precheck_cancel` now drives it;
+  was caught by the gate simulation's random seeds, and `precheck_cancel` now drives it. That test
+  depends on the cycle of the cancel: with the first held walk moved, the fault is caught for rows 26 to
+  36 and missed outside them, so a change to the load path's or the TLB's latency can move the cycle out
+  of its reach (`runs/precheck-cancel.rst`);
 - two mutants survive that change only clock-gate activity (`mxu_tlb_order.sv`, the reset of a
   load-order entry; `mxu_array.sv`, `valid_skew[0]` stuck at 1). Assertions in the RTL catch each when it
   is planted as a fault, but the mutants check simulates Yosys's netlist, which keeps no assertion;
