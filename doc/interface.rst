@@ -414,7 +414,7 @@ Registers are 32-bit words on the AHB-Lite slave in the ``hclk`` domain. Unliste
    * - 0x008
      - ``STATUS``
      - RO, W1C
-     - [0] ``busy``, a tile is admitted, computing or storing. It crosses into ``hclk`` through a two-stage synchronizer, so it falls at most 3 ``clk`` and 3 ``hclk`` cycles after the last write response. [1] ``stopped``, ``stop`` is set and nothing is admitted or in flight. After a write to ``CTRL``, and after a slot command has been carried out, it reads 0 until the engine's state from after the write has crossed, which is at most 16 ``hclk`` cycles after a ``CTRL`` write. [2] ``engine_in_reset``. [3] ``inv_busy``. [8] ``rst_seen``, sticky, set when ``rst_n`` asserts. [9] ``cmd_err``, sticky. [10] ``bus_err``, sticky. [11] ``late_fault``, sticky. Bits 8 to 11 clear when written with 1. A tile saved in a full slot is neither busy nor in flight
+     - [0] ``busy``, a tile is admitted, computing or storing. It crosses into ``hclk`` through a two-stage synchronizer, so it falls at most 3 ``clk`` and 3 ``hclk`` cycles after the last write response. [1] ``stopped``, ``stop`` is set and nothing is admitted or in flight. After a write to ``CTRL``, and after a slot command has been carried out, it reads 0 until the engine's state from after the write has crossed, which is at most 20 ``hclk`` cycles after a ``CTRL`` write. [2] ``engine_in_reset``. [3] ``inv_busy``. [8] ``rst_seen``, sticky, set when ``rst_n`` asserts. [9] ``cmd_err``, sticky. [10] ``bus_err``, sticky. [11] ``late_fault``, sticky. Bits 8 to 11 clear when written with 1. A tile saved in a full slot is neither busy nor in flight
    * - 0x00C
      - ``IRQ_EN``
      - RW
@@ -422,7 +422,7 @@ Registers are 32-bit words on the AHB-Lite slave in the ``hclk`` domain. Unliste
    * - 0x010
      - ``EPOCH``
      - RO
-     - [7:0] number of ``rst_n`` assertions seen, modulo 256. Cleared only by ``hresetn``. An assertion still in progress when ``hresetn`` is released is neither counted nor sets ``rst_seen``. Assertions less than 6 ``hclk`` cycles apart, from a release to the next assertion, may count once
+     - [7:0] number of ``rst_n`` assertions seen, modulo 256. Cleared only by ``hresetn``. An assertion still in progress when ``hresetn`` is released is neither counted nor sets ``rst_seen``. Assertions less than 8 ``hclk`` cycles apart, from a release to the next assertion, may count once
    * - 0x014
      - ``TILES_DONE``
      - RO
@@ -460,7 +460,7 @@ Registers are 32-bit words on the AHB-Lite slave in the ``hclk`` domain. Unliste
 
 A slot command is accepted when all of these hold at the time it is checked: ``epoch`` equals ``EPOCH``, the engine is out of reset, no earlier command is still in the crossing, the slot is full, and ``seq`` equals the slot's ``seq``. Otherwise it is rejected, ``cmd_err`` is set and nothing else changes. The epoch and reset checks are made in the ``hclk`` domain when the write completes, and the full and sequence checks in the engine when the command arrives. An accepted reissue puts the tile at the head of the admission order. An accepted abort frees the slot, and no store of that tile is ever issued. ``seq`` counts the fills of a slot and wraps at 256, and it is cleared by ``rst_n``, which is why the epoch is part of the command.
 
-Crossing delays are counted from the end of a write's data phase or from the event. ``desc_ready`` follows a ``CTRL.stop`` write within 3 ``clk`` cycles. A change of the save slots, of the engine's stopped state or of the TLB's ``inv_busy`` shows in the slot registers, ``STATUS.stopped`` and ``STATUS.inv_busy`` within 9 ``hclk`` cycles. ``STATUS.engine_in_reset`` rises within 3 ``hclk`` cycles after ``rst_n`` asserts and falls within 7 after its release, and ``EPOCH`` and ``rst_seen`` count the assertion within 4. ``cmd_err`` is set within 4 ``hclk`` cycles after a rejected ``SLOT_CMD`` write, and ``bus_err`` and ``late_fault`` within 10 after the AXI response or the late fault. ``irq`` follows its causes one ``hclk`` cycle later. With nothing outstanding, ``inv_busy`` falls within 15 ``hclk`` cycles after a ``TLB_INV`` write.
+Crossing delays are counted from the end of a write's data phase or from the event, and allow each two-flop synchronizer on the way three edges of its clock. ``desc_ready`` follows a ``CTRL.stop`` write within 4 ``clk`` cycles. A change of the save slots, of the engine's stopped state or of the TLB's ``inv_busy`` shows in the slot registers, ``STATUS.stopped`` and ``STATUS.inv_busy`` within 14 ``hclk`` cycles. ``STATUS.engine_in_reset`` rises within 4 ``hclk`` cycles after ``rst_n`` asserts and falls within 9 after its release, and ``EPOCH`` and ``rst_seen`` count the assertion within 5. ``cmd_err`` is set within 5 ``hclk`` cycles after a rejected ``SLOT_CMD`` write, and ``bus_err`` and ``late_fault`` within 14 after the AXI response or the late fault. ``irq`` follows its causes one ``hclk`` cycle later. With nothing outstanding, ``inv_busy`` falls within 25 ``hclk`` cycles after a ``TLB_INV`` write.
 
 Fault protocol at the registers
 -------------------------------

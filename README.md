@@ -192,7 +192,7 @@ sign-off's own checks use open tools.
 Closed:
 
 - the block `mxu` on flow run `flow-18`: SIGNOFF PASS in the whole run `final-09` with `--record` (30 checks, gate simulation 24 of 24, faults 35 of 35) and in `final-10` with the release bars on a clean checkout (31 checks, every figure as in `final-09`), and the own checks, hand-off checks and tables that `make signoff` ran after each;
-- the specification's corrections: five statements that the RTL does not do are corrected, and twelve rules that the documents left open are stated, among them the bounds of the crossing delays that a host waits on (interface, Registers), each derived from the RTL's synchronizers and handshakes and not measured;
+- the specification's corrections: five statements that the RTL does not do are corrected, and twelve rules that the documents left open are stated, among them the bounds of the crossing delays that a host waits on (interface, Registers), each derived from the RTL's synchronizers and handshakes with three edges a synchronizer, as the testbench's synchronizer model allows, and not checked by a committed test;
 - the seven mends after release 1.1, each with a directed test that failed before it and passes after it
   (`make directed`, in CI), and each planted back by sign-off as a fault that its test catches;
 - the block's layout built from its own sources with ECO 1's change in them (`flow-18`), which `make
