@@ -232,6 +232,8 @@ Open:
   is planted as a fault, but the mutants check simulates Yosys's netlist, which keeps no assertion;
 - two mutants of the grade's copy survive (`mxu_tlb.sv:975`, `mxu_st_agu.sv:143` of its sources);
 - the direct proof of the routed netlist against the RTL stays undecided; the two-step proof stands in;
+- the crossing bounds in the interface (Registers) are derived from the RTL and not asserted by a committed
+  test; the directed tests check orders and outcomes, not these cycle counts;
 - `grade/faults_rebase.py` still reads the ECO 1 copy by default, so rebasing the grade's faults again
   needs its paths given.
 
