@@ -10,19 +10,19 @@ is one flat level, `mxu`, with 22 SRAM macros.
 |---|---|---|
 | ![placed layout](doc/placed.png) | ![routed layout](doc/layout.png) | ![grade layout](doc/layout_1g6.png) |
 
-**Signed off; release 1.1.1 is next.** The block's layout is flow run `flow-18`, built by `make final`
-from this checkout: the RTL of release 1.1 with the seven mends below. The whole sign-off run `final-09`
+**Release 1.1.1** (tag `v1.1.1`, release run `release-111` on commit 3cec099, `runs/release-111.rst`):
+SIGNOFF PASS with the release bars on a clean checkout, 31 checks, faults 36 of 36, every figure equal
+to `final-09`'s. The block's layout is flow run `flow-18`, built by `make final` from this checkout: the
+RTL of release 1.1 with the seven mends below. The whole sign-off run `final-09`
 on commit b5a2d62 (`--record`, `runs/signoff-09.rst`) ended SIGNOFF PASS with 30 checks passed, setup
 +3.1 ps at SS, hold +3.8 ps at FF and faults 35 of 35. The whole run `final-10` with the release bars on a
 clean checkout of 9bb3efa (`runs/signoff-10.rst`) ended SIGNOFF PASS with 31 checks and every figure
 equal to `final-09`'s. The first run on the mended sources, `final-08`, had failed; its causes are
-mended (`runs/signoff-08.rst`). Release 1.1.1 is the mended block, made by a release run on a clean
-checkout of a later commit, with the directed test `precheck_cancel` and its fault in; until its tag
-`v1.1.1` is set, no tag names this layout. Figures in this README come from `final-09` and the own
+mended (`runs/signoff-08.rst`). Figures in this README come from `final-09` and the own
 checks that `make signoff` ran after it, unless a run is named. `signoff/pending` holds only the 1.6 GHz
 grade's rows.
 
-Release 1.1 (tag `v1.1`, release run `release-11` on commit 12dee8a) stays the last release. Its layout was
+Release 1.1 (tag `v1.1`, release run `release-11` on commit 12dee8a) is the release before. Its layout was
 release 1.0's with ECO 1, a functional change on the routed 1.0 database. The block's RTL and constraints
 now contain that change, and its layout is built from them, so the ECO's scripts, patches and sign-off
 configuration (`eco/`, `signoff/mxu_eco1*.toml`) are outside the build and CI; they run at the commit of
@@ -63,7 +63,7 @@ own-check figures from the checks that `make signoff` ran after it. Release 1.1'
 | sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | 96.74% |
 | bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; lines 98.2%, branches 95.4%; 28 of 30 and 20 of 20 | 12 of 12; 98.4%, 95.7%; 28 of 30 and 20 of 20 |
 | directed tests of the mends | every one passes | 10 of 10 (`make directed`) | the first 9 fail on its RTL, `precheck_cancel` passes |
-| faults planted by sign-off | every one caught | 35 of 35: the 28 of 1.1 and the seven mends taken out again (a 36th, `revert_precheck_live`, added after `final-10`, was run by hand) | 28 of 28 |
+| faults planted by sign-off | every one caught | 35 of 35: the 28 of 1.1 and the seven mends taken out again; 36 of 36 in `release-111` with `revert_precheck_live` | 28 of 28 |
 | gate simulation of the bench on both netlists | every run and seed | 24 of 24 | 24 of 24 |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | +3.1 ps in `func` (`m_axi_rdata[99]` into `u_axi.r_data_q[99]`), +1,573 ps in `shift` | +2.6 ps |
 | hold at FF and SS, 8 ps uncertainty | no negative slack | +3.8 ps at FF, +10.7 ps at SS | +3.5 ps at FF |
@@ -202,8 +202,9 @@ Closed:
 - CI's route check waives negative slack only at the end and figure that a pending row names, and the
   grade's branch runs the early sign-off and the floorplan and scan check (run record "CI checks of the
   1.6 GHz grade", `runs/ci-checks-1g6.rst`);
-- release 1.1 (tag `v1.1`, release run `release-11` on 12dee8a) and release 1.0 (tag `v1.0`,
-  `release-01` on cd1ca90);
+- release 1.1.1 (tag `v1.1.1`, release run `release-111` on 3cec099: SIGNOFF PASS with the release bars
+  on a clean checkout, faults 36 of 36, and the own checks after it), release 1.1 (tag `v1.1`, release
+  run `release-11` on 12dee8a) and release 1.0 (tag `v1.0`, `release-01` on cd1ca90);
 - the 1.6 GHz grade `mxu_1g6` on the sources of release 1.1: SIGNOFF PASS in `1g6-02` with `--record` and
   in `1g6-03` without it, rebuilt byte for byte by `make grade-final`;
 - the specification, interface, integration notes and review table in `doc/`, the hand-off views, the
@@ -211,7 +212,6 @@ Closed:
 
 Open:
 
-- release 1.1.1: its release run on a clean checkout and the tag `v1.1.1` follow this commit;
 - the grade's layout predates the mends and carries the faults they mend. With the mends its flow
   misses setup at SS by 8.4 ps on 43 ends (`1g6-f16`). Two items of the floorplan check also miss on the
   grade: starting utilization 64.37% against 62% +- 1, and the array region at 70.1% after placement
