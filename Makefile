@@ -44,10 +44,11 @@ all: final
 bench: copy
 	cd $(COPY_SRC) && bash tb/run_bench.sh
 
-# The directed tests of the mends after release 1.1. Sign-off's bench takes twelve runs, which the
-# locked bench fills, so these run here and in CI, and each is planted as a fault in sign-off.
+# The directed tests of the mends after release 1.1 and of the interface's crossing bounds. Sign-off's
+# bench takes twelve runs, which the locked bench fills, so these run here and in CI, and each has a
+# fault in sign-off that it must catch.
 DIRECTED_TESTS := feed_late_beat slot_reuse check_reuse precheck_cancel inv_drain_wrap bus_err_pair late_fault_pair \
-  stopped_after_ctrl stopped_after_reissue host_reset_state
+  stopped_after_ctrl stopped_after_reissue host_reset_state crossing_bounds
 # the bench is compiled without optimization, since its build takes minutes and these runs a second
 directed: copy
 	cd $(COPY_SRC) && MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS="$(DIRECTED_TESTS)" BUILD_DIR=build/directed-O0 \

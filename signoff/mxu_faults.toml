@@ -229,3 +229,10 @@ build = "make copy"
 patch = "tests/faults/revert_drain_width.patch"
 command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=inv_drain_wrap JOBS=1 BUILD_DIR=build/directed/inv_drain_wrap bash build/copy/src/tb/run_bench.sh || { grep -h -e "^BENCH FAIL" -e "Assertion failed" build/copy/src/build/directed/inv_drain_wrap/inv_drain_wrap.log; exit 1; }'
 says = "inv_busy"
+
+[[fault]]
+name = "slow_snapshot"
+build = "make copy"
+patch = "tests/faults/slow_snapshot.patch"
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=crossing_bounds JOBS=1 BUILD_DIR=build/directed/crossing_bounds bash build/copy/src/tb/run_bench.sh || { grep -h -e "^BENCH FAIL" -e "Assertion failed" build/copy/src/build/directed/crossing_bounds/crossing_bounds.log; exit 1; }'
+says = "crossing bound missed"

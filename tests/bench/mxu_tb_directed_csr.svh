@@ -417,6 +417,728 @@
     wait_done(8'h00, 20000);
   endtask
 
+  // Crossing bounds of the interface (Registers). The slave is read in every hclk cycle, so the read
+  // whose data phase follows rising edge n returns the state after edge n, and a delay is counted in
+  // rising edges after the event up to that edge. A write's event is the edge that ends its data phase.
+  // The bench reaches nothing inside the DUT, because sign-off also runs it on netlists, so an engine
+  // change is placed at the port event that causes it plus the engine's fixed latency in clk cycles:
+  // the stopped state 4 after the last write response, the TLB's inv_busy 3 after the last response
+  // that its drain waits for, and a save slot 7 after the walker's fault answer for a tile that has
+  // computed nothing.
+  localparam int BOUNDS_STOPPED_LATENCY = 4;
+  localparam int BOUNDS_DRAIN_LATENCY = 3;
+  localparam int BOUNDS_FILL_LATENCY = 7;
+
+  realtime     bounds_rise [$];
+  logic [31:0] bounds_data [$];
+  logic        bounds_irq [$];
+  realtime     bounds_clk_rise [$];
+  logic        bounds_ready [$];
+  int          bounds_trials [string];
+  int          bounds_low [string];
+  int          bounds_high [string];
+  int          bounds_limit [string];
+  string       bounds_unit [string];
+
+  task automatic bounds_note(input string name, input string unit, input int limit, input int count,
+                             input int trial);
+    if (!bounds_trials.exists(name)) begin
+      bounds_trials[name] = 0;
+      bounds_low[name] = 1 << 30;
+      bounds_high[name] = -1;
+      bounds_limit[name] = limit;
+      bounds_unit[name] = unit;
+    end
+    if (count == -1) begin
+      fail($sformatf("%s: no change seen in trial %0d, bound %0d %s edges", name, trial, limit, unit));
+      return;
+    end
+    if (count == -2) begin
+      fail($sformatf("%s: shown before the event in trial %0d, bound %0d %s edges", name, trial, limit, unit));
+      return;
+    end
+    bounds_trials[name]++;
+    if (count < bounds_low[name])
+      bounds_low[name] = count;
+    if (count > bounds_high[name])
+      bounds_high[name] = count;
+    if (count > limit)
+      fail($sformatf("crossing bound missed: %s after %0d %s edges, bound %0d (trial %0d)", name, count, unit,
+                     limit, trial));
+  endtask
+
+  // reads
+  task automatic bounds_drive_read(input logic [11:0] addr);
+    u_ahb.hsel = 1'b1;
+    u_ahb.htrans = 2'b10;
+    u_ahb.haddr = addr;
+    u_ahb.hwrite = 1'b0;
+    u_ahb.hsize = 3'd2;
+  endtask
+
+  // starts just after the edge that took the first address phase. With a mask, the reads stop
+  // three cycles after the first one that matches, which leaves room to see irq follow.
+  task automatic bounds_read_cycles(input int cycles, input logic [31:0] mask, input logic [31:0] value);
+    int tail;
+    bounds_rise.delete();
+    bounds_data.delete();
+    bounds_irq.delete();
+    tail = -1;
+    for (int i = 0; i < cycles && tail != 0; i++) begin
+      bounds_rise.push_back($realtime);
+      @(negedge hclk);
+      bounds_data.push_back(ahb_hrdata);
+      bounds_irq.push_back(irq);
+      if (tail > 0)
+        tail--;
+      else if (tail < 0 && mask != 0 && (ahb_hrdata & mask) == value)
+        tail = 3;
+      if (i == cycles - 1 || tail == 0) begin
+        u_ahb.hsel = 1'b0;
+        u_ahb.htrans = 2'b00;
+      end
+      @(posedge hclk);
+    end
+  endtask
+
+  task automatic bounds_reads(input logic [11:0] addr, input int cycles, input logic [31:0] mask,
+                              input logic [31:0] value);
+    @(posedge hclk);
+    #(u_ahb.drive_delay);
+    bounds_drive_read(addr);
+    @(posedge hclk);
+    bounds_read_cycles(cycles, mask, value);
+  endtask
+
+  // the first read's address phase is the write's data phase
+  task automatic bounds_write_reads(input logic [11:0] target, input logic [31:0] word, input logic [11:0] addr,
+                                    input int cycles, input logic [31:0] mask, input logic [31:0] value,
+                                    output realtime write_end);
+    @(posedge hclk);
+    #(u_ahb.drive_delay);
+    u_ahb.hsel = 1'b1;
+    u_ahb.htrans = 2'b10;
+    u_ahb.haddr = target;
+    u_ahb.hwrite = 1'b1;
+    u_ahb.hsize = 3'd2;
+    @(posedge hclk);
+    #(u_ahb.drive_delay);
+    u_ahb.hwdata = word;
+    bounds_drive_read(addr);
+    @(posedge hclk);
+    write_end = $realtime;
+    bounds_read_cycles(cycles, mask, value);
+  endtask
+
+  // hclk edges after the event up to the first read from start on that matches; -1 if none,
+  // -2 if the read before the event matched already
+  function automatic int bounds_hclk_count(input realtime event_time, input int start, input logic [31:0] mask,
+                                           input logic [31:0] value, output int index);
+    int count;
+    bit earlier;
+    bit first;
+    count = 0;
+    earlier = 1'b0;
+    first = 1'b1;
+    index = -1;
+    foreach (bounds_rise[i]) begin
+      if (i < start)
+        continue;
+      if (bounds_rise[i] < event_time) begin
+        earlier = (bounds_data[i] & mask) == value;
+        continue;
+      end
+      if (bounds_rise[i] > event_time)
+        count++;
+      if ((bounds_data[i] & mask) == value) begin
+        index = i;
+        return earlier && first ? -2 : count;
+      end
+      first = 1'b0;
+    end
+    return -1;
+  endfunction
+
+  // irq is a register on its causes, so it rises one hclk edge after the cause shows
+  task automatic bounds_irq_follows(input string name, input int index, input int trial);
+    int rise;
+    if (index < 0)
+      return;
+    rise = -1;
+    foreach (bounds_irq[i])
+      if (bounds_irq[i] === 1'b1 && rise < 0)
+        rise = i;
+    if (rise < 0)
+      fail($sformatf("irq after %s: irq never rose in trial %0d", name, trial));
+    else if (rise <= index)
+      fail($sformatf("irq after %s: irq rose %0d hclk edges before its cause showed (trial %0d)", name,
+                     index - rise, trial));
+    else
+      bounds_note({"irq after ", name}, "hclk", 1, rise - index, trial);
+  endtask
+
+  // desc_ready after each rising clk edge
+  task automatic bounds_ready_cycles(input int cycles);
+    bounds_clk_rise.delete();
+    bounds_ready.delete();
+    @(posedge clk);
+    repeat (cycles) begin
+      bounds_clk_rise.push_back($realtime);
+      @(negedge clk);
+      bounds_ready.push_back(desc_ready);
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic int bounds_clk_count(input realtime event_time, input logic value);
+    int count;
+    bit earlier;
+    count = 0;
+    earlier = 1'b0;
+    foreach (bounds_clk_rise[i]) begin
+      if (bounds_clk_rise[i] < event_time) begin
+        earlier = bounds_ready[i] === value;
+        continue;
+      end
+      count++;
+      if (bounds_ready[i] === value)
+        return earlier && count == 1 ? -2 : count;
+    end
+    return -1;
+  endfunction
+
+  // time of the rising clk edge that takes the handshake seen before it
+  task automatic bounds_next_clk(output realtime moment);
+    @(posedge clk);
+    moment = $realtime;
+  endtask
+
+  // stop written with the engine idle and the descriptor queue empty
+  task automatic bounds_ctrl_writes();
+    realtime write_end;
+    int index;
+    for (int trial = 0; trial < 64; trial++) begin
+      repeat (1 + trial % 11)
+        @(posedge hclk);
+      fork
+        bounds_write_reads(REG_CTRL, 32'h1, REG_STATUS, 32, 32'h0, 32'h0, write_end);
+        bounds_ready_cycles(40);
+      join
+      bounds_note("desc_ready low after a CTRL write of stop", "clk", 4, bounds_clk_count(write_end, 1'b0), trial);
+      bounds_note("STATUS.stopped after a CTRL write, engine idle", "hclk", 20,
+                  bounds_hclk_count(write_end, 0, 32'h1 << STATUS_STOPPED, 32'h1 << STATUS_STOPPED, index), trial);
+
+      repeat (2 + trial % 3)
+        @(posedge hclk);
+      fork
+        bounds_write_reads(REG_CTRL, 32'h0, REG_STATUS, 2, 32'h0, 32'h0, write_end);
+        bounds_ready_cycles(40);
+      join
+      bounds_note("desc_ready high after a CTRL write clearing stop", "clk", 4, bounds_clk_count(write_end, 1'b1),
+                  trial);
+    end
+  endtask
+
+  // rst_n never changes within 30 ps of a rising clk edge, where the testbench's own reset checks
+  // would race the DUT; base is a rising clk edge before now
+  function automatic real bounds_clear_of_clk(input realtime base, input real delay);
+    real phase;
+    phase = $realtime + delay - base;
+    phase = phase - clk_period * $floor(phase / clk_period);
+    return phase < 0.03 || phase > clk_period - 0.03 ? delay + 0.06 : delay;
+  endfunction
+
+  task automatic bounds_rst_pulse(input realtime base, input real width, output realtime asserted,
+                                  output realtime released);
+    rst_n = 1'b0;
+    asserted = $realtime;
+    #(bounds_clear_of_clk(base, width));
+    rst_n = 1'b1;
+    released = $realtime;
+    slot_fills = '{0, 0};
+  endtask
+
+  // rst_n asserted at sixteen phases of hclk for 0.3 ns to 14 ns, with STATUS read in even trials
+  // and EPOCH in odd ones
+  task automatic bounds_engine_resets();
+    real widths [5] = '{0.3, 1.1, 2.9, 6.3, 13.7};
+    realtime asserted;
+    realtime released;
+    logic [7:0] epoch;
+    logic [7:0] epoch_after;
+    int index;
+    int count;
+    reg_write(REG_IRQ_EN, 32'h1 << 3);
+    for (int trial = 0; trial < 64; trial++) begin
+      bit epoch_reads;
+      epoch_reads = trial % 2 == 1;
+      clear_sticky();
+      read_epoch(epoch);
+      fork
+        bounds_reads(epoch_reads ? REG_EPOCH : REG_STATUS, 40, 32'h0, 32'h0);
+        begin
+          realtime base;
+          @(posedge clk);
+          base = $realtime;
+          repeat (3)
+            @(posedge hclk);
+          #(bounds_clear_of_clk(base, 0.05 + (trial % 16) * hclk_period / 16.0));
+          bounds_rst_pulse(base, widths[trial % 5], asserted, released);
+        end
+      join
+
+      if (epoch_reads) begin
+        bounds_note("EPOCH counting an rst_n assertion", "hclk", 5,
+                    bounds_hclk_count(asserted, 0, 32'hFF, 32'(epoch + 8'd1), index), trial);
+      end else begin
+        bounds_note("STATUS.engine_in_reset high after rst_n asserts", "hclk", 4,
+                    bounds_hclk_count(asserted, 0, 32'h1 << STATUS_IN_RESET, 32'h1 << STATUS_IN_RESET, index),
+                    trial);
+        count = index < 0 ? -1 : bounds_hclk_count(released, index + 1, 32'h1 << STATUS_IN_RESET, 32'h0, index);
+        bounds_note("STATUS.engine_in_reset low after rst_n is released", "hclk", 9, count, trial);
+        bounds_note("STATUS.rst_seen after rst_n asserts", "hclk", 5,
+                    bounds_hclk_count(asserted, 0, 32'h1 << STATUS_RST_SEEN, 32'h1 << STATUS_RST_SEEN, index), trial);
+        bounds_irq_follows("rst_seen", index, trial);
+      end
+
+      repeat (12)
+        @(posedge hclk);
+      read_epoch(epoch_after);
+      if (epoch_after != epoch + 8'd1)
+        fail($sformatf("one rst_n assertion of %0.1f ns moved EPOCH from %0d to %0d", widths[trial % 5], epoch,
+                       epoch_after));
+    end
+    reg_write(REG_IRQ_EN, 32'h3F);
+  endtask
+
+  // two assertions 8 hclk cycles or more apart, from the first release to the second assertion
+  task automatic bounds_epoch_pairs();
+    realtime base;
+    realtime asserted;
+    realtime released;
+    logic [7:0] epoch;
+    logic [7:0] epoch_after;
+    real gap;
+    real width;
+    real shortest;
+    shortest = 1.0e9;
+    for (int trial = 0; trial < 32; trial++) begin
+      width = trial % 2 == 0 ? 0.3 : 2.1;
+      read_epoch(epoch);
+      @(posedge clk);
+      base = $realtime;
+      #(0.05 + (trial % 7) * clk_period / 7.0);
+      bounds_rst_pulse(base, width, asserted, released);
+      #(bounds_clear_of_clk(base, 8 * hclk_period + (trial / 2 % 8) * hclk_period / 8.0));
+      gap = $realtime - released;
+      bounds_rst_pulse(base, width, asserted, released);
+      repeat (16)
+        @(posedge hclk);
+      read_epoch(epoch_after);
+      if (gap < shortest)
+        shortest = gap;
+      if (epoch_after != epoch + 8'd2)
+        fail($sformatf({"crossing bound missed: two rst_n assertions of %0.1f ns %0.3f ns apart moved EPOCH by %0d,",
+                        " bound 8 hclk cycles (trial %0d)"}, width, gap, 8'(epoch_after - epoch), trial));
+      wait_cycles(20);
+    end
+    $display("crossing_bounds: EPOCH counting both of two rst_n assertions, 32 trials, gaps from %0.3f ns", shortest);
+  endtask
+
+  // an invalidation with nothing outstanding
+  task automatic bounds_idle_invalidations();
+    realtime write_end;
+    int index;
+    reg_write(REG_TLB_INV_VPN_LO, 32'h000F_EEEE);
+    reg_write(REG_TLB_INV_VPN_HI, 32'h0);
+    for (int trial = 0; trial < 32; trial++) begin
+      repeat (1 + trial % 3)
+        @(posedge hclk);
+      bounds_write_reads(REG_TLB_INV, 32'(trial % 2), REG_STATUS, 40, 32'h1 << STATUS_INV_BUSY, 32'h0, write_end);
+      bounds_note("STATUS.inv_busy low after a TLB_INV write, nothing outstanding", "hclk", 25,
+                  bounds_hclk_count(write_end, 0, 32'h1 << STATUS_INV_BUSY, 32'h0, index), trial);
+    end
+  endtask
+
+  // SLOT_CMD rejected by the registers: no slot is full
+  task automatic bounds_local_rejects();
+    realtime write_end;
+    logic [7:0] epoch;
+    int index;
+    read_epoch(epoch);
+    reg_write(REG_IRQ_EN, 32'h1 << 2);
+    for (int trial = 0; trial < 8; trial++) begin
+      reg_write(REG_STATUS, 32'h1 << STATUS_CMD_ERR);
+      repeat (trial % 4)
+        @(posedge hclk);
+      bounds_write_reads(REG_SLOT_CMD, command_word(trial % 2, trial < 4 ? ACTION_ABORT : 3, 8'h0,
+                                                    trial % 4 < 2 ? epoch : epoch + 8'd1),
+                         REG_STATUS, 12, 32'h1 << STATUS_CMD_ERR, 32'h1 << STATUS_CMD_ERR, write_end);
+      bounds_note("STATUS.cmd_err after a rejected SLOT_CMD write", "hclk", 5,
+                  bounds_hclk_count(write_end, 0, 32'h1 << STATUS_CMD_ERR, 32'h1 << STATUS_CMD_ERR, index), trial);
+      bounds_irq_follows("cmd_err", index, trial);
+    end
+    reg_write(REG_STATUS, 32'h1 << STATUS_CMD_ERR);
+    reg_write(REG_IRQ_EN, 32'h3F);
+  endtask
+
+  // A saved tile is aborted, and the abort is written again with the same seq 4 to 8 hclk cycles
+  // later. Once the first command has closed, the registers can still show the slot full for a few
+  // cycles, and then the engine rejects the second, which takes longer than a reject by the registers.
+  task automatic bounds_engine_rejects();
+    realtime write_end;
+    logic [31:0] status;
+    logic [47:0] fault_va;
+    logic [7:0] epoch;
+    int slot;
+    int index;
+    int count;
+    int tag;
+    int by_engine;
+    tag = 8'hE0;
+    by_engine = 0;
+    read_epoch(epoch);
+    for (int trial = 0; trial < 60; trial++) begin
+      place_tile(tag, "m4k12", "m4k12", region(tag) + 48'(trial % 16) * 48'h1_0000, 24'd4096,
+                 region(tag) + 48'hE0_0000, region(tag) + 48'h40_0000 + 48'(trial % 16) * 48'h1_0000, 24'd4096,
+                 1'b0);
+      fault_va = act_beat_va(tag, 2, 0);
+      set_page_fault(fault_va, 1'b1);
+      submit(tag);
+      wait_slot(tag, 1000, slot, status);
+      set_page_fault(fault_va, 1'b0);
+      if (slot < 0)
+        return;
+      clear_sticky();
+      reg_write(REG_IRQ_EN, 32'h1 << 2);
+      reg_write(REG_SLOT_CMD, command_word(slot, ACTION_ABORT, status[15:8], epoch));
+      tile_state[tag] = TILE_ABORTED;
+      repeat (4 + trial % 5)
+        @(posedge hclk);
+      bounds_write_reads(REG_SLOT_CMD, command_word(slot, ACTION_ABORT, status[15:8], epoch), REG_STATUS, 16,
+                         32'h1 << STATUS_CMD_ERR, 32'h1 << STATUS_CMD_ERR, write_end);
+      count = bounds_hclk_count(write_end, 0, 32'h1 << STATUS_CMD_ERR, 32'h1 << STATUS_CMD_ERR, index);
+      bounds_note("STATUS.cmd_err after a rejected SLOT_CMD write", "hclk", 5, count, 100 + trial);
+      bounds_irq_follows("cmd_err", index, 100 + trial);
+      if (count > 0)
+        by_engine++;
+      reg_write(REG_IRQ_EN, 32'h3F);
+      expect_slot_free(slot, $sformatf("abort written twice, trial %0d", trial));
+      clear_sticky();
+    end
+    if (by_engine == 0)
+      fail("cmd_err: no second abort reached the engine, so its reject path went unmeasured");
+    $display("crossing_bounds: STATUS.cmd_err, %0d of 60 second aborts rejected by the engine", by_engine);
+  endtask
+
+  // the first read beat of a tile answered with SLVERR
+  task automatic bounds_bus_errors();
+    realtime beat;
+    int index;
+    u_memory.latency = 20;
+    u_walker.latency_min = 10;
+    u_walker.latency_max = 20;
+    reg_write(REG_IRQ_EN, 32'h1 << 4);
+    for (int trial = 0; trial < 24; trial++) begin
+      int tag;
+      tag = 8'h60 + trial;
+      place_plain(tag, "m1k1");
+      clear_sticky();
+      u_memory.latency = 20 + trial % 3;
+      beat = -1;
+      fork
+        bounds_reads(REG_STATUS, 300, 32'h1 << STATUS_BUS_ERR, 32'h1 << STATUS_BUS_ERR);
+        begin
+          repeat (trial % 7)
+            @(posedge clk);
+          u_memory.error_reads = 1;
+          submit(tag);
+          for (int waited = 0; waited < 600 && beat < 0; waited++) begin
+            @(negedge clk);
+            if (m_axi_rvalid && m_axi_rready && m_axi_rresp != 2'b00)
+              bounds_next_clk(beat);
+          end
+        end
+      join
+      if (beat < 0)
+        fail($sformatf("bus_err trial %0d: no error beat on the port", trial));
+      else begin
+        bounds_note("STATUS.bus_err after an AXI read error response", "hclk", 14,
+                    bounds_hclk_count(beat, 0, 32'h1 << STATUS_BUS_ERR, 32'h1 << STATUS_BUS_ERR, index), trial);
+        bounds_irq_follows("bus_err", index, trial);
+      end
+      wait_done(tag, 5000);
+    end
+    clear_sticky();
+    reg_write(REG_IRQ_EN, 32'h3F);
+  endtask
+
+  // The store of row 20 faults after the tile's first store, as in late_fault_pair, and its walk
+  // answer is released at a phase that moves from trial to trial.
+  task automatic bounds_late_faults();
+    logic [35:0] page;
+    realtime answer;
+    int walks_before;
+    int waited;
+    int quiet;
+    int index;
+    u_memory.latency = 20;
+    u_walker.latency_min = 5;
+    u_walker.latency_max = 5;
+    for (int trial = 0; trial < 12; trial++) begin
+      int tag;
+      tag = 8'h80 + trial;
+      engine_reset(8);
+      wait_cycles(40);
+      place_strided(tag, "m24k48", 24'd4096);
+      page = out_row_va(tag, 20) >> 12;
+      walks_before = walks_of(out_row_va(tag, 20));
+      clear_sticky();
+      reg_write(REG_IRQ_EN, 32'h1 << 5);
+
+      submit(tag);
+      waited = 0;
+      while (tile_aw[tag] == 0 && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      u_memory.ready_pct = 0;
+      set_page_fault({page, 12'h0}, 1'b1);
+      u_walker.held[page] = 1'b1;
+      u_walker.invalidate(1'b0, page);
+      reg_write(REG_TLB_INV_VPN_LO, page[31:0]);
+      reg_write(REG_TLB_INV_VPN_HI, 32'(page[35:32]));
+      reg_write(REG_TLB_INV, 32'h0);
+      repeat (4)
+        @(posedge hclk);
+      u_memory.ready_pct = 100;
+
+      waited = 0;
+      quiet = 0;
+      while (quiet < 10 && waited < 5000) begin
+        @(posedge clk);
+        if (walks_of(out_row_va(tag, 20)) != walks_before && u_walker.pending.size() == 1)
+          quiet++;
+        else
+          quiet = 0;
+        waited++;
+      end
+      if (quiet < 10)
+        fail($sformatf("late_fault trial %0d: row 20 looked up before the invalidation", trial));
+
+      answer = -1;
+      fork
+        bounds_reads(REG_STATUS, 120, 32'h1 << STATUS_LATE_FAULT, 32'h1 << STATUS_LATE_FAULT);
+        begin
+          repeat (4 + trial % 5)
+            @(posedge clk);
+          #(clk_period / 4.0);
+          u_walker.held[page] = 1'b0;
+          for (int cycles = 0; cycles < 100 && answer < 0; cycles++) begin
+            @(negedge clk);
+            if (ptw_rsp_valid && ptw_rsp_fault && ptw_rsp_vpn == page)
+              bounds_next_clk(answer);
+          end
+        end
+      join
+      if (answer < 0)
+        fail($sformatf("late_fault trial %0d: no fault answer for row 20", trial));
+      else begin
+        bounds_note("STATUS.late_fault after the late fault's walk answer", "hclk", 14,
+                    bounds_hclk_count(answer, 0, 32'h1 << STATUS_LATE_FAULT, 32'h1 << STATUS_LATE_FAULT, index),
+                    trial);
+        bounds_irq_follows("late_fault", index, trial);
+      end
+
+      tile_m[tag] = 23;
+      wait_done(tag, 20000);
+      wait_inv_done();
+      set_page_fault({page, 12'h0}, 1'b0);
+      u_walker.held.delete(page);
+    end
+    clear_sticky();
+    reg_write(REG_IRQ_EN, 32'h3F);
+  endtask
+
+  // stop written while a tile runs, so the engine's stopped state changes after its last write response
+  task automatic bounds_stopped_changes();
+    realtime ctrl_end;
+    realtime last_b;
+    realtime change;
+    int index;
+    u_memory.latency = 100;
+    u_walker.latency_min = 10;
+    u_walker.latency_max = 20;
+    for (int trial = 0; trial < 32; trial++) begin
+      int tag;
+      int waited;
+      tag = 8'h40 + trial;
+      place_plain(tag, "m1k1");
+      repeat (trial % 7)
+        @(posedge clk);
+      submit(tag);
+      waited = 0;
+      while (!tile_accepted[tag] && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      reg_write(REG_CTRL, 32'h1);
+      ctrl_end = $realtime;
+      last_b = -1;
+      fork
+        bounds_reads(REG_STATUS, 400, 32'h1 << STATUS_STOPPED, 32'h1 << STATUS_STOPPED);
+        begin
+          waited = 0;
+          while (tile_state[tag] == TILE_RUNNING && waited < 2000) begin
+            @(negedge clk);
+            if (m_axi_bvalid && m_axi_bready)
+              bounds_next_clk(last_b);
+            waited++;
+          end
+        end
+      join
+      change = last_b + BOUNDS_STOPPED_LATENCY * clk_period;
+      if (last_b < 0)
+        fail($sformatf("stopped trial %0d: tile %0d wrote nothing", trial, tag));
+      else if (change < ctrl_end + 21 * hclk_period)
+        fail($sformatf("stopped trial %0d: the tile ended %0.1f ns after the CTRL write", trial, change - ctrl_end));
+      else
+        bounds_note("STATUS.stopped after the engine's stopped state changes", "hclk", 14,
+                    bounds_hclk_count(change, 0, 32'h1 << STATUS_STOPPED, 32'h1 << STATUS_STOPPED, index), trial);
+      wait_done(tag, 2000);
+      reg_write(REG_CTRL, 32'h0);
+    end
+  endtask
+
+  // an invalidation of an unused page waits for the last write response of a tile
+  task automatic bounds_drained_invalidations();
+    realtime write_end;
+    realtime last_b;
+    realtime change;
+    int index;
+    reg_write(REG_TLB_INV_VPN_LO, 32'h000F_EEEE);
+    reg_write(REG_TLB_INV_VPN_HI, 32'h0);
+    u_walker.latency_min = 10;
+    u_walker.latency_max = 20;
+    for (int trial = 0; trial < 24; trial++) begin
+      int tag;
+      int waited;
+      tag = 8'h20 + trial;
+      u_memory.latency = 40;
+      place_plain(tag, "m4k12");
+      submit(tag);
+      waited = 0;
+      while (tile_writes[tag] < tile_m[tag] && tile_state[tag] == TILE_RUNNING && waited < 5000) begin
+        @(posedge clk);
+        if (tile_ar[tag] == tile_m[tag] * act_beats(tile_k[tag]) + wgt_beats(tile_k[tag]))
+          u_memory.latency = 200 + 7 * trial;
+        waited++;
+      end
+      if (tile_writes[tag] < tile_m[tag] || tile_responses[tag] != 0) begin
+        fail($sformatf("drain trial %0d: %0d rows written and %0d answered before the invalidation", trial,
+                       tile_writes[tag], tile_responses[tag]));
+        wait_done(tag, 5000);
+        continue;
+      end
+      repeat (trial % 5)
+        @(posedge clk);
+      last_b = -1;
+      fork
+        bounds_write_reads(REG_TLB_INV, 32'h0, REG_STATUS, 400, 32'h1 << STATUS_INV_BUSY, 32'h0, write_end);
+        begin
+          waited = 0;
+          while (tile_state[tag] == TILE_RUNNING && waited < 2000) begin
+            @(negedge clk);
+            if (m_axi_bvalid && m_axi_bready)
+              bounds_next_clk(last_b);
+            waited++;
+          end
+        end
+      join
+      change = last_b + BOUNDS_DRAIN_LATENCY * clk_period;
+      if (last_b < 0)
+        fail($sformatf("drain trial %0d: no write response", trial));
+      else
+        bounds_note("STATUS.inv_busy after the TLB's inv_busy falls", "hclk", 14,
+                    bounds_hclk_count(change, 0, 32'h1 << STATUS_INV_BUSY, 32'h0, index), trial);
+      wait_done(tag, 2000);
+    end
+  endtask
+
+  // A tile whose weight page is unmapped fills a save slot without computing anything, a fixed
+  // number of clk cycles after the walker's fault answer.
+  task automatic bounds_slot_fills();
+    realtime answer;
+    realtime change;
+    logic [47:0] wgt_va;
+    logic [7:0] epoch;
+    int index;
+    u_memory.latency = 20;
+    u_walker.latency_min = 10;
+    u_walker.latency_max = 20;
+    read_epoch(epoch);
+    reg_write(REG_IRQ_EN, 32'h1);
+    for (int trial = 0; trial < 32; trial++) begin
+      int tag;
+      int slot;
+      logic [31:0] status;
+      logic [35:0] page;
+      tag = 8'hF0 + trial % 8;
+      place_plain(tag, "m4k12");
+      wgt_va = tile_wgt_va[tag];
+      page = wgt_va[47:12];
+      set_page_fault(wgt_va, 1'b1);
+      answer = -1;
+      fork
+        bounds_reads(slot_status_addr(0), 300, 32'h1, 32'h1);
+        begin
+          repeat (trial % 7)
+            @(posedge clk);
+          submit(tag);
+          for (int waited = 0; waited < 600 && answer < 0; waited++) begin
+            @(negedge clk);
+            if (ptw_rsp_valid && ptw_rsp_fault && ptw_rsp_vpn == page)
+              bounds_next_clk(answer);
+          end
+        end
+      join
+      change = answer + BOUNDS_FILL_LATENCY * clk_period;
+      if (answer < 0)
+        fail($sformatf("slot trial %0d: no fault answer for the weight page", trial));
+      else begin
+        bounds_note("SLOT_STATUS(0).full after the save slot fills", "hclk", 14,
+                    bounds_hclk_count(change, 0, 32'h1, 32'h1, index), trial);
+        bounds_irq_follows("a slot fill", index, trial);
+      end
+      wait_slot(tag, 100, slot, status);
+      set_page_fault(wgt_va, 1'b0);
+      reg_write(REG_SLOT_CMD, command_word(slot, ACTION_ABORT, status[15:8], epoch));
+      tile_state[tag] = TILE_ABORTED;
+      repeat (20)
+        @(posedge hclk);
+      expect_slot_free(slot, $sformatf("abort of slot trial %0d", trial));
+    end
+    reg_write(REG_IRQ_EN, 32'h3F);
+  endtask
+
+  task automatic csr_crossing_bounds();
+    watchdog_cycles = 150000;
+    bounds_ctrl_writes();
+    bounds_slot_fills();
+    bounds_idle_invalidations();
+    bounds_local_rejects();
+    bounds_engine_resets();
+    bounds_epoch_pairs();
+    bounds_stopped_changes();
+    bounds_drained_invalidations();
+    bounds_bus_errors();
+    bounds_engine_rejects();
+    bounds_late_faults();
+    foreach (bounds_trials[name])
+      $display("crossing_bounds: %s, %0d trials, %0d to %0d %s edges, bound %0d", name, bounds_trials[name],
+               bounds_low[name], bounds_high[name], bounds_unit[name], bounds_limit[name]);
+  endtask
+
   task automatic directed_csr(input string name, output bit found);
     found = 1'b1;
     case (name)
@@ -425,6 +1147,7 @@
       "stopped_after_ctrl": csr_stopped_after_ctrl();
       "stopped_after_reissue": csr_stopped_after_reissue();
       "host_reset_state": csr_host_reset_state();
+      "crossing_bounds": csr_crossing_bounds();
       default: found = 1'b0;
     endcase
   endtask

@@ -62,8 +62,8 @@ own-check figures from the checks that `make signoff` ran after it. Release 1.1'
 |---|---|---|---|
 | sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | 96.74% |
 | bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; lines 98.2%, branches 95.4%; 28 of 30 and 20 of 20 | 12 of 12; 98.4%, 95.7%; 28 of 30 and 20 of 20 |
-| directed tests of the mends | every one passes | 10 of 10 (`make directed`) | the first 9 fail on its RTL, `precheck_cancel` passes |
-| faults planted by sign-off | every one caught | 35 of 35: the 28 of 1.1 and the seven mends taken out again (a 36th, `revert_precheck_live`, added after `final-10`, was run by hand) | 28 of 28 |
+| directed tests of the mends and the crossing bounds | every one passes | 11 of 11 (`make directed`; `crossing_bounds` added after `final-10`) | the first 9 fail on its RTL, `precheck_cancel` passes, `crossing_bounds` not run |
+| faults planted by sign-off | every one caught | 35 of 35: the 28 of 1.1 and the seven mends taken out again (a 36th and a 37th, `revert_precheck_live` and `slow_snapshot`, added after `final-10`, were run by hand) | 28 of 28 |
 | gate simulation of the bench on both netlists | every run and seed | 24 of 24 | 24 of 24 |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | +3.1 ps in `func` (`m_axi_rdata[99]` into `u_axi.r_data_q[99]`), +1,573 ps in `shift` | +2.6 ps |
 | hold at FF and SS, 8 ps uncertainty | no negative slack | +3.8 ps at FF, +10.7 ps at SS | +3.5 ps at FF |
@@ -130,7 +130,7 @@ not made.
     make ci          # the checks that CI runs (below)
     make copy        # the bench's copy: the RTL with the locked testbench, its patches and the directed tests
     make bench       # the twelve runs of the locked bench on the copy
-    make directed    # the directed tests of the mends
+    make directed    # the directed tests of the mends and of the crossing bounds
     make final       # the block's flow from RTL to GDS in build/flow/mxu
     make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/mxu/handoff
     make signoff SIGNOFF_CORES=8 THREADS=8   # the layout rebuilt, the whole sign-off of mxu, then the
@@ -192,7 +192,7 @@ sign-off's own checks use open tools.
 Closed:
 
 - the block `mxu` on flow run `flow-18`: SIGNOFF PASS in the whole run `final-09` with `--record` (30 checks, gate simulation 24 of 24, faults 35 of 35) and in `final-10` with the release bars on a clean checkout (31 checks, every figure as in `final-09`), and the own checks, hand-off checks and tables that `make signoff` ran after each;
-- the specification's corrections: five statements that the RTL does not do are corrected, and twelve rules that the documents left open are stated, among them the bounds of the crossing delays that a host waits on (interface, Registers), each derived from the RTL's synchronizers and handshakes with three edges a synchronizer, as the testbench's synchronizer model allows, and not checked by a committed test;
+- the specification's corrections: five statements that the RTL does not do are corrected, and twelve rules that the documents left open are stated, among them the bounds of the crossing delays that a host waits on (interface, Registers), each derived from the RTL's synchronizers and handshakes with three edges a synchronizer, as the testbench's synchronizer model allows, and asserted at the ports by the directed test `crossing_bounds` (`runs/crossing-bounds.rst`);
 - the seven mends after release 1.1, each with a directed test that failed before it and passes after it
   (`make directed`, in CI), and each planted back by sign-off as a fault that its test catches;
 - the block's layout built from its own sources with ECO 1's change in them (`flow-18`), which `make
@@ -232,8 +232,10 @@ Open:
   is planted as a fault, but the mutants check simulates Yosys's netlist, which keeps no assertion;
 - two mutants of the grade's copy survive (`mxu_tlb.sv:975`, `mxu_st_agu.sv:143` of its sources);
 - the direct proof of the routed netlist against the RTL stays undecided; the two-step proof stands in;
-- the crossing bounds in the interface (Registers) are derived from the RTL and not asserted by a committed
-  test; the directed tests check orders and outcomes, not these cycle counts;
+- `crossing_bounds` leaves out `bus_err` after a write response, which the memory model never gives, and
+  engine changes with no port event at a fixed latency (a slot freed by a command). It places three
+  engine changes at their port events plus latencies of 4, 3 and 7 `clk` cycles, which must be measured
+  again if that logic changes. Five bounds are met exactly at their limit (`runs/crossing-bounds.rst`);
 - `grade/faults_rebase.py` still reads the ECO 1 copy by default, so rebasing the grade's faults again
   needs its paths given.
 
