@@ -49,7 +49,7 @@ bench: copy
 # fault in sign-off that it must catch.
 DIRECTED_TESTS := feed_late_beat slot_reuse check_reuse precheck_cancel inv_drain_wrap bus_err_pair late_fault_pair \
   stopped_after_ctrl stopped_after_reissue host_reset_state crossing_bounds
-# the bench is compiled without optimization, since its build takes minutes and these runs a second
+# the bench is compiled without optimization, since its build takes minutes and these runs seconds
 directed: copy
 	cd $(COPY_SRC) && MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS="$(DIRECTED_TESTS)" BUILD_DIR=build/directed-O0 \
 	  bash tb/run_bench.sh
