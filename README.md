@@ -198,7 +198,7 @@ Closed:
 - the block's layout built from its own sources with ECO 1's change in them (`flow-18`), which `make
   final` rebuilds byte for byte; ECO 1's scripts and patches stay in `eco/` and run at tag `v1.1`;
 - CI: `.ci/run` passed on a clean clone of 6693848 with an empty HOME in 1,090 s, rebuilding `flow-18`
-  and `1g6-f15` byte for byte (`runs/ci-05.rst`); `.ci/run` passed again on 80b3282 in 882 s with the directed tests in its function branch;
+  and `1g6-f15` byte for byte (`runs/ci-05.rst`); `.ci/run` passed again on 80b3282 in 882 s with the directed tests in its function branch; on 93b5bd5 it passed in 870 s with all eleven directed tests (`runs/ci-07.rst`);
 - CI's route check waives negative slack only at the end and figure that a pending row names, and the
   grade's branch runs the early sign-off and the floorplan and scan check (run record "CI checks of the
   1.6 GHz grade", `runs/ci-checks-1g6.rst`);
