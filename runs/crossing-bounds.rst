@@ -204,3 +204,7 @@ Left out and not run
 The three latencies above are constants of the test. A change to the engine's status register, the
 TLB's drain or the fault controller's park moves them, and the test's constants must then be measured
 again.
+
+Sign-off's faults check, run alone on commit 3bc06eb (``signoff run signoff/mxu.toml --only faults -j 10``,
+SIGNOFF PARTIAL as any ``--only`` run), planted all 37 faults, ``slow_snapshot`` among them, and caught
+each (``PASS faults 37 of 37 items passed, 1008 s``).

@@ -63,7 +63,7 @@ own-check figures from the checks that `make signoff` ran after it. Release 1.1'
 | sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | 96.74% |
 | bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; lines 98.2%, branches 95.4%; 28 of 30 and 20 of 20 | 12 of 12; 98.4%, 95.7%; 28 of 30 and 20 of 20 |
 | directed tests of the mends and the crossing bounds | every one passes | 11 of 11 (`make directed`; `crossing_bounds` added after `release-111`) | the first 9 fail on its RTL, `precheck_cancel` passes, `crossing_bounds` not run |
-| faults planted by sign-off | every one caught | 35 of 35: the 28 of 1.1 and the seven mends taken out again; 36 of 36 in `release-111` with `revert_precheck_live`; a 37th, `slow_snapshot`, added after it, was run by hand | 28 of 28 |
+| faults planted by sign-off | every one caught | 35 of 35: the 28 of 1.1 and the seven mends taken out again; 36 of 36 in `release-111` with `revert_precheck_live`; 37 of 37 with `slow_snapshot` in sign-off's faults check run alone on 3bc06eb (`--only faults`, not a whole run) | 28 of 28 |
 | gate simulation of the bench on both netlists | every run and seed | 24 of 24 | 24 of 24 |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | +3.1 ps in `func` (`m_axi_rdata[99]` into `u_axi.r_data_q[99]`), +1,573 ps in `shift` | +2.6 ps |
 | hold at FF and SS, 8 ps uncertainty | no negative slack | +3.8 ps at FF, +10.7 ps at SS | +3.5 ps at FF |
