@@ -294,6 +294,7 @@ module mxu
 
   logic              abuf_wr_valid;
   logic              abuf_wr_ready;
+  logic              abuf_staged;
   logic [0:0]        abuf_wr_group;
   logic [6:0]        abuf_wr_row;
   logic [255:0]      abuf_wr_data;
@@ -306,6 +307,7 @@ module mxu
   logic [63:0]       abuf_rd_data;
   logic              wbuf_wr_valid;
   logic              wbuf_wr_ready;
+  logic              wbuf_staged;
   logic [0:0]        wbuf_wr_slot;
   logic [5:0]        wbuf_wr_beat;
   logic [255:0]      wbuf_wr_data;
@@ -832,11 +834,13 @@ module mxu
     .ld_cut_keep   (ld_cut_keep),
     .abuf_wr_valid (abuf_wr_valid),
     .abuf_wr_ready (abuf_wr_ready),
+    .abuf_staged   (abuf_staged),
     .abuf_wr_group (abuf_wr_group),
     .abuf_wr_row   (abuf_wr_row),
     .abuf_wr_data  (abuf_wr_data),
     .wbuf_wr_valid (wbuf_wr_valid),
     .wbuf_wr_ready (wbuf_wr_ready),
+    .wbuf_staged   (wbuf_staged),
     .wbuf_wr_slot  (wbuf_wr_slot),
     .wbuf_wr_beat  (wbuf_wr_beat),
     .wbuf_wr_data  (wbuf_wr_data),
@@ -960,6 +964,7 @@ module mxu
     .test_en         (test_en),
     .abuf_wr_valid   (abuf_wr_valid),
     .abuf_wr_ready   (abuf_wr_ready),
+    .abuf_staged     (abuf_staged),
     .abuf_wr_group   (abuf_wr_group),
     .abuf_wr_row     (abuf_wr_row),
     .abuf_wr_data    (abuf_wr_data),
@@ -989,6 +994,7 @@ module mxu
     .test_en         (test_en),
     .wbuf_wr_valid   (wbuf_wr_valid),
     .wbuf_wr_ready   (wbuf_wr_ready),
+    .wbuf_staged     (wbuf_staged),
     .wbuf_wr_slot    (wbuf_wr_slot),
     .wbuf_wr_beat    (wbuf_wr_beat),
     .wbuf_wr_data    (wbuf_wr_data),

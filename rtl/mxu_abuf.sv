@@ -6,6 +6,7 @@ module mxu_abuf (
   // load side
   input  logic         abuf_wr_valid,
   output logic         abuf_wr_ready,
+  output logic         abuf_staged,
   input  logic         abuf_wr_group,
   input  logic [6:0]   abuf_wr_row,
   input  logic [255:0] abuf_wr_data,
@@ -100,6 +101,8 @@ module mxu_abuf (
 
   assign next = head + 2'd1;
   assign head_valid = count != 3'd0;
+  // a staged row is counted in landed only when it is written
+  assign abuf_staged = head_valid;
   assign head_row = stage_row[head];
   assign head_group = stage_group[head];
   assign next_valid = count > 3'd1 && {next_group, next_row} != {head_group, head_row};

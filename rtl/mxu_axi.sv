@@ -51,11 +51,13 @@ module mxu_axi (
 
   output logic         abuf_wr_valid,
   input  logic         abuf_wr_ready,
+  input  logic         abuf_staged,
   output logic [0:0]   abuf_wr_group,
   output logic [6:0]   abuf_wr_row,
   output logic [255:0] abuf_wr_data,
   output logic         wbuf_wr_valid,
   input  logic         wbuf_wr_ready,
+  input  logic         wbuf_staged,
   output logic [0:0]   wbuf_wr_slot,
   output logic [5:0]   wbuf_wr_beat,
   output logic [255:0] wbuf_wr_data,
@@ -356,8 +358,11 @@ module mxu_axi (
     end
   end
 
-  assign act_idle = job_empty[0] && !abuf_wr_valid;
-  assign wgt_idle = job_empty[1] && !wbuf_wr_valid;
+  // A destination is idle once none of its beats is outstanding, in the write register or staged in
+  // its buffer: a staged beat is counted in the buffer's landed count when it is written, and a slot
+  // or group released before then would count it for its next load job.
+  assign act_idle = job_empty[0] && !abuf_wr_valid && !abuf_staged;
+  assign wgt_idle = job_empty[1] && !wbuf_wr_valid && !wbuf_staged;
 
   // buffer write registers
   logic buffer_control_clk;

@@ -193,7 +193,8 @@ module mxu_ld_agu (
   assign ld_ar_id = job_weights;
   assign ld_ar_addr = {head_ppn, beat_va[beat_rd[2:0]][6:0], 5'd0};
 
-  // a faulted job ends once its issued beats have returned, so that no late beat lands in a reused buffer
+  // a faulted job ends once its issued beats have returned and been written, so that no late beat lands
+  // in a reused buffer or counts for its next job
   assign job_end = state == RUN
                    && ((issue && beat_last[beat_rd[2:0]])
                        || (job_faulted && !addr_active && beat_empty && (job_weights ? wgt_idle : act_idle)));

@@ -6,6 +6,7 @@ module mxu_wbuf (
   // load side
   input  logic         wbuf_wr_valid,
   output logic         wbuf_wr_ready,
+  output logic         wbuf_staged,
   input  logic         wbuf_wr_slot,
   input  logic [5:0]   wbuf_wr_beat,
   input  logic [255:0] wbuf_wr_data,
@@ -89,6 +90,8 @@ module mxu_wbuf (
   end
 
   assign head_valid = count != 3'd0;
+  // a staged beat is counted in landed only when it is written
+  assign wbuf_staged = head_valid;
   assign head_slot = stage_slot[head];
   assign head_beat = stage_beat[head];
 
