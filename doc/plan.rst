@@ -857,7 +857,7 @@ The routed layout of release 1.1, timed at SS on its sign-off extraction against
 RTL changes
 ~~~~~~~~~~~
 
-Each change is a patch of its own in ``grade/``, applied in the order of ``GRADE_PATCHES``, and each answers the class named with it. The first patch, ``before_mends.patch``, takes the block's copy back to the RTL of release 1.1, because the grade's signed-off layout was built from it. With the seven mends that followed release 1.1 the grade's flow misses setup at SS by 8.4 ps on 43 ends (AXI outputs and select registers, and an array deskew register), so the grade keeps its layout until it is closed again with them. The locked bench passes all twelve runs at 625 ps with every patch applied, and the workload's figure stays at 96.73% (1.1: 96.74% at 625 ps).
+Each change is a patch of its own in ``grade/``, applied in the order of ``GRADE_PATCHES``, and each answers the class named with it. The patches apply to the block's copy with every mend that followed release 1.1, and none of them takes a mend out. Where a patch rewrites logic that a mend changed, the rewritten logic keeps the mend. The load address generator's registered start addresses leave the slot's loaded flag and the end of a faulted job as the mends set them, the store address generator's registered queue head leaves the pre-check lookups' live bits alone, and the weight and activation buffers with registered heads still report a beat as staged until it is written. The grade's signed-off layout (``1g6-f15``) was built from the RTL of release 1.1 with these patches. With the seven mends in, its flow missed setup at SS by 8.4 ps on 43 ends (``1g6-f16``: AXI outputs and select registers, and an array deskew register).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 import json
 import sys
 
-# design description of the grade's copy: the copy of release 1.1's description with its paths
+# design description of the grade's copy: the block copy's description with its paths
 # moved to the grade's copy and the engine clock at the grade's period
 source, old, new, period = sys.argv[1], sys.argv[2].rstrip("/"), sys.argv[3].rstrip("/"), float(sys.argv[4])
 with open(source) as file:

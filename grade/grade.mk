@@ -1,11 +1,11 @@
 # Speed grade mxu_1g6: the block's function at a 625 ps engine clock, laid out again in the same
-# outline. Its sources are the block's copy (make copy) with the patches below, applied in this
-# order, one for each change and named for its class. The copy has its own constraints and design
-# description.
+# outline. Its sources are the block's copy (make copy), with every mend of the RTL, and the patches
+# below applied in this order, one for each class of timing change and named for it. None of them
+# takes a mend out. The copy has its own constraints and design description.
 GRADE_DIR := build/1g6
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_FLOW := $(GRADE_DIR)/flow
-GRADE_PATCHES := grade/before_mends.patch grade/period.patch grade/array.patch grade/tlb.patch grade/agu.patch grade/mbist.patch grade/buffers.patch grade/reset_gate.patch
+GRADE_PATCHES := grade/period.patch grade/array.patch grade/tlb.patch grade/agu.patch grade/mbist.patch grade/buffers.patch grade/reset_gate.patch
 GRADE_RTL = $(GRADE_SRC)/rtl/mxu_pkg.sv $(sort $(filter-out $(GRADE_SRC)/rtl/mxu_pkg.sv,$(wildcard $(GRADE_SRC)/rtl/*.sv)))
 # a fault of the grade's sign-off: one more patch, applied after the grade's own
 GRADE_FAULT ?=

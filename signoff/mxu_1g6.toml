@@ -1,4 +1,4 @@
-# speed grade mxu_1g6: release 1.1 laid out again at a 625 ps engine clock
+# speed grade mxu_1g6: the block laid out again at a 625 ps engine clock
 include = ["signoff/mxu_1g6.limits.toml", "signoff/power_sources.toml", "signoff/power_window_1g6.toml", "signoff/mxu_1g6_faults.toml", "signoff/mxu_1g6_views.toml"]
 design = "build/1g6/design.json"
 patience = 3
@@ -65,8 +65,8 @@ reason = "every transaction is a single beat, so rlast is always 1 and bid alway
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.ctrl_stop", "u_csr.tiles_gray", "u_csr.u_bus_err_event.toggle", "u_csr.u_inv_command.acknowledge", "u_csr.u_inv_command.request", "u_csr.u_late_fault_event.toggle", "u_csr.u_slot_command.acknowledge", "u_csr.u_slot_command.request", "u_csr.u_snapshot.acknowledge", "u_csr.u_snapshot.request", "u_mbist.done", "u_mbist.start_ack", "u_seq.eng_busy", "u_tap.mbist_start_req", "u_tap.mbist_stop_req"]
-reason = "levels, toggles, handshake requests and acknowledges and a Gray count, each bit into its own two-stage synchronizer"
+from = ["u_csr.ctrl_stop", "u_csr.tiles_gray", "u_csr.u_bus_err_event.acknowledge", "u_csr.u_bus_err_event.request", "u_csr.u_inv_command.acknowledge", "u_csr.u_inv_command.request", "u_csr.u_late_fault_event.acknowledge", "u_csr.u_late_fault_event.request", "u_csr.u_slot_command.acknowledge", "u_csr.u_slot_command.request", "u_csr.u_snapshot.acknowledge", "u_csr.u_snapshot.request", "u_mbist.done", "u_mbist.start_ack", "u_seq.eng_busy", "u_tap.mbist_start_req", "u_tap.mbist_stop_req"]
+reason = "levels, handshake requests and acknowledges and a Gray count, each bit into its own two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
