@@ -939,6 +939,9 @@
             if (ptw_rsp_valid && ptw_rsp_fault && ptw_rsp_vpn == page)
               bounds_next_clk(answer);
           end
+          // Row 20 is never written. The tile's row count drops here, before rows 21 to 23 are issued,
+          // because at a short clk period all their write responses can come before the reads end.
+          tile_m[tag] = 23;
         end
       join
       if (answer < 0)
@@ -950,7 +953,6 @@
         bounds_irq_follows("late_fault", index, trial);
       end
 
-      tile_m[tag] = 23;
       wait_done(tag, 20000);
       wait_inv_done();
       set_page_fault({page, 12'h0}, 1'b0);
