@@ -83,10 +83,11 @@ equiv-final-bad: final
 	  > build/equiv-final-bad-input/result.log 2>&1 || status=$$?; \
 	tail -1 build/equiv-final-bad-input/result.log; test $$status -eq 1
 
-# CI runs three branches side by side, each in a make of its own: the directed tests and
-# sign-off's function checks (the block's, and lock, design and bench of the 1.6 GHz grade), the layout with its checks and the
-# equivalence proofs, and the grade's layout through the route check with its two proofs. The
-# copies are made first, so that no branch writes them.
+# CI runs three branches side by side, each in a make of its own: the directed tests on the
+# block's copy and on the 1.6 GHz grade's, and sign-off's function checks (the block's, and lock,
+# design and bench of the grade), the layout with its checks and the equivalence proofs, and the
+# grade's layout through the route check with its two proofs. The copies are made first, so that
+# no branch writes them.
 CI_FUNCTION_1G6 := lock,design,bench
 CI_LOG := build/ci-function.log
 CI_GRADE_LOG := build/ci-grade.log
@@ -105,6 +106,7 @@ ci: copy grade-src
 
 ci-function: copy
 	$(MAKE) directed
+	$(MAKE) grade-directed
 	$(SIGNOFF) run signoff/mxu.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function
 	$(SIGNOFF) run signoff/mxu_1g6.toml --only $(CI_FUNCTION_1G6) -j $(SIGNOFF_CORES) --out build/signoff/1g6-function
 

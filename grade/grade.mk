@@ -11,7 +11,7 @@ GRADE_RTL = $(GRADE_SRC)/rtl/mxu_pkg.sv $(sort $(filter-out $(GRADE_SRC)/rtl/mxu
 GRADE_FAULT ?=
 GRADE_PERIOD_NS := 0.625
 
-.PHONY: grade-src grade-synth grade-place grade-final grade-function grade-period-report grade-equiv grade-equiv-run grade-early grade-early-run ci-grade signoff-1g6
+.PHONY: grade-src grade-directed grade-synth grade-place grade-final grade-function grade-period-report grade-equiv grade-equiv-run grade-early grade-early-run ci-grade signoff-1g6
 
 $(GRADE_DIR)/src.inputs: $(COPY_DIR)/design.json $(GRADE_PATCHES) $(GRADE_FAULT) grade/design_json.py FORCE
 	$(call stamp,$(GRADE_PATCHES) $(GRADE_FAULT))
@@ -24,6 +24,11 @@ $(GRADE_DIR)/design.json: $(GRADE_DIR)/src.inputs
 	$(PYTHON_EXE) grade/design_json.py $(COPY_DIR)/design.json $(COPY_SRC) $(GRADE_SRC) $(GRADE_PERIOD_NS) > $@
 
 grade-src: $(GRADE_DIR)/design.json
+
+# the block's directed tests on the grade's copy at its period, built without optimization as make directed does
+grade-directed: grade-src
+	cd $(GRADE_SRC) && MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS="$(DIRECTED_TESTS)" BUILD_DIR=build/directed-1g6-O0 \
+	  PERIOD_NS=$(GRADE_PERIOD_NS) bash tb/run_bench.sh
 
 # the layout flow in the grade's folder, with its RTL, constraints and settings
 GRADE_FLOW_VARS = FLOW_DIR=$(GRADE_FLOW) RTL_FILES="$(GRADE_RTL)" SDC_FILE=$(GRADE_SRC)/constraints/mxu_layout.sdc \
