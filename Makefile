@@ -47,7 +47,7 @@ bench: copy
 # The directed tests of the mends after release 1.1 and of the interface's crossing bounds. Sign-off's
 # bench takes twelve runs, which the locked bench fills, so these run here and in CI, and each has a
 # fault in sign-off that it must catch.
-DIRECTED_TESTS := feed_late_beat slot_reuse check_reuse precheck_cancel inv_drain_wrap bus_err_pair late_fault_pair \
+DIRECTED_TESTS := feed_late_beat slot_reuse check_reuse precheck_cancel parked_weight_stage inv_drain_wrap bus_err_pair late_fault_pair \
   stopped_after_ctrl stopped_after_reissue host_reset_state crossing_bounds
 # the bench is compiled without optimization, since its build takes minutes and these runs seconds
 directed: copy

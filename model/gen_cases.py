@@ -35,6 +35,12 @@ LATE_BEAT_SHAPES = [
     ("m3k96", 3, 96),
 ]
 
+# a tile with a long weight load and one that takes its weight slot next, from a stream of their own
+STAGE_SHAPES = [
+    ("m8k211", 8, 211),
+    ("m14k52", 14, 52),
+]
+
 WORKLOAD_TILES = 4
 
 
@@ -204,6 +210,9 @@ def main():
     late_rng = random.Random(96)
     for name, m, k in LATE_BEAT_SHAPES:
         write_case(directory, name, make_activations(late_rng, m, k), make_weights(late_rng, k), m, k)
+    stage_rng = random.Random(211)
+    for name, m, k in STAGE_SHAPES:
+        write_case(directory, name, make_activations(stage_rng, m, k), make_weights(stage_rng, k), m, k)
     write_case(directory, "m1k1", make_activations(rng, 1, 1), make_weights(rng, 1), 1, 1)
 
     write_verdicts(directory, "faults", fault_scenario())

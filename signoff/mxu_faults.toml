@@ -236,3 +236,10 @@ build = "make copy"
 patch = "tests/faults/slow_snapshot.patch"
 command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=crossing_bounds JOBS=1 BUILD_DIR=build/directed/crossing_bounds bash build/copy/src/tb/run_bench.sh || { grep -h -e "^BENCH FAIL" -e "Assertion failed" build/copy/src/build/directed/crossing_bounds/crossing_bounds.log; exit 1; }'
 says = "crossing bound missed"
+
+[[fault]]
+name = "stage_not_idle"
+build = "make copy"
+patch = "tests/faults/stage_not_idle.patch"
+command = 'MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" TESTS=parked_weight_stage JOBS=1 BUILD_DIR=build/directed/parked_weight_stage bash build/copy/src/tb/run_bench.sh || { grep -h -e "^BENCH FAIL" -e "Assertion failed" build/copy/src/build/directed/parked_weight_stage/parked_weight_stage.log; exit 1; }'
+says = "reissue times gave wrong rows"

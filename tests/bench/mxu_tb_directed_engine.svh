@@ -249,6 +249,100 @@
       fail($sformatf("TILES_DONE went from %0d to %0d, expected 6 more", done_before[15:0], done_after[15:0]));
   endtask
 
+  // Tile B faults on its one activation page and parks with resume 0. Tile A, whose rows lie 4 KiB apart
+  // and each across a page end, faults in the activation load of k-block 4. The memory holds A's last
+  // eight weight beats back until A has parked and its activation reads have returned, so they come
+  // back to back into the weight buffer's staging, and B is reissued around their return. B's weight
+  // beat 3 is held too, so that its k-block 1 would load early if its slot counted a beat of A.
+  task automatic parked_weight_round(input int tile_b, input int offset, output bit wrong);
+    int tile_a;
+    int slot_a;
+    int slot_b;
+    logic [31:0] status_a;
+    logic [31:0] status_b;
+    logic [31:0] status;
+    logic [7:0] epoch;
+    logic [47:0] fault_a;
+    logic [47:0] fault_b;
+    longint return_cycle;
+    int errors_before;
+    bit accepted;
+    tile_a = tile_b + 1;
+    errors_before = all_errors();
+    read_epoch(epoch);
+
+    place_plain(tile_b, "m14k52");
+    place_tile(tile_a, "m8k211", "m8k211", region(tile_a) + 48'h1000 - 48'd32, 24'd4096,
+               region(tile_a) + 48'h80_0000, region(tile_a) + 48'hC0_0000, 24'd32, 1'b0);
+    fault_b = act_beat_va(tile_b, 0, 0);
+    fault_a = act_beat_va(tile_a, 7, 1);
+    set_page_fault(fault_b, 1'b1);
+    set_page_fault(fault_a, 1'b1);
+
+    submit(tile_b);
+    wait_slot(tile_b, 400, slot_b, status_b);
+    check_slot(tile_b, slot_b, status_b, 1'b0, 0, fault_b, epoch);
+    set_page_fault(fault_b, 1'b0);
+
+    // held reads
+    fork
+      delay_read(translate(tile_wgt_va[tile_b] + 48'(32 * 3)), 40);
+    join_none
+    submit(tile_a);
+    delay_read(translate(tile_wgt_va[tile_a] + 48'(32 * 45)), 100);
+    return_cycle = cycle + 100 + u_memory.latency;
+
+    // reissue of B
+    while (cycle < return_cycle + offset)
+      @(posedge clk);
+    reg_write(REG_SLOT_CMD, command_word(slot_b, ACTION_REISSUE, status_b[15:8], epoch));
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_CMD_ERR])
+      fail($sformatf("reissue of tile %0d rejected", tile_b));
+
+    // abort of A
+    wait_slot(tile_a, 400, slot_a, status_a);
+    check_slot(tile_a, slot_a, status_a, 1'b0, 4, fault_a, epoch);
+    if (status_a[7:2] != 6'd4)
+      fail($sformatf("tile %0d parked at k-block %0d, expected 4", tile_a, status_a[7:2]));
+    slot_command(slot_a, ACTION_ABORT, status_a[15:8], epoch, accepted);
+    if (!accepted)
+      fail($sformatf("abort of tile %0d rejected", tile_a));
+    else
+      tile_state[tile_a] = TILE_ABORTED;
+
+    wait_done(tile_b, 3000);
+    disable fork;
+    set_page_fault(fault_a, 1'b0);
+    wrong = all_errors() != errors_before;
+  endtask
+
+  // The reissue is written at 40 times a cycle apart, from 20 cycles before A's held beats return.
+  // Before the load path waited for staged beats, 4 of the 40 rounds stored wrong rows of B, those whose
+  // reissue reached the load unit as A's weight slot was freed.
+  task automatic test_parked_weight_stage();
+    int wrong_rounds;
+    bit wrong;
+    watchdog_cycles = 40000;
+    u_memory.latency = 12;
+    u_walker.latency_min = 4;
+    u_walker.latency_max = 12;
+    clear_sticky();
+
+    wrong_rounds = 0;
+    for (int round = 0; round < 40; round++) begin
+      parked_weight_round(8'h10 + 2 * round, round - 20, wrong);
+      if (wrong) begin
+        wrong_rounds++;
+        $display("parked_weight_stage: reissue %0d cycles from the held beats' return, tile %0d stored wrong rows",
+                 round - 20, 8'h10 + 2 * round);
+      end
+    end
+    if (wrong_rounds != 0)
+      fail($sformatf("%0d of 40 reissue times gave wrong rows of the reissued tile", wrong_rounds));
+    wait_not_busy(20);
+  endtask
+
   task automatic directed_engine(input string name, output bit found);
     found = 1'b1;
     case (name)
@@ -256,6 +350,7 @@
       "slot_reuse": test_slot_reuse();
       "check_reuse": test_check_reuse();
       "precheck_cancel": test_precheck_cancel();
+      "parked_weight_stage": test_parked_weight_stage();
       default: found = 1'b0;
     endcase
   endtask
