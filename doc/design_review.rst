@@ -195,5 +195,5 @@ The speed-grade section of the plan was reviewed against the requirements, the 1
    * - SG-05
      - The 28 fault patches are written against the 1.0 text. Nine of them edit files that the grade rewrites. A patch that no longer applies is a crash, not a catch, and one that applies to replaced logic is caught by nothing.
      - high
-     - ``grade/faults_rebase.py`` plants each fault in a fresh copy of the grade after its patches, as release 1.1 plants it, and writes the difference as ``tests/faults/1g6/NAME.patch``; ``make grade-src GRADE_FAULT=...`` applies it after the grade's own. Every hunk that needed an offset or fuzz was read: none landed on replaced logic.
-     - each of the 28 faults built by hand and caught by its bench run at 625 ps before the whole run, then sign-off ``faults`` in ``1g6-01`` and ``1g6-02``
+     - ``grade/faults_rebase.py`` plants each fault of the block in a fresh copy of the grade after its patches, as the block plants it in its own copy, and writes the difference as ``tests/faults/1g6/NAME.patch``; ``make grade-src GRADE_FAULT=...`` applies it after the grade's own. Every hunk that needed an offset or fuzz was read: none landed on replaced logic. A fault that does not apply is rebased by hand, and the script keeps it.
+     - each of the 28 faults built by hand and caught by its bench run at 625 ps before the whole run, then sign-off ``faults`` in ``1g6-01`` and ``1g6-02``; on the sources with the mends, sign-off ``faults`` alone caught 36 of 37 (``slow_snapshot`` missed, run record "1.6 GHz grade on the mended sources")

@@ -5,13 +5,12 @@ import subprocess
 import tomllib
 from pathlib import Path
 
-# Each fault of release 1.1 is planted in a fresh grade copy as release 1.1 plants it, and its
-# difference against the unfaulted copy is the grade's fault patch.
+# Each fault of the block is planted in a fresh grade copy as the block plants it in its own copy,
+# and its difference against the unfaulted grade copy is the grade's fault patch.
 parser = argparse.ArgumentParser()
 parser.add_argument("--work", default="build/1g6-faults")
-parser.add_argument("--eco1-src", default="build/eco1/src")
-parser.add_argument("--faults", default="signoff/mxu_eco1_faults.toml")
-parser.add_argument("--status-patch", default="eco/status_rtl.patch")
+parser.add_argument("--copy-src", default="build/copy/src")
+parser.add_argument("--faults", default="signoff/mxu_faults.toml")
 parser.add_argument("--out-dir", default="tests/faults/1g6")
 parser.add_argument("--toml", default="signoff/mxu_1g6_faults.toml")
 parser.add_argument("--period-ns", default="0.625")
@@ -19,16 +18,12 @@ parser.add_argument("grade_patches", nargs="+")
 arguments = parser.parse_args()
 
 SCRIPT = "grade/faults_rebase.py"
-STATUS_FAULT = "status_path_of_1_0"
-STATUS_FILES = ["rtl/mxu_tap.sv", "rtl/mxu_mbist.sv"]
-STATUS_TEXT = ("deliberate test bug: the MBIST status path of release 1.0, in which an engine reset or a start "
-               "clears the result word\nand the TAP takes it to tck through one synchronizer a bit")
 work = Path(arguments.work)
 out_dir = Path(arguments.out_dir)
 
 
-def run_patch(copy, text, reverse=False):
-    command = ["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(copy)] + (["-R"] if reverse else [])
+def run_patch(copy, text):
+    command = ["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(copy)]
     result = subprocess.run(command, input=text, capture_output=True, text=True)
     return result.returncode == 0, result.stdout + result.stderr
 
@@ -62,13 +57,6 @@ def landing(output):
     return ("fuzz: " if fuzzed else "offset: ") + ", ".join(moved)
 
 
-def file_patch(text, name):
-    for part in re.split(r"(?m)^(?=--- a/)", text):
-        if part.startswith(f"--- a/{name}\n"):
-            return part
-    raise SystemExit(f"{SCRIPT}: {name} is not in {arguments.status_patch}")
-
-
 def toml_string(value):
     if "'" not in value and "\n" not in value:
         return f"'{value}'" if '"' in value or "\\" in value else f'"{value}"'
@@ -78,13 +66,13 @@ def toml_string(value):
 # unfaulted grade copy
 base = work / "grade"
 shutil.rmtree(work, ignore_errors=True)
-shutil.copytree(arguments.eco1_src, base)
+shutil.copytree(arguments.copy_src, base, ignore=shutil.ignore_patterns("build"))
 for grade_patch in arguments.grade_patches:
     applied, output = run_patch(base, Path(grade_patch).read_text())
     if not applied:
-        raise SystemExit(f"{SCRIPT}: {grade_patch} does not apply to {arguments.eco1_src}\n{output}")
+        raise SystemExit(f"{SCRIPT}: {grade_patch} does not apply to {arguments.copy_src}\n{output}")
 
-# faults of release 1.1 and the comments above them
+# faults of the block and the comments above them
 faults_text = Path(arguments.faults).read_text()
 faults = tomllib.loads(faults_text)["fault"]
 comments = []
@@ -102,7 +90,9 @@ rebased = {}
 failed = []
 for fault in faults:
     source = fault.get("patch")
-    name = Path(source).stem if source else fault["name"]
+    if not source:
+        raise SystemExit(f"{SCRIPT}: fault {fault.get('name')} has no patch")
+    name = Path(source).stem
     if name in rebased:
         continue
     target = out_dir / f"{name}.patch"
@@ -113,24 +103,10 @@ for fault in faults:
 
     copy = work / name
     shutil.copytree(base, copy)
-    if source:
-        text = Path(source).read_text()
-        files = patched_files(text)
-        applied, output = run_patch(copy, text)
-        header = header_of(text)
-        origin = f"from {source}"
-    elif name == STATUS_FAULT:
-        status_text = Path(arguments.status_patch).read_text()
-        files = STATUS_FILES
-        applied, output = True, ""
-        for file in files:
-            file_applied, file_output = run_patch(copy, file_patch(status_text, file), reverse=True)
-            applied = applied and file_applied
-            output += file_output
-        header = STATUS_TEXT.splitlines()
-        origin = f"by reversing the hunks of {arguments.status_patch} for {' and '.join(files)}"
-    else:
-        raise SystemExit(f"{SCRIPT}: fault {name} has no patch, and no rule here plants it")
+    text = Path(source).read_text()
+    files = patched_files(text)
+    applied, output = run_patch(copy, text)
+    header = header_of(text)
 
     if not applied:
         failed.append(name)
@@ -145,7 +121,7 @@ for fault in faults:
         if result.returncode != 1:
             raise SystemExit(f"{SCRIPT}: {name} leaves {file} as it is\n{result.stderr}")
         diffs.append(result.stdout)
-    note = f"generated by {SCRIPT} {origin}, planted on the grade's patched copy ({how})"
+    note = f"generated by {SCRIPT} from {source}, planted on the grade's patched copy ({how})"
     target.write_text("\n".join(header + [note]) + "\n\n" + "".join(diffs))
     rebased[name] = how
     print(f"{name:36} {how}")
@@ -157,9 +133,9 @@ if failed:
 period = f"PERIOD_NS={arguments.period_ns}"
 entries = [f"# generated by {SCRIPT} from {arguments.faults} and the fault patches in {out_dir}; do not edit"]
 for fault, comment in zip(faults, comments):
-    source = fault.get("patch")
-    name = fault.get("name", Path(source).stem if source else None)
-    patch_name = Path(source).stem if source else name
+    source = fault["patch"]
+    name = fault.get("name", Path(source).stem)
+    patch_name = Path(source).stem
     entry = comment + ["[[fault]]", f"name = {toml_string(name)}",
                        f"build = {toml_string(f'make grade-src GRADE_FAULT={out_dir}/{patch_name}.patch')}"]
     for key in ("fails", "command", "says"):
@@ -167,7 +143,7 @@ for fault, comment in zip(faults, comments):
             continue
         value = fault[key]
         if key == "command":
-            value = value.replace("build/eco1/src", "build/1g6/src").replace("mbist-eco1", "mbist-1g6")
+            value = value.replace(arguments.copy_src, "build/1g6/src")
             value = re.sub(r"(?<![\w=])bash (\S*run_bench\.sh)", rf"{period} bash \1", value)
             if "run_bench.sh" in value and period not in value:
                 raise SystemExit(f"{SCRIPT}: no period set in the command of {name}")
