@@ -60,6 +60,8 @@ final-09,2026-12-25,b5a2d62 on flow-18,whole sign-off of mxu with --record,3.1,0
 final-10,2026-12-25,9bb3efa clean checkout on flow-18,whole sign-off of mxu with --release,3.1,0,3.8,,0,18752,74,SIGNOFF PASS: 31 checks passed; record 25 of 25; faults 35 of 35; every figure as in final-09 (signoff-10.rst)
 release-111,2026-12-25,3cec099 clean checkout on flow-18,whole sign-off of mxu with --release (release 1.1.1),3.1,0,3.8,,0,18752,74,SIGNOFF PASS: 31 checks passed; record 25 of 25; faults 36 of 36; every figure as in final-09 (release-111.rst)
 faults-37,2026-12-25,3bc06eb working checkout,sign-off faults check alone (--only faults),,,,,,,,37 of 37 faults caught with slow_snapshot and revert_precheck_live; SIGNOFF PARTIAL as any --only run (crossing-bounds.rst)
+1g6-faults-37,2026-12-25,0e3f79a working checkout (grade on the mended sources),sign-off faults check of mxu_1g6 alone (--only faults),,,,,,,,36 of 37 faults caught; slow_snapshot missed by crossing_bounds at 626 ps; SIGNOFF FAIL on that one check (grade-mends.rst)
+1g6-function-m,2026-12-25,0e3f79a working checkout (grade on the mended sources),sign-off lock design and bench of mxu_1g6 (--only),,,,,,,,3 checks passed; bench 17 of 17 at 625 ps; MAC utilization 96.73%; directed tests 11 of 11 on the grade (grade-mends.rst)
 ci-07,2026-12-25,93b5bd5 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 870 s with empty HOME; directed tests 11 of 11 with precheck_cancel and crossing_bounds; flow-18 and 1g6-f15 rebuilt byte for byte (ci-07.rst)
 ci-06,2026-12-25,80b3282 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 882 s with empty HOME; directed tests 9 of 9; flow-18 and 1g6-f15 rebuilt byte for byte (ci-05.rst)
 ci-05,2026-12-25,6693848 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 1090 s with empty HOME beside the own checks; flow-18 and 1g6-f15 rebuilt byte for byte; directed tests not yet in CI (ci-05.rst)
