@@ -188,8 +188,9 @@ dict for {name cell} $early_cells {
         if {[get_name $pin] in {CLK SI SE}} continue
         set slack [expr {min($slack, [get_property $pin slack_max])}]
     }
-    set slack [expr {min($slack, [functional_hold_slack $cell])}]
-    if {$slack < $early_launch_slack} continue
+    set hold_slack [functional_hold_slack $cell]
+    # a port register is judged by the shift that it takes, once that is known, below
+    if {!$toward_mean && min($slack, $hold_slack) < $early_launch_slack} continue
     set leaf_driver [[$clock_pin getNet] getFirstOutput]
     if {$leaf_driver eq "NULL"} continue
     set leaf_buffer [$leaf_driver getInst]
@@ -204,6 +205,8 @@ dict for {name cell} $early_cells {
         if {abs($upper - $port_mean) >= abs($now - $port_mean)} {
             if {$port_clock_buffer eq ""} continue
             set own_buffer 1
+        } elseif {$slack < $now - $upper + $eco_setup_margin || $hold_slack < $now - $upper + $eco_hold_margin} {
+            continue
         }
     }
     # a register far from the upper driver would see a clock slew over the typical-corner limit
@@ -221,7 +224,8 @@ dict for {name cell} $early_cells {
         $buffer_net setSigType CLOCK
         $buffer setLocation {*}[$inst getLocation]
         set arrival [slow_clock_arrival [get_pins $name/CLK]]
-        if {$arrival eq "" || $arrival >= $now || abs($arrival - $port_mean) > $port_register_window} {
+        if {$arrival eq "" || $arrival >= $now || abs($arrival - $port_mean) > $port_register_window
+            || $slack < $now - $arrival + $eco_setup_margin || $hold_slack < $now - $arrival + $eco_hold_margin} {
             # back on its leaf
             $clock_pin disconnect
             $clock_pin connect $leaf_net
@@ -365,8 +369,23 @@ if {$vt_final_swap} {
 }
 
 # Where the settings ask for it, one hold buffer on each path that still misses setup comes out
-# again when the hold slack through it at the fast corner is more than a buffer's delay there and
+# again when the hold slack through it at each corner is more than the buffer's own delay there and
 # the margin: earlier stages padded hold on estimated wires and with their own margins.
+proc hold_buffer_spare {name} {
+    foreach scene {slow fast} {
+        set path [find_timing_paths -through [get_pins $name/Y] -path_delay min -scene $scene]
+        if {![llength $path]} continue
+        set input ""
+        set delay ""
+        foreach point [get_property $path points] {
+            set pin [get_full_name [get_property $point pin]]
+            if {$pin eq "$name/A"} { set input [get_property $point arrival] }
+            if {$pin eq "$name/Y" && $input ne ""} { set delay [expr {[get_property $point arrival] - $input}] }
+        }
+        if {$delay eq "" || [get_property $path slack] < $delay + $::eco_hold_margin} { return 0 }
+    }
+    return 1
+}
 set hold_removed {}
 if {$hold_buffer_recovery} {
     set_case_analysis 0 [get_ports scan_en]
@@ -376,8 +395,7 @@ if {$hold_buffer_recovery} {
             if {$cell eq ""} continue
             set name [get_full_name $cell]
             if {![regexp {^hold[0-9]+$} $name] || ![string match BUF* [get_property $cell ref_name]]} continue
-            set slack [get_property [get_pins $name/Y] slack_min]
-            if {$slack eq "INF" || $slack < $hold_buffer_delay + $eco_hold_margin} continue
+            if {![hold_buffer_spare $name]} continue
             lappend hold_removed $name
             break
         }

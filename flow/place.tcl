@@ -24,8 +24,28 @@ if {[llength $north_register_band]} {
     puts "north register band: $band_count registers within $band_height um of the north edge"
 }
 
+# The placer fills the array region at the core's average density, which timing-driven sizing
+# takes to about 65%, the region's limit. Narrow strips of the region are kept free during global
+# placement, so that the region ends that share below the average; the legalizer counts a partial
+# blockage as a full one, so the strips are full blockages, taken off after global placement.
+set array_strips {}
+if {$array_reserve > 0} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [array_region] llx lly urx ury
+    set strip_width [expr {$array_strip_pitch * $array_reserve}]
+    for {set x [expr {$llx + $array_strip_pitch / 2}]} {$x < $urx} {set x [expr {$x + $array_strip_pitch}]} {
+        lappend array_strips [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($lly * $dbu)}] \
+            [expr {round(($x + $strip_width) * $dbu)}] [expr {round($ury * $dbu)}]]
+    }
+    puts "array region: [llength $array_strips] free strips of $strip_width um every $array_strip_pitch um"
+}
+
 # global placement, then chains by location
 global_placement -timing_driven -density $place_density
+foreach strip $array_strips {
+    odb::dbBlockage_destroy $strip
+}
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # a buffer at every port, after the chains so that scan ports get theirs too

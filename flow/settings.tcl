@@ -40,6 +40,9 @@ set scan_exclude {u_tap[./]* *_sync[./]meta* *_sync[./]q*}
 # placement
 set place_density 0.60
 set array_density_limit 0.65
+# share of the array region kept free in global placement, in strips at this pitch (um)
+set array_reserve 0.04
+set array_strip_pitch 10.0
 
 # clock tree
 set clock_layers {M4 M7}
@@ -75,10 +78,9 @@ set vt_spend_slack 0
 set vt_spend_registers 1
 # whether the ECO stage moves the cells of paths still late after its hold repair to SLVT
 set vt_final_swap 1
-# whether the ECO stage takes a hold buffer out of a late path whose fast-corner hold slack
-# exceeds a buffer's delay there (ps) and the margin
+# whether the ECO stage takes a hold buffer out of a late path whose hold slack at each corner
+# exceeds the buffer's own delay there and the margin
 set hold_buffer_recovery 1
-set hold_buffer_delay 15
 
 # The AXI port's slot registers (data, control and select copies) and capture registers in 16 rows
 # under the north pins. The placer keeps other cells out of the band, so it holds only these.
@@ -91,6 +93,8 @@ set skew_port_registers 0
 # the AXI port's reset synchronizer, whose paths into the reset-gated outputs run from the die's
 # centre to the north pins
 set port_clock_buffer BUFx3_ASAP7_75t_L
+# whether the clock tree stage brings port registers that it clocks late within that window
+set port_register_align 0
 set port_register_window 20
 set budget_ports {m_axi_* desc_* ptw_* ahb_* irq tms tdi tdo}
 
