@@ -156,69 +156,6 @@ detailed_placement
 # port budgets against the built tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
-
-# Port budgets count from the registers' mean arrival. Where the settings ask for it, a port
-# register that the tree clocks later than the window allows takes the net one buffer up, or a
-# clock buffer of its own on that net, if that brings it within the window; hold is repaired
-# against that clock below.
-if {$port_register_align} {
-    set port_mean [mean_clock_arrival clk slow]
-    if {$port_mean <= 0} { error "port register alignment: no mean arrival of clk" }
-    set port_cells {}
-    set inputs [get_ports -quiet $budget_ports -filter "direction == input"]
-    set outputs [get_ports -quiet $budget_ports -filter "direction == output"]
-    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell ne ""} { dict set port_cells [get_full_name $cell] 1 }
-    }
-    set aligned {}
-    foreach name [dict keys $port_cells] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-        set now [clock_arrival [get_pins $name/CLK] slow clk]
-        if {$now eq "" || $now - $port_mean <= $port_register_window} continue
-        set leaf_net [$clock_pin getNet]
-        set leaf_driver [$leaf_net getFirstOutput]
-        if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} continue
-        set upper_net [[[$leaf_driver getInst] findITerm A] getNet]
-        if {$upper_net eq "NULL" || [$upper_net getSigType] ne "CLOCK"} continue
-        lassign [[[$upper_net getFirstOutput] getInst] getLocation] driver_x driver_y
-        lassign [$inst getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $early_clock_reach * $dbu} continue
-        $clock_pin disconnect
-        $clock_pin connect $upper_net
-        set arrival [clock_arrival [get_pins $name/CLK] slow clk]
-        if {$arrival ne "" && abs($arrival - $port_mean) <= $port_register_window} {
-            lappend aligned [list $name [format %.1f $now] [format %.1f $arrival]]
-            continue
-        }
-        if {$port_clock_buffer ne "" && $arrival ne "" && $arrival < $port_mean} {
-            set inserted [insert_buffer -buffer_cell $port_clock_buffer -load_pins [get_pins $name/CLK] \
-                -buffer_name port_clock_buffer -net_name port_clock]
-            set buffer [$block findInst [$inserted getName]]
-            set buffer_net [[$buffer findITerm Y] getNet]
-            $buffer_net setSigType CLOCK
-            $buffer setLocation $x $y
-            set arrival [clock_arrival [get_pins $name/CLK] slow clk]
-            if {$arrival ne "" && abs($arrival - $port_mean) <= $port_register_window} {
-                lappend aligned [list $name [format %.1f $now] [format %.1f $arrival]]
-                continue
-            }
-            $clock_pin disconnect
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $buffer_net
-        } else {
-            $clock_pin disconnect
-        }
-        $clock_pin connect $leaf_net
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    puts "port registers brought within $port_register_window ps of the mean arrival ([format %.1f $port_mean] ps; name, slow arrival before and after): [llength $aligned] $aligned"
-}
-
 align_port_references
 
 # repair at both corners

@@ -93,8 +93,6 @@ set skew_port_registers 0
 # the AXI port's reset synchronizer, whose paths into the reset-gated outputs run from the die's
 # centre to the north pins
 set port_clock_buffer BUFx3_ASAP7_75t_L
-# whether the clock tree stage brings port registers that it clocks late within that window
-set port_register_align 0
 set port_register_window 20
 set budget_ports {m_axi_* desc_* ptw_* ahb_* irq tms tdi tdo}
 
