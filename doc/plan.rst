@@ -469,7 +469,7 @@ The macro plan needs a core of at least 201.8 x 155.2 um. Across, that is two ed
 
 Only the macros are fixed. The bands, strips and channels hold no macro and no fence, and timing-driven placement puts the logic next to the pins and macros that it serves. The west column stands within 2 um of its first estimate. The accumulator row and the east column moved east and north with the larger outline, and the array region between them grew from about 96 x 87 um to 122.8 x 106.5 um (13,082 um2). It is the space between the macro columns above the south band and below the accumulator row, less a 10 um channel along each macro edge.
 
-The plan gave the PE array about 55% local density in a region of 8,400 um2, and the floorplan check first held it to 60%. The array region is held to at most 65% at placement instead, and measures 63.7% in the placement of flow run flow-14 (64.2% in eco-05). With cells of 0.16 um2 the netlist fills the free area outside the macro halos at about 62.5% on average, the least density that the placer could reach (run record Placement: density of the array region), so the array region could only be sparser if the channels were packed denser. Where that was tried, two points of density tripled the negative slack. The density costs neither routing nor supply: global routing ends with no overflow and detailed routing with no violation, and the static drop over the array region is at most 0.48% on VDD and 0.46% on VSS (sign-off run final-06, routing and IR drop passed).
+The plan gave the PE array about 55% local density in a region of 8,400 um2, and the floorplan check first held it to 60%. The array region is held to at most 65% at placement instead. Timing-driven sizing in global placement takes the cells from 62.2% to about 65.3% of the free area outside the macro halos, the least density that the placer can reach, and the region is filled at about that average. Global placement therefore keeps strips of the region free, 4% of its width as a 0.4 um strip every 10 um, and the strips are taken off before legalization, so that the region ends that share below the average (63.7% in flow run flow-20, 65.6% without the strips in flow-19). A partial blockage with a density limit does not serve here, because both placers count it as a full one. The density costs neither routing nor supply: global routing ends with no overflow and detailed routing with no violation, and the static drop over the array region is at most 0.48% on VDD and 0.46% on VSS (sign-off run final-06, routing and IR drop passed).
 
 AXI4 pins are on the north edge, descriptor and walker pins on the west, and AHB-Lite, TAP, interrupt, clock, reset, test and scan pins on the south. The east edge has none. The pins are on M4 on the west edge and on M5 on the north and south edges, and the pin placer spreads each group along its edge next to its registers. Signals route on M2 to M7, below the supply mesh on M8 and M9.
 
@@ -857,7 +857,7 @@ The routed layout of release 1.1, timed at SS on its sign-off extraction against
 RTL changes
 ~~~~~~~~~~~
 
-Each change is a patch of its own in ``grade/``, applied in the order of ``GRADE_PATCHES``, and each answers the class named with it. The patches apply to the block's copy with every mend that followed release 1.1, and none of them takes a mend out. Where a patch rewrites logic that a mend changed, the rewritten logic keeps the mend. The load address generator's registered start addresses leave the slot's loaded flag and the end of a faulted job as the mends set them, the store address generator's registered queue head leaves the pre-check lookups' live bits alone, and the weight and activation buffers with registered heads still report a beat as staged until it is written. The grade's signed-off layout (``1g6-f15``) was built from the RTL of release 1.1 with these patches. With the seven mends in, its flow missed setup at SS by 8.4 ps on 43 ends (``1g6-f16``: AXI outputs and select registers, and an array deskew register).
+Each change is a patch of its own in ``grade/``, applied in the order of ``GRADE_PATCHES``, and each answers the class named with it. The patches apply to the block's copy with every mend that followed release 1.1, and none of them takes a mend out. Where a patch rewrites logic that a mend changed, the rewritten logic keeps the mend. The load address generator's registered start addresses leave the slot's loaded flag and the end of a faulted job as the mends set them, the store address generator's registered queue head leaves the pre-check lookups' live bits alone, and the weight and activation buffers with registered heads still report a beat as staged until it is written. The grade's layout on these sources (``1g6-f18``) misses setup at SS by 26.7 ps: the write slots' select registers, between the ``m_axi_wready`` and ``m_axi_wdata`` budgets, are clocked 25 ps after the mean arrival. Its earlier layout ``1g6-f15``, signed off on the RTL of release 1.1, is not the design of these sources.
 
 .. list-table::
    :header-rows: 1
@@ -893,13 +893,13 @@ The AXI port keeps the structure of release 1.0 (review findings SG-01 and SG-02
 Flow for the grade
 ~~~~~~~~~~~~~~~~~~
 
-These features of the flow were first set for the grade. Since the block's layout is built from its own sources with the MBIST status change, the block's settings (``flow/settings.tcl``) turn them on as well, and both layouts use the same settings:
+These features of the flow were first set for the grade. Since the block's layout is built from its own sources with the MBIST status change, the block's settings (``flow/settings.tcl``) turn them on as well. Both layouts use the same settings but one: the grade keeps no free strips in its array region (``grade/settings.tcl``), since its cells fill the free area at about 69% on average. The features are:
 
 - the threshold-voltage budget above, with registers on late paths allowed into SLVT;
 - a band of 16 rows (4.32 um) under the north pins that holds every register of the AXI port's slots and its read and response capture registers. The placer keeps other cells out of a region, so the band is only as high as these registers need;
-- useful skew in the ECO stage on internal registers only: registers on port paths keep their place in the tree, near the mean arrival that the port budgets count from. A port register moves one buffer up only when that brings it nearer the mean; where one buffer up would take it farther from the mean, it may instead take a clock buffer of its own (``BUFx3_ASAP7_75t_L``) on that net, kept only if it then stays within 20 ps of the mean. This takes the AXI port's reset synchronizer, which sits by the engine's near the die's centre, from 364.1 to 354.3 ps at the slow corner (mean 367.5 ps), and closes its path to the five reset-gated outputs at the north pins. Moving the synchronizer north instead puts the asynchronous ``rst_n`` path from the south edge across the die (``1g6-s9``, -93.5 ps);
+- useful skew in the ECO stage on internal registers only: registers on port paths keep their place in the tree, near the mean arrival that the port budgets count from. A port register moves one buffer up only when that brings it nearer the mean, and when its input setup slack and output hold slack exceed the shift that the move takes and the ECO stage's margins; where one buffer up would take it farther from the mean, it may instead take a clock buffer of its own (``BUFx3_ASAP7_75t_L``) on that net, kept only if it then stays within 20 ps of the mean. This takes the AXI port's reset synchronizer, which sits by the engine's near the die's centre, from 364.1 to 354.3 ps at the slow corner (mean 367.5 ps), and closes its path to the five reset-gated outputs at the north pins. Moving the synchronizer north instead puts the asynchronous ``rst_n`` path from the south edge across the die (``1g6-s9``, -93.5 ps);
 - after the ECO stage's hold repair, the cells of paths that still miss setup take SLVT, and go back where a hold path through them falls under the margin;
-- one hold buffer comes out of each path that still misses setup where the fast corner's hold slack through it exceeds a buffer's delay there (15 ps) and the margin, because the stages before the ECO pad hold on estimated wires and with their own margins.
+- one hold buffer comes out of each path that still misses setup where the hold slack through it at each corner exceeds that buffer's own delay there and the margin, because the stages before the ECO pad hold on estimated wires and with their own margins.
 
 Results
 ~~~~~~~

@@ -120,5 +120,7 @@ route check holds them to.
      - 63.7%
      - 0
 
-The clock tree stage's new setting for late port registers (``port_register_align``) is off for
-the block, and the tree stage with it off rebuilt ``flow-20``'s ECO-stage figures unchanged.
+A step after the clock tree that moved late port registers toward the mean arrival was tried on the
+1.6 GHz grade and taken out again (run record "1.6 GHz grade laid out with the mends"). It was off
+for the block, and the tree stage with it in the script rebuilt ``flow-20``'s ECO-stage figures
+unchanged.

@@ -65,3 +65,12 @@ faults-37,2026-12-25,3bc06eb working checkout,sign-off faults check alone (--onl
 ci-07,2026-12-25,93b5bd5 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 870 s with empty HOME; directed tests 11 of 11 with precheck_cancel and crossing_bounds; flow-18 and 1g6-f15 rebuilt byte for byte (ci-07.rst)
 ci-06,2026-12-25,80b3282 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 882 s with empty HOME; directed tests 9 of 9; flow-18 and 1g6-f15 rebuilt byte for byte (ci-05.rst)
 ci-05,2026-12-25,6693848 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 1090 s with empty HOME beside the own checks; flow-18 and 1g6-f15 rebuilt byte for byte; directed tests not yet in CI (ci-05.rst)
+flow-19,2026-12-25,bce154c (staging mend; flow of flow-18),6_final after 5_eco,2.6,0,3.0,,0,,,array region 65.6% after placement fails the floorplan check (flow-19-staging-mend.rst)
+p19a-f,2026-12-25,bce154c with trial placement settings,4_place,,,,,,,,array region: partial blockage refused by both placers; overflow 0.05 65.6%; padding 64.9%; strips of 4% 63.7% and 6% 63.2% (flow-19-staging-mend.rst)
+flow-19f,2026-12-25,bce154c with strips of 6%,6_final after 5_eco,-5.3,-22.1,,,0,,,10 ends: m_axi_araddr from an AR select register clocked 41 ps late (flow-19-staging-mend.rst)
+flow-19e,2026-12-25,bce154c with strips of 4%,6_final after 5_eco,-0.9,-1.2,2.2,,0,,,m_axi_awvalid and m_axi_rready from the reset synchronizer; array region 63.7% (flow-19-staging-mend.rst)
+flow-20,2026-12-25,3fcd924 (strips of 4% and the ECO stage's exact rules),6_final after 5_eco,-0.9,-1.2,2.2,,0,,,as flow-19e; inside +2.7 ps; the two outputs pending as the flow's own reading (flow-19-staging-mend.rst)
+s20,2026-12-25,3fcd924 on flow-20,sign-off slack and electrical (--only),2.9,0,,,,,,slack 48 of 48 (m_axi_awvalid +2.9 ps and m_axi_rready +3.6 ps where the flow reads -0.9 and -0.3); electrical 13 of 13; clocks not finished (flow-19-staging-mend.rst)
+1g6-f17,2026-12-25,38f4259 (grade with the eight mends),6_final after 5_eco,-26.7,-79.8,,,0,,,12 ends: m_axi_wdata[164] from W select registers 25 ps late; a deskew end -14.9 ps (1g6-06-mended-layout.rst)
+1g6-f18,2026-12-25,bd7d572 (hold buffers by their own delay),6_final after 5_eco,-26.7,-65.2,2.0,,0,,,11 ends; deskew end -0.6 ps; floorplan 64.25% and 69.8% (1g6-06-mended-layout.rst)
+1g6-f19,2026-12-25,a972ffa (port registers aligned after the tree),6_final after 5_eco,-31.7,-1719.6,,,0,,,233 registers moved; upper clock nets slowed; 129 ends; taken out (1g6-06-mended-layout.rst)
