@@ -429,6 +429,7 @@
   localparam int BOUNDS_DRAIN_LATENCY = 3;
   localparam int BOUNDS_FILL_LATENCY = 7;
 
+  realtime     bounds_clk_step;
   realtime     bounds_rise [$];
   logic [31:0] bounds_data [$];
   logic        bounds_irq [$];
@@ -607,6 +608,16 @@
     return -1;
   endfunction
 
+  // The time step rounds the clk half period up (626 ps for 0.625 ns), so engine changes are placed
+  // with the period measured on the clock.
+  task automatic bounds_measure_clk();
+    realtime previous;
+    @(posedge clk);
+    previous = $realtime;
+    @(posedge clk);
+    bounds_clk_step = $realtime - previous;
+  endtask
+
   // time of the rising clk edge that takes the handshake seen before it
   task automatic bounds_next_clk(output realtime moment);
     @(posedge clk);
@@ -644,8 +655,8 @@
   function automatic real bounds_clear_of_clk(input realtime base, input real delay);
     real phase;
     phase = $realtime + delay - base;
-    phase = phase - clk_period * $floor(phase / clk_period);
-    return phase < 0.03 || phase > clk_period - 0.03 ? delay + 0.06 : delay;
+    phase = phase - bounds_clk_step * $floor(phase / bounds_clk_step);
+    return phase < 0.03 || phase > bounds_clk_step - 0.03 ? delay + 0.06 : delay;
   endfunction
 
   task automatic bounds_rst_pulse(input realtime base, input real width, output realtime asserted,
@@ -999,7 +1010,7 @@
           end
         end
       join
-      change = last_b + BOUNDS_STOPPED_LATENCY * clk_period;
+      change = last_b + BOUNDS_STOPPED_LATENCY * bounds_clk_step;
       if (last_b < 0)
         fail($sformatf("stopped trial %0d: tile %0d wrote nothing", trial, tag));
       else if (change < ctrl_end + 21 * hclk_period)
@@ -1057,7 +1068,7 @@
           end
         end
       join
-      change = last_b + BOUNDS_DRAIN_LATENCY * clk_period;
+      change = last_b + BOUNDS_DRAIN_LATENCY * bounds_clk_step;
       if (last_b < 0)
         fail($sformatf("drain trial %0d: no write response", trial));
       else
@@ -1104,7 +1115,7 @@
           end
         end
       join
-      change = answer + BOUNDS_FILL_LATENCY * clk_period;
+      change = answer + BOUNDS_FILL_LATENCY * bounds_clk_step;
       if (answer < 0)
         fail($sformatf("slot trial %0d: no fault answer for the weight page", trial));
       else begin
@@ -1123,8 +1134,188 @@
     reg_write(REG_IRQ_EN, 32'h3F);
   endtask
 
+  // The same fills, each placed against a snapshot update. A change waits longest when it comes
+  // after a snapshot capture but before the next hclk edge. At 625 ps the crossings into clk never
+  // take an extra hclk edge, so a slow snapshot passes a bound only with such a change, and fills at
+  // free times rarely meet that span. Each trial writes the abort of the slot that the trial before
+  // filled and reads that slot until it shows free, which marks an update. The walker then answers
+  // so that the fill comes at the last clk edge before the 4th to 7th hclk edge after the update,
+  // since the next capture falls in one of the hclk cycles that end there.
+  localparam int BOUNDS_FILL_TRIALS = 256;
+
+  realtime bounds_marker;
+  bit      bounds_reads_over;
+
+  // The abort is written, the freed slot is read until it shows free and the reads then move to the
+  // slot being filled; start is the index of the first read of that slot.
+  task automatic bounds_abort_reads(input int freed, input logic [31:0] command, input int slot, input int cycles,
+                                    output int start);
+    int tail;
+    bounds_rise.delete();
+    bounds_data.delete();
+    bounds_irq.delete();
+    bounds_marker = -1;
+    bounds_reads_over = 1'b0;
+    start = -1;
+    @(posedge hclk);
+    #(u_ahb.drive_delay);
+    u_ahb.hsel = 1'b1;
+    u_ahb.htrans = 2'b10;
+    u_ahb.haddr = REG_SLOT_CMD;
+    u_ahb.hwrite = 1'b1;
+    u_ahb.hsize = 3'd2;
+    @(posedge hclk);
+    #(u_ahb.drive_delay);
+    u_ahb.hwdata = command;
+    bounds_drive_read(slot_status_addr(freed));
+    @(posedge hclk);
+    tail = -1;
+    for (int i = 0; i < cycles && tail != 0; i++) begin
+      bounds_rise.push_back($realtime);
+      @(negedge hclk);
+      bounds_data.push_back(ahb_hrdata);
+      bounds_irq.push_back(irq);
+      if (start < 0) begin
+        if (!ahb_hrdata[0]) begin
+          bounds_marker = bounds_rise[i];
+          start = i + 1;
+          u_ahb.haddr = slot_status_addr(slot);
+        end
+      end else if (tail > 0)
+        tail--;
+      else if (tail < 0 && ahb_hrdata[0])
+        tail = 3;
+      if (i == cycles - 1 || tail == 0) begin
+        u_ahb.hsel = 1'b0;
+        u_ahb.htrans = 2'b00;
+      end
+      @(posedge hclk);
+    end
+    bounds_reads_over = 1'b1;
+  endtask
+
+  task automatic bounds_placed_fills();
+    realtime answer;
+    realtime placed;
+    realtime change;
+    logic [47:0] wgt_va;
+    logic [7:0] epoch;
+    logic [7:0] filled_seq;
+    int filled;
+    int filled_tag;
+    int index;
+    int start;
+    u_memory.latency = 20;
+    u_walker.latency_min = 4;
+    u_walker.latency_max = 8;
+    read_epoch(epoch);
+    filled = -1;
+    for (int trial = 0; trial < BOUNDS_FILL_TRIALS; trial++) begin
+      int tag;
+      int slot;
+      int walks_before;
+      int quiet;
+      logic [35:0] page;
+      tag = 8'hF0 + trial % 8;
+      slot = filled == 0 ? 1 : 0;
+      place_plain(tag, "m4k12");
+      wgt_va = tile_wgt_va[tag];
+      page = wgt_va[47:12];
+      set_page_fault(wgt_va, 1'b1);
+      u_walker.held[page] = 1'b1;
+      walks_before = walks_of(wgt_va);
+      reg_write(REG_IRQ_EN, 32'h1 << slot);
+      submit(tag);
+
+      // only the held walk left, and due
+      quiet = 0;
+      for (int waited = 0; waited < 2000 && quiet < 10; waited++) begin
+        @(posedge clk);
+        if (walks_of(wgt_va) != walks_before && u_walker.pending.size() == 1)
+          quiet++;
+        else
+          quiet = 0;
+      end
+      if (quiet < 10)
+        fail($sformatf("placed fill %0d: the weight walk was not the only one outstanding", trial));
+
+      answer = -1;
+      placed = -1;
+      index = -1;
+      bounds_marker = -1;
+      bounds_reads_over = 1'b0;
+      fork
+        if (filled < 0) begin
+          bounds_reads(slot_status_addr(slot), 300, 32'h1, 32'h1);
+          start = 0;
+        end else begin
+          bounds_abort_reads(filled, command_word(filled, ACTION_ABORT, filled_seq, epoch), slot, 400, start);
+          if (start < 0)
+            fail($sformatf("placed fill %0d: slot %0d never showed free after its abort", trial, filled));
+        end
+        begin
+          if (filled >= 0) begin
+            realtime boundary;
+            wait (bounds_marker >= 0 || bounds_reads_over);
+            boundary = bounds_marker + (4 + trial % 4) * hclk_period;
+            do
+              @(negedge clk);
+            while (bounds_marker >= 0 && !($realtime + 8.5 * bounds_clk_step < boundary - 0.0005 &&
+                                           $realtime + 9.5 * bounds_clk_step >= boundary - 0.0005));
+          end else begin
+            repeat (3)
+              @(posedge hclk);
+            @(negedge clk);
+          end
+          placed = $realtime + 8.5 * bounds_clk_step;
+          u_walker.held[page] = 1'b0;
+          for (int waited = 0; waited < 600 && answer < 0; waited++) begin
+            @(negedge clk);
+            if (ptw_rsp_valid && ptw_rsp_fault && ptw_rsp_vpn == page)
+              bounds_next_clk(answer);
+          end
+        end
+      join
+      if (filled >= 0) begin
+        tile_state[filled_tag] = TILE_ABORTED;
+        set_page_fault(tile_wgt_va[filled_tag], 1'b0);
+      end
+      u_walker.held.delete(page);
+
+      change = answer + BOUNDS_FILL_LATENCY * bounds_clk_step;
+      if (answer < 0)
+        fail($sformatf("placed fill %0d: no fault answer for the weight page", trial));
+      else if (change > placed + 0.0005 || change < placed - 0.0005)
+        fail($sformatf("placed fill %0d: the fill came at %0.3f ns, placed at %0.3f ns", trial, change, placed));
+      else begin
+        bounds_note("SLOT_STATUS.full after the save slot fills, placed after an update", "hclk", 14,
+                    bounds_hclk_count(change, start, 32'h1, 32'h1, index), trial);
+        bounds_irq_follows("a slot fill", index, trial);
+      end
+      if (index < 0 || bounds_data[index][31:24] != 8'(tag)) begin
+        fail($sformatf("placed fill %0d: slot %0d does not show tile %0d", trial, slot, tag));
+        break;
+      end
+      filled = slot;
+      filled_tag = tag;
+      filled_seq = bounds_data[index][15:8];
+    end
+
+    reg_write(REG_SLOT_CMD, command_word(filled, ACTION_ABORT, filled_seq, epoch));
+    tile_state[filled_tag] = TILE_ABORTED;
+    set_page_fault(tile_wgt_va[filled_tag], 1'b0);
+    repeat (20)
+      @(posedge hclk);
+    expect_slot_free(filled, "abort of the last placed fill");
+    expect_slot_free(1 - filled, "abort of the placed fill before");
+    reg_write(REG_IRQ_EN, 32'h3F);
+  endtask
+
   task automatic csr_crossing_bounds();
     watchdog_cycles = 150000;
+    fork
+      bounds_measure_clk();
+    join_none
     bounds_ctrl_writes();
     bounds_slot_fills();
     bounds_idle_invalidations();
@@ -1136,6 +1327,7 @@
     bounds_bus_errors();
     bounds_engine_rejects();
     bounds_late_faults();
+    bounds_placed_fills();
     foreach (bounds_trials[name])
       $display("crossing_bounds: %s, %0d trials, %0d to %0d %s edges, bound %0d", name, bounds_trials[name],
                bounds_low[name], bounds_high[name], bounds_unit[name], bounds_limit[name]);
