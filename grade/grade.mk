@@ -13,7 +13,7 @@ GRADE_PERIOD_NS := 0.625
 
 .PHONY: grade-src grade-directed grade-synth grade-place grade-final grade-function grade-period-report grade-equiv grade-equiv-run grade-early grade-early-run ci-grade signoff-1g6
 
-$(GRADE_DIR)/src.inputs: $(COPY_DIR)/design.json $(GRADE_PATCHES) $(GRADE_FAULT) grade/design_json.py FORCE
+$(GRADE_DIR)/src.inputs: $(COPY_DIR)/design.json $(COPY_DIR)/src.inputs $(GRADE_PATCHES) $(GRADE_FAULT) grade/design_json.py FORCE
 	$(call stamp,$(GRADE_PATCHES) $(GRADE_FAULT))
 
 $(GRADE_DIR)/design.json: $(GRADE_DIR)/src.inputs
