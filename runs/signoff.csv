@@ -9,19 +9,19 @@ mxu,bench_last_b_cycle,16936
 mxu,bench_mac_utilization_pct,96.74
 mxu,bench_workload_end_ns,11313
 mxu,bench_workload_start_ns,33.6
-mxu,cell_area_um2,18752.3
+mxu,cell_area_um2,19164.5
 mxu,core_area_um2,39893.6
 mxu,die_area_um2,40768.5
-mxu,excepted_endpoints,7648
+mxu,excepted_endpoints,13536
 mxu,exceptions,16
-mxu,hold_slack_ns,0.003789
+mxu,hold_slack_ns,0.001329
 mxu,max_delays_ns,30.666
 mxu,period_ns,0.666
-mxu,power_mw,178.929
-mxu,setup_slack_ns,0.00306
-mxu,synth_cells,86478
+mxu,power_mw,182.107
+mxu,setup_slack_ns,0.002917
+mxu,synth_cells,85628
 mxu,timed_endpoints,109988
-mxu,wire_length_um,780619
+mxu,wire_length_um,810212
 mxu_1g6,bench_cycles,16937
 mxu_1g6,bench_first_ar_cycle,165
 mxu_1g6,bench_frozen_end_ns,1664.8

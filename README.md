@@ -6,21 +6,22 @@ in a weight-stationary 8x8 array with INT32 accumulation, and stores the result.
 the tile at a k-block boundary and saves its accumulators, so the host can reissue or abort it. The block
 is one flat level, `mxu`, with 22 SRAM macros.
 
-| placed, cells by unit | routed block (flow run `flow-18`) | routed 1.6 GHz grade (`1g6-f15`) |
+| placed, cells by unit | routed block (flow run `flow-20`) | routed 1.6 GHz grade (`1g6-f18`, setup open) |
 |---|---|---|
 | ![placed layout](doc/placed.png) | ![routed layout](doc/layout.png) | ![grade layout](doc/layout_1g6.png) |
 
-**Release 1.1.1** (tag `v1.1.1`, release run `release-111` on commit 3cec099, `runs/release-111.rst`):
-SIGNOFF PASS with the release bars on a clean checkout, 31 checks, faults 36 of 36, every figure equal
-to `final-09`'s. The block's layout is flow run `flow-18`, built by `make final` from this checkout: the
-RTL of release 1.1 with the seven mends below. The whole sign-off run `final-09`
-on commit b5a2d62 (`--record`, `runs/signoff-09.rst`) ended SIGNOFF PASS with 30 checks passed, setup
-+3.1 ps at SS, hold +3.8 ps at FF and faults 35 of 35. The whole run `final-10` with the release bars on a
-clean checkout of 9bb3efa (`runs/signoff-10.rst`) ended SIGNOFF PASS with 31 checks and every figure
-equal to `final-09`'s. The first run on the mended sources, `final-08`, had failed; its causes are
-mended (`runs/signoff-08.rst`). Figures in this README come from `final-09` and the own
-checks that `make signoff` ran after it, unless a run is named. `signoff/pending` holds only the 1.6 GHz
-grade's rows.
+**The block is signed off with the staging mend.** Its layout is flow run `flow-20`, built by `make
+final` from this checkout: the RTL of release 1.1.1 with the eighth mend below, which release 1.1.1
+lacks. The whole sign-off run `final-11` on commit 0d84838 (`--record`, run record "Sign-off run
+final-11 of the block with the staging mend") ended SIGNOFF PASS with 30 checks passed, setup +2.9 ps
+at SS, hold +1.3 ps at FF and faults 38 of 38. Figures in this README come from `final-11` and the own
+checks that `make signoff` ran after it, unless a run is named. `signoff/pending` holds the 1.6 GHz
+grade's rows and two rows of the block's flow, whose own timer reads two reset-gated AXI outputs at
+-0.9 and -0.3 ps where sign-off passes them at +2.9 and +3.6 ps.
+
+**Release 1.1.1** (tag `v1.1.1`, release run `release-111` on commit 3cec099) is the last release:
+SIGNOFF PASS with the release bars on a clean checkout, layout `flow-18`. It carries the staging fault
+that the eighth mend removes. No release has been made of `flow-20`.
 
 Release 1.1 (tag `v1.1`, release run `release-11` on commit 12dee8a) is the release before. Its layout was
 release 1.0's with ECO 1, a functional change on the routed 1.0 database. The block's RTL and constraints
@@ -31,16 +32,17 @@ locked testbench patches of release 1.1 stay in `eco/`, because the bench's copy
 
 ## Mends after release 1.1
 
-Six faults seen at the block's ports on release 1.1, and a seventh of the same kind found while mending them, are mended in `rtl/`, each with a directed test in
-`tests/bench/` that failed before its mend and passes after it (`make directed`). Sign-off plants each
-mend's removal as a fault and expects its test to fail. The run records are `runs/fix-engine.rst`,
-`runs/fix-csr.rst` and `runs/fix-axi.rst`.
+Eight faults seen at the block's ports on release 1.1 or 1.1.1 are mended in `rtl/`, each with a
+directed test in `tests/bench/` that failed before its mend and passes after it (`make directed`).
+Sign-off plants each mend's removal as a fault and expects its test to fail. The run records are
+`runs/fix-engine.rst`, `runs/fix-csr.rst`, `runs/fix-axi.rst` and `runs/parked-weight-stage.rst`.
 
 | fault | mend | directed test |
 |---|---|---|
 | a short tile loses a k-block when an activation beat lands late | the next k-block's first row waits 15 cycles after the latest row issue less its row index (`mxu_feed`) | `feed_late_beat` |
 | a tile admitted into a reused slot takes the previous tile's loads-done flag | the flag drops when the slot's new load request is queued (`mxu_ld_agu`) | `slot_reuse` |
 | a pre-check answer of a cancelled tile counts for a later tile in that bank | a lookup has a live bit that a cancel clears, and is live only while its context is active (`mxu_st_agu`) | `check_reuse`, `precheck_cancel`, and `reset_host` in gate simulation |
+| a tile that takes a parked tile's weight slot counts the parked tile's staged beats and computes with its weights (in release 1.1.1 too) | a destination is idle only when the buffer's staging holds none of its beats, for the slot and group release and the end of a faulted load job (`mxu_wbuf`, `mxu_abuf`, `mxu_axi`) | `parked_weight_stage` |
 | two bus errors or late faults close together are lost | each event crosses as a request and acknowledge, and an event that comes while one is open waits (`mxu_csr_event`) | `bus_err_pair`, `late_fault_pair` |
 | `inv_busy` stays high for ever, or falls early, when the store pointer has wrapped | the count of stores waiting for an address is taken at the pointers' 4 bits (`mxu_axi`) | `inv_drain_wrap` |
 | `STATUS.stopped` reads 1 from before the last `CTRL` write | `stopped` waits for two snapshots after a `CTRL` write or a slot command's answer (`mxu_csr`) | `stopped_after_ctrl`, `stopped_after_reissue` |
@@ -48,43 +50,46 @@ mend's removal as a fault and expects its test to fail. The run records are `run
 
 The third row's first mend let a lookup taken in the cycle after a cancel count for the next tile;
 the gate simulation of `final-08` caught it with two of four seeds (`runs/signoff-08.rst`), and
-`precheck_cancel` now drives that cycle (run record "Directed test of a pre-check lookup taken as its
-context is cancelled").
+`precheck_cancel` now drives that cycle. No activation-path case of the fourth row was found to fail
+before its mend (`runs/parked-weight-stage.rst`), so only the weight path has a test. The directed
+tests also run on the 1.6 GHz grade's copy (`make grade-directed`, in CI).
 
 ## Targets and results
 
-The layout is flow run `flow-18` (`runs/flow-17-mended-layout.rst`), built by `make final` from this
-checkout's RTL. Sign-off figures come from the whole run `final-09` (`runs/signoff-09.rst`, commit b5a2d62),
-own-check figures from the checks that `make signoff` ran after it. Release 1.1's figures (release run
-`release-11`) are beside them.
+The layout is flow run `flow-20` (run record "Flow runs flow-19 and flow-20"), built by `make final`
+from this checkout's RTL. Sign-off figures come from the whole run `final-11` (commit 0d84838),
+own-check figures from the checks that `make signoff` ran after it. Release 1.1.1's figures (`final-09`
+on `flow-18`, which its release run `release-111` repeated) are beside them.
 
-| target | specification | measured (`final-09` on `flow-18`) | release 1.1 (`release-11`) |
+| target | specification | measured (`final-11` on `flow-20`) | release 1.1.1 (`final-09`) |
 |---|---|---|---|
 | sustained MAC utilization, 4 tiles of 128 x 256 | at least 95% | 96.74% | 96.74% |
-| bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; lines 98.2%, branches 95.4%; 28 of 30 and 20 of 20 | 12 of 12; 98.4%, 95.7%; 28 of 30 and 20 of 20 |
-| directed tests of the mends and the crossing bounds | every one passes | 11 of 11 (`make directed`; `crossing_bounds` added after `release-111`) | the first 9 fail on its RTL, `precheck_cancel` passes, `crossing_bounds` not run |
-| faults planted by sign-off | every one caught | 35 of 35: the 28 of 1.1 and the seven mends taken out again; 36 of 36 in `release-111` with `revert_precheck_live`; 37 of 37 with `slow_snapshot` in sign-off's faults check run alone on 3bc06eb (`--only faults`, not a whole run) | 28 of 28 |
+| bench on the RTL, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; lines 98.2%, branches 95.4%; 29 of 30 and 20 of 20 | 12 of 12; 98.2%, 95.4%; 28 of 30 and 20 of 20 |
+| directed tests of the mends and the crossing bounds | every one passes | 12 of 12 on the block (`make directed`) and on the grade's copy (`make grade-directed`) | 11 of 11 after the release; `parked_weight_stage` fails on its RTL |
+| faults planted by sign-off | every one caught | 38 of 38, `stage_not_idle` among them | 35 of 35 (36 of 36 in `release-111`) |
 | gate simulation of the bench on both netlists | every run and seed | 24 of 24 | 24 of 24 |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | +3.1 ps in `func` (`m_axi_rdata[99]` into `u_axi.r_data_q[99]`), +1,573 ps in `shift` | +2.6 ps |
-| hold at FF and SS, 8 ps uncertainty | no negative slack | +3.8 ps at FF, +10.7 ps at SS | +3.5 ps at FF |
-| port registers against the mean arrival | within 33.3 ps (5%) | 17.1 ps at SS | passed |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | no negative slack | +2.9 ps in `func` (`u_rst_sync.q` to `m_axi_awvalid`), +1,582 ps in `shift` | +3.1 ps |
+| hold at FF and SS, 8 ps uncertainty | no negative slack | +1.3 ps at FF, +13.7 ps at SS | +3.8 ps at FF |
+| port registers against the mean arrival | within 33.3 ps (5%) | 20.4 ps at SS | 17.1 ps |
 | router violations, DRC, LVS, equivalence, crossings | none, pass | 0 violations; all passed | same |
-| static IR drop at workload power (3% at 1.25 times) | at most 2.4% a rail | VDD 1.42%, VSS 1.25% | 1.34%, 1.57% |
-| power in the IR window (TT, macros by Liberty) | - | 178.9 mW | 177.0 mW |
-| cell area, synthesized cells, registers | at most 160,000 cells | 18,752 um2, 86,478, 26,604 | 18,326 um2, 84,431, 26,600 |
-| starting utilization, outline | 62% (own check 62 +- 1), die 40,768 to 40,769 um2 | 61.97% (own check), core 1.30:1, die 40,768.5 um2 | 61.95% |
-| array region density after placement | at most 65% | 65.0% | 63.7% (1.0) |
-| clock gating | at least 95% of flops | 99.48% of 26,604 flops | 99.50% |
-| SLVT cells | at most 35% | 22.46% of 116,326 cells | 16.76% |
-| idle and frozen standard-cell power | at most 15% and 45% of full load | 10.51% and 38.56% | 10.48% and 39.10% |
-| memory enables, scan, four-state reset | none idle or unused; every chain; no unknown | 0 idle, 0 unused of 101,592; 17 of 17 chains; 0 of 11 unknown on the RTL and the netlist | 0 and 0; 17 of 17; 0 unknown |
-| TAP and MBIST on the routed netlist | pass | 42 of 42 without delays and with the layout's SS and FF delays; timing checks with 0 hits outside synchronizer first stages and their reset release | 42 of 42 at SS and FF |
-| hand-off views | equal to the committed ones, true to the layout | LEF and Liberty rebuilt equal to `views/` (4 of 4); 26 of 26 hand-off items | same |
-| flow against sign-off | within 2 ps on the worst ends | 115 of 120 within 2 ps (`runs/timing-correlation.tsv`) | 107 of 120 |
+| static IR drop at workload power (3% at 1.25 times) | at most 2.4% a rail | VDD 1.82%, VSS 1.28% | 1.42%, 1.25% |
+| power in the IR window (TT, macros by Liberty) | - | 182.1 mW | 178.9 mW |
+| cell area, synthesized cells, registers | at most 160,000 cells | 19,164 um2, 85,628, 26,604 | 18,752 um2, 86,478, 26,604 |
+| starting utilization, outline | 62% (own check 62 +- 1), die 40,768 to 40,769 um2 | 61.97% (own check), core 1.30:1, die 40,768.5 um2 | 61.97% |
+| array region density after placement | at most 65% | 63.7% | 65.0% |
+| clock gating | at least 95% of flops | 99.48% of 26,604 flops | 99.48% |
+| SLVT cells | at most 35% | 26.24% of 121,563 cells | 22.46% |
+| idle and frozen standard-cell power | at most 15% and 45% of full load | 10.10% and 38.34% | 10.51% and 38.56% |
+| memory enables, scan, four-state reset | none idle or unused; every chain; no unknown | 0 idle, 0 unused of 101,592; 17 of 17 chains; 0 of 11 unknown on the RTL and the netlist | same |
+| TAP and MBIST on the routed netlist | pass | 42 of 42 without delays and with the layout's SS and FF delays; timing checks with 0 hits outside synchronizer first stages and their reset release | same |
+| hand-off views | equal to the committed ones, true to the layout | LEF and Liberty rebuilt equal to `views/` (4 of 4); 26 of 26 hand-off items | 4 of 4; 26 of 26 |
+| flow against sign-off | within 2 ps on the worst ends | 102 of 120 within 2 ps; the flow reads the five reset-gated AXI outputs 3.3 to 5.6 ps worse (`runs/timing-correlation.tsv`) | 115 of 120 |
 
 Power figures rest on typical-only SRAM views and are estimates. Sign-off's power and IR checks count the
-macros' Liberty power (124.5 mW in the window), where the specification and the own power checks
-count the SRAMs by access rate, so the IR figures are on the safe side.
+macros' Liberty power (124.6 mW in the window), where the specification and the own power checks
+count the SRAMs by access rate, so the IR figures are on the safe side. The IR window
+(`signoff/power_window.toml`) is the step with the hottest 50 um tile in the workload's power profile
+of an earlier layout (`make ir-profile`); the profile was not drawn again on `flow-20`.
 
 ## Speed grade 1.6 GHz (`mxu_1g6`, signed off before the mends; release 1.2 not made)
 
