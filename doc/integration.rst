@@ -1,9 +1,9 @@
 Sastamala-MXU integration notes
 ===============================
 
-The block ``mxu`` is delivered as one hardened macro of 229.824 x 177.390 um with its origin at the lower-left corner of the die, and a core of 227.664 x 175.230 um inset by 1.08 um. ``make handoff`` builds its views from the routed database into ``build/flow/mxu/handoff/``. The figures in these notes come from flow run flow-18, the project's own target checks on that layout, and sign-off run final-09 on it (commit b5a2d62), unless a run is named. The open items are listed under Known limitations.
+The block ``mxu`` is delivered as one hardened macro of 229.824 x 177.390 um with its origin at the lower-left corner of the die, and a core of 227.664 x 175.230 um inset by 1.08 um. ``make handoff`` builds its views from the routed database into ``build/flow/mxu/handoff/``. The figures in these notes come from flow run flow-20, the project's own target checks on that layout, and sign-off run final-11 on it (commit 0d84838), unless a run is named. The open items are listed under Known limitations.
 
-Flow run flow-18 is built from the RTL of release 1.1 (ECO 1's MBIST status change included, see MBIST below) with the mends that followed it. It keeps the outline, the pins' edges and layers, the macros' places and the power grid of releases 1.0 and 1.1. Its cells and pins were placed and its clock tree built again, so pin positions, clock arrivals and power differ from those of the 1.1 views. ``make handoff`` builds its views, and its LEF and Liberty are committed in ``views/``. Release 1.1's views stay in ``views/eco1/`` and those of the 1.6 GHz grade in ``views/1g6/``.
+Flow run flow-20 is built from the RTL of release 1.1 (ECO 1's MBIST status change included, see MBIST below) with the mends that followed it, the staging mend of the load path among them. It keeps the outline, the pins' edges and layers, the macros' places and the power grid of releases 1.0 and 1.1. Its cells and pins were placed and its clock tree built again, so pin positions, clock arrivals and power differ from those of the 1.1 views. ``make handoff`` builds its views, and its LEF and Liberty are committed in ``views/``. Release 1.1's views stay in ``views/eco1/`` and those of the 1.6 GHz grade in ``views/1g6/``.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ Flow run flow-18 is built from the RTL of release 1.1 (ECO 1's MBIST status chan
 Pins
 ----
 
-Every signal pin sits on an edge of the die, on M4 on the west edge and on M5 on the north and south edges. The east edge has no pins. The positions below are the span that each group takes along its edge in the abstract of flow run flow-18, which gives each pin.
+Every signal pin sits on an edge of the die, on M4 on the west edge and on M5 on the north and south edges. The east edge has no pins. The positions below are the span that each group takes along its edge in the abstract of flow run flow-20, which gives each pin.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ Every signal pin sits on an edge of the die, on M4 on the west edge and on M5 on
      - AXI4 master (``m_axi_*``)
      - 674
      - M5
-     - x 2.0 to 210.0
+     - x 2.0 to 207.9
      - 65% of the ``clk`` period
      - 40% of 10 ns
    * - west
@@ -60,46 +60,46 @@ Every signal pin sits on an edge of the die, on M4 on the west edge and on M5 on
      - page walker (``ptw_*``)
      - 112
      - M4
-     - y 16.9 to 78.0
+     - y 3.0 to 42.0
      - 50% of the ``clk`` period
      - 40% of 10 ns
    * - south
      - AHB-Lite (``ahb_*``), ``irq``, ``hresetn``
      - 88
      - M5
-     - x 84.3 to 98.3, and ``ahb_htrans[0]`` at x 2.0
+     - x 64.5 to 78.4, and ``ahb_htrans[0]`` at x 2.0
      - 40% of the ``hclk`` period
      - 40% of 10 ns
    * - south
      - TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``)
      - 5
      - M5
-     - x 108.9 to 111.2
+     - x 113.5 to 115.6
      - 40% of the ``tck`` period
      - 40% of the ``tck`` period
    * - south
      - ``scan_in``, ``scan_out``
      - 34
      - M5
-     - inputs x 2.1 to 224.8, outputs x 127.2 to 131.8
+     - inputs x 2.1 to 224.8, outputs x 117.6 to 121.7
      - 40% of the ``clk`` or ``hclk`` period
      - 40% of 10 ns
    * - south
      - ``scan_en``, ``test_mode``
      - 2
      - M5
-     - x 84.4 to 84.7
+     - x 85.4 to 85.5
      - held at 0
      - held at 1
    * - south
      - ``clk``, ``hclk``, ``rst_n``
      - 3
      - M5
-     - x 91.8, 99.5 and 84.2
+     - x 92.7, 81.9 and 85.2
      - ``rst_n`` within one ``clk`` period
      - ``rst_n`` within 10 ns
 
-A budget is the share of the period that lies outside the block, for inputs and outputs alike. At 1.5 GHz the AXI4 port leaves 233 ps inside the block and takes 433 ps outside it. Budgets have a minimum of zero, so hold is met inside the block with no help from the top. The constraints assume that a ``BUFx4_ASAP7_75t_R`` drives each input and that each output carries 10 fF. The budgets of ``clk`` and ``hclk`` ports count from the mean clock arrival at the block's port registers, and those of the TAP from the ``tck`` pin. ``rst_n`` and ``trst_n`` have no budget and are bounded instead (specification, Timing exceptions). ``ahb_htrans[0]`` is not connected inside the block, because the slave serves SEQ and NONSEQ alike, and the pin placer left it at the corner. ``m_axi_wready`` is placed at x 174.7 in the middle of the ``m_axi_wdata`` pins, because it drives eight copies of the write slots' select register that lie along them. ``m_axi_wdata[186]`` stands apart at x 98.6, west of the other data pins (x 119.0 to 210.0).
+A budget is the share of the period that lies outside the block, for inputs and outputs alike. At 1.5 GHz the AXI4 port leaves 233 ps inside the block and takes 433 ps outside it. Budgets have a minimum of zero, so hold is met inside the block with no help from the top. The constraints assume that a ``BUFx4_ASAP7_75t_R`` drives each input and that each output carries 10 fF. The budgets of ``clk`` and ``hclk`` ports count from the mean clock arrival at the block's port registers, and those of the TAP from the ``tck`` pin. ``rst_n`` and ``trst_n`` have no budget and are bounded instead (specification, Timing exceptions). ``ahb_htrans[0]`` is not connected inside the block, because the slave serves SEQ and NONSEQ alike, and the pin placer left it at the corner. ``m_axi_wready`` is placed at x 169.0 in the middle of the ``m_axi_wdata`` pins, because it drives eight copies of the write slots' select register that lie along them. ``m_axi_wdata[164]`` stands apart at x 107.7, west of the other data pins (x 118.2 to 207.9).
 
 Speed grade 1.6 GHz. The grade ``mxu_1g6`` keeps these pins, edges, layers and shares, so its budgets scale with the 625 ps period of ``clk``. The neighbouring tile is held to the outside figures below in picoseconds. The NoC stop runs on the engine clock and is closed at 1.6 GHz in the same SoC, so the AXI4 port keeps the 65% outside share rather than the 433 ps of 1.5 GHz.
 
@@ -158,17 +158,17 @@ Clocks
    * - ``clk``
      - 666 ps (1.5 GHz)
      - 10 ns
-     - 337, 249 and 200 ps
+     - 344, 253 and 202 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - 10 ns
-     - 120, 88 and 70 ps
+     - 162, 119 and 95 ps
    * - ``tck``
      - 20 ns (50 MHz)
      - 20 ns
      - 0, the ``tck`` pin
 
-The three clocks are asynchronous to each other, every crossing inside the block passes through synchronizers or handshakes, and the top needs no balancing between them. Within one clock the budgets count from the arrival listed above, so the top must balance the registers on its side of an interface against it. For ``clk`` and ``hclk`` it is the latency, midway between early and late, of the register nearest the mean latency of all the clock's registers (macros and clock gates left out), which is the block's insertion delay from its clock pin; each corner picks its own reference register, as sign-off times one corner at a time. The registers behind each port group lie around that arrival as follows (``runs/port-clocks.tsv``, written by ``make port-clocks`` on flow run flow-18 with the extraction of sign-off run final-09; minimum, mean and maximum at SS):
+The three clocks are asynchronous to each other, every crossing inside the block passes through synchronizers or handshakes, and the top needs no balancing between them. Within one clock the budgets count from the arrival listed above, so the top must balance the registers on its side of an interface against it. For ``clk`` and ``hclk`` it is the latency, midway between early and late, of the register nearest the mean latency of all the clock's registers (macros and clock gates left out), which is the block's insertion delay from its clock pin; each corner picks its own reference register, as sign-off times one corner at a time. The registers behind each port group lie around that arrival as follows (``runs/port-clocks.tsv``, written by ``make port-clocks`` on flow run flow-20 with the extraction of sign-off run final-11; minimum, mean and maximum at SS):
 
 .. list-table::
    :header-rows: 1
@@ -181,29 +181,29 @@ The three clocks are asynchronous to each other, every crossing inside the block
    * - AXI4 (``m_axi_*``)
      - ``clk``
      - 960
-     - 323.9, 333.9, 344.6
+     - 338.0, 353.2, 364.6
    * - descriptor (``desc_*``)
      - ``clk``
      - 388
-     - 323.9, 337.4, 353.0
+     - 336.1, 337.9, 342.4
    * - walker (``ptw_*``)
      - ``clk``
      - 157
-     - 323.9, 348.5, 352.8
+     - 335.1, 345.1, 354.0
    * - AHB (``ahb_*``, ``irq``)
      - ``hclk``
      - 267
-     - 118.0, 120.0, 121.7
+     - 159.4, 162.2, 163.4
    * - TAP inputs (``tms``, ``tdi``)
      - ``tck`` rising
      - 9
-     - 152.4, 154.6, 155.5
+     - 143.3, 146.5, 147.7
    * - TAP output (``tdo``)
      - ``tck`` falling
      - 1
-     - 155.3
+     - 150.6
 
-All 26,198 ``clk`` registers lie between 237.0 and 372.9 ps at SS around the mean of 337.4 ps; the early end are the registers that the ECO stage clocks ahead of their gate on purpose. The TAP's budgets count from the ``tck`` pin, so the top sees its port registers about 155 ps (SS), 116 ps (TT) and 93 ps (FF) after its own ``tck`` edge, and the ``tdo`` register changes on the falling edge of ``tck``. In release 1.1 the ECO hangs its new ``tck`` registers on the nearest leaves of the ``tck`` tree, and the TAP's port registers lie at 160.6, 166.3 and 174.1 ps at SS (minimum, mean and maximum), 120.4 ps at TT and 94.8 ps at FF on the mean, with ``tdo`` at 163.4 ps at SS (``runs/port-clocks-eco1.tsv``, release run release-11). The constraints carry 20 ps of setup and 8 ps of hold uncertainty on every clock.
+All 26,198 ``clk`` registers of the table, the macros' clock pins among them, lie between 201.4 and 368.4 ps at SS around the mean of 344.1 ps. The early end are the macros, which the clock tree stage clocks ahead of the registers on purpose, and three array registers that the ECO stage clocks one stage earlier. The TAP's budgets count from the ``tck`` pin, so the top sees its port registers about 147 ps (SS), 110 ps (TT) and 89 ps (FF) after its own ``tck`` edge, and the ``tdo`` register changes on the falling edge of ``tck``. In release 1.1 the ECO hangs its new ``tck`` registers on the nearest leaves of the ``tck`` tree, and the TAP's port registers lie at 160.6, 166.3 and 174.1 ps at SS (minimum, mean and maximum), 120.4 ps at TT and 94.8 ps at FF on the mean, with ``tdo`` at 163.4 ps at SS (``runs/port-clocks-eco1.tsv``, release run release-11). The constraints carry 20 ps of setup and 8 ps of hold uncertainty on every clock.
 
 Resets
 ------
@@ -239,7 +239,7 @@ Test
 Scan
 ~~~~
 
-Scan uses mux-D flops in 17 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz on ``clk`` and ``hclk`` with ``scan_en`` and ``test_mode`` high. Each flop feeds the next scan input from its inverted output, so a chain of odd length inverts from end to end. The chain order is the one in the handed-off netlist, and every chain shifted correctly in a simulation of the routed netlist of flow run flow-18 (own target checks). The TAP and the synchronizers' flops are not scanned.
+Scan uses mux-D flops in 17 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz on ``clk`` and ``hclk`` with ``scan_en`` and ``test_mode`` high. Each flop feeds the next scan input from its inverted output, so a chain of odd length inverts from end to end. The chain order is the one in the handed-off netlist, and every chain shifted correctly in a simulation of the routed netlist of flow run flow-20 (own target checks). The TAP and the synchronizers' flops are not scanned.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +317,7 @@ When the run ends, every TLB entry is invalidated and every walk in flight is ma
      - 8 (accumulators)
      - 5,127
 
-One sequencer sweeps a 256-word address space twice, one operation a cycle, and the 128-word macros idle through the upper half of each sweep, so every macro type finishes in the same run. The count is 2 x 10 x 256 = 5,120 operation cycles and seven more for the start, the clear of the fail bits, the gap between the two data backgrounds, three cycles that drain the last compares and the finish. A run takes 3.42 us at 1.5 GHz, about 171 ``tck`` periods at 50 MHz. The request crosses into ``clk`` through a two-stage synchronizer and the status back into ``tck`` through another, so ``done`` reads 1 about 175 ``tck`` cycles after Update-DR. On the routed netlist of flow run flow-18, a testbench that drives the block's ports alone passes all 42 of its TAP and MBIST checks without delays and with the layout's delays at SS and at FF. Each MBIST run reads 0x000003 (``done`` and ``pass``) at the seventh status read, 4.3 us after the start, and the only timing check violations are at the first stages of synchronizers and their reset release (own target checks on flow run flow-18).
+One sequencer sweeps a 256-word address space twice, one operation a cycle, and the 128-word macros idle through the upper half of each sweep, so every macro type finishes in the same run. The count is 2 x 10 x 256 = 5,120 operation cycles and seven more for the start, the clear of the fail bits, the gap between the two data backgrounds, three cycles that drain the last compares and the finish. A run takes 3.42 us at 1.5 GHz, about 171 ``tck`` periods at 50 MHz. The request crosses into ``clk`` through a two-stage synchronizer and the status back into ``tck`` through another, so ``done`` reads 1 about 175 ``tck`` cycles after Update-DR. On the routed netlist of flow run flow-20, a testbench that drives the block's ports alone passes all 42 of its TAP and MBIST checks without delays and with the layout's delays at SS and at FF. Each MBIST run reads 0x000003 (``done`` and ``pass``) at the seventh status read, 4.3 us after the start, and the only timing check violations are at the first stages of synchronizers and their reset release (own target checks on flow run flow-20).
 
 Power
 -----
@@ -347,7 +347,7 @@ The block has one supply, VDD and VSS. Its supply pins are the M9 straps, 2.0 um
 Power figures
 ~~~~~~~~~~~~~
 
-The figures below come from simulations of the routed netlist of flow run flow-18 with its extracted parasitics at the typical corner (own target checks after sign-off run final-09). The ratios are the standard cells' power against the standard cells' power at full load, as the specification's targets state. The SRAMs count 3.0 mW when accessed every cycle and 0.2 mW when disabled, and in between by their mean access rate in the window, because their Liberty views give about the same power whatever the access.
+The figures below come from simulations of the routed netlist of flow run flow-20 with its extracted parasitics at the typical corner (own target checks after sign-off run final-11). The ratios are the standard cells' power against the standard cells' power at full load, as the specification's targets state. The SRAMs count 3.0 mW when accessed every cycle and 0.2 mW when disabled, and in between by their mean access rate in the window, because their Liberty views give about the same power whatever the access.
 
 .. list-table::
    :header-rows: 1
@@ -362,30 +362,30 @@ The figures below come from simulations of the routed netlist of flow run flow-1
    * - full load (``workload``)
      - 33.6 to 11,313.0
      - 16,936
-     - 53.88 mW
+     - 56.59 mW
      - 21.20 mW (27.3%)
      -
    * - idle (``idle``)
      - 33.0 to 2,031.0
      - 3,000
-     - 5.66 mW
+     - 5.72 mW
      - 4.40 mW (0.0%)
-     - 10.51%, at most 15%
+     - 10.10%, at most 15%
    * - frozen on a fault (``frozen``)
      - 640.4 to 728.3
      - 131
-     - 20.77 mW
-     - 31.25 mW (43.6%)
-     - 38.56%, at most 45%
+     - 21.70 mW
+     - 31.46 mW (43.9%)
+     - 38.34%, at most 45%
 
 The frozen window covers the save and the next tile's loads and lasts only 131 cycles, so its ratio rests on a short sample.
 
 IR drop
 ~~~~~~~
 
-``doc/ir_map_vdd.png`` and ``doc/ir_map_vss.png`` show the static drop of each rail in bins of 2 um, blue for none and red at the worst node, with the macros drawn in black. They are drawn by ``make ir-map`` from the voltage tables of sign-off run final-09 on flow run flow-18, and the figures below are that run's. The window is the 1,024-cycle step of the workload from 9,581.4 to 10,263.4 ns, the step with the hottest 50 um tile in the power profile of flow run flow-14 (``doc/ir_profile.png``), the same step that the earlier profile of flow run flow-10 gave.
+``doc/ir_map_vdd.png`` and ``doc/ir_map_vss.png`` show the static drop of each rail in bins of 2 um, blue for none and red at the worst node, with the macros drawn in black. They are drawn by ``make ir-map`` from the voltage tables of sign-off run final-11 on flow run flow-20, and the figures below are that run's. The window is the 1,024-cycle step of the workload from 9,581.4 to 10,263.4 ns, the step with the hottest 50 um tile in the power profile of flow run flow-14 (``doc/ir_profile.png``), the same step that the earlier profile of flow run flow-10 gave.
 
-In that window sign-off's power check counts 178.9 mW at the typical corner, 54.4 mW of standard cells and 124.5 mW of macros by their Liberty power. By the specification's count by access rate the macros draw 21.2 mW averaged over the whole workload, so the drop rests on several times the SRAM power that the specification counts. It is on the safe side, though it remains an estimate. Sign-off holds each rail to 2.4% at the workload's power, which is the specification's 3% at 1.25 times that power.
+In that window sign-off's power check counts 182.1 mW at the typical corner, 57.5 mW of standard cells and 124.6 mW of macros by their Liberty power. By the specification's count by access rate the macros draw 21.2 mW averaged over the whole workload, so the drop rests on several times the SRAM power that the specification counts. It is on the safe side, though it remains an estimate. Sign-off holds each rail to 2.4% at the workload's power, which is the specification's 3% at 1.25 times that power.
 
 .. list-table::
    :header-rows: 1
@@ -396,15 +396,15 @@ In that window sign-off's power check counts 178.9 mW at the typical corner, 54.
      - where
      - worst over the array region
    * - VDD
-     - 9.91 mV, 1.42%
-     - (183.5, 141.2) um, beside the top of the east macro column
-     - 4.07 mV, 0.58%
+     - 12.75 mV, 1.82%
+     - (183.8, 140.7) um, at a clock buffer beside the top of the east macro column
+     - 4.08 mV, 0.58%
    * - VSS
-     - 8.75 mV, 1.25%
-     - (46.3, 145.8) um, at a macro clock buffer in the channel east of the west macro column
-     - 3.30 mV, 0.47%
+     - 8.98 mV, 1.28%
+     - (46.0, 145.3) um, at a macro clock buffer in the channel east of the west macro column
+     - 4.35 mV, 0.62%
 
-The drops of the block and of its parent levels add, and the 3% limit holds for their sum. At 1.25 times the workload's power the block's own grid takes 1.42% x 1.25 = 1.77% on VDD and 1.25% x 1.25 = 1.56% on VSS, so the bumps, the package and any grid above M9 may drop at most 1.23% on VDD and 1.44% on VSS at that power.
+The drops of the block and of its parent levels add, and the 3% limit holds for their sum. At 1.25 times the workload's power the block's own grid takes 1.82% x 1.25 = 2.28% on VDD and 1.28% x 1.25 = 1.60% on VSS, so the bumps, the package and any grid above M9 may drop at most 0.72% on VDD and 1.40% on VSS at that power.
 
 Macro views
 -----------
@@ -420,4 +420,4 @@ Known limitations
 - The ``hclk`` scan chain holds 306 flops against 1,634 or 1,635 in each ``clk`` chain, because no chain changes clock. The ``clk`` chains set the shift time.
 - No sign-off mode times the capture cycle or the change of ``scan_en`` between shift and capture. The layout flow times ``scan_en`` at 40% of the engine period, far tighter than a 100 MHz test needs.
 - MBIST overwrites a tile that is already running, so the host starts it only with the engine idle and both slots empty.
-- The layout flow reads the five reset-gated AXI valid and ready outputs up to 2.8 ps worse than sign-off, and the other ends of the 120 compared within 2 ps (``runs/timing-correlation.tsv``, flow run flow-18 against sign-off run final-09). Sign-off's figures are the ones to use.
+- The layout flow reads the five reset-gated AXI valid and ready outputs 3.3 to 5.6 ps worse than sign-off, and the other 102 of the 120 ends compared within 2 ps (``runs/timing-correlation.tsv``, flow run flow-20 against sign-off run final-11). Sign-off's figures are the ones to use.
