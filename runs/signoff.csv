@@ -32,19 +32,19 @@ mxu_1g6,bench_last_b_cycle,16937
 mxu_1g6,bench_mac_utilization_pct,96.73
 mxu_1g6,bench_workload_end_ns,10632.9
 mxu_1g6,bench_workload_start_ns,30.4
-mxu_1g6,cell_area_um2,20289.3
+mxu_1g6,cell_area_um2,20227.1
 mxu_1g6,core_area_um2,39893.6
 mxu_1g6,die_area_um2,40768.5
-mxu_1g6,excepted_endpoints,14146
+mxu_1g6,excepted_endpoints,11518
 mxu_1g6,exceptions,16
-mxu_1g6,hold_slack_ns,0.002821
+mxu_1g6,hold_slack_ns,0.00138
 mxu_1g6,max_delays_ns,30.625
 mxu_1g6,period_ns,0.625
-mxu_1g6,power_mw,198.789
-mxu_1g6,setup_slack_ns,0.000598
-mxu_1g6,synth_cells,91080
-mxu_1g6,timed_endpoints,119987
-mxu_1g6,wire_length_um,814939
+mxu_1g6,power_mw,199.247
+mxu_1g6,setup_slack_ns,-0.025366
+mxu_1g6,synth_cells,90622
+mxu_1g6,timed_endpoints,119994
+mxu_1g6,wire_length_um,803003
 mxu_eco1,bench_cycles,16936
 mxu_eco1,bench_first_ar_cycle,165
 mxu_eco1,bench_frozen_end_ns,1777.2
