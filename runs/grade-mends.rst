@@ -174,12 +174,15 @@ draws that the trials do not meet. Maxima in ``hclk`` edges, with the fault:
      - 20
      - 20
 
-Open
-----
+After this record
+-----------------
 
-- ``slow_snapshot`` is not caught on the grade. The test needs more phases or trials at 625 ps, and
-  the fault stays a miss of the grade's sign-off until then.
-- The eighth mend's directed tests and its fault are not yet on this branch.
-- The grade's layout was not run on these sources. With the seven mends, flow run ``1g6-f16`` missed
-  setup at SS by 8.4 ps on 43 ends (run record "Flow runs flow-17 and flow-18: the block laid out again with the mended RTL").
-- The README still describes the grade as built with ``before_mends.patch``.
+- ``parked_weight_stage``, the eighth mend's directed test, fails on the sources of ``1g6-f15`` at
+  626 ps (4 of 40 reissue times gave wrong rows of the reissued tile) and passes on the rebased sources
+  (``make grade-directed``).
+- ``crossing_bounds`` now places slot fills against a snapshot update in 256 more trials (commit
+  ad47604), and the grade plants ``stage_not_idle`` as its 38th fault (commit 4510b79). Sign-off run
+  ``1g6-04`` caught all 38 faults, ``slow_snapshot`` among them.
+- The layout on these sources is ``1g6-f18``: setup at SS stays open (run record "1.6 GHz grade laid
+  out with the mends").
+- The README describes the grade as it is now.

@@ -75,3 +75,4 @@ s20,2026-12-25,3fcd924 on flow-20,sign-off slack and electrical (--only),2.9,0,,
 1g6-f18,2026-12-25,bd7d572 (hold buffers by their own delay),6_final after 5_eco,-26.7,-65.2,2.0,,0,,,11 ends; deskew end -0.6 ps; floorplan 64.25% and 69.8% (1g6-06-mended-layout.rst)
 1g6-f19,2026-12-25,a972ffa (port registers aligned after the tree),6_final after 5_eco,-31.7,-1719.6,,,0,,,233 registers moved; upper clock nets slowed; 129 ends; taken out (1g6-06-mended-layout.rst)
 final-11,2026-12-25,0d84838 on flow-20,whole sign-off of mxu with --record,2.9,0,1.3,,0,19164,75,SIGNOFF PASS: 30 checks passed; gatesim 24 of 24; faults 38 of 38; port skew 20.4 ps; IR 1.82/1.28%; own checks and hand-off 26 of 26 passed (signoff-11.rst)
+1g6-04,2026-12-25,2eaadb4 on 1g6-f18,whole sign-off of mxu_1g6 with --record,-25.4,-78.5,1.4,,0,20227,,SIGNOFF OPEN: 29 checks passed; slack open (-25.4 ps at m_axi_wdata[164] and -8.9 ps into the W select registers at SS); faults 38 of 38; IR 1.28/1.31% (1g6-07-signoff-04.rst)
