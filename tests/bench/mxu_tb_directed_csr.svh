@@ -1301,13 +1301,15 @@
       filled_seq = bounds_data[index][15:8];
     end
 
-    reg_write(REG_SLOT_CMD, command_word(filled, ACTION_ABORT, filled_seq, epoch));
-    tile_state[filled_tag] = TILE_ABORTED;
-    set_page_fault(tile_wgt_va[filled_tag], 1'b0);
-    repeat (20)
-      @(posedge hclk);
-    expect_slot_free(filled, "abort of the last placed fill");
-    expect_slot_free(1 - filled, "abort of the placed fill before");
+    if (filled >= 0) begin
+      reg_write(REG_SLOT_CMD, command_word(filled, ACTION_ABORT, filled_seq, epoch));
+      tile_state[filled_tag] = TILE_ABORTED;
+      set_page_fault(tile_wgt_va[filled_tag], 1'b0);
+      repeat (20)
+        @(posedge hclk);
+      expect_slot_free(filled, "abort of the last placed fill");
+      expect_slot_free(1 - filled, "abort of the placed fill before");
+    end
     reg_write(REG_IRQ_EN, 32'h3F);
   endtask
 
