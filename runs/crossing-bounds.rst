@@ -208,3 +208,136 @@ again.
 Sign-off's faults check, run alone on commit 3bc06eb (``signoff run signoff/mxu.toml --only faults -j 10``,
 SIGNOFF PARTIAL as any ``--only`` run), planted all 37 faults, ``slow_snapshot`` among them, and caught
 each (``PASS faults 37 of 37 items passed, 1008 s``).
+
+Slot fills placed against a snapshot update
+-------------------------------------------
+
+Sign-off's faults check of the 1.6 GHz grade missed ``slow_snapshot`` (36 of 37, run record "The 1.6 GHz
+grade on the mended sources"). At the bench's 626 ps clock the three delays that the fault lengthens
+reached their bounds without passing them: ``SLOT_STATUS(0).full`` 13, ``STATUS.stopped`` and
+``STATUS.inv_busy`` 14 edges, against 14.
+
+A change waits for the snapshot's next capture. With the fault, a change that comes after a capture and
+before the next ``hclk`` edge is shown 12 ``hclk`` edges later, plus one edge for each of the three
+crossings into ``hclk`` on its way (the acknowledge of the capture that missed it, the falling
+acknowledge and the acknowledge of the capture that takes it) whose first stage resolves late. Four
+``clk`` cycles take 2,504 ps at 626 ps, so ``clk`` moves by only 4 ps a cycle against ``hclk``, and a
+crossing into ``clk`` ends before the next ``hclk`` edge unless its late edge falls within those 4 ps.
+At 666 ps a late crossing into ``clk`` passes that edge at about one phase in four and adds an edge,
+which gives the block's trials more ways past the bound. On the grade a bound is passed only by a change in the
+short span after a capture with all three crossings late. A scratch copy with probes on the captures,
+the updates and the late first stages (not committed) showed that of the 88 trials of the three delays,
+3 came in that span and 9 had three late crossings, and no trial had both.
+
+The test now runs 256 more slot fills after its other trials. Each writes the abort of the slot that the
+trial before filled and reads that slot in every ``hclk`` cycle until it shows free, which marks a
+snapshot update. The next capture falls in the ``hclk`` cycle that ends 4 to 7 edges after the update,
+depending on the late crossings in between and on the handshake (5 or 6 on the grade with the fault, 4
+or 5 without it). The tile's weight walk is held at the walker and answered so that the fill comes at
+the last ``clk`` edge before the 4th, 5th, 6th or 7th ``hclk`` edge after the update, in turn, and the
+reads move to the slot being filled. A trial fails if the fill does not come at the placed edge or the
+aborted slot never shows free. The fills alternate between the two slots with only the filled slot's
+interrupt enabled, so ``irq`` is checked on each. The 32 fills at free times and every other trial run
+as before and at the same times.
+
+Engine changes are now placed with the ``clk`` period measured on the clock. The time step rounds the
+grade's half period up to 313 ps, so the computed times of the stopped state, ``inv_busy`` and the slot
+fill had been 4, 3 and 7 ps early, and the reset trials now keep ``rst_n`` 30 ps from a ``clk`` edge at
+626 ps as they do at 666 ps. On the grade this moves the later trials a little in time.
+
+Probes on the placed fills of the faulted grade (scratch, not committed) showed 60 of 256 in the span
+after a capture, all at the 5th and 6th edge, 38 with three late crossings and 9 with both, which are the
+test's 9 misses. The probes also matched the 7-cycle fill latency in every placed fill. With the placed
+fills started 1 to 397 ``clk`` cycles later (scratch), 7 to 10 fills missed the bound with the fault,
+and the unfaulted block and grade stayed at or below 13 and 12 edges.
+
+Ranges in ``hclk`` edges from ``make directed``, ``make grade-directed`` and the fault's commands, run by
+hand on copies as sign-off runs them. The bound of each row is 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 12 14 12 16
+
+   * - delay
+     - trials
+     - block
+     - block, ``slow_snapshot``
+     - grade
+     - grade, ``slow_snapshot``
+   * - ``SLOT_STATUS(0).full``, fills at free times
+     - 32
+     - 4 to 11
+     - 5 to **15**
+     - 3 to 11
+     - 5 to 13
+   * - ``SLOT_STATUS.full``, placed fills
+     - 256
+     - 4 to 13
+     - 5 to **16** (19 misses)
+     - 4 to 12
+     - 5 to **15** (9 misses)
+   * - ``STATUS.stopped`` after the engine's stopped state
+     - 32
+     - 4 to 12
+     - 4 to **15**
+     - 3 to 10
+     - 4 to 14
+   * - ``STATUS.inv_busy`` after the TLB's ``inv_busy``
+     - 24
+     - 4 to 10
+     - 4 to **15**
+     - 3 to 11
+     - 4 to 14
+
+On the block every other delay reads as in the first results table. The grade without the fault stays
+within every bound, one edge above the block's maximum for ``STATUS.inv_busy`` after the TLB's
+``inv_busy`` (11) and ``STATUS.late_fault`` (6), and at or below it elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - before
+     - after
+   * - ``slow_snapshot`` on the block's copy
+     - exit 1, 3 bounds missed
+     - exit 1, 22 misses
+   * - ``slow_snapshot`` on the grade's copy
+     - exit 0, not caught
+     - exit 1, 9 misses
+   * - ``crossing_bounds`` in ``make directed``
+     - pass, 85,291 ``clk`` cycles
+     - pass, 118,771 cycles, 16.6 s
+   * - ``crossing_bounds`` in ``make grade-directed``
+     - pass, 88,547 cycles
+     - pass, 123,340 cycles, 17.2 s
+   * - sign-off's faults check of the grade
+     - 36 of 37
+     - 38 of 38, 2,548 s
+   * - sign-off's faults check of the block
+     - 37 of 37
+     - 38 of 38, 1,765 s
+
+.. code-block:: text
+
+   crossing_bounds BENCH FAIL   19.0 s
+       FIGURE cycles 132261
+   BENCH FAIL 57269000 cycle 91484: crossing bound missed: SLOT_STATUS.full after the save slot fills, placed after an update after 15 hclk edges, bound 14 (trial 2)
+   ...
+   BENCH FAIL 9 errors in test crossing_bounds
+
+   $ signoff run signoff/mxu_1g6.toml --only faults -j 4 --out build/signoff/1g6-faults
+   PASS  faults       38 of 38 items passed, 2548 s
+   $ signoff run signoff/mxu.toml --only faults -j 4 --out build/signoff/faults
+   PASS  faults       38 of 38 items passed, 1765 s
+
+Both faults checks ran alone on commit 4510b79 (SIGNOFF PARTIAL, as any ``--only`` run). The run times
+above were taken on a shared machine, and the test's cycles grow by 39% on the block and on the grade.
+The grade's 38th fault, ``stage_not_idle``, is caught by ``parked_weight_stage`` at 625 ps (4 of 40
+reissue times give wrong rows, exit 1), and the test passes on the grade's copy without it.
+
+The stopped state and the TLB's ``inv_busy`` are not placed, because the bench times them only through
+the memory model's write responses. They still reach 14 on the faulted grade and 15 on the faulted
+block. The placement rests on the handshake's round (two synchronizers each way and the update edge)
+and on the 7-cycle fill latency, and a change to either needs the range of edges measured again.

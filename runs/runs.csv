@@ -65,3 +65,5 @@ faults-37,2026-12-25,3bc06eb working checkout,sign-off faults check alone (--onl
 ci-07,2026-12-25,93b5bd5 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 870 s with empty HOME; directed tests 11 of 11 with precheck_cancel and crossing_bounds; flow-18 and 1g6-f15 rebuilt byte for byte (ci-07.rst)
 ci-06,2026-12-25,80b3282 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 882 s with empty HOME; directed tests 9 of 9; flow-18 and 1g6-f15 rebuilt byte for byte (ci-05.rst)
 ci-05,2026-12-25,6693848 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 1090 s with empty HOME beside the own checks; flow-18 and 1g6-f15 rebuilt byte for byte; directed tests not yet in CI (ci-05.rst)
+1g6-faults-38,2026-12-25,4510b79 working checkout (grade on the mended sources),sign-off faults check of mxu_1g6 alone (--only faults),,,,,,,,38 of 38 faults caught in 2548 s with stage_not_idle; slow_snapshot caught by crossing_bounds' placed slot fills (9 misses at 626 ps); SIGNOFF PARTIAL as any --only run (crossing-bounds.rst)
+faults-38,2026-12-25,4510b79 working checkout,sign-off faults check alone (--only faults),,,,,,,,38 of 38 faults caught in 1765 s with stage_not_idle; slow_snapshot missed 22 times by crossing_bounds; SIGNOFF PARTIAL as any --only run (crossing-bounds.rst)
