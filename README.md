@@ -91,44 +91,48 @@ count the SRAMs by access rate, so the IR figures are on the safe side. The IR w
 (`signoff/power_window.toml`) is the step with the hottest 50 um tile in the workload's power profile
 of an earlier layout (`make ir-profile`); the profile was not drawn again on `flow-20`.
 
-## Speed grade 1.6 GHz (`mxu_1g6`, signed off before the mends; release 1.2 not made)
+## Speed grade 1.6 GHz (`mxu_1g6`, setup at SS open with the mends)
 
-The grade has the function of release 1.1 at a 625 ps engine clock, in the same outline, pins and macros,
-laid out again from synthesis (`grade/`, `doc/plan.rst` section "Speed grade 1.6 GHz"). Its sources are
-the block's copy with eight patches: `before_mends.patch`, which takes the RTL back to release 1.1, and one
-patch a class (the period, carry-save partial sums in the array with a prefix adder a column, precomputed
-and one-hot selects in the TLB, the address generators and the buffers, MBIST bus copies beside each macro
-group, and the AXI port's own reset synchronizer).
+The grade has the block's function, the eight mends included, at a 625 ps engine clock, in the same
+outline, pins and macros, laid out again from synthesis (`grade/`, `doc/plan.rst` section "Speed grade
+1.6 GHz"). Its sources are the block's copy with seven patches, one a class: the period, carry-save
+partial sums in the array with a prefix adder a column, precomputed and one-hot selects in the TLB, the
+address generators and the buffers, MBIST bus copies beside each macro group, and the AXI port's own
+reset synchronizer. None of them takes a mend out. The directed tests pass on the grade's copy (`make
+grade-directed`, in CI); on its earlier sources, release 1.1's RTL with the same class patches, eleven of
+the twelve failed (run record "1.6 GHz grade on the mended sources").
 
-**The grade's layout predates the seven mends above.** It was signed off as flow run `1g6-f15`: SIGNOFF
-PASS in the whole run `1g6-02` (`--record`, commit 18583f5; `runs/1g6-04-signoff-02.rst`) and again
-without `--record` in `1g6-03` (commit 4ef9247). `make grade-final` rebuilds `1g6-f15` byte for byte from
-this checkout (sha256 of `6_final.def` 101de3441fd4...). With the mends in, the grade's flow misses setup
-at SS by 8.4 ps on 43 ends (`1g6-f16`), so the grade is not closed with them and carries the faults that
-they mend. Two items of the project's floorplan check also miss on the grade (below), so release 1.2 is
-not made.
+**The grade is not signed off.** Its layout is flow run `1g6-f18`, which `make grade-final` builds from
+this checkout. The whole sign-off run `1g6-04` (`--record`, commit 2eaadb4) ended SIGNOFF OPEN with 29
+checks passed and slack open: setup at SS misses by 8.9 ps on 9 ends into the write slots' select
+registers from `m_axi_wready`, and by 25.4 ps at `m_axi_wdata[164]` out of them. The tree clocks those
+registers 25 ps after the mean arrival, between two port budgets that count from it, and the late
+capture clock needs two hold buffers on `m_axi_wready`. Three attempts in the flow did not close it
+(run record "1.6 GHz grade laid out with the mends"); the miss stands in `signoff/pending` with its
+figures. The two floorplan items of the project's own check miss as before. Release 1.2 is not made.
 
-| target | specification | `mxu_1g6` at 1.6 GHz | `mxu_eco1` at 1.5 GHz (release 1.1) | run |
-|---|---|---|---|---|
-| throughput, 4 tiles of 128 x 256 | at least 95% | 96.73% | 96.74% | bench `test=workload`, `1g6-02` |
-| bench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs at 625 ps; lines 98.36%, branches 95.42%; 29 of 30 and 19 of 20 | 12 of 12; 98.4%, 95.7%; 28 of 30 and 20 of 20 | `1g6-02`, `release-11` |
-| faults planted by sign-off | every one caught | 28 of 28, rebased onto the grade's copy (`tests/faults/1g6/`) | 28 of 28 | `1g6-02` |
-| setup at SS, 5% OCV, 20 ps uncertainty | no negative slack | +0.6 ps (`m_axi_awready` into the AW slot's `port_slot`; `1g6-01`: -3.1 ps on `m_axi_wvalid`) | +2.6 ps | `1g6-02` |
-| hold at FF | no negative slack | +2.8 ps | +3.5 ps | `1g6-02` |
-| port registers against the mean arrival | within 31.25 ps (5%) | 17.6 ps at SS | passed | sign-off `clocks`, `1g6-02` |
-| static IR drop at workload power | at most 2.4% a rail | VDD 1.39%, VSS 1.47% | 1.34%, 1.57% | `1g6-02` |
-| IR window | from the grade's own workload profile | step 14, 9,004.7 to 9,645.8 ns, hottest tile 11.55 mW; `doc/ir_profile_1g6.png` | step 14 of 1.0 | `make grade-ir-profile` on `1g6-f15` (the same step as on `1g6-f11`) |
-| power in the IR run (TT, macros by Liberty) | - | 198.8 mW | 177.0 mW | `1g6-02` |
-| cell area, synthesized cells, registers | at most 160,000 cells | 20,289 um2, 91,080, 29,178 | 18,326 um2, 84,431, 26,600 | `1g6-02` |
-| starting utilization at the fixed die | 62% (own check: 62 +- 1) | **64.37%, open** | 61.95% (1.0) | own check on `1g6-f15` |
-| SLVT cells | at most 35% | 21.04% of 126,790 | 16.76% | own check |
-| clock gating | at least 95% | 99.53% of 29,178 flops | 99.50% | own check |
-| idle and frozen standard-cell power (SRAMs at 3.2 and 0.2 mW) | at most 15% and 45% | 10.54% and 36.40% | 10.48% and 39.10% | own checks on `1g6-f15` |
-| memory enables, scan, four-state reset | none idle or unused; every chain; no unknown | 0 and 0; 17 of 17; 0 of 11 | same | own checks on `1g6-f15` |
-| TAP and MBIST on the routed netlist | pass | 42 of 42 without delays and at SS and FF; timing checks with 0 hits outside synchronizer first stages and their reset release at SS and FF (2 removal hits of `rst_n` on second stages at FF) | 42 of 42 | own check on `1g6-f15` |
-| DRC, LVS, routing, equivalence, crossings | pass | passed | passed | `1g6-02` |
-| hand-off views | equal to the committed ones, true to the layout | LEF and Liberty rebuilt equal to `views/1g6` (4 of 4); 26 of 26 hand-off items | same | sign-off `rebuilt`, `1g6-02`; `make grade-check-handoff` |
-| flow against sign-off | within 2 ps on the worst ends | 108 of 120 within 2 ps; W slots' select hold at SS 6.1 ps and reset-gated outputs at FF 2.7 ps pessimistic in the flow | 107 of 120 | `runs/timing-correlation-1g6.tsv` (`1g6-f15` against `1g6-02`) |
+The grade's earlier layout `1g6-f15`, of release 1.1's RTL, was signed off in `1g6-02` and `1g6-03`.
+`make grade-final` rebuilds it byte for byte at commit 9bb4c2e (sha256 of `6_final.def` 101de3441fd4...),
+the last commit whose grade sources took the RTL back to release 1.1.
+
+| target | specification | `1g6-04` on `1g6-f18` (mended) | `1g6-02` on `1g6-f15` (release 1.1's RTL) |
+|---|---|---|---|
+| throughput, 4 tiles of 128 x 256 | at least 95% | 96.73% | 96.73% |
+| bench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs at 625 ps; lines 98.5%, branches 95.6%; 28 of 30 and 19 of 20 | 12 of 12; 98.4%, 95.4%; 29 of 30 and 19 of 20 |
+| faults planted by sign-off | every one caught | 38 of 38, rebased onto the grade's copy (`tests/faults/1g6/`) | 28 of 28 |
+| setup at SS, 5% OCV, 20 ps uncertainty | no negative slack | **-25.4 ps at `m_axi_wdata[164]`, -8.9 ps into `u_axi.u_w_slots.select[7]`; open** | +0.6 ps |
+| hold at FF | no negative slack | +1.4 ps | +2.8 ps |
+| port registers against the mean arrival | within 31.25 ps (5%) | 24.5 ps at SS (`u_axi.u_w_slots.select[5]`) | 17.6 ps |
+| static IR drop at workload power | at most 2.4% a rail | VDD 1.28%, VSS 1.31% | 1.39%, 1.47% |
+| power in the IR run (TT, macros by Liberty) | - | 199.2 mW | 198.8 mW |
+| cell area, synthesized cells, registers | at most 160,000 cells | 20,227 um2, 90,622, 29,182 | 20,289 um2, 91,080, 29,178 |
+| DRC, LVS, routing, equivalence, crossings, clocks | pass | passed | passed |
+| starting utilization at the fixed die | 62% (own check: 62 +- 1) | **64.25%, open** | 64.37% |
+| array region density after placement | at most 65% | **69.8%, open** | 70.1% |
+| other own checks (cells, power ratios, enables, scan, TAP, hand-off) | as for the block | not run on `1g6-f18` | passed but utilization (run record of `1g6-02`) |
+
+The IR window is the grade's own, from its workload profile on `1g6-f15` (`make grade-ir-profile`); it
+was not drawn again on `1g6-f18`.
 
 ## Use
 
@@ -136,6 +140,7 @@ not made.
     make copy        # the bench's copy: the RTL with the locked testbench, its patches and the directed tests
     make bench       # the twelve runs of the locked bench on the copy
     make directed    # the directed tests of the mends and of the crossing bounds
+    make grade-directed  # the same tests on the 1.6 GHz grade's copy at 625 ps
     make final       # the block's flow from RTL to GDS in build/flow/mxu
     make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/mxu/handoff
     make signoff SIGNOFF_CORES=8 THREADS=8   # the layout rebuilt, the whole sign-off of mxu, then the
@@ -151,8 +156,9 @@ not made.
 `make ci` is the test command; `.ci/run` installs what it uses and calls it. It makes the copies of the
 block and of the grade, then runs three branches side by side, each in a make of its own:
 
-- function: the directed tests (`make directed`), sign-off's lock, design, bench, coverage and mutants of
-  the block, and lock, design and bench of the grade's copy at 625 ps;
+- function: the directed tests on the block's and the grade's copies (`make directed`, `make
+  grade-directed`), sign-off's lock, design, bench, coverage and mutants of the block, and lock, design
+  and bench of the grade's copy at 625 ps;
 - layout: the block's flow to GDS with its route check, the early sign-off on the placed layout, the
   floorplan and scan check and its bad case, both equivalence proofs and the bad case of the second;
 - grade: the route check's bad cases (`make route-check-bad`), the floorplan and scan check on the
@@ -196,57 +202,61 @@ sign-off's own checks use open tools.
 
 Closed:
 
-- the block `mxu` on flow run `flow-18`: SIGNOFF PASS in the whole run `final-09` with `--record` (30 checks, gate simulation 24 of 24, faults 35 of 35) and in `final-10` with the release bars on a clean checkout (31 checks, every figure as in `final-09`), and the own checks, hand-off checks and tables that `make signoff` ran after each;
-- the specification's corrections: five statements that the RTL does not do are corrected, and twelve rules that the documents left open are stated, among them the bounds of the crossing delays that a host waits on (interface, Registers), each derived from the RTL's synchronizers and handshakes with three edges a synchronizer, as the testbench's synchronizer model allows, and asserted at the ports by the directed test `crossing_bounds` (`runs/crossing-bounds.rst`);
-- the seven mends after release 1.1, each with a directed test that failed before it and passes after it
-  (`make directed`, in CI), and each planted back by sign-off as a fault that its test catches;
-- the block's layout built from its own sources with ECO 1's change in them (`flow-18`), which `make
-  final` rebuilds byte for byte; ECO 1's scripts and patches stay in `eco/` and run at tag `v1.1`;
-- CI: `.ci/run` passed on a clean clone of 6693848 with an empty HOME in 1,090 s, rebuilding `flow-18`
-  and `1g6-f15` byte for byte (`runs/ci-05.rst`); `.ci/run` passed again on 80b3282 in 882 s with the directed tests in its function branch; on 93b5bd5 it passed in 870 s with all eleven directed tests (`runs/ci-07.rst`);
-- CI's route check waives negative slack only at the end and figure that a pending row names, and the
-  grade's branch runs the early sign-off and the floorplan and scan check (run record "CI checks of the
-  1.6 GHz grade", `runs/ci-checks-1g6.rst`);
-- release 1.1.1 (tag `v1.1.1`, release run `release-111` on 3cec099: SIGNOFF PASS with the release bars
-  on a clean checkout, faults 36 of 36, and the own checks after it), release 1.1 (tag `v1.1`, release
-  run `release-11` on 12dee8a) and release 1.0 (tag `v1.0`, `release-01` on cd1ca90);
-- the 1.6 GHz grade `mxu_1g6` on the sources of release 1.1: SIGNOFF PASS in `1g6-02` with `--record` and
-  in `1g6-03` without it, rebuilt byte for byte by `make grade-final`;
-- the specification, interface, integration notes and review table in `doc/`, the hand-off views, the
-  equivalence proofs in CI, and the project's own target checks on the routed layout.
+- the block `mxu` on flow run `flow-20`, with the staging mend: SIGNOFF PASS in the whole run `final-11`
+  with `--record` (30 checks, gate simulation 24 of 24, faults 38 of 38), and the own checks, hand-off
+  checks and tables that `make signoff` ran after it; `make final` rebuilds `flow-20` byte for byte
+  (sha256 of `6_final.def` 89ff2b59f9fc...);
+- the eight mends after release 1.1, each with a directed test that failed before it and passes after
+  it (`make directed`, in CI), each planted back by sign-off as a fault that its test catches; the same
+  tests pass on the 1.6 GHz grade's copy (`make grade-directed`, in CI), where eleven of the twelve failed
+  on its earlier sources;
+- the array region under its limit at placement (63.7% in `flow-20`), by strips kept free during global
+  placement;
+- the grade's sources carry every mend, with the class patches on top; the grade's sign-off plants the
+  block's 38 faults rebased onto its copy and caught all 38 in `1g6-04`; `grade/faults_rebase.py` reads
+  the block's copy and fault list;
+- the specification's corrections, among them the bounds of the crossing delays that a host waits on
+  (interface, Registers), asserted at the ports by `crossing_bounds` at the block's and the grade's
+  periods (`runs/crossing-bounds.rst`);
+- CI: `.ci/run` passed on a clean clone of d0c10b2 in 778 s with an empty HOME, with the twelve
+  directed tests on both copies, and rebuilt `flow-20` and `1g6-f18` byte for byte (`runs/ci-08.rst`);
+- releases 1.1.1 (tag `v1.1.1`, release run `release-111` on 3cec099, layout `flow-18`), 1.1 (tag
+  `v1.1`, `release-11` on 12dee8a) and 1.0 (tag `v1.0`, `release-01` on cd1ca90);
+- the specification, interface, integration notes (on `flow-20` and `final-11`) and review table in
+  `doc/`, the hand-off views, the equivalence proofs in CI, and the project's own target checks on the
+  routed layout.
 
 Open:
 
-- the grade's layout predates the mends and carries the faults they mend. With the mends its flow
-  misses setup at SS by 8.4 ps on 43 ends (`1g6-f16`). Two items of the floorplan check also miss on the
-  grade: starting utilization 64.37% against 62% +- 1, and the array region at 70.1% after placement
-  against at most 65% (`floorplan-mxu_1g6-utilization` and `floorplan-mxu_1g6-array_density` in
-  `signoff/pending`). Release 1.2 is not made;
-- the grade's flow reads `m_axi_awready` into the AW slot's `port_slot` at -0.9 ps and `m_axi_wdata[165]`
-  at -0.2 ps, where sign-off passes them at +0.6 and +2.6 ps; the route check takes each at its own end
-  and figure (rows `flow-mxu_1g6:slack:setup/func/SS` and `flow-mxu_1g6:slack:output_setup/func/SS`);
-- the block's array region sits exactly at the floorplan check's 65% after placement in `flow-18`;
+- the 1.6 GHz grade is not closed with the mends: sign-off run `1g6-04` on `1g6-f18` misses setup at SS
+  by 25.4 ps at `m_axi_wdata[164]` and by 8.9 ps on 9 ends into the write slots' select registers
+  (`mxu_1g6:slack:*` and the flow's eleven ends under `flow-mxu_1g6:slack:*` in `signoff/pending`). Its two
+  floorplan items miss too: starting utilization 64.25% against 62% +- 1, and the array region at 69.8%
+  against at most 65%. Release 1.2 is not made, and the grade's own checks were not run on `1g6-f18`;
+- no release has been made of `flow-20`; release 1.1.1 carries the staging fault;
+- the block's flow reads `m_axi_awvalid` and `m_axi_rready` at -0.9 and -0.3 ps, where sign-off passes
+  them at +2.9 and +3.6 ps; the route check takes each at its own end and figure
+  (`flow-mxu:slack:output_setup/func/SS` in `signoff/pending`). Hold at FF is +1.3 ps in `final-11`;
 - the directed tests run in CI and as sign-off faults, not in sign-off's bench, which takes twelve
-  runs and has them filled by the locked bench; the bank-reuse fault that the first store AGU mend left
-  was caught by the gate simulation's random seeds, and `precheck_cancel` now drives it. That test
-  depends on the cycle of the cancel: with the first held walk moved, the fault is caught for rows 26 to
-  36 and missed outside them, so a change to the load path's or the TLB's latency can move the cycle out
-  of its reach (`runs/precheck-cancel.rst`);
-- two mutants survive that change only clock-gate activity (`mxu_tlb_order.sv`, the reset of a
-  load-order entry; `mxu_array.sv`, `valid_skew[0]` stuck at 1). Assertions in the RTL catch each when it
-  is planted as a fault, but the mutants check simulates Yosys's netlist, which keeps no assertion;
-- two mutants of the grade's copy survive (`mxu_tlb.sv:975`, `mxu_st_agu.sv:143` of its sources);
+  runs and has them filled by the locked bench. `precheck_cancel` reaches its fault only for a window of
+  cancel cycles (rows 26 to 36, `runs/precheck-cancel.rst`), and `parked_weight_stage` only for about
+  five neighbouring reissue times of its forty (`runs/parked-weight-stage.rst`), so a change of the
+  load path's latency can move either out of reach. No activation-path case of the staging fault was
+  found to fail before the mend, so that path has no directed test;
+- a mutant of the block survives that changes only clock-gate activity (`mxu_array.sv`, `valid_skew[0]`
+  stuck at 1); an assertion in the RTL catches it when it is planted as a fault, but the mutants check
+  simulates Yosys's netlist, which keeps no assertion. Three mutants of the grade's copy survive
+  (`mxu_tlb_order.sv` line 115, `mxu_tlb.sv` line 975 and `mxu_st_agu.sv` line 142 of its sources);
 - the direct proof of the routed netlist against the RTL stays undecided; the two-step proof stands in;
 - `crossing_bounds` leaves out `bus_err` after a write response, which the memory model never gives, and
   engine changes with no port event at a fixed latency (a slot freed by a command). It places three
   engine changes at their port events plus latencies of 4, 3 and 7 `clk` cycles, which must be measured
-  again if that logic changes. Five bounds are met exactly at their limit (`runs/crossing-bounds.rst`);
-- `grade/faults_rebase.py` still reads the ECO 1 copy by default, so rebasing the grade's faults again
-  needs its paths given.
+  again if that logic changes (`runs/crossing-bounds.rst`);
+- the IR windows of the block and the grade come from the workload profiles of earlier layouts and were
+  not drawn again.
 
 Also noted and left as they are: the locked bench runs the grade's clock at 626 ps, because its 1 ps
-time precision rounds the half period up (sign-off accepts it within 1%); the flow times the reset-gated
-AXI outputs 2.7 ps worse than sign-off at FF on the grade (`runs/timing-correlation-1g6.tsv`); the TAP test's
+time precision rounds the half period up (sign-off accepts it within 1%); the TAP test's
 bad case runs the grade at 0.516 ns, 17% short of the period as 1.0's 0.55 ns is, since at 0.55 ns the
 grade's netlist showed only synchronizer hits; the timing views leave out exceptions with `-through` or `-to`; MBIST
 overwrites a tile that is already running, so the host starts it only with the engine idle; a host must
