@@ -188,7 +188,7 @@ All 22 macros are on ``clk`` and sit behind wrappers that add the MBIST multiple
 
 The set index is VPN[6:0] XOR VPN[13:7], so VPN[6:0] is recovered from the index and the tag. The index spreads output rows with 4 KiB to 16 KiB strides over all sets, so a tile whose 128 output rows each sit on their own page keeps its translations until its store.
 
-The activation macros have one port. Because the array reads k-block j of row m from macro (m + j) mod 4, its read moves to the next macro every cycle. A beat's four words are written from a staging buffer of a few beats into the three macros that the array is not reading, and the fourth word follows in the next cycle. Each weight macro holds one slot, and a k-block's feeder read wins over a write to the same macro. The two save slots share the four save macros, so the fault controller copies one bank at a time.
+The activation macros have one port. Because the array reads k-block j of row m from macro (m + j) mod 4, its read moves to the next macro every cycle. A beat's four words are written from a staging buffer of a few beats into the three macros that the array is not reading, and the fourth word follows in the next cycle. Each weight macro holds one slot, and a k-block's feeder read wins over a write to the same macro. A beat counts as landed when it is written from the staging buffer, so a weight slot or activation group that a parked tile held, and the end of a load job that faulted, wait until no beat of theirs is outstanding at the port, in the buffer's write register or in its staging. The two save slots share the four save macros, so the fault controller copies one bank at a time.
 
 fakeram7_128x64 ships no behavioral model and the model of fakeregfile_128x64 has the wrong ports, so the testbench uses models of its own with the LEF's pin names. The ASAP7 macro views are typical-only, so every timing, power and IR figure that rests on a macro is an estimate.
 
