@@ -79,3 +79,4 @@ final-11,2026-12-25,0d84838 on flow-20,whole sign-off of mxu with --record,2.9,0
 1g6-faults-38,2026-12-25,4510b79 working checkout (grade on the mended sources),sign-off faults check of mxu_1g6 alone (--only faults),,,,,,,,38 of 38 faults caught in 2548 s with stage_not_idle; slow_snapshot caught by crossing_bounds' placed slot fills (9 misses at 626 ps); SIGNOFF PARTIAL as any --only run (crossing-bounds.rst)
 faults-38,2026-12-25,4510b79 working checkout,sign-off faults check alone (--only faults),,,,,,,,38 of 38 faults caught in 1765 s with stage_not_idle; slow_snapshot missed 22 times by crossing_bounds; SIGNOFF PARTIAL as any --only run (crossing-bounds.rst)
 ci-08,2026-12-25,d0c10b2 clean checkout,.ci/run (make ci: function layout and grade branches side by side),,,,,0,,,passed in 778 s with empty HOME; directed tests 12 of 12 on the block and on the grade; flow-20 and 1g6-f18 rebuilt byte for byte (ci-08.rst)
+release-112,2026-12-25,b399b8b clean checkout on flow-20,whole sign-off of mxu with --release (release 1.1.2),2.9,0,1.3,,0,19164,75,SIGNOFF PASS: 31 checks passed; record 25 of 25; faults 38 of 38; every figure as in final-11; own checks passed (release-112.rst)

@@ -19,9 +19,12 @@ checks that `make signoff` ran after it, unless a run is named. `signoff/pending
 grade's rows and two rows of the block's flow, whose own timer reads two reset-gated AXI outputs at
 -0.9 and -0.3 ps where sign-off passes them at +2.9 and +3.6 ps.
 
-**Release 1.1.1** (tag `v1.1.1`, release run `release-111` on commit 3cec099) is the last release:
-SIGNOFF PASS with the release bars on a clean checkout, layout `flow-18`. It carries the staging fault
-that the eighth mend removes. No release has been made of `flow-20`.
+**Release 1.1.2** (tag `v1.1.2`, release run `release-112` on commit b399b8b, run record "Release run
+release-112 of release 1.1.2 on a clean checkout") is this layout: SIGNOFF PASS with the release bars
+on a clean checkout, 31 checks, record 25 of 25 against `final-11`, faults 38 of 38, `flow-20` rebuilt
+byte for byte, and the own checks after it passed. Release 1.1.1 (tag `v1.1.1`, release run
+`release-111` on commit 3cec099, layout `flow-18`) is the release before; it carries the staging fault
+that the eighth mend removes.
 
 Release 1.1 (tag `v1.1`, release run `release-11` on commit 12dee8a) is the release before. Its layout was
 release 1.0's with ECO 1, a functional change on the routed 1.0 database. The block's RTL and constraints
@@ -220,7 +223,9 @@ Closed:
   periods (`runs/crossing-bounds.rst`);
 - CI: `.ci/run` passed on a clean clone of d0c10b2 in 778 s with an empty HOME, with the twelve
   directed tests on both copies, and rebuilt `flow-20` and `1g6-f18` byte for byte (`runs/ci-08.rst`);
-- releases 1.1.1 (tag `v1.1.1`, release run `release-111` on 3cec099, layout `flow-18`), 1.1 (tag
+- release 1.1.2 (tag `v1.1.2`, release run `release-112` on b399b8b: SIGNOFF PASS with the release
+  bars on a clean checkout, faults 38 of 38, `flow-20` byte for byte, and the own checks after it);
+  releases 1.1.1 (tag `v1.1.1`, release run `release-111` on 3cec099, layout `flow-18`), 1.1 (tag
   `v1.1`, `release-11` on 12dee8a) and 1.0 (tag `v1.0`, `release-01` on cd1ca90);
 - the specification, interface, integration notes (on `flow-20` and `final-11`) and review table in
   `doc/`, the hand-off views, the equivalence proofs in CI, and the project's own target checks on the
@@ -233,7 +238,7 @@ Open:
   (`mxu_1g6:slack:*` and the flow's eleven ends under `flow-mxu_1g6:slack:*` in `signoff/pending`). Its two
   floorplan items miss too: starting utilization 64.25% against 62% +- 1, and the array region at 69.8%
   against at most 65%. Release 1.2 is not made, and the grade's own checks were not run on `1g6-f18`;
-- no release has been made of `flow-20`; release 1.1.1 carries the staging fault;
+- release 1.1.1 carries the staging fault; release 1.1.2 mends it;
 - the block's flow reads `m_axi_awvalid` and `m_axi_rready` at -0.9 and -0.3 ps, where sign-off passes
   them at +2.9 and +3.6 ps; the route check takes each at its own end and figure
   (`flow-mxu:slack:output_setup/func/SS` in `signoff/pending`). Hold at FF is +1.3 ps in `final-11`;
